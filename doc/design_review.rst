@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, the plan was fixed as the table states, and each row names the test or run that covers it. A second reading of the plan against the requirements gave rows S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The newest 40 bits span three history words when the current word holds fewer than 8 bits. Reading only the current and previous words compares 33 to 39 real bits at 7 of 32 positions, and about 22% of packets are missed.
+     - high
+     - A third read, of the word before the previous one, in those positions. The engine gives every bit four SRAM cycles, so the load is 80%.
+     - bench run ``r1_word_positions``: access addresses ending at every bit position 0 to 31 of a word, all detected
+   * - R2
+     - After a reset or a unit's reconfiguration, compares read words that were never written. The four-state simulation turns match and capture state to X, and in silicon random contents give false records.
+     - high
+     - A unit takes part only once 40 symbols have been written since its restart.
+     - four-state reset simulation; bench run ``resets``: no record in the first 40 symbols after a reset and after a ``UNIT_CFG`` write
+   * - R3
+     - A capture open on a unit that is disabled or retuned never completes, holds store space and drops every later match, or commits a record that mixes two channels.
+     - high
+     - A write to the capturing unit's ``UNIT_CFG`` aborts the capture, returns the write pointer to the last commit and counts the abort.
+     - bench run ``r3_abort``: disable and retune during a capture, then a clean capture on another unit
+   * - R4
+     - The 14 SRAMs do not fit the stated arrangement in the stated 3.15 by 2.10 mm box, and that box gives 48.6%, not 52%.
+     - high
+     - The box is derived by the floorplan script from a packing of the SRAMs and the first synthesis's cell area. The strip is recomputed from the final cell area.
+     - floorplan script and its rule checks; utilization check at 52%
+   * - R5
+     - Port 0 of each SRAM has pins on the south edge and the lower west edge, and port 1's tied pins lie on the other edges, so "one edge toward the logic" cannot hold.
+     - medium
+     - Each macro turns its port-0 corner toward its logic, every pin edge keeps a routing gap, and port 1 is tied in the wrapper.
+     - floorplan check of orientation and gaps; global routing without overflow at the macros
+   * - R6
+     - One access address register cannot watch the advertising channels and a followed connection at once.
+     - medium
+     - Four access address registers and a select in each unit's configuration.
+     - bench run ``r6_two_addresses``
+   * - R7
+     - "Smallest distance, ties to the lower phase" picks a window a quarter symbol off center in three of four alignments, and drops the better phase that completes after the first match. Matches from both engines in one cycle had no winner.
+     - medium
+     - The four phases of a unit within one symbol form one candidate, the middle of the first run of equal best distances wins, and the lower unit wins between engines.
+     - bench run ``r7_alignments``: the four alignments and simultaneous matches on two units
+   * - R8
+     - ``presetn`` released just after the master's setup phase: the bridge misses it, and ``pready`` either completes unseen or hangs.
+     - medium
+     - ``pready`` resets low, and a transfer starts on ``psel`` and ``penable`` without a seen setup phase.
+     - bench run ``resets``: access with the setup phase in each cycle of the reset synchronizer
+   * - R9
+     - The first arctangent stage with the fold and two CORDIC iterations takes 7.2 to 7.9 ns of cell delay at the slow corner before wires, against about 8.5 ns.
+     - medium
+     - The fold has a stage of its own. The latency is 13 of the allowed 14, with the differentiator as the bus root.
+     - placed timing at the slow corner; latency check
+   * - R10
+     - About 250 mW fed only at the boundary, with only met5 conducting over the SRAMs, gives about 100 mV with 1.6 um straps at a 153 um pitch, against 54 mV.
+     - medium
+     - The grid is derived in the plan from the power estimate, with the boundary pins as the only sources.
+     - sign-off static IR analysis with boundary sources
+   * - S1
+     - A fixed capture length keeps the capture open long after a short packet. A scan request's capture set for the longest advertising packet is still open when the scan response's access address arrives 150 us after the request ends, so the response gets no record.
+     - high
+     - The capture dewhitens the PDU length and closes the record at the packet's end, with ``CAP_LEN`` as the upper limit. The header's length is written at commit.
+     - bench runs ``workload`` and ``r7_alignments`` (records of the model's length); a request and response pair in ``workload``
+   * - S2
+     - Slicing at zero misreads every lone bit of a transmitter 150 kHz off its channel center, which Bluetooth LE allows, because the Gaussian filter leaves a symbol mean of about 144 kHz.
+     - high
+     - Each unit slices against a carrier offset estimate that follows the mean of its symbol sums with a time constant of eight symbols.
+     - bench run ``r6_two_addresses`` at +150 kHz and -150 kHz
+   * - S3
+     - An asynchronous reset of one domain clears the crossing address, data or read data while the other domain samples it, so a wrong value is written or a corrupt read completes.
+     - medium
+     - Crossing address, write data and read data are registers without reset, loaded only outside reset and only when the previous handshake has completed.
+     - bench run ``resets``, with each reset swept over an APB transfer
+   * - S4
+     - The effect of ``adc_valid`` on marks, differences and timestamps was undefined, so stalling and free-running readings disagree.
+     - medium
+     - The pipeline never stalls, marks and timestamps count cycles, validity travels with the samples, and units zero every difference that uses an invalid sample.
+     - bench run ``invalid_cycles``
+   * - S5
+     - The middle of an even run of equal distances was undefined, which moves the header's phase and the timestamp by 25 cycles. Equal best distances that are not adjacent had no rule.
+     - medium
+     - The earlier of the two middle positions wins, and the first run of equal best distances is taken.
+     - bench run ``r7_alignments``, packet midway between two marks

@@ -1,0 +1,339 @@
+Upland-RX interface
+===================
+
+Upland-RX takes the converter's four complex samples per core cycle, finds Bluetooth LE packets on the channels that its units watch, and delivers each found packet as a record on a 32-bit valid/ready stream. Software configures it over APB. This page gives what is seen at the ports and in the registers. The internal structure is in the design plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 100 MHz in functional mode, 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, low active, asynchronous assertion
+   * - ``adc_i``
+     - in
+     - 40
+     - ``clk``
+     - in-phase samples, lane k in bits 10k+9 to 10k, two's complement, lane 0 oldest
+   * - ``adc_q``
+     - in
+     - 40
+     - ``clk``
+     - quadrature samples, same lane order
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk``
+     - the four lanes of this cycle are valid
+   * - ``cap_data``
+     - out
+     - 32
+     - ``clk``
+     - record word
+   * - ``cap_valid``
+     - out
+     - 1
+     - ``clk``
+     - ``cap_data`` and ``cap_last`` hold a word
+   * - ``cap_last``
+     - out
+     - 1
+     - ``clk``
+     - the word is the last of its record
+   * - ``cap_ready``
+     - in
+     - 1
+     - ``clk``
+     - the sink takes the word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 25 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, low active, asynchronous assertion
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1 and 0 are ignored
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid with ``pready``
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - transfer complete
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - transfer failed, valid with ``pready``
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, high active level
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs, low in the RTL until the chains are stitched
+
+Every output is driven by a register. ``scan_en`` and ``scan_mode`` are held low in functional operation.
+
+Converter input
+---------------
+
+The converter delivers 400 MS/s as four samples per core cycle, with no handshake. The block samples ``adc_i``, ``adc_q`` and ``adc_valid`` on every rising edge of ``clk`` while the core is out of reset. Core cycle 0 is the third rising edge of ``clk`` after ``rst_n`` rises (the reset synchronizer takes two edges), and the samples present at that edge are samples 0 to 3. The sample at cycle c, lane k has index 4c + k.
+
+The pipeline never stalls. A cycle with ``adc_valid`` low still counts for quarter-symbol marks and timestamps. Every instantaneous-frequency value that uses a sample of an invalid cycle is replaced by zero at the channel units, after the center subtraction, so that it adds nothing to the symbol sums.
+
+Capture stream
+--------------
+
+The stream carries records, each made of a header word, a timestamp word and L payload words. A word moves on a rising edge of ``clk`` at which ``cap_valid`` and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high, with ``cap_data`` and ``cap_last`` unchanged, until the word moves. The block samples ``cap_ready`` into a register, so the sink may drop it at any time and the block keeps up to two further words in its skid buffer. With ``cap_ready`` held high, committed records leave at one word a cycle. Only committed records leave the block, in the order in which they were committed.
+
+.. list-table:: Record header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 31:28
+     - marker
+     - 0xA in every header, so that a sink can find the next record after a cut
+   * - 27:22
+     - unit
+     - channel unit that matched
+   * - 21:16
+     - channel
+     - the unit's ``CHANNEL`` field (channel index 0 to 39)
+   * - 15:14
+     - phase
+     - sample phase of the chosen window
+   * - 13:8
+     - distance
+     - Hamming distance of the chosen window, 0 to 40
+   * - 7:0
+     - length
+     - payload words L
+
+The second word is the timestamp: the core cycle count, modulo 2\ :sup:`32`, of the cycle that sampled the last converter sample of the quarter-symbol that closed the chosen window. That quarter is quarter q, made of cycles 25q to 25q + 24, so the timestamp is 25q + 24. Payload word j holds the bits received for the chosen phase from bit 32j + 1 to bit 32j + 32 after the last access-address bit, the earliest in bit 0. The bits are as received, still whitened.
+
+The payload length is L = min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32)), where n is the PDU length, the second header byte after dewhitening (payload bits 8 to 15, bit 8 the least significant). The 40 counts the 16 header bits and the 24 CRC bits. Dewhitening uses the Bluetooth LE whitening sequence for the unit's ``CHANNEL``: a 7-bit register with positions 0 to 6, loaded with 1 in position 0 and the channel index in positions 1 to 6 (most significant bit in position 1), stepped once for every bit; at each step the output is position 6, which is exclusive-ORed into the data bit, and the register shifts from position k to k + 1 with position 6 fed back into position 0 and exclusive-ORed into position 4.
+
+Register map
+------------
+
+Registers are 32 bits wide and lie in the core clock domain. Unused bits read as zero and ignore writes. An access to an address that is not listed completes with ``pslverr`` high, reads zero and changes nothing. Writes to read-only registers are ignored and complete without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5552_01NN
+     - 31:16 0x5552, 15:8 version 0x01, 7:0 the unit count N (0x28 for 40)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 capture open, 1 committed words waiting, 13:8 unit of the open capture
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 4
+     - 5:0 largest Hamming distance that matches
+   * - 0x00C
+     - ``GATE``
+     - RW
+     - 96
+     - 11:0 gate limit G, in frequency units
+   * - 0x010
+     - ``CAP_LEN``
+     - RW
+     - 11
+     - 6:0 largest payload in words (0 acts as 1)
+   * - 0x014
+     - ``DC_CTRL``
+     - RW
+     - 0x10A
+     - 3:0 DC loop shift, 8 DC removal enable
+   * - 0x018
+     - ``IQ_COEF``
+     - RW
+     - 0
+     - 9:0 gain coefficient g, 25:16 phase coefficient h, both signed
+   * - 0x020 to 0x02C
+     - ``AA0`` to ``AA3``
+     - RW
+     - 0x8E89_BED6, 0, 0, 0
+     - 31:0 access address
+   * - 0x030
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 0 record committed, 1 candidate dropped while busy, 2 candidate dropped for lack of room, 3 capture aborted
+   * - 0x034
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - 3:0 enables for the ``IRQ_STATUS`` bits
+   * - 0x038
+     - ``RECORDS``
+     - RO
+     - 0
+     - 15:0 records committed
+   * - 0x03C
+     - ``DROP_BUSY``
+     - RO
+     - 0
+     - 15:0 candidates dropped while a capture was open
+   * - 0x040
+     - ``DROP_FULL``
+     - RO
+     - 0
+     - 15:0 candidates dropped for lack of room
+   * - 0x044
+     - ``ABORTS``
+     - RO
+     - 0
+     - 15:0 captures aborted
+   * - 0x048
+     - ``TIME``
+     - RO
+     - 0
+     - 31:0 the core cycle count when the register file served the read
+   * - 0x04C
+     - ``STORE_USED``
+     - RO
+     - 0
+     - 11:0 words held in the store, committed or not
+   * - 0x100 + 4u
+     - ``UNIT_CFG[u]``
+     - RW
+     - 0
+     - 0 ``ENABLE``, 2:1 ``AA_SEL``, 13:8 ``CHANNEL``, 31:16 ``CENTER`` (signed), for u from 0 to N - 1
+
+The four counters wrap at 2\ :sup:`16` and are cleared only by a core reset. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable. An event and a write of 1 to its ``IRQ_STATUS`` bit in the same cycle leave the bit set.
+
+Frequency units
+---------------
+
+The instantaneous frequency is the phase step between successive samples, with a full turn as 65,536. One unit is 400 MHz / 65,536, or 6.104 kHz. A channel f MHz above the converter's center frequency has ``CENTER`` = round(f x 163.84). With the converter centered at 2441 MHz, channel index k at RF frequency F MHz has ``CENTER`` = round((F - 2441) x 163.84). The nominal deviation of 250 kHz is 41 units.
+
+Units and their configuration
+-----------------------------
+
+A unit follows one channel. A write to ``UNIT_CFG[u]``, whatever its value, restarts unit u. The restart happens at the first quarter-symbol q with q mod 4 = 0 and 25q + 32 >= w, where w is the core cycle in which the register file applied the write. From then on the unit produces one bit for each phase in every symbol, starting with symbol 0 at quarter q + 4. The unit compares its history with the access address only once 40 symbols have been written, so the first window that can match closes at symbol 39. A disabled unit produces no bits and never matches.
+
+``AA_SEL`` chooses which of ``AA0`` to ``AA3`` the unit searches for. ``CHANNEL`` is the channel index that goes into the record header and seeds the dewhitening. ``CENTER`` is the channel's center frequency in frequency units. Global registers (``THRESHOLD``, ``GATE``, ``CAP_LEN``, ``DC_CTRL``, ``IQ_COEF`` and ``AA0`` to ``AA3``) take effect in the cycle after the register file applies the write, without a restart.
+
+Matching and capture
+--------------------
+
+A window is the newest 40 bits of one unit and phase. It matches when its Hamming distance to the preamble followed by the selected access address is at most ``THRESHOLD``. The preamble is the 8 alternating bits whose last bit differs from bit 0 of the access address. The access address goes on air least significant bit first.
+
+A match opens a candidate window of four positions for that unit: the matching quarter-symbol and the next three, one for each phase. After the fourth position the candidate is decided. Among the positions that match, those with the smallest distance are taken, and of these the first run of consecutive positions. The chosen position is the middle of that run, and the earlier of the two middle positions when the run is even. The candidate then offers its unit, phase, distance, timestamp and payload start.
+
+Only one capture is open at a time. The outcomes where requests meet are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Candidates of several units are decided at the same quarter-symbol
+     - the lowest unit number opens the capture, each of the others counts once in ``DROP_BUSY``
+   * - A candidate is decided while a capture is open, or within the two quarter-symbols after the one that received the capture's last payload bit
+     - dropped, counted in ``DROP_BUSY``, ``IRQ_STATUS`` bit 1 set
+   * - The store has fewer than 2 + max(``CAP_LEN``, 1) free words when a candidate would open a capture
+     - dropped, counted in ``DROP_FULL``, ``IRQ_STATUS`` bit 2 set
+   * - A write to ``UNIT_CFG`` of the unit whose capture is open
+     - the capture is aborted, its words are released, ``ABORTS`` counts, ``IRQ_STATUS`` bit 3 set
+   * - A write to ``UNIT_CFG`` of another unit, or to a global register, during a capture
+     - the capture goes on
+   * - The capture's last payload word is written
+     - the record commits, ``RECORDS`` counts, ``IRQ_STATUS`` bit 0 set
+   * - ``cap_ready`` low while the store fills
+     - committed records wait, and further candidates are dropped for lack of room
+
+APB transfers
+-------------
+
+The block is an APB slave with wait states. A transfer starts when ``psel`` and ``penable`` are both high, whether or not the setup phase was seen. ``pready`` rises for one ``pclk`` cycle to end the transfer, with ``prdata`` and ``pslverr``. Each transfer crosses into the core domain and back, and takes about 4 ``pclk`` cycles. One transfer is served at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Transfer while the core is in reset, or whose core access is cut by a core reset
+     - completes with ``pslverr`` high and ``prdata`` zero, and a write is lost
+   * - Transfer that starts within 3 ``pclk`` cycles after ``rst_n`` rises
+     - completes either as above or normally
+   * - ``presetn`` low
+     - ``pready`` low, no transfer is taken, the core domain goes on working
+   * - ``psel`` and ``penable`` high in the first cycles after ``presetn`` rises
+     - ``pready`` stays low until the bridge leaves reset, then the transfer is served
+   * - ``rst_n`` low alone
+     - the APB side goes on answering, with ``pslverr``
+   * - A write and a core event on the same ``IRQ_STATUS`` bit
+     - the bit stays set
+
+Resets
+------
+
+Both resets act at once on assertion and release through a two-flop synchronizer of their own clock. Each must stay low for at least 4 ``pclk`` periods (160 ns) with both clocks running. That covers the bridge's view of the core reset and the core's view of a dropped request. A core reset clears every core register, the store and the counters, and leaves the SRAM contents undefined. A record cut on the stream by a core reset ends without ``cap_last``, and the next record starts with its marker. An APB reset clears the bridge alone.

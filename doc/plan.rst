@@ -1,0 +1,311 @@
+Upland-RX design plan
+=====================
+
+Upland-RX is the Bluetooth LE capture receiver of a protocol-analyzer chip. It takes the whole 80 MHz band from the converter back end as four complex 10-bit samples per 100 MHz cycle, turns it into instantaneous frequency with one FM discriminator, and follows up to N channels at once with N channel units. Two correlator engines search every unit's symbol history for the access address, and each match is captured as a timestamped record into a packet store that drains on a 32-bit stream. Configuration is APB on its own clock. The ports and registers are specified in the interface document. This plan gives the structure, the arithmetic to the bit, the memories, the timing budgets, and the floorplan, clock and power design.
+
+The block is implemented flat as ``upland_rx`` in sky130_fd_sc_hd at 100 MHz.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - input stage
+     - ``fe_input``
+     - registers the four lanes, removes the DC estimate, corrects I/Q gain and phase
+   * - arctangent
+     - ``fe_atan`` (four copies)
+     - quadrant fold, then 12 CORDIC vectoring iterations, two per cycle, to a 16-bit phase
+   * - differentiator
+     - ``fe_diff``
+     - phase step of each lane, registered as the root of the frequency bus
+   * - bus distribution
+     - ``freq_bus``
+     - one regional register per unit group
+   * - channel unit
+     - ``chan_unit`` (N copies)
+     - input register, center subtraction, gate, pipelined adder tree, decimating accumulator, offset-tracking slicer
+   * - correlator engine
+     - ``corr_engine`` (two copies)
+     - history writes and reads, window compare, candidate selection for its units
+   * - history store
+     - ``hist_ram`` (eight copies)
+     - 256x32 SRAM wrapper
+   * - capture
+     - ``cap_ctrl``
+     - one capture at a time, payload alignment, length decode, record header
+   * - packet store
+     - ``pkt_store``, ``store_ram`` (six copies)
+     - record FIFO of 3,072 words, commit and abort, drain with skid buffer
+   * - configuration
+     - ``apb_bridge``, ``regfile``
+     - APB slave on ``pclk``, request and acknowledge handshake, register file in the core domain
+
+The wrappers ``hist_ram``, ``store_ram``, ``clk_gate`` (sky130_fd_sc_hd__sdlclkp), ``sync2`` and ``reset_sync`` hold every kit cell and macro that the RTL names.
+
+Sizing
+------
+
+The first synthesis counted every module at N = 40, with registers kept by name and the hierarchy kept, at the slow corner and a 10 ns clock. The counts exclude the scan flip-flops, clock tree and repair buffers that layout adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Cells each
+     - Cells
+   * - ``chan_unit`` with its ``clk_gate``
+     - 40
+     - 1,590
+     - 63,600
+   * - ``fe_atan``
+     - 4
+     - 2,660 to 2,690
+     - 10,656
+   * - ``regfile``
+     - 1
+     - 4,960
+     - 4,960
+   * - ``fe_input``
+     - 1
+     - 4,502
+     - 4,502
+   * - ``corr_engine``
+     - 2
+     - 4,064 and 4,155
+     - 8,219
+   * - ``cap_ctrl``
+     - 1
+     - 1,945
+     - 1,945
+   * - ``pkt_store``
+     - 1
+     - 1,419
+     - 1,419
+   * - ``freq_bus``
+     - 1
+     - 568
+     - 568
+   * - ``fe_diff``
+     - 1
+     - 300
+     - 300
+   * - ``apb_bridge``
+     - 1
+     - 124
+     - 124
+   * - ``hist_ram`` and ``store_ram`` wrappers
+     - 14
+     - 35
+     - 490
+   * - synchronizers and top-level glue
+     -
+     -
+     - 106
+   * - total
+     -
+     -
+     - 96,889
+
+The unit's share of ``regfile`` (its configuration register and read path) and of the engines (its stream and collector state) adds about 220 cells, so each unit costs about 1,810 cells and the rest about 24,600. N = 34 gives about 86,100 cells, the total in range nearest 85,000 (N = 32 gives 82,500 and N = 36 gives 89,700). N is even, so that the two engines serve equal halves. Each engine then has 17 bits in every 25 cycles, and each history SRAM at most five.
+
+Pipeline and latency
+--------------------
+
+The pipeline never stalls. Every register stage below is one core cycle. A sample taken at the converter port on the rising edge of cycle c leaves the channel unit's input register (the filter input) after the edge of cycle c + 12, which is 13 register stages. The requirement allows at most 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Operation
+   * - 1
+     - ``fe_input``
+     - input register, valid flag, quarter-symbol mark
+   * - 2
+     - ``fe_input``
+     - DC subtraction and the four I/Q correction products
+   * - 3
+     - ``fe_input``
+     - I/Q correction sum
+   * - 4
+     - ``fe_atan``
+     - quadrant fold
+   * - 5 to 10
+     - ``fe_atan``
+     - CORDIC iterations 0 to 11, two per stage
+   * - 11
+     - ``fe_diff``
+     - phase difference, bus root register
+   * - 12
+     - ``freq_bus``
+     - regional register
+   * - 13
+     - ``chan_unit``
+     - unit input register (filter input)
+
+Two CORDIC iterations take about 6 to 6.5 ns at the slow corner, so no other logic shares those stages. The correction is split into products and a sum, because a 10 by 10 multiplication followed by a three-term addition does not fit one cycle at the slow corner. Every unit sees the same latency, since every path through ``freq_bus`` has exactly one regional register.
+
+The quarter-symbol mark and its phase travel with the samples. Quarter-symbol q is made of cycles 25q to 25q + 24 (100 samples), and its phase is q mod 4. The mark is set on the samples of cycle 25q + 24. Cycles count from 0 at the third rising edge after ``rst_n`` rises.
+
+Front end arithmetic
+--------------------
+
+All values are two's complement integers, and ``>>>`` is an arithmetic right shift (division rounded toward minus infinity). Let x\ :sub:`I`\ [m] and x\ :sub:`Q`\ [m] be the 10-bit samples with index m, and v[m] the valid flag of their cycle.
+
+DC estimate. For each of I and Q, a lane sum s[c] of the four samples of cycle c feeds a loop register a. After cycle c, a becomes a + s[c] - (a >>> k) when v of cycle c is 1 and DC removal is enabled, stays unchanged when v is 0, and is 0 while DC removal is disabled. k is ``DC_CTRL`` bits 3:0. The estimate used for the samples of cycle c is d = a\ :sub:`c-3` >>> (k + 2), where a\ :sub:`c-3` is the loop value after cycle c - 3 (0 before cycle 0). The loop register is 28 bits wide. In hardware the loop holds one adder and one subtractor, fed by a registered lane sum, and the estimate is a register of its own.
+
+Correction. With g and h the 10-bit signed coefficients of ``IQ_COEF``:
+
+* i = x\ :sub:`I` - d\ :sub:`I`
+* q' = x\ :sub:`Q` - d\ :sub:`Q`
+* q = q' + ((g q' + h i) >>> 12)
+
+Stage 2 forms g x\ :sub:`Q`, h x\ :sub:`I`, g d\ :sub:`Q` + h d\ :sub:`I` and q', and stage 3 adds them as (4096 q' + g x\ :sub:`Q` + h x\ :sub:`I` - g d\ :sub:`Q` - h d\ :sub:`I`) >>> 12, which is the same value. i fits 11 bits and q 12 bits.
+
+Quadrant fold. If i < 0 the vector is turned by half a turn: x = -4i, y = -4q and z = 0x8000. Otherwise x = 4i, y = 4q and z = 0. The factor 4 gives two guard bits. x and y are 16-bit signed registers.
+
+CORDIC. For n from 0 to 11: if y >= 0, then x = x + (y >>> n), y = y - (x >>> n) and z = z + A\ :sub:`n`; otherwise x = x - (y >>> n), y = y + (x >>> n) and z = z - A\ :sub:`n`. The right-hand sides use the values before the iteration. z is 16 bits and wraps. A\ :sub:`n` = round(atan(2\ :sup:`-n`) x 65536 / 2 pi):
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - A\ :sub:`n`
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+The phase of sample m is the final z. A sample with i = q = 0 gives a constant phase.
+
+Differentiator. The frequency of sample m is f[m] = phase[m] - phase[m - 1], taken modulo 65,536 as a 16-bit signed value. For lane 0 the previous sample is lane 3 of the previous cycle. Its valid flag is v of the sample's cycle, and for lane 0 also v of the previous cycle (0 before cycle 0). The frequency bus carries f for the four lanes, the four valid flags, the mark and the mark's phase.
+
+Channel unit
+------------
+
+Each unit holds its own input register and works on all four lanes every cycle. C is the unit's ``CENTER`` and G the ``GATE`` value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Operation
+   * - input register
+     - f[4], valid flags, mark and phase from the regional register
+   * - gate
+     - o = f - C in 17 bits. The sample is o if it is valid and -G <= o <= G, else 0
+   * - pair sums
+     - lanes 0 + 1 and 2 + 3
+   * - lane sum
+     - b, the sum of the four gated samples
+   * - accumulator
+     - t = acc + b. At a mark, the quarter sum Q = t is dumped and acc returns to 0, otherwise acc = t
+   * - symbol sum
+     - S = Q[q] + Q[q - 1] + Q[q - 2] + Q[q - 3], two adder stages
+   * - slicer
+     - bit = 1 if 32 S >= E, else 0. Then E = E + ((32 S - E) >>> 5)
+
+The accumulator is a one-cycle loop of one adder and the dump select. The pair and lane sums are pipelined ahead of it. Q needs 20 bits, S 22 bits and E 28 bits.
+
+E is the carrier offset estimate, scaled by 32. It follows the mean of the symbol sums with a time constant of 32 quarter-symbols (8 symbols), so it settles within the preamble and moves only part way during a run of equal bits. A transmitter 150 kHz off its channel center, which Bluetooth LE allows, shifts every symbol sum (400 samples) by about 9,830, more than the 9,440 that the Gaussian filter leaves for a lone bit between two opposite ones. Slicing at zero would then misread such bits, so the slicer compares against E.
+
+The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and E and the three held quarter sums are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
+
+History and correlator engines
+------------------------------
+
+Each of the 4N bit streams (unit u, phase p) keeps its last 384 bits as 12 words of 32 bits in a history SRAM. Bit n of a stream lies in word (n div 32) mod 12 at bit n mod 32. Unit u uses history SRAM u mod 8 in slot u div 8, and stream (u, p) occupies words 48 (u div 8) + 12 p to 48 (u div 8) + 12 p + 11. Five slots take 240 of the 256 words.
+
+Engine e serves the units with u mod 2 = e and owns the four SRAMs of that parity. All units dump at the same mark, so every 25 cycles each engine has one new bit from each of its units. It takes them in the order u = e, e + 2, e + 4 and so on, one a cycle, so consecutive bits fall on different SRAMs. Each bit holds its SRAM for four consecutive cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Access
+   * - 0
+     - read the current word (skipped when the bit starts a new word)
+   * - 1
+     - read the previous word
+   * - 2
+     - read the word before the previous one, when the current word then holds fewer than 8 bits
+   * - 3
+     - write the current word with the new bit
+
+With 40 units an engine has 20 bits, and each SRAM five bits or 20 of every 25 cycles (80%). Cycle 23 of every period is free on all four SRAMs, and the capture reads there. The SRAM gives read data after the falling edge. The data path is designed for data 1 ns after the falling edge, the typical figure scaled by 1.9 to the slow corner, and the data goes straight into a register beside the macro. The newest 40 bits of a stream span three words when the current word holds fewer than 8 bits, at 7 of 32 positions, which is why the third read exists.
+
+A stream takes part in the compare only once bit 39 has been written since its unit's restart, so no compare reads a word that was never written. The window (bits n - 39 to n) is compared with the 40-bit pattern made of the preamble and the access address selected by the unit. The distance is counted by a pipelined adder tree.
+
+Each unit has a candidate collector in its engine. A match opens it. It then takes the distances of the four positions (the matching dump and the next three), decides as the interface document states, and offers the candidate to the capture. The timestamp of the chosen position is 25q + 24 for its quarter q, and the payload starts at bit n + 1 of the chosen phase.
+
+Capture
+-------
+
+The capture controller takes the candidates of both engines. Candidates decided at the same quarter-symbol are ordered by unit number, since engine 0 offers unit 2i in the same cycle as engine 1 offers unit 2i + 1 and the engines step through their units in ascending order. The lowest unit wins. A capture reserves room for 2 + max(``CAP_LEN``, 1) words, writes the timestamp, then copies the stream's words as they are completed, realigned so that payload bit 0 is the first bit after the access address. The dewhitened length in the first payload word sets L. After the last payload word the header is written into the reserved first word and the record commits. A capture reads at most one history word per 32 symbols, and the 384-bit ring lets it read each word long after it is complete and long before it is overwritten.
+
+Packet store
+------------
+
+Six 512x32 SRAMs form a 3,072-word ring, word a in SRAM a div 512 at row a mod 512. A write pointer, a commit pointer and a read pointer step through the ring, with counts of used and committed words. An abort returns the write pointer to the commit pointer. The drain reads committed words into a small output queue whenever it has room for every read in flight, and presents them on the stream through output registers, with ``cap_ready`` taken through a register. Capture writes win over drain reads on the same SRAM, and a drain read waits one cycle then. The drain counts each record's words from its header and marks the last with ``cap_last``.
+
+Configuration
+-------------
+
+``apb_bridge`` runs on ``pclk``. A transfer loads address, write data and direction into registers without reset, then raises a request that ``sync2`` carries into the core domain. The register file performs the access, loads read data and an error flag into registers without reset, and raises an acknowledge that ``sync2`` carries back. The bridge ends the transfer, drops the request, and waits for the acknowledge to fall before it takes the next transfer. The registers without reset are loaded only outside reset and only when the previous handshake has completed, so that neither reset corrupts a word that the other side is sampling. The core's reset state is carried to the bridge by ``sync2``; while it is seen the bridge ends every transfer with ``pslverr``.
+
+``irq`` is the OR of the enabled status bits, carried into the ``pclk`` domain by ``sync2``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk``
+     - 10 ns in ``func``, 40 ns in ``shift``
+     - clock generator, at the notch
+     - everything but the bridge
+   * - ``pclk``
+     - 40 ns in both modes
+     - controller subsystem, north edge
+     - ``apb_bridge`` and the ``irq`` synchronizer
+
+Each reset asserts asynchronously and releases through its own ``reset_sync`` (two flip-flops). In ``scan_mode`` both synchronizers are bypassed so that the resets are controlled from the ports. Each reset must stay low for at least 4 ``pclk`` periods with both clocks running. That covers the two-stage synchronizer of the core reset into the bridge plus the cycle in which the bridge drops its request, and the core's three cycles to see a dropped request and drop its acknowledge.
+
+Two modes are timed. ``func`` holds ``scan_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, with both clocks at 25 MHz.
+
+Verification plan
+-----------------
+
+A Python reference model (model/) computes the records from converter samples and the configuration schedule, bit for bit as specified above. The self-checking testbench drives the block from scenario files that the model's case generator writes, compares each record with the model's, and checks the interface rules that involve APB, resets and the stream.
