@@ -137,7 +137,7 @@ The pipeline never stalls. A cycle with ``adc_valid`` low still counts for quart
 Capture stream
 --------------
 
-The stream carries records, each made of a header word, a timestamp word and L payload words. A word moves on a rising edge of ``clk`` at which ``cap_valid`` and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high, with ``cap_data`` and ``cap_last`` unchanged, until the word moves. The block samples ``cap_ready`` into a register, so the sink may drop it at any time and the block keeps up to two further words in its skid buffer. With ``cap_ready`` held high, committed records leave at one word a cycle. Only committed records leave the block, in the order in which they were committed.
+The stream carries records, each made of a header word, a timestamp word and L payload words. A word moves on a rising edge of ``clk`` at which ``cap_valid`` and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high, with ``cap_data`` and ``cap_last`` unchanged, until the word moves. ``cap_ready`` reaches only the enables of the output register and of the small queue behind it, so it has no combinational path to an output. The store's reads are issued against the queue's free space, which the queue holds in a register. The sink may drop ``cap_ready`` at any time. With ``cap_ready`` held high, committed records leave at one word a cycle. Only committed records leave the block, in the order in which they were committed.
 
 .. list-table:: Record header word
    :header-rows: 1
@@ -185,7 +185,7 @@ Registers are 32 bits wide and lie in the core clock domain. Unused bits read as
      - ``ID``
      - RO
      - 0x5552_01NN
-     - 31:16 0x5552, 15:8 version 0x01, 7:0 the unit count N (0x28 for 40)
+     - 31:16 0x5552, 15:8 version 0x01, 7:0 the unit count N (0x20 for 32)
    * - 0x004
      - ``STATUS``
      - RO
@@ -313,7 +313,7 @@ Only one capture is open at a time. The outcomes where requests meet are as foll
 APB transfers
 -------------
 
-The block is an APB slave with wait states. A transfer starts when ``psel`` and ``penable`` are both high, whether or not the setup phase was seen. ``pready`` rises for one ``pclk`` cycle to end the transfer, with ``prdata`` and ``pslverr``. Each transfer crosses into the core domain and back, and takes about 4 ``pclk`` cycles. One transfer is served at a time.
+The block is an APB slave with wait states. A transfer starts when ``psel`` and ``penable`` are both high, whether or not the setup phase was seen. ``pready`` rises for one ``pclk`` cycle to end the transfer, with ``prdata`` and ``pslverr``. Each transfer crosses into the core domain and back, and takes several ``pclk`` cycles. One transfer is served at a time.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,7 @@ The first synthesis counted every module at N = 40, with registers kept by name 
      - 63,600
    * - ``fe_atan``
      - 4
-     - 2,660 to 2,690
+     - 2,649 to 2,687
      - 10,656
    * - ``regfile``
      - 1
@@ -112,7 +112,29 @@ The first synthesis counted every module at N = 40, with registers kept by name 
      -
      - 96,889
 
-The unit's share of ``regfile`` (its configuration register and read path) and of the engines (its stream and collector state) adds about 220 cells, so each unit costs about 1,810 cells and the rest about 24,600. N = 34 gives about 86,100 cells, the total in range nearest 85,000 (N = 32 gives 82,500 and N = 36 gives 89,700). N is even, so that the two engines serve equal halves. Each engine then has 17 bits in every 25 cycles, and each history SRAM at most five.
+The flow's own synthesis, flat with registers kept, then gave the totals that set N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Cells
+     - Registers
+     - Cell area (mm2, SRAMs excluded)
+   * - 32
+     - 85,591
+     - 19,587
+     - 0.888
+   * - 34
+     - 88,133
+     - 20,496
+     - 0.923
+   * - 40
+     - 99,370
+     - 23,154
+     - 1.040
+
+Each unit costs about 1,720 cells with its share of ``regfile`` and the engines, and the rest about 30,500. N = 32 comes nearest 85,000 and is the design's value. N is even, so that the two engines serve equal halves. Each engine then has 16 bits in every 25 cycles, and each history SRAM holds four units.
 
 Pipeline and latency
 --------------------
@@ -259,7 +281,7 @@ Engine e serves the units with u mod 2 = e and owns the four SRAMs of that parit
    * - 3
      - write the current word with the new bit
 
-With 40 units an engine has 20 bits, and each SRAM five bits or 20 of every 25 cycles (80%). Cycle 23 of every period is free on all four SRAMs, and the capture reads there. The SRAM gives read data after the falling edge. The data path is designed for data 1 ns after the falling edge, the typical figure scaled by 1.9 to the slow corner, and the data goes straight into a register beside the macro. The newest 40 bits of a stream span three words when the current word holds fewer than 8 bits, at 7 of 32 positions, which is why the third read exists.
+With 40 units an engine would have 20 bits, and each SRAM five bits or 20 of every 25 cycles (80%). With the design's 32 units each SRAM has four bits, or 16 cycles (64%). Cycle 23 of every period is free on all four SRAMs, and the capture reads there. The SRAM gives read data after the falling edge. The data path is designed for data 1 ns after the falling edge, the typical figure scaled by 1.9 to the slow corner, and the data goes straight into a register beside the macro. The newest 40 bits of a stream span three words when the current word holds fewer than 8 bits, at 7 of 32 positions, which is why the third read exists.
 
 A stream takes part in the compare only once bit 39 has been written since its unit's restart, so no compare reads a word that was never written. The window (bits n - 39 to n) is compared with the 40-bit pattern made of the preamble and the access address selected by the unit. The distance is counted by a pipelined adder tree.
 

@@ -1,0 +1,269 @@
+module chan_unit
+  import upland_rx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic enable,
+  input  logic config_write,
+  input  logic [CENTER_WIDTH-1:0] center,
+  input  logic [GATE_WIDTH-1:0] gate_limit,
+  input  logic [LANES*FREQ_WIDTH-1:0] bus_freq,
+  input  logic [LANES-1:0] bus_valid,
+  input  logic bus_mark,
+  input  logic [1:0] bus_mark_phase,
+  output logic sym_bit,
+  output logic sym_valid,
+  output logic sym_start
+);
+
+  localparam int GATED_WIDTH = GATE_WIDTH + 1;
+  localparam int PAIR_WIDTH = GATED_WIDTH + 1;
+  localparam int LANE_SUM_WIDTH = PAIR_WIDTH + 1;
+  localparam int HALF_SUM_WIDTH = QUARTER_SUM_WIDTH + 1;
+  localparam int DIFFERENCE_WIDTH = ESTIMATE_WIDTH + 1;
+  localparam int WRITE_DELAY = RESTART_LEAD - 1;
+  localparam int FIRST_BIT_AGE = 4;
+  localparam int RUNNING_AGE = 5;
+
+  // clock gate
+  // config_write also opens the gate, so a unit whose clock is stopped
+  // still takes the write on the edge that ends the write cycle
+  logic clock_enable;
+  logic unit_clk;
+
+  assign clock_enable = enable | config_write;
+
+  clk_gate u_clk_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // input register
+  logic signed [FREQ_WIDTH-1:0] input_freq [LANES];
+  logic [LANES-1:0] input_valid;
+  logic input_mark;
+  logic [1:0] input_mark_phase;
+
+  always_ff @(posedge unit_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      input_freq[lane] <= bus_freq[lane*FREQ_WIDTH +: FREQ_WIDTH];
+    end
+  end
+
+  // gate
+  logic signed [OFFSET_WIDTH-1:0] offset [LANES];
+  logic signed [OFFSET_WIDTH-1:0] limit;
+  logic signed [CENTER_WIDTH-1:0] center_value;
+  logic signed [GATED_WIDTH-1:0] gated [LANES];
+  logic gate_mark;
+  logic [1:0] gate_mark_phase;
+
+  assign center_value = center;
+  assign limit = OFFSET_WIDTH'(gate_limit);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      offset[lane] = OFFSET_WIDTH'(input_freq[lane]) - OFFSET_WIDTH'(center_value);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (input_valid[lane] && offset[lane] >= -limit && offset[lane] <= limit) begin
+        gated[lane] <= GATED_WIDTH'(offset[lane]);
+      end else begin
+        gated[lane] <= '0;
+      end
+    end
+  end
+
+  // pair sums and lane sum
+  logic signed [PAIR_WIDTH-1:0] pair_low;
+  logic signed [PAIR_WIDTH-1:0] pair_high;
+  logic pair_mark;
+  logic [1:0] pair_mark_phase;
+  logic signed [LANE_SUM_WIDTH-1:0] lane_sum;
+  logic lane_mark;
+  logic [1:0] lane_mark_phase;
+
+  always_ff @(posedge unit_clk) begin
+    pair_low <= PAIR_WIDTH'(gated[0]) + PAIR_WIDTH'(gated[1]);
+    pair_high <= PAIR_WIDTH'(gated[2]) + PAIR_WIDTH'(gated[3]);
+    lane_sum <= LANE_SUM_WIDTH'(pair_low) + LANE_SUM_WIDTH'(pair_high);
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= '0;
+      input_mark <= 1'b0;
+      input_mark_phase <= '0;
+      gate_mark <= 1'b0;
+      gate_mark_phase <= '0;
+      pair_mark <= 1'b0;
+      pair_mark_phase <= '0;
+      lane_mark <= 1'b0;
+      lane_mark_phase <= '0;
+    end else begin
+      input_valid <= bus_valid;
+      input_mark <= bus_mark;
+      input_mark_phase <= bus_mark_phase;
+      gate_mark <= input_mark;
+      gate_mark_phase <= input_mark_phase;
+      pair_mark <= gate_mark;
+      pair_mark_phase <= gate_mark_phase;
+      lane_mark <= pair_mark;
+      lane_mark_phase <= pair_mark_phase;
+    end
+  end
+
+  // restart control
+  // a write restarts the unit at the first phase-0 dump at least
+  // RESTART_LEAD cycles after it
+  logic [WRITE_DELAY:1] write_delay;
+  logic restart_armed;
+  logic restart;
+  logic stream_running;
+  logic [2:0] stream_age;
+
+  assign restart = lane_mark && lane_mark_phase == 2'd0 && (restart_armed || write_delay[WRITE_DELAY]);
+
+  // an edge with enable low only comes from a write to a stopped unit,
+  // and then the state left from before the stop is dropped
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_delay <= '0;
+      restart_armed <= 1'b0;
+      stream_running <= 1'b0;
+      stream_age <= '0;
+    end else if (!enable) begin
+      write_delay <= {{(WRITE_DELAY-1){1'b0}}, config_write};
+      restart_armed <= 1'b0;
+      stream_running <= 1'b0;
+      stream_age <= '0;
+    end else begin
+      write_delay <= {write_delay[WRITE_DELAY-1:1], config_write};
+      if (restart) begin
+        restart_armed <= 1'b0;
+        stream_running <= 1'b1;
+        stream_age <= '0;
+      end else begin
+        restart_armed <= restart_armed || write_delay[WRITE_DELAY];
+        if (lane_mark && stream_age != 3'(RUNNING_AGE)) begin
+          stream_age <= stream_age + 3'd1;
+        end
+      end
+    end
+  end
+
+  // accumulator and quarter sums
+  logic signed [QUARTER_SUM_WIDTH-1:0] accumulator;
+  logic signed [QUARTER_SUM_WIDTH-1:0] running_total;
+  logic signed [QUARTER_SUM_WIDTH-1:0] quarter_sum;
+  logic signed [QUARTER_SUM_WIDTH-1:0] held_sum [3];
+
+  assign running_total = accumulator + QUARTER_SUM_WIDTH'(lane_sum);
+
+  always_ff @(posedge unit_clk) begin
+    if (lane_mark) begin
+      accumulator <= '0;
+    end else begin
+      accumulator <= running_total;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (restart) begin
+      quarter_sum <= '0;
+      held_sum[0] <= '0;
+      held_sum[1] <= '0;
+      held_sum[2] <= '0;
+    end else if (lane_mark) begin
+      quarter_sum <= running_total;
+      held_sum[0] <= quarter_sum;
+      held_sum[1] <= held_sum[0];
+      held_sum[2] <= held_sum[1];
+    end
+  end
+
+  // symbol sum and slicer difference
+  logic signed [HALF_SUM_WIDTH-1:0] newer_half;
+  logic signed [HALF_SUM_WIDTH-1:0] older_half;
+  logic signed [DIFFERENCE_WIDTH-1:0] difference;
+  logic signed [ESTIMATE_WIDTH-1:0] estimate;
+
+  always_ff @(posedge unit_clk) begin
+    newer_half <= HALF_SUM_WIDTH'(quarter_sum) + HALF_SUM_WIDTH'(held_sum[0]);
+    older_half <= HALF_SUM_WIDTH'(held_sum[1]) + HALF_SUM_WIDTH'(held_sum[2]);
+    difference <= ((DIFFERENCE_WIDTH'(newer_half) + DIFFERENCE_WIDTH'(older_half)) <<< 5) - DIFFERENCE_WIDTH'(estimate);
+  end
+
+  // slicer
+  logic quarter_done;
+  logic quarter_restart;
+  logic half_done;
+  logic half_restart;
+  logic difference_done;
+  logic difference_restart;
+  logic bit_valid;
+  logic bit_start;
+  logic sliced_bit;
+  logic sliced_valid;
+  logic sliced_start;
+
+  assign bit_valid = stream_running && stream_age >= 3'(FIRST_BIT_AGE);
+  assign bit_start = stream_running && stream_age == 3'(FIRST_BIT_AGE);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_done <= 1'b0;
+      quarter_restart <= 1'b0;
+      half_done <= 1'b0;
+      half_restart <= 1'b0;
+      difference_done <= 1'b0;
+      difference_restart <= 1'b0;
+    end else begin
+      quarter_done <= lane_mark;
+      quarter_restart <= restart;
+      half_done <= quarter_done;
+      half_restart <= quarter_restart;
+      difference_done <= half_done;
+      difference_restart <= half_restart;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (difference_done) begin
+      if (difference_restart) begin
+        estimate <= '0;
+      end else begin
+        estimate <= estimate + ESTIMATE_WIDTH'(difference >>> 5);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sliced_bit <= 1'b0;
+      sliced_valid <= 1'b0;
+      sliced_start <= 1'b0;
+    end else if (!enable) begin
+      sliced_bit <= 1'b0;
+      sliced_valid <= 1'b0;
+      sliced_start <= 1'b0;
+    end else if (difference_done) begin
+      sliced_bit <= bit_valid && difference >= 0;
+      sliced_valid <= bit_valid;
+      sliced_start <= bit_start;
+    end
+  end
+
+  // registers hold while the clock is stopped, so a disabled unit
+  // masks its outputs
+  assign sym_bit = sliced_bit;
+  assign sym_valid = sliced_valid && enable;
+  assign sym_start = sliced_start && enable;
+
+endmodule
