@@ -228,12 +228,11 @@ module regfile
   logic [31:0] read_unit_word;
   logic [UNIT_FIELDS_WIDTH-1:0] unit_fields;
 
+  // and-or select, so that synthesis builds a balanced tree and not a priority chain
   always_comb begin
     unit_fields = '0;
     for (int unit = 0; unit < N_UNITS; unit++) begin
-      if (unit_index == 6'(unit)) begin
-        unit_fields = {unit_center[unit*CENTER_WIDTH +: CENTER_WIDTH], unit_channel[unit*6 +: 6], unit_aa_select[unit*2 +: 2], unit_enable[unit]};
-      end
+      unit_fields = unit_fields | ({UNIT_FIELDS_WIDTH{unit_index == 6'(unit)}} & {unit_center[unit*CENTER_WIDTH +: CENTER_WIDTH], unit_channel[unit*6 +: 6], unit_aa_select[unit*2 +: 2], unit_enable[unit]});
     end
   end
 
