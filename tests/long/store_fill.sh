@@ -1,0 +1,48 @@
+#!/bin/bash
+# usage: tests/long/store_fill.sh [folder]   (from the repository root, default build/long/store_fill)
+set -eu
+
+folder=${1:-build/long/store_fill}
+threads=4
+limit=900
+
+for file in tests/cases/gen_cases.py tb/upland_rx_tb.sv tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv design.json; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL store_fill: missing $file"
+    exit 1
+  fi
+done
+rm -rf "$folder/tests" "$folder/obj"
+mkdir -p "$folder/tests/cases"
+
+# the scenario keeps cap_ready low until the store has refused captures
+if ! python3 tests/cases/gen_cases.py --store-fill --only store_full --out "$folder/tests/cases" > "$folder/cases.log" 2>&1; then
+  echo "FAIL store_fill: case generation, see $folder/cases.log"
+  exit 1
+fi
+counters=$(awk '$1 == "C" { print $4 }' "$folder/tests/cases/store_full.scn")
+if [ -z "$counters" ] || [ "$counters" -eq 0 ]; then
+  echo "FAIL store_fill: the scenario expects no DROP_FULL count"
+  exit 1
+fi
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if ! verilator --binary --timing -Wno-fatal -j $threads --timescale 1ns/1ps --top-module upland_rx_tb \
+    --Mdir "$folder/obj" -o sim $rtl tb/models/*.v tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv tb/upland_rx_tb.sv \
+    > "$folder/build.log" 2>&1; then
+  echo "FAIL store_fill: bench build, see $folder/build.log"
+  exit 1
+fi
+
+# the bench reads its tables and scenario from tests/cases of its working folder
+started=$(date +%s)
+status=0
+(cd "$folder" && timeout $limit obj/sim +test=store_full +period_ns=10) > "$folder/run.log" 2>&1 || status=$?
+seconds=$(( $(date +%s) - started ))
+last=$(grep -v '^- ' "$folder/run.log" | tail -n 1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
+  echo "FAIL store_fill: exit $status, last line '$last' after $seconds s, see $folder/run.log"
+  exit 1
+fi
+grep -E "DROP_FULL|FIGURE cycles" "$folder/run.log"
+echo "PASS store_fill: $counters captures refused for lack of room, $seconds s"

@@ -1,0 +1,125 @@
+from model import ble, receiver, registers
+from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, Sent, match_records, payload_errors, record_bits
+from model.receiver import run
+from model.scenario import Packet
+
+CONNECTION = 0x71764129
+
+
+# every channel needs the largest unit count that the specification allows
+def every_channel_scenario(offset_hz=0, budget=2_500_000):
+    builder = ScenarioBuilder('clean', 7, budget, registers.MOST_UNITS)
+    builder.set_global(registers.AA0 + 4, CONNECTION)
+    builder.set_global(registers.CAP_LEN, 127)
+    for channel in range(40):
+        builder.configure(channel, channel, 0 if channel in ble.ADVERTISING_CHANNELS else 1)
+    for index, channel in enumerate(range(40)):
+        advertising = channel in ble.ADVERTISING_CHANNELS
+        length = builder.random.randint(6, 37) if advertising else builder.random.randint(0, 27)
+        address = registers.ADVERTISING_ACCESS_ADDRESS if advertising else CONNECTION
+        initial = ble.ADVERTISING_CRC_INIT if advertising else 0x654321
+        sign = 1 if index % 2 else -1
+        pdu = builder.limited_pdu(advertising, length, channel, address, initial)
+        builder.send(channel, address, pdu, initial,
+                     offset_hz=sign * offset_hz, alignment=25 + 100 * (index % 4), unit=channel)
+    builder.finish()
+    return builder
+
+
+def test_clean_packets_are_received_exactly():
+    builder = every_channel_scenario()
+    result = run(builder.scenario, units=registers.MOST_UNITS)
+    assert result.issues == []
+    pairs = match_records(result, builder.sent)
+    assert len(pairs) == len(builder.sent) == 40
+    for sent, record, candidate in pairs:
+        assert sent is not None
+        assert candidate.distance == 0
+        assert (record[0] >> 16) & 0x3F == sent.channel
+        assert record[0] & 0xFF == ble.payload_words(sent.pdu[1])
+        received = record_bits(record)
+        assert len(received) >= len(sent.body_bits)
+        assert received[:len(sent.body_bits)] == sent.body_bits
+    assert result.counters == (40, 0, 0, 0)
+
+
+def test_offset_carriers_are_received():
+    builder = every_channel_scenario(offset_hz=150_000)
+    result = run(builder.scenario, units=registers.MOST_UNITS)
+    pairs = match_records(result, builder.sent)
+
+    # a misread length bit lengthens a capture, and the next packets then
+    # meet a busy capture
+    records, busy, full, aborts = result.counters
+    assert records + busy == 40 and records >= 36
+    assert all(sent is not None and candidate.distance <= 2 for sent, record, candidate in pairs)
+    errors = sum(payload_errors(sent, record) for sent, record, candidate in pairs)
+    bits = sum(len(sent.body_bits) for sent, record, candidate in pairs)
+    assert errors * 200 < bits
+
+
+def test_chunks_do_not_change_records():
+    builder = ScenarioBuilder('chunks', 3, 200_000)
+    builder.configure(0, 37)
+    builder.configure(1, 12)
+    sent = [builder.send(channel, registers.ADVERTISING_ACCESS_ADDRESS, builder.random_pdu(True, 9), unit=unit)
+            for unit, channel in ((0, 37), (1, 12), (0, 37))]
+    builder.scenario.invalid = [(sent[0].access_end // 4 + 5000, 7), (sent[1].access_end // 4 + 3001, 30)]
+    builder.finish()
+    whole = run(builder.scenario)
+    saved = receiver.CHUNK_CYCLES
+    receiver.CHUNK_CYCLES = 997
+    try:
+        pieces = run(builder.scenario)
+    finally:
+        receiver.CHUNK_CYCLES = saved
+    assert len(whole.records) == 3
+    assert pieces.records == whole.records and pieces.counters == whole.counters
+
+
+def run_length_errors(run_length):
+    builder = ScenarioBuilder('runs', 5, 400_000)
+    channels = [8, 37, 20, 3]
+    for unit, channel in enumerate(channels):
+        builder.configure(unit, channel)
+    body = [0, 1] * 5 + [1] * run_length + [0, 1, 0] + [1, 0] * 30
+    bits = ble.search_pattern(registers.ADVERTISING_ACCESS_ADDRESS) + body
+    for unit, channel in enumerate(channels):
+        ready = 100 * (builder.unit_ready[unit] + 4) - ACCESS_ADDRESS_END
+        start = builder.place(max(builder.air_free, builder.capture_free - ACCESS_ADDRESS_END, ready), 25)
+        packet = Packet(start, ble.carrier_increment(channel), bits)
+        builder.scenario.packets.append(packet)
+        builder.sent.append(Sent(packet, channel, bytes(2), registers.ADVERTISING_ACCESS_ADDRESS, 2))
+        builder.air_free = start + 400 * (len(bits) + 4)
+        builder.capture_free = builder.air_free + 400 * 32 * 12
+    result = builder.finish()
+    pairs = match_records(result, builder.sent)
+    assert len(pairs) == len(channels)
+    return [payload_errors(sent, record) for sent, record, candidate in pairs]
+
+
+def test_lone_bit_after_a_run():
+    assert run_length_errors(9) == [0, 0, 0, 0]
+    assert any(errors > 0 for errors in run_length_errors(11))
+
+
+def test_unit_count_bounds_the_unit_registers():
+    builder = ScenarioBuilder('units', 11, 200_000, registers.MOST_UNITS)
+    builder.configure(3, 12)
+    builder.configure(35, 20)
+    builder.send(20, registers.ADVERTISING_ACCESS_ADDRESS, builder.random_pdu(True, 6), unit=35)
+    builder.finish()
+    assert builder.scenario.counters == (1, 0, 0, 0)
+    fewer = run(builder.scenario)
+    assert fewer.issues == ['write at %d to 18C, which is no register with 32 units' % builder.scenario.writes[1].cycle]
+    assert [segment.unit for segment in fewer.segments] == [3]
+    assert fewer.counters == (0, 0, 0, 0)
+    assert registers.unit_of(registers.unit_address(31)) == 31
+    assert registers.unit_of(registers.unit_address(32)) is None
+    assert registers.unit_of(registers.unit_address(32), 34) == 32
+    for units in (13, 41):
+        try:
+            run(builder.scenario, units=units)
+        except ValueError:
+            continue
+        raise AssertionError('ran with %d units' % units)
