@@ -1,0 +1,34 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+SYNTH_THREADS ?= 8
+FLOW_THREADS ?= 8
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 1200
+
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
+
+# gatesyn runs tools/synth.tcl, and its netlist enters the flow
+define synthesize
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLOW_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(GATESYN) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+endef
+
+# laypnr runs the stock flow's stages and writes the DEF that other tools read
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+
+define write_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+define write_netlist
+	ODB_FILE=$(1) VERILOG_FILE=$(2) $(LAYPNR) -exit flow/write_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# eqcheck proves a netlist equal to the rtl, against a reference written by gatesyn
+define check_equivalence
+	tools/equiv.sh $(DESIGN_TOP) $(FLOW_DIR) $(1) $(SLOW_LIB) "$(MACRO_LIBS)" $(EQUIV_THREADS) $(EQUIV_WALL_S) $(RTL_FILES)
+endef
