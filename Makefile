@@ -1,0 +1,197 @@
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+ifeq ($(DESIGN_TOP),)
+$(error no top in $(DESIGN_JSON))
+endif
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HISTORY_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
+STORE_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
+SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+VIEW_DIR = $(FLOW_DIR)/views
+SYNTH_DIR = $(FLOW_DIR)/synth
+FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
+STAMP_DIR = $(FLOW_DIR)/stamps
+RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/base
+MACRO_LEFS = $(VIEW_DIR)/$(HISTORY_MACRO).lef $(VIEW_DIR)/$(STORE_MACRO).lef
+MACRO_LIBS = $(VIEW_DIR)/$(HISTORY_MACRO).lib $(VIEW_DIR)/$(STORE_MACRO).lib
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+export DESIGN_TOP FLOW_DIR FLOORPLAN_DIR SYNTH_NETLIST MACRO_LEFS MACRO_LIBS CELL_LIB_DIR
+
+include tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
+
+.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture ci-flow FORCE
+
+# a stage runs again when the content of its inputs changes
+# its key file is rewritten only then, and make compares the stage's result with the key's date
+define write_key
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(1) > $@.files
+	@{ cat $@.files; echo '$(2)'; } | sha256sum > $@.new
+	@rm -f $@.files
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# run-time sram views
+# the 0.04 ns slew limit of the address and mask pins goes, since the constraints hold them to their own
+$(VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# input pins get a gate area, so that the router protects them against antenna faults
+$(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# synthesis
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/func.sdc \
+               $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF)
+
+$(STAMP_DIR)/synth.key: FORCE $(MACRO_LIBS)
+	$(call write_key,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_THREADS) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.key
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, power grid and scan swap
+FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/stat.txt $(MACRO_LEFS) $(MACRO_LIBS) flow/floorplan.py flow/config.mk \
+                   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
+                   constraints/flow.sdc constraints/func.sdc tools/tools.mk
+
+$(STAMP_DIR)/floorplan.key: FORCE $(SYNTH_NETLIST) $(MACRO_LEFS)
+	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS))
+
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.key
+	rm -rf $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --history-lef $(VIEW_DIR)/$(HISTORY_MACRO).lef --store-lef $(VIEW_DIR)/$(STORE_MACRO).lef \
+	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --output $(FLOORPLAN_DIR)
+	$(ORFS) clean_synth clean_floorplan
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(FLOORPLAN_DB),$(RESULTS)/2_floorplan.def)
+
+floorplan: $(FLOORPLAN_DB)
+
+# placement and scan stitching
+PLACE_DB = $(RESULTS)/3_place.odb
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk
+
+$(STAMP_DIR)/place.key: FORCE $(FLOORPLAN_DB)
+	$(call write_key,$(PLACE_INPUTS),$(FLOW_THREADS))
+
+$(PLACE_DB): $(STAMP_DIR)/place.key
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	$(call write_def,$(PLACE_DB),$(RESULTS)/3_place.def)
+
+place: $(PLACE_DB)
+
+# clock tree, with repair behind it against the constraints read again
+CTS_DB = $(RESULTS)/4_cts.odb
+CTS_INPUTS = $(PLACE_DB) flow/cts_post.tcl flow/config.mk constraints/flow.sdc constraints/func.sdc tools/tools.mk
+
+$(STAMP_DIR)/cts.key: FORCE $(PLACE_DB)
+	$(call write_key,$(CTS_INPUTS),$(FLOW_THREADS))
+
+$(CTS_DB): $(STAMP_DIR)/cts.key
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	$(call write_def,$(CTS_DB),$(RESULTS)/4_cts.def)
+
+cts: $(CTS_DB)
+
+# global route, judged for overflow before detailed routing starts
+GRT_DB = $(RESULTS)/5_1_grt.odb
+GRT_INPUTS = $(CTS_DB) flow/config.mk tools/tools.mk
+
+$(STAMP_DIR)/grt.key: FORCE $(CTS_DB)
+	$(call write_key,$(GRT_INPUTS),$(FLOW_THREADS))
+
+$(GRT_DB): $(STAMP_DIR)/grt.key
+	$(ORFS) clean_route
+	$(ORFS) do-grt
+
+# detailed routing waits for a global route without overflow
+GRT_JUDGED = $(STAMP_DIR)/grt.judged
+
+$(GRT_JUDGED): $(GRT_DB)
+	python3 flow/check_flow.py overflow $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base/congestion_post_recover_power.rpt
+	touch $@
+
+grt: $(GRT_JUDGED)
+
+# detailed route and fill
+ROUTE_DB = $(RESULTS)/5_route.odb
+
+$(ROUTE_DB): $(GRT_JUDGED)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(ROUTE_DB),$(RESULTS)/5_route.def)
+
+route: $(ROUTE_DB)
+
+# final reports, netlist, parasitics and GDS
+FINAL_DB = $(RESULTS)/6_final.odb
+
+$(FINAL_DB): $(ROUTE_DB)
+	$(ORFS) do-finish do-gds
+
+final: $(FINAL_DB)
+
+# timing, constraint coverage and supplies of a saved stage, read by flow/check_flow.py
+STAGE_DIR = $(FLOW_DIR)/stage
+
+$(STAGE_DIR)/%/summary.tsv: $(RESULTS)/%.odb
+	rm -rf $(STAGE_DIR)/$*
+	mkdir -p $(STAGE_DIR)
+	REPORT_STAGE=$* REPORT_DIR=$(STAGE_DIR)/$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=report_$* > $(STAGE_DIR)/$*.log 2>&1 || { tail -20 $(STAGE_DIR)/$*.log; exit 1; }
+
+report-%: $(STAGE_DIR)/%/summary.tsv
+	cat $<
+
+# sign-off's early check of the constraints and taps on the placed layout
+early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(RESULTS)/3_place.def --out $(FLOW_DIR)/early
+
+# the netlist of a stage, by default the placed one, proved equal to the rtl
+EQUIV_STAGE ?= 3_place
+
+$(RESULTS)/%.v: $(RESULTS)/%.odb flow/write_netlist.tcl
+	$(call write_netlist,$<,$@)
+
+equiv: $(RESULTS)/$(EQUIV_STAGE).v
+	$(call check_equivalence,$<)
+
+# placed layout with the unit groups in colour
+picture: $(PLACE_DB) flow/picture.tcl
+	PICTURE_LEFS="$(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
+	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(FLOW_DIR)/place.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	test -s $(FLOW_DIR)/place.png
+
+# the flow's gates for CI, through placement
+ci-flow: check-floorplan early equiv $(STAGE_DIR)/3_place/summary.tsv
+	python3 flow/check_flow.py constraints $(FLOW_DIR)/logs/sky130hd/$(DESIGN_TOP)/base/*.log
+	python3 flow/check_flow.py stage $(STAGE_DIR)/3_place --key $(DESIGN_TOP):flow_placed_setup
+
+check-floorplan: $(PLACE_DB)
+	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))

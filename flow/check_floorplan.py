@@ -1,0 +1,449 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import re
+import sys
+
+CHANNEL_MIN = 60.0
+BAND_MARGIN = 60.0
+CHAIN_COUNT = 16
+CHAIN_CLOCKS = ("clk", "pclk")
+PCLK_CHAINS = (15,)
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+CORNER = {"R0": "SW", "MY": "SE", "MX": "NW", "R180": "NE"}
+APB_ORDER = (["pclk", "presetn"] + [f"paddr[{i}]" for i in range(12)] + ["psel", "penable", "pwrite"]
+             + [f"pwdata[{i}]" for i in range(32)] + [f"prdata[{i}]" for i in range(32)] + ["pready", "pslverr", "irq"])
+
+
+class Failure(Exception):
+    pass
+
+
+def statements(text, section):
+    found = re.search(rf"^{section}\s+(\d+)\s*;(.*?)^END {section}\s*$", text, re.S | re.M)
+    if not found:
+        raise Failure(f"no {section} section")
+    body = found.group(2).strip()
+    items = [item.strip() for item in re.split(r";\s*\n", body) if item.strip()]
+    if body and not body.rstrip().endswith(";"):
+        raise Failure(f"{section} does not end in ';'")
+    items = [item.rstrip(";").strip() for item in items]
+    if len(items) != int(found.group(1)):
+        raise Failure(f"{section} declares {found.group(1)} entries and holds {len(items)}")
+    return items
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not units:
+        raise Failure(f"{path}: no UNITS")
+    scale = float(units.group(1))
+    area = re.search(r"^DIEAREA\s+(.*?);", text, re.M)
+    if not area:
+        raise Failure(f"{path}: no DIEAREA")
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+
+    components = {}
+    for item in statements(text, "COMPONENTS"):
+        found = re.match(r"-\s+(\S+)\s+(\S+)(.*)$", item, re.S)
+        if not found:
+            raise Failure(f"{path}: unread component '{item[:80]}'")
+        name, master, rest = plain(found.group(1)), found.group(2), found.group(3)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        entry = {"master": master, "placed": bool(place)}
+        if place:
+            entry.update(status=place.group(1), x=int(place.group(2)) / scale, y=int(place.group(3)) / scale,
+                         orient=place.group(4))
+        elif re.search(r"\b(PLACED|FIXED|FIRM|COVER)\b", rest):
+            raise Failure(f"{path}: unread placement of {name}")
+        components[name] = entry
+
+    pins = {}
+    for item in statements(text, "PINS"):
+        found = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)$", item, re.S)
+        if not found:
+            raise Failure(f"{path}: unread pin '{item[:80]}'")
+        name, net, rest = plain(found.group(1)), plain(found.group(2)), found.group(3)
+        boxes = []
+        ports = re.split(r"\+\s+PORT\b", rest)
+        for port in ports[1:] if len(ports) > 1 else ports:
+            shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            places = re.findall(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+            if len(places) != 1 or not shapes:
+                raise Failure(f"{path}: a port of pin {name} has {len(shapes)} shapes and {len(places)} places")
+            px, py, orient = places[0]
+            if orient != "N":
+                raise Failure(f"{path}: pin {name} is turned {orient}")
+            for layer, x0, y0, x1, y1 in shapes:
+                boxes.append((layer, (int(px) + int(x0)) / scale, (int(py) + int(y0)) / scale,
+                              (int(px) + int(x1)) / scale, (int(py) + int(y1)) / scale))
+        pins[name] = {"net": net, "special": "+ SPECIAL" in rest, "boxes": boxes}
+
+    nets = {}
+    for item in statements(text, "NETS"):
+        found = re.match(r"-\s+(\S+)(.*)$", item, re.S)
+        if not found:
+            raise Failure(f"{path}: unread net '{item[:80]}'")
+        name, rest = plain(found.group(1)), found.group(2)
+        head = rest.split("+", 1)[0]
+        connections = [(plain(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+        nets[name] = {"connections": connections, "layers": layers}
+
+    special_layers = set()
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)\s+\d+", special.group(1)))
+    return {"points": points, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers}
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", found.group(2))
+            kind = re.search(r"CLASS\s+([A-Z]+)(?:\s+([A-Z_]+))?", found.group(2))
+            if size:
+                sizes[found.group(1)] = (float(size.group(1)), float(size.group(2)),
+                                         " ".join(k for k in kind.groups() if k) if kind else "")
+    return sizes
+
+
+def read_settings(path):
+    values = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            values[found.group(1)] = found.group(2)
+    return values
+
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def on_segment(x, y, first, second):
+    (x0, y0), (x1, y1) = first, second
+    return min(x0, x1) - 1e-6 <= x <= max(x0, x1) + 1e-6 and min(y0, y1) - 1e-6 <= y <= max(y0, y1) + 1e-6 \
+        and abs((x1 - x0) * (y - y0) - (y1 - y0) * (x - x0)) < 1e-6
+
+
+def inside(points, x, y):
+    edges = list(zip(points, points[1:] + points[:1]))
+    if any(on_segment(x, y, a, b) for a, b in edges):
+        return True
+    crossings = 0
+    for (x0, y0), (x1, y1) in edges:
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def rect_inside(points, rect):
+    x0, y0, x1, y1 = rect
+    if not all(inside(points, x, y) for x, y in ((x0, y0), (x1, y0), (x1, y1), (x0, y1), ((x0 + x1) / 2, (y0 + y1) / 2))):
+        return False
+    for px, py in points:
+        if x0 + 1e-6 < px < x1 - 1e-6 and y0 + 1e-6 < py < y1 - 1e-6:
+            return False
+    return True
+
+
+def overlap(first, second):
+    return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def distance(first, second):
+    dx = max(second[0] - first[2], first[0] - second[2], 0.0)
+    dy = max(second[1] - first[3], first[1] - second[3], 0.0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def die_edges(points):
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    named = []
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if y0 == y1:
+            name = "S" if y0 == min(ys) else "N" if y0 == max(ys) else "notch_top"
+        else:
+            name = "W" if x0 == min(xs) else "E" if x0 == max(xs) else "notch_side"
+        named.append((name, (x0, y0), (x1, y1)))
+    return named
+
+
+def pin_edge(edges, box):
+    _, x0, y0, x1, y1 = box
+    for name, first, second in edges:
+        if first[1] == second[1]:
+            touches = abs(y0 - first[1]) < 1e-6 or abs(y1 - first[1]) < 1e-6
+            along = min(first[0], second[0]) <= x0 and x1 <= max(first[0], second[0])
+        else:
+            touches = abs(x0 - first[0]) < 1e-6 or abs(x1 - first[0]) < 1e-6
+            along = min(first[1], second[1]) <= y0 and y1 <= max(first[1], second[1])
+        if touches and along:
+            if first[1] == second[1]:
+                return name, ((x0 + x1) / 2, first[1])
+            return name, (first[0], (y0 + y1) / 2)
+    return None, (None, None)
+
+
+def macro_rect(component, sizes):
+    width, height, _ = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_utilization(design, plan, sizes, target, tolerance, report):
+    cells = 0.0
+    macros = 0.0
+    for name, component in design["components"].items():
+        if component["master"] not in sizes:
+            raise Failure(f"no size for {component['master']}")
+        width, height, kind = sizes[component["master"]]
+        if kind.startswith("BLOCK"):
+            macros += width * height
+        elif "decap" in component["master"] or "__fill_" in component["master"]:
+            continue
+        else:
+            cells += width * height
+    core = polygon_area(plan["core_polygon"])
+    utilization = 100 * cells / (core - macros)
+    report(f"utilization {utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells and taps over {(core - macros) / 1e6:.4f} mm2)",
+           abs(utilization - target) <= tolerance)
+
+
+def check_macros(design, plan, sizes, report):
+    core = plan["core_polygon"]
+    xs = [p[0] for p in core]
+    ys = [p[1] for p in core]
+    core_top = max(ys)
+    band_top = core_top - plan["strip_um"] - BAND_MARGIN
+    planned = {m["instance"]: m for m in plan["macros"]}
+    placed = {name: c for name, c in design["components"].items() if sizes[c["master"]][2].startswith("BLOCK")}
+    report(f"{len(placed)} macros, {len(planned)} planned", set(placed) == set(planned))
+    rects = {}
+    for name in sorted(placed):
+        component = placed[name]
+        if not component["placed"] or component["status"] not in ("FIXED", "FIRM"):
+            report(f"{name} is not fixed in place", False)
+            continue
+        rect = macro_rect(component, sizes)
+        rects[name] = rect
+        report(f"{name} lies inside the core", rect_inside(core, rect))
+        want_place = planned.get(name, {})
+        report(f"{name} at ({rect[0]:.3f}, {rect[1]:.3f}) where the floorplan put it",
+               abs(want_place.get("x", -1.0) - rect[0]) < 0.001 and abs(want_place.get("y", -1.0) - rect[1]) < 0.001)
+        orient = DEF_ORIENT.get(component["orient"], component["orient"])
+        want = planned.get(name, {}).get("orient")
+        report(f"{name} turned {orient}, port 0 at {CORNER.get(orient, '?')}, planned {want}", orient == want)
+        for zone in plan["corner_zones"]:
+            report(f"{name} keeps out of the notch corner zone", not overlap(rect, zone))
+        report(f"{name} keeps out of the north band", rect[3] <= band_top + 1e-6)
+    names = sorted(rects)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            gap = distance(rects[first], rects[second])
+            if gap < 3 * CHANNEL_MIN:
+                report(f"channel of {gap:.1f} um between {first} and {second}", gap >= CHANNEL_MIN)
+    corner_x, corner_y = plan["core_polygon"][-1]
+    for name, rect in rects.items():
+        west = rect[0] - (corner_x if rect[1] < corner_y else min(xs))
+        south = rect[1] - (corner_y if rect[0] < corner_x else min(ys))
+        for side, gap in (("W", west), ("S", south), ("E", max(xs) - rect[2]), ("N", core_top - rect[3])):
+            if abs(gap) > 1e-6:
+                report(f"{name} leaves {gap:.1f} um to the core edge on its {side} side", gap >= CHANNEL_MIN)
+    return rects
+
+
+def check_pins(design, plan, settings, rects, report):
+    edges = die_edges(design["points"])
+    report("die outline as planned", [tuple(p) for p in design["points"]] == [tuple(p) for p in plan["die_polygon"]]
+           or sorted(map(tuple, design["points"])) == sorted(map(tuple, plan["die_polygon"])))
+    planned = {p["port"]: p for p in plan["pins"]}
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    report(f"{len(signal_pins)} signal pins, {len(planned)} planned", set(signal_pins) == set(planned))
+    corner_x, corner_y = plan["notch"]
+    zone_length = plan["corner_zone_length_um"]
+    east_macros = [r for r in rects.values() if abs(r[2] - max(x for x, y in plan["core_polygon"])) < 1e-6]
+    places = {}
+    for name, pin in sorted(signal_pins.items()):
+        if len(pin["boxes"]) != 1:
+            report(f"pin {name} has {len(pin['boxes'])} shapes", False)
+            continue
+        box = pin["boxes"][0]
+        layer = box[0]
+        edge, (x, y) = pin_edge(edges, box)
+        if edge is None:
+            report(f"pin {name} lies on no edge of the die", False)
+            continue
+        places[name] = x, y
+        if layer not in ("met2", "met3"):
+            report(f"pin {name} on {layer}", False)
+        if name.startswith("adc_") or name in ("clk", "rst_n"):
+            near = (edge == "notch_side" and corner_y - zone_length <= y <= corner_y) or \
+                   (edge == "notch_top" and corner_x - zone_length <= x <= corner_x)
+            report(f"pin {name} on a notch edge near the corner", near)
+        elif name.startswith("cap_"):
+            free = not any(r[1] - 1e-6 <= y <= r[3] + 1e-6 for r in east_macros)
+            report(f"pin {name} on the east edge at a channel", edge == "E" and free)
+        elif name in APB_ORDER:
+            report(f"pin {name} on the north edge", edge == "N")
+        elif name.startswith("scan_"):
+            report(f"pin {name} on the south edge east of the notch", edge == "S" and x > corner_x)
+        else:
+            report(f"pin {name} has no stated edge", False)
+        want = planned.get(name)
+        if want:
+            report(f"pin {name} where the floorplan put it",
+                   want["edge"] == edge and abs(want["x"] - x) < 0.01 and abs(want["y"] - y) < 0.01)
+    order = [places[name][0] for name in APB_ORDER if name in places]
+    report("apb and interrupt pins in their fixed order", len(order) == len(APB_ORDER) and order == sorted(order))
+
+    layers = SIGNAL_LAYERS
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    report(f"signal routing layers {low} to {high}", low in layers and high in layers and
+           layers.index(low) <= layers.index(high) <= layers.index("met4"))
+    routed = set()
+    for net in design["nets"].values():
+        routed |= net["layers"]
+    report(f"signal wires only on met1 to met4 ({', '.join(sorted(routed)) or 'none yet'})", routed <= set(layers))
+
+
+def driven_loads(design, net_name, depth=0, inverted=False):
+    # the pins that a net reaches through buffers and pairs of inverters
+    loads = []
+    for instance, pin in design["nets"].get(net_name, {"connections": []})["connections"]:
+        if instance == "PIN":
+            loads.append(("PIN", pin, inverted))
+            continue
+        master = design["components"][instance]["master"]
+        kind = re.match(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|inv|bufinv|clkinv)_", master)
+        if kind and pin == "A" and depth < 64:
+            output = design["pin_net"].get((instance, "Y" if "inv" in kind.group(1) else "X"))
+            if output:
+                loads += driven_loads(design, output, depth + 1, inverted != ("inv" in kind.group(1)))
+        else:
+            loads.append((instance, pin, inverted))
+    return loads
+
+
+def clock_source(design, net_name, depth=0):
+    # the clock port that drives a net, through buffers, inverters and clock gates
+    for instance, pin in design["nets"].get(net_name, {"connections": []})["connections"]:
+        if instance == "PIN":
+            if design["pins"].get(pin, {}).get("net") == net_name:
+                return pin
+            continue
+        master = design["components"][instance]["master"]
+        if pin == "GCLK" and depth < 64:
+            return clock_source(design, design["pin_net"].get((instance, "CLK")), depth + 1)
+        if pin in ("X", "Y") and re.match(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|bufinv|clkinv)_", master) and depth < 64:
+            return clock_source(design, design["pin_net"].get((instance, "A")), depth + 1)
+    return None
+
+
+def check_scan(design, settings, report):
+    design["pin_net"] = {}
+    for name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance != "PIN":
+                design["pin_net"][(instance, pin)] = name
+    flops = {name for name, c in design["components"].items() if re.match(r"sky130_fd_sc_hd__se?df", c["master"])}
+    plain = [name for name, c in design["components"].items() if re.match(r"sky130_fd_sc_hd__e?df", c["master"])]
+    report(f"{len(flops)} scan flip-flops, {len(plain)} plain ones", len(flops) > 0 and not plain)
+
+    enable = design["pins"].get("scan_en", {}).get("net")
+    enabled = {i for i, p, inverted in driven_loads(design, enable) if p == "SCE" and i in flops and not inverted} if enable else set()
+    report(f"{len(enabled)} of {len(flops)} scan flip-flops take SCE from scan_en", enabled == flops)
+
+    patterns = settings.get("SCAN_SYNC_STAGES", "").split()
+    chained = {}
+    for chain in range(CHAIN_COUNT):
+        port = f"scan_in[{chain}]"
+        net = design["pins"].get(port, {}).get("net")
+        order = []
+        ended = None
+        while net is not None and len(order) <= len(flops):
+            loads = driven_loads(design, net)
+            scan_loads = [i for i, p, inverted in loads if p == "SCD" and not inverted]
+            outputs = [p for i, p, inverted in loads if i == "PIN" and p.startswith("scan_out") and not inverted]
+            if outputs:
+                ended = outputs[0]
+            if len(scan_loads) != 1 or ended:
+                if len(scan_loads) > 1:
+                    report(f"chain {chain} forks after {len(order)} flip-flops", False)
+                break
+            flop = scan_loads[0]
+            order.append(flop)
+            net = design["pin_net"].get((flop, "Q"))
+        for flop in order:
+            if flop in chained:
+                report(f"{flop} sits in chains {chained[flop]} and {chain}", False)
+            chained[flop] = chain
+        report(f"chain {chain} runs from {port} through {len(order)} flip-flops to {ended}",
+               ended == f"scan_out[{chain}]" and len(order) > 0)
+        clocks = {clock_source(design, design["pin_net"].get((flop, "CLK"))) for flop in order}
+        expected = "pclk" if chain in PCLK_CHAINS else "clk"
+        report(f"chain {chain} runs on {', '.join(sorted(str(c) for c in clocks))}, on {expected} alone by plan",
+               len(clocks) == 1 and clocks <= set(CHAIN_CLOCKS) and (chain in PCLK_CHAINS) == (clocks == {"pclk"}))
+        if order:
+            last = order[-1]
+            report(f"chain {chain} ends on {last}, no synchronizer's first stage",
+                   not any(fnmatch.fnmatchcase(last, pattern) for pattern in patterns))
+    missing = flops - set(chained)
+    report(f"{len(chained)} of {len(flops)} scan flip-flops on the {CHAIN_COUNT} chains", not missing)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan and scan rules of the placed design")
+    parser.add_argument("--settings", required=True, help="floorplan.json from the floorplan script")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan, for utilization")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--verbose", action="store_true", help="print the items that pass too")
+    args = parser.parse_args()
+
+    failures = []
+    passes = [0]
+
+    def report(text, ok):
+        if ok:
+            passes[0] += 1
+            if args.verbose:
+                print(f"pass {text}")
+        else:
+            failures.append(text)
+            print(f"FAIL {text}")
+
+    try:
+        plan = json.load(open(args.settings))
+        settings = read_settings(args.config)
+        sizes = read_sizes(args.lef)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        check_utilization(floorplan, plan, sizes, args.utilization, args.tolerance, report)
+        rects = check_macros(placed, plan, sizes, report)
+        check_pins(placed, plan, settings, rects, report)
+        check_scan(placed, settings, report)
+    except (Failure, OSError, KeyError, ValueError) as error:
+        print(f"check_floorplan: {type(error).__name__}: {error}")
+        sys.exit(2)
+    print(f"{passes[0]} passed, {len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,680 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+MARGIN_X = 42 * SITE_WIDTH
+MARGIN_Y = 7 * ROW_HEIGHT
+
+ASPECT = 1.5
+NOTCH_SHARE = 0.2
+CHANNEL_MIN = 60.0
+BAND_MARGIN = 60.0
+HISTORY_CROSS = 60.0
+CORNER_ZONE_DEPTH = 100.0
+CORNER_ZONE_LENGTH = 200.0
+
+# sram rows route when the top edge lies 0.8 um above a multiple of 6.9 um
+SRAM_GRID = 6.9
+SRAM_GRID_OFFSET = 0.8
+SRAM_GRID_TOLERANCE = 0.1
+
+BUS_GROUPS = 8
+BUS_GRID = 10.0
+BUS_CLEARANCE = 6.0
+
+PORT0_WEST_SPAN = 190.0
+PIN_LENGTH = 1.0
+
+HISTORY_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+STORE_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+SCAN_FLOP = re.compile(r"^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$")
+
+# port-0 corner of each orientation
+CORNER = {"R0": "SW", "MY": "SE", "MX": "NW", "R180": "NE"}
+
+
+def snap(value, pitch):
+    return round(round(value / pitch) * pitch, 3)
+
+
+def snap_down(value, pitch):
+    return round(math.floor(value / pitch + 1e-9) * pitch, 3)
+
+
+def snap_up(value, pitch):
+    return round(math.ceil(value / pitch - 1e-9) * pitch, 3)
+
+
+def read_macro(path):
+    text = open(path).read()
+    name = re.search(r"^\s*MACRO\s+(\S+)", text, re.M).group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
+    pins = {}
+    for match in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", text, re.S):
+        body = match.group(2)
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        rects = [tuple(map(float, r)) for r in
+                 re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+        pins[match.group(1)] = rects
+    return {"name": name, "width": width, "height": height, "pins": pins}
+
+
+def pin_edge(rect, width, height):
+    x0, y0, x1, y1 = rect
+    if y0 <= 0.0:
+        return "S"
+    if y1 >= height:
+        return "N"
+    if x0 <= 0.0:
+        return "W"
+    if x1 >= width:
+        return "E"
+    return None
+
+
+def macro_edges(macro):
+    port0 = re.compile(r"^(clk|csb|web|wmask|addr|din|dout)0\b")
+    edges = set()
+    problems = []
+    for name, rects in macro["pins"].items():
+        for rect in rects:
+            edge = pin_edge(rect, macro["width"], macro["height"])
+            if edge is None:
+                problems.append(f"{macro['name']} pin {name} lies off the edges")
+                continue
+            edges.add(edge)
+            if port0.match(name):
+                if edge == "W" and rect[3] > PORT0_WEST_SPAN:
+                    problems.append(f"{macro['name']} pin {name} lies above the lower {PORT0_WEST_SPAN} um of the west edge")
+                elif edge not in ("S", "W"):
+                    problems.append(f"{macro['name']} port-0 pin {name} lies on the {edge} edge")
+    return sorted(edges), problems
+
+
+def liberty_areas(path):
+    areas = {}
+    cell = None
+    for line in open(path):
+        found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if found:
+            cell = found.group(1)
+            continue
+        found = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if found and cell and cell not in areas:
+            areas[cell] = float(found.group(1))
+    return areas
+
+
+def cell_area_from_stat(stat_path, liberty_path, macro_names):
+    areas = liberty_areas(liberty_path)
+    total = 0.0
+    flops = 0
+    for line in open(stat_path):
+        found = re.match(r"\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
+        if not found:
+            continue
+        count, area, master = int(found.group(1)), float(found.group(2)), found.group(3)
+        if master in macro_names or master == "cells":
+            continue
+        if master not in areas:
+            sys.exit(f"floorplan: {master} of {stat_path} is not in {liberty_path}")
+        scan = SCAN_FLOP.match(master)
+        if scan:
+            swapped = scan.group(1) + "s" + scan.group(2)
+            if swapped not in areas:
+                sys.exit(f"floorplan: no scan twin {swapped} in {liberty_path}")
+            area = count * areas[swapped]
+            flops += count
+        total += area
+    if total <= 0.0:
+        sys.exit(f"floorplan: no cells read from {stat_path}")
+    return total, flops
+
+
+class Floorplan:
+    def __init__(self, history, store, cell_area, utilization, revision_utilization, tap_share):
+        self.history = history
+        self.store = store
+        self.cell_area = cell_area
+        self.utilization = utilization
+        self.revision_utilization = revision_utilization
+        self.tap_share = tap_share
+        self.macro_area = 8 * history["width"] * history["height"] + 6 * store["width"] * store["height"]
+        self.free_target = cell_area / (utilization - tap_share)
+        self.history_block_width = 2 * history["width"] + HISTORY_CROSS
+
+    def strip_height(self, free_area, core_width):
+        revision_free = self.cell_area / (self.revision_utilization - self.tap_share)
+        return (free_area - revision_free) / core_width
+
+    def sram_top(self, top, below=True):
+        steps = (top - SRAM_GRID_OFFSET) / SRAM_GRID
+        steps = math.floor(steps + 1e-9) if below else round(steps)
+        return round(steps * SRAM_GRID + SRAM_GRID_OFFSET, 3)
+
+    def outline(self, height):
+        free_area = self.free_target
+        for _ in range(4):
+            free_area = self.geometry(height, free_area)
+            if free_area is None:
+                return 0.0
+        return free_area
+
+    def geometry(self, height, free_estimate):
+        self.height = height
+        self.width = snap_up(ASPECT * height, SITE_WIDTH)
+        self.core_left = MARGIN_X
+        self.core_bottom = MARGIN_Y
+        self.core_right = round(self.width - MARGIN_X, 3)
+        self.core_top = round(self.height - MARGIN_Y, 3)
+        self.strip = self.strip_height(free_estimate, self.core_right - self.core_left)
+        self.band = self.strip + BAND_MARGIN
+        self.macro_top = self.core_top - self.band
+
+        # the west history block sets the notch height, one channel below it
+        self.history_upper_top = self.sram_top(self.macro_top)
+        upper_bottom = self.history_upper_top - self.history["height"]
+        self.history_lower_top = self.sram_top(upper_bottom - HISTORY_CROSS)
+        lower_bottom = self.history_lower_top - self.history["height"]
+        self.notch_height = snap_down(lower_bottom - CHANNEL_MIN - MARGIN_Y, ROW_HEIGHT)
+        if self.notch_height <= 0.0:
+            return None
+        self.notch_width = snap(NOTCH_SHARE * self.width * self.height / self.notch_height, SITE_WIDTH)
+        self.corner_x = round(self.notch_width + MARGIN_X, 3)
+        self.corner_y = round(self.notch_height + MARGIN_Y, 3)
+        self.core_area = ((self.core_right - self.core_left) * (self.core_top - self.core_bottom)
+                          - (self.corner_x - self.core_left) * (self.corner_y - self.core_bottom))
+        self.free_area = self.core_area - self.macro_area
+        return self.free_area
+
+    def size(self):
+        rows = int(1000.0 / ROW_HEIGHT)
+        while self.outline(rows * ROW_HEIGHT) < self.free_target:
+            rows += 1
+            if rows * ROW_HEIGHT > 10000.0:
+                sys.exit("floorplan: no outline up to 10 mm holds the cells")
+        self.outline(round(rows * ROW_HEIGHT, 3))
+
+    def place(self):
+        macros = []
+        history = self.history
+        store = self.store
+
+        def add(name, master, x, y, orient):
+            macros.append({"instance": name, "master": master["name"], "x": round(x, 3), "y": round(y, 3),
+                           "width": master["width"], "height": master["height"], "orient": orient,
+                           "corner": CORNER[orient]})
+
+        # store column on the east edge, two facing pairs
+        column_x = round(self.core_right - store["width"], 3)
+        channel = (self.macro_top - self.core_bottom - 4 * store["height"]) / 3
+        bottom = self.core_bottom
+        upper_bottom = round(self.sram_top(bottom + 2 * store["height"] + channel, below=False) - store["height"], 3)
+        top_bottom = round(self.sram_top(self.macro_top) - store["height"], 3)
+        pair_channel = upper_bottom - bottom - store["height"]
+        next_bottom = round(self.sram_top(top_bottom - pair_channel, below=False) - store["height"], 3)
+        add("u_store0.u_sram", store, column_x, bottom, "MX")
+        add("u_store1.u_sram", store, column_x, upper_bottom, "R0")
+        add("u_store2.u_sram", store, column_x, next_bottom, "MX")
+        add("u_store3.u_sram", store, column_x, top_bottom, "R0")
+
+        # facing pair on the south edge, port-0 corners toward the column
+        south_x = snap_down(column_x - self.east_channel() - store["width"], SITE_WIDTH)
+        add("u_store4.u_sram", store, south_x, bottom, "R180")
+        add("u_store5.u_sram", store, south_x, upper_bottom, "MY")
+
+        # history blocks, port-0 corners toward the cross channel
+        upper = round(self.history_upper_top - history["height"], 3)
+        lower = round(self.history_lower_top - history["height"], 3)
+        for parity, left in enumerate((self.core_left, self.history_east_x(column_x))):
+            right = snap_up(left + history["width"] + HISTORY_CROSS, SITE_WIDTH)
+            names = [f"u_hist{parity + 2 * slot}.u_sram" for slot in range(4)]
+            add(names[0], history, left, lower, "R180")
+            add(names[1], history, right, lower, "MX")
+            add(names[2], history, left, upper, "MY")
+            add(names[3], history, right, upper, "R0")
+        self.macros = macros
+
+    def east_channel(self):
+        room = self.core_right - self.corner_x - 2 * self.store["width"]
+        return max(CHANNEL_MIN, min(2 * CHANNEL_MIN, room / 3))
+
+    def history_east_x(self, column_x):
+        west_right = self.core_left + self.history_block_width
+        least = west_right + CHANNEL_MIN
+        lower_bottom = self.history_lower_top - self.history["height"]
+        if lower_bottom < self.corner_y + CORNER_ZONE_DEPTH:
+            least = max(least, self.corner_x)
+        most = column_x - CHANNEL_MIN - self.history_block_width
+        gap = (most - least) / 3
+        return snap_up(least + max(gap, 0.0) * 2, SITE_WIDTH)
+
+    def die_polygon(self):
+        return [(self.notch_width, 0.0), (self.width, 0.0), (self.width, self.height), (0.0, self.height),
+                (0.0, self.notch_height), (self.notch_width, self.notch_height)]
+
+    def core_polygon(self):
+        return [(self.corner_x, self.core_bottom), (self.core_right, self.core_bottom),
+                (self.core_right, self.core_top), (self.core_left, self.core_top),
+                (self.core_left, self.corner_y), (self.corner_x, self.corner_y)]
+
+    def corner_zones(self):
+        # one zone along each inner edge of the notch, not the square beyond the corner
+        depth, length = CORNER_ZONE_DEPTH, CORNER_ZONE_LENGTH
+        return [(self.corner_x - length, self.corner_y, self.corner_x, self.corner_y + depth),
+                (self.corner_x, self.corner_y - length, self.corner_x + depth, self.corner_y)]
+
+
+def boxes_overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def box(macro):
+    return (macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"])
+
+
+def inside_core(plan, rect):
+    x0, y0, x1, y1 = rect
+    if x0 < plan.core_left - 1e-6 or y0 < plan.core_bottom - 1e-6:
+        return False
+    if x1 > plan.core_right + 1e-6 or y1 > plan.core_top + 1e-6:
+        return False
+    return not boxes_overlap(rect, (plan.core_left, plan.core_bottom, plan.corner_x, plan.corner_y))
+
+
+def gap(first, second):
+    dx = max(second[0] - first[2], first[0] - second[2], 0.0)
+    dy = max(second[1] - first[3], first[1] - second[3], 0.0)
+    if dx > 0 and dy > 0:
+        return math.hypot(dx, dy)
+    return max(dx, dy)
+
+
+def edge_gaps(plan, rect):
+    x0, y0, x1, y1 = rect
+    west = x0 - plan.core_left
+    if y0 < plan.corner_y:
+        west = x0 - plan.corner_x
+    south = y0 - plan.core_bottom
+    if x0 < plan.corner_x:
+        south = y0 - plan.corner_y
+    return {"W": west, "S": south, "E": plan.core_right - x1, "N": plan.core_top - y1}
+
+
+def rules(plan, edges):
+    problems = []
+    rects = {m["instance"]: box(m) for m in plan.macros}
+    for macro in plan.macros:
+        rect = rects[macro["instance"]]
+        name = macro["instance"]
+        if not inside_core(plan, rect):
+            problems.append(f"{name} lies outside the core")
+        for zone in plan.corner_zones():
+            if boxes_overlap(rect, zone):
+                problems.append(f"{name} enters the zone at the notch corner")
+        if rect[3] > plan.macro_top + 1e-6:
+            problems.append(f"{name} enters the north band")
+        offset = (rect[3] - SRAM_GRID_OFFSET) % SRAM_GRID
+        offset = min(offset, SRAM_GRID - offset)
+        if offset > SRAM_GRID_TOLERANCE:
+            problems.append(f"{name} top edge {rect[3]:.2f} is {offset:.2f} um off the sram grid")
+        for side, distance in edge_gaps(plan, rect).items():
+            if -1e-6 < distance < 1e-6:
+                continue
+            if distance < CHANNEL_MIN and side in edges[macro["master"]]:
+                problems.append(f"{name} leaves {distance:.1f} um to the core edge on its {side} side")
+    names = sorted(rects)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            distance = gap(rects[first], rects[second])
+            if boxes_overlap(rects[first], rects[second]):
+                problems.append(f"{first} overlaps {second}")
+            elif distance < CHANNEL_MIN - 1e-6:
+                problems.append(f"{first} and {second} leave a channel of {distance:.1f} um")
+    ratio = plan.width / plan.height
+    if abs(ratio - ASPECT) > 0.05:
+        problems.append(f"outline ratio {ratio:.3f} is not about {ASPECT}")
+    share = plan.notch_width * plan.notch_height / (plan.width * plan.height)
+    if abs(share - NOTCH_SHARE) > 0.02:
+        problems.append(f"notch takes {share:.3f} of the box")
+    return problems
+
+
+def channel_mouths(plan):
+    # the two outer ends of each history block's vertical cross channel
+    mouths = []
+    history = [m for m in plan.macros if m["master"] == HISTORY_MASTER]
+    for lower in (m for m in history if m["orient"] == "R180"):
+        upper = next(m for m in history if m["orient"] == "MY" and m["x"] == lower["x"])
+        right = next(m for m in history if m["orient"] == "MX" and m["y"] == lower["y"] and m["x"] > lower["x"])
+        left_x = lower["x"] + lower["width"]
+        right_x = right["x"]
+        depth = right_x - left_x
+        top = upper["y"] + upper["height"]
+        mouths.append((left_x, lower["y"], right_x, lower["y"] + depth))
+        mouths.append((left_x, top - depth, right_x, top))
+    return [tuple(round(v, 3) for v in m) for m in mouths]
+
+
+def bus_points(plan):
+    # the root at the notch corner, one point a unit group in the free regions between the srams
+    rect = {m["instance"].split(".")[0]: box(m) for m in plan.macros}
+    west = [rect[f"u_hist{i}"] for i in (0, 2, 4, 6)]
+    east = [rect[f"u_hist{i}"] for i in (1, 3, 5, 7)]
+    west_left, west_right = min(r[0] for r in west), max(r[2] for r in west)
+    east_left, east_right = min(r[0] for r in east), max(r[2] for r in east)
+    macro_top = max(r[3] for r in rect.values())
+    band_y = (macro_top + plan.core_top) / 2
+    bay_x = (plan.corner_x + rect["u_store4"][0]) / 2
+    column_channel_x = (rect["u_store4"][2] + rect["u_store0"][0]) / 2
+    column_x = (rect["u_store1"][0] + rect["u_store1"][2]) / 2
+
+    root = (plan.corner_x + BUS_GRID, plan.corner_y + BUS_GRID)
+    groups = [
+        (bay_x, plan.core_bottom + 0.25 * (plan.corner_y - plan.core_bottom)),
+        (column_channel_x, (rect["u_store4"][3] + rect["u_store5"][1]) / 2),
+        ((rect["u_store5"][0] + rect["u_store5"][2]) / 2, (rect["u_store5"][3] + east[0][1]) / 2),
+        (column_x, (rect["u_store1"][3] + rect["u_store2"][1]) / 2),
+        ((east_right + plan.core_right) / 2, band_y),
+        ((east_left + east_right) / 2, band_y),
+        ((west_left + west_right) / 2, band_y),
+        ((west_right + east_left) / 2, plan.corner_y + 0.65 * (macro_top - plan.corner_y)),
+    ]
+    return root, [(round(x, 2), round(y, 2)) for x, y in groups]
+
+
+def bus_tree(plan, root, groups):
+    # shortest rectilinear paths on a grid that leaves out the srams and the notch, joined into one tree
+    columns = int(plan.width / BUS_GRID) + 1
+    rows = int(plan.height / BUS_GRID) + 1
+    blocked = set()
+    for macro in plan.macros:
+        x0, y0, x1, y1 = box(macro)
+        for column in range(int((x0 - BUS_CLEARANCE) / BUS_GRID), int((x1 + BUS_CLEARANCE) / BUS_GRID) + 1):
+            for row in range(int((y0 - BUS_CLEARANCE) / BUS_GRID), int((y1 + BUS_CLEARANCE) / BUS_GRID) + 1):
+                blocked.add((column, row))
+
+    def free(cell):
+        x, y = (cell[0] + 0.5) * BUS_GRID, (cell[1] + 0.5) * BUS_GRID
+        return cell not in blocked and inside_core(plan, (x, y, x, y))
+
+    def cell_of(point):
+        return int(point[0] / BUS_GRID), int(point[1] / BUS_GRID)
+
+    start = cell_of(root)
+    parent = {start: None}
+    frontier = [start]
+    while frontier:
+        following = []
+        for column, row in frontier:
+            for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                cell = (column + step[0], row + step[1])
+                if 0 <= cell[0] < columns and 0 <= cell[1] < rows and cell not in parent and free(cell):
+                    parent[cell] = (column, row)
+                    following.append(cell)
+        frontier = following
+
+    problems = []
+    lengths = []
+    tree = set()
+    for index, point in enumerate(groups):
+        cell = cell_of(point)
+        if cell not in parent:
+            problems.append(f"bus point of group {index} at {point} lies outside the free area or is cut off")
+            lengths.append(None)
+            continue
+        length = 0
+        while cell is not None:
+            tree.add(cell)
+            cell = parent[cell]
+            length += 1
+        lengths.append(round((length - 1) * BUS_GRID, 1))
+    return lengths, round(max(len(tree) - 1, 0) * BUS_GRID, 1), problems
+
+
+def spread(count, pitch, center, low, high):
+    start = center - pitch * (count - 1) / 2
+    start = max(low, min(start, high - pitch * (count - 1)))
+    return [start + pitch * index for index in range(count)]
+
+
+def bits(name, width):
+    return [f"{name}[{index}]" for index in range(width)]
+
+
+def pins(plan):
+    placed = []
+    # met2 tracks sit at 0.23 + 0.46 k, met3 tracks at 0.34 + 0.68 k
+    vertical_pitch = 4 * 0.46
+    horizontal_pitch = 4 * 0.68
+
+    def on_track(value, pitch, offset):
+        return round(offset + round((value - offset) / pitch) * pitch, 3)
+
+    def row(names, edge, positions):
+        for name, position in zip(names, positions):
+            if edge in ("N", "S", "notch_top"):
+                x = on_track(position, 0.46, 0.23)
+                y = {"N": plan.height, "S": 0.0, "notch_top": plan.notch_height}[edge]
+                placed.append({"port": name, "edge": edge, "layer": "met2", "x": x, "y": y})
+            else:
+                y = on_track(position, 0.68, 0.34)
+                x = {"E": plan.width, "W": 0.0, "notch_side": plan.notch_width}[edge]
+                placed.append({"port": name, "edge": edge, "layer": "met3", "x": x, "y": y})
+
+    # converter and core clock at the notch corner, clock and reset nearest to it
+    corner_names = ["clk", "rst_n", "adc_valid"]
+    row(corner_names, "notch_side",
+        [plan.notch_height - 10.0 - horizontal_pitch * index for index in range(len(corner_names))])
+    row(list(reversed(bits("adc_q", 40))), "notch_side",
+        [plan.notch_height - 10.0 - horizontal_pitch * (index + len(corner_names) + 1) for index in range(40)])
+    row(list(reversed(bits("adc_i", 40))), "notch_top",
+        [plan.notch_width - 10.0 - vertical_pitch * index for index in range(40)])
+
+    # capture stream on the east edge, in the channel between the column's pairs
+    column = sorted((m for m in plan.macros if m["master"] == STORE_MASTER and m["x"] + m["width"] >= plan.core_right - 1e-6),
+                    key=lambda m: m["y"])
+    channel_low = column[1]["y"] + column[1]["height"]
+    channel_high = column[2]["y"]
+    stream = bits("cap_data", 32) + ["cap_valid", "cap_last", "cap_ready"]
+    row(stream, "E", spread(len(stream), 2 * 0.68, (channel_low + channel_high) / 2, channel_low + 5.0, channel_high - 5.0))
+
+    # apb and interrupt on the north edge, in a fixed order
+    apb = (["pclk", "presetn"] + bits("paddr", 12) + ["psel", "penable", "pwrite"] + bits("pwdata", 32)
+           + bits("prdata", 32) + ["pready", "pslverr", "irq"])
+    row(apb, "N", spread(len(apb), vertical_pitch, plan.width / 2, plan.core_left, plan.core_right))
+
+    # scan on the south edge, in the bay east of the notch
+    bay_low = plan.corner_x + CORNER_ZONE_DEPTH
+    bay_high = min(m["x"] for m in plan.macros if m["y"] <= plan.core_bottom + 1e-6)
+    scan = ["scan_en", "scan_mode"] + [name for index in range(16) for name in (f"scan_in[{index}]", f"scan_out[{index}]")]
+    row(scan, "S", spread(len(scan), vertical_pitch, (bay_low + bay_high) / 2, bay_low, bay_high))
+    return placed
+
+
+def pin_rules(plan, placed):
+    problems = []
+    strip_bottom = plan.height - MARGIN_Y - plan.strip
+    zone_high = plan.notch_height
+    zone_low = plan.notch_height - CORNER_ZONE_LENGTH
+    for pin in placed:
+        if pin["edge"] in ("E", "W") and pin["y"] > strip_bottom:
+            problems.append(f"pin {pin['port']} lies within the strip that the revision cedes")
+        if pin["edge"] == "notch_side" and not zone_low <= pin["y"] <= zone_high:
+            problems.append(f"pin {pin['port']} lies {plan.notch_height - pin['y']:.1f} um from the notch corner")
+        if pin["edge"] == "notch_top" and not plan.notch_width - CORNER_ZONE_LENGTH <= pin["x"] <= plan.notch_width:
+            problems.append(f"pin {pin['port']} lies {plan.notch_width - pin['x']:.1f} um from the notch corner")
+    seen = {}
+    for pin in placed:
+        key = (pin["edge"], pin["x"], pin["y"])
+        if key in seen:
+            problems.append(f"pins {seen[key]} and {pin['port']} share a place")
+        seen[key] = pin["port"]
+    return problems
+
+
+def coordinates(points):
+    return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+
+
+def write_outputs(plan, placed, mouths, bus, out, cell_area, flops):
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "floorplan.mk"), "w") as file:
+        file.write(f"export DIE_AREA = {coordinates(plan.die_polygon())}\n")
+        file.write(f"export CORE_AREA = {coordinates(plan.core_polygon())}\n")
+
+    with open(os.path.join(out, "macros.tcl"), "w") as file:
+        for macro in plan.macros:
+            file.write(f"place_macro -macro_name {{{macro['instance']}}} -location {{{macro['x']:.3f} {macro['y']:.3f}}}"
+                       f" -orientation {macro['orient']} -exact\n")
+
+    # pin shapes start at the edge and reach 1 um into the block
+    inward = {"N": (0.0, -1.0), "S": (0.0, 1.0), "notch_top": (0.0, 1.0),
+              "E": (-1.0, 0.0), "W": (1.0, 0.0), "notch_side": (1.0, 0.0)}
+    size = {"met2": "0.14 1.0", "met3": "1.0 0.3"}
+    with open(os.path.join(out, "pins.tcl"), "w") as file:
+        for pin in placed:
+            step_x, step_y = inward[pin["edge"]]
+            x = pin["x"] + PIN_LENGTH / 2 * step_x
+            y = pin["y"] + PIN_LENGTH / 2 * step_y
+            file.write(f"place_pin -pin_name {{{pin['port']}}} -layer {pin['layer']}"
+                       f" -location {{{x:.3f} {y:.3f}}} -pin_size {{{size[pin['layer']]}}}\n")
+
+    with open(os.path.join(out, "blockages.tcl"), "w") as file:
+        file.write("set block [ord::get_db_block]\n")
+        file.write("set units [$block getDbUnitsPerMicron]\n")
+        for x0, y0, x1, y1 in mouths:
+            file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
+                       f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
+            file.write("$blockage setSoft\n")
+
+    root, groups, lengths, tree_length = bus
+    with open(os.path.join(out, "bus_points.tcl"), "w") as file:
+        file.write(f"set bus_root {{{root[0]:.2f} {root[1]:.2f}}}\n")
+        file.write("set bus_groups {" + " ".join(f"{{{x:.2f} {y:.2f}}}" for x, y in groups) + "}\n")
+
+    summary = {
+        "cell_area_um2": round(cell_area, 1),
+        "flops": flops,
+        "tap_share": plan.tap_share,
+        "utilization": plan.utilization,
+        "revision_utilization": plan.revision_utilization,
+        "die": [plan.width, plan.height],
+        "notch": [plan.notch_width, plan.notch_height],
+        "die_polygon": plan.die_polygon(),
+        "core_polygon": plan.core_polygon(),
+        "core_area_um2": round(plan.core_area, 1),
+        "macro_area_um2": round(plan.macro_area, 1),
+        "free_area_um2": round(plan.free_area, 1),
+        "strip_um": round(plan.strip, 2),
+        "north_band_um": round(plan.band, 2),
+        "channel_min_um": CHANNEL_MIN,
+        "corner_zones": plan.corner_zones(),
+        "corner_zone_length_um": CORNER_ZONE_LENGTH,
+        "macros": plan.macros,
+        "macro_pin_edges": plan.edges,
+        "pins": placed,
+        "soft_blockages": mouths,
+        "bus_root": root,
+        "bus_groups": groups,
+        "bus_path_um": lengths,
+        "bus_tree_um": tree_length,
+    }
+    with open(os.path.join(out, "floorplan.json"), "w") as file:
+        json.dump(summary, file, indent=1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Upland-RX floorplan")
+    parser.add_argument("--history-lef", required=True)
+    parser.add_argument("--store-lef", required=True)
+    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 as placed, taps excluded")
+    parser.add_argument("--stat", help="synthesis cell report, read with --liberty in place of --cell-area")
+    parser.add_argument("--liberty", help="cell library whose scan flip-flop areas replace the plain ones")
+    parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--revision-utilization", type=float, default=57.0)
+    parser.add_argument("--tap-distance", type=float, default=14.0)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    history = read_macro(args.history_lef)
+    store = read_macro(args.store_lef)
+    if history["name"] != HISTORY_MASTER or store["name"] != STORE_MASTER:
+        sys.exit(f"floorplan: expected {HISTORY_MASTER} and {STORE_MASTER}, read {history['name']} and {store['name']}")
+
+    flops = None
+    if args.stat:
+        if not args.liberty:
+            sys.exit("floorplan: --stat needs --liberty")
+        cell_area, flops = cell_area_from_stat(args.stat, args.liberty, {HISTORY_MASTER, STORE_MASTER})
+    elif args.cell_area:
+        cell_area = args.cell_area
+    else:
+        sys.exit("floorplan: give --cell-area or --stat")
+
+    problems = []
+    edges = {}
+    for macro in (history, store):
+        macro_edge_list, macro_problems = macro_edges(macro)
+        edges[macro["name"]] = macro_edge_list
+        problems += macro_problems
+
+    # one tap of one site every two tap distances along each row
+    tap_share = SITE_WIDTH / (2 * args.tap_distance)
+
+    def build(area):
+        plan = Floorplan(history, store, area, args.utilization / 100, args.revision_utilization / 100, tap_share)
+        plan.edges = edges
+        plan.size()
+        plan.place()
+        found = rules(plan, edges)
+        placed = pins(plan)
+        found += pin_rules(plan, placed)
+        return plan, placed, found
+
+    plan, placed, found = build(cell_area)
+    problems += found
+    mouths = channel_mouths(plan)
+    root, groups = bus_points(plan)
+    lengths, tree_length, bus_problems = bus_tree(plan, root, groups)
+    problems += bus_problems
+
+    utilization = (cell_area + tap_share * plan.free_area) / plan.free_area
+    revision_free = plan.free_area - plan.strip * (plan.core_right - plan.core_left)
+    print(f"cell area        {cell_area / 1e6:.4f} mm2 as placed, {tap_share * plan.free_area / 1e6:.4f} mm2 of taps")
+    print(f"die box          {plan.width:.2f} x {plan.height:.2f} um, ratio {plan.width / plan.height:.3f}")
+    print(f"notch            {plan.notch_width:.2f} x {plan.notch_height:.2f} um, "
+          f"{plan.notch_width * plan.notch_height / (plan.width * plan.height):.3f} of the box")
+    print(f"outline area     {(plan.width * plan.height - plan.notch_width * plan.notch_height) / 1e6:.4f} mm2")
+    print(f"core area        {plan.core_area / 1e6:.4f} mm2, srams {plan.macro_area / 1e6:.4f} mm2, free {plan.free_area / 1e6:.4f} mm2")
+    print(f"utilization      {100 * utilization:.2f} %")
+    print(f"north band       {plan.band:.2f} um, strip for {args.revision_utilization:g} % {plan.strip:.2f} um "
+          f"({math.ceil(plan.strip / ROW_HEIGHT)} rows), then "
+          f"{100 * (cell_area + tap_share * revision_free) / revision_free:.2f} %")
+    for macro in plan.macros:
+        print(f"macro            {macro['instance']:18s} {macro['x']:9.3f} {macro['y']:9.3f} {macro['orient']:4s} port 0 at {macro['corner']}")
+    if not bus_problems:
+        print(f"bus tree         root at ({root[0]:.0f}, {root[1]:.0f}), {tree_length / 1000:.2f} mm in all, "
+              f"paths of {min(lengths):.0f} to {max(lengths):.0f} um to the {len(groups)} regional registers")
+    if problems:
+        for problem in problems:
+            print(f"floorplan rule: {problem}", file=sys.stderr)
+        for step in range(1, 101):
+            if not build(cell_area * (1 + step / 100))[2]:
+                print(f"floorplan: the packing holds its rules from {cell_area * (1 + step / 100) / 1e6:.3f} mm2 of cells",
+                      file=sys.stderr)
+                break
+        sys.exit(1)
+    write_outputs(plan, placed, mouths, (root, groups, lengths, tree_length), args.output, cell_area, flops)
+
+
+if __name__ == "__main__":
+    main()
