@@ -1,0 +1,15 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,record
+place-stock,place,-0.091,-0.24,,,,1.0725,place_timing.rst
+synth-derate,place,-0.576,-6.16,,,,1.0792,place_timing.rst
+bus-anchored,place,-0.490,-11.22,,,,,place_timing.rst
+bus-anchored-repair,place,0.322,0.00,0.045,,,1.0850,place_timing.rst
+stock-repair,place,0.207,0.00,,,,1.0818,place_timing.rst
+cts,cts,0.206,0.00,0.101,,,1.1104,cts_grt.rst
+grt,grt,0.111,0.00,0.103,6164,,1.1207,cts_grt.rst
+route-trial,route,,,,6164,83,1.1222,cts_grt.rst
+grt-cross-90,grt,,,,9378,,,cts_grt.rst
+grt-stock-placement,grt,,,,20201,,,cts_grt.rst
+grt-engine-anchors,grt,,,,13791,,,cts_grt.rst
+grt-density-55,grt,,,,7967,,,cts_grt.rst
+grt-horizontal-cross-100,grt,,,,11212,,,cts_grt.rst
+grt-root-free,grt,,,,7278,,,cts_grt.rst
