@@ -32,7 +32,7 @@ include tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture ci-flow FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture ci-flow FORCE ci
 
 # a stage runs again when the content of its inputs changes
 # its key file is rewritten only then, and make compares the stage's result with the key's date
@@ -195,3 +195,7 @@ check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+
+# the test command of CI
+ci:
+	tests/ci.sh

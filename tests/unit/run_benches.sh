@@ -1,6 +1,4 @@
 #!/bin/bash
-# usage: tests/unit/run_benches.sh [bench ...]   (from the repository root)
-# builds each bench with Verilator in $BUILD_DIR (default build/unit) and runs it
 set -u
 
 BUILD_DIR=${BUILD_DIR:-build/unit}

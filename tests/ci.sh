@@ -1,0 +1,63 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+CI_DIR=build/ci
+rm -rf "$CI_DIR"
+mkdir -p "$CI_DIR"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$CI_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $CI_DIR/$name.log:"
+    tail -15 "$CI_DIR/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a partial verdict is the pass of --only; anything else fails
+signoff_function() {
+  signoff run signoff/upland_rx.toml -j 4 --only lock,design,bench,mutants --out "$CI_DIR/signoff_function" || return 1
+}
+
+verdict_partial() {
+  tail -1 "$CI_DIR/$1.log" | grep -q '^SIGNOFF PARTIAL'
+}
+
+# sign-off's function checks run beside the flow
+signoff_function > "$CI_DIR/signoff_function.log" 2>&1 &
+function_pid=$!
+
+step flow make ci-flow
+step model_tests python3 tests/model/run_tests.py
+step scenarios python3 -m model.check tests/cases/*.scn
+step unit_benches env BUILD_DIR=$CI_DIR/unit tests/unit/run_benches.sh
+step capture_path tests/unit/run_capture_path.sh $CI_DIR/capture
+step latency env BUILD_DIR=$CI_DIR/latency tests/latency/run.sh
+step four_state env BUILD_DIR=$CI_DIR/xprop tools/xprop.sh
+
+start=$SECONDS
+if wait $function_pid && verdict_partial signoff_function; then
+  passed=$((passed + 1))
+  echo "PASS signoff_function (lock, design, bench, mutants)"
+else
+  failed=$((failed + 1))
+  failures+=(signoff_function)
+  echo "FAIL signoff_function, last lines of $CI_DIR/signoff_function.log:"
+  tail -25 "$CI_DIR/signoff_function.log" | sed 's/^/    /'
+fi
+
+grep -E '^(PASS|FAIL) ' "$CI_DIR/signoff_function.log" | sed 's/^/    /'
+[ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
