@@ -304,6 +304,49 @@ Configuration
 
 ``irq`` is the OR of the enabled status bits, carried into the ``pclk`` domain by ``sync2``.
 
+Floorplan
+---------
+
+The outline is derived, not chosen. ``flow/floorplan.py`` packs the 14 SRAMs from their LEF sizes and pin edges, then sizes a box 1.5 times as wide as it is high, with the notch taking a fifth of it at the southwest corner, so that the standard cells of the synthesized netlist fill 52% of the notched core less the SRAMs. Utilization counts every flip-flop at the area of its scan equivalent and includes the taps, and leaves out fill and decap. The SRAMs take 3.233 mm2 (8 x 479.78 x 397.5 um and 6 x 683.1 x 416.54 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cell area with scan flip-flops and taps
+     - 1.010 mm2
+   * - free area at 52%
+     - 1.010 / 0.52 = 1.94 mm2, 2.008 mm2 as packed
+   * - core of the notched outline
+     - 5.241 mm2
+   * - die box
+     - 3194.70 x 2129.76 um
+   * - notch
+     - 1302.72 x 1047.20 um, 20% of the box
+   * - outline
+     - 5.44 mm2, within the 7 mm2 allowed
+   * - strip for 57%, from the same cell area
+     - 65 um, 24 rows
+
+Four store SRAMs stand in two facing pairs flush with the east edge, and two more as a facing pair on the south edge west of them, with the capture, store and drain logic in their channels and the stream pins on the east edge at the channel between the pairs. One history block of four sits above the notch, flush with the west edge, and the other north-east of the notch corner. Each is a 2 by 2 array with a cross channel at its middle, every macro's port-0 corner turned toward the crossing where its engine sits. A band along the north edge, the strip plus 60 um, holds no macro, and the APB bridge and register file sit there under the APB pins. Channels are at least 60 um wide, and every SRAM edge keeps that gap or lies on the core edge, since port 1's tied pins lie on the edges that port 0 does not use. No macro enters a zone of 100 um along both notch inner edges near the corner, where the front end sits beside the converter pins.
+
+The frequency bus runs from its root register at the notch corner to one regional register for each group of four units, and from there to the units' input registers. Its route is an obstacle-avoiding rectilinear tree (the survey of obstacle-avoiding rectilinear Steiner minimum trees, section II, critical-trunk approach): the floorplan script finds shortest rectilinear paths from the root to the eight group points on a grid that leaves out every macro, which serves as the spanning graph of CAD for Physical Design, Tutorial 4, so that every path keeps out of the SRAMs and its repeaters stand in channels. The tree is 7.6 mm long, with paths of 700 to 2430 um to the regional registers. The root and regional registers are placed at those points before global placement, and each group of units gathers round its regional register.
+
+Clocking
+--------
+
+``clk`` enters at the notch and drives one tree for all 19,526 sinks, the SRAM clock pins included, so that each SRAM is clocked with the registers that read it (within 80 ps in the flow's timing after the tree). ``pclk`` enters on the north edge and drives the bridge's 89 registers. Each channel unit's flip-flops sit behind its own ``clk_gate``, whose test enable is ``scan_en``. After the tree the constraints are read again, so that port budgets count from the mean arrival at the port registers.
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan. Sixteen chains are stitched by location after global placement: 15 chains of 1,299 or 1,300 ``clk`` registers and one chain of the 89 ``pclk`` registers. The first stage of each synchronizer is followed in its chain by its second stage, so no chain ends on a first stage.
+
+Power
+-----
+
+The logic is estimated at 180 mW at full-band activity and the 14 SRAMs at 5 mW each, 250 mW in all, or 139 mA per rail at the typical 1.8 V. Static IR drop is allowed 3% per rail, 54 mV. The grid is met1 rails, met4 vertical straps of 1.6 um at a 54.28 um pitch, and met5 horizontal straps of 3.2 um at a 68 um pitch across the whole core, joined to the SRAMs' met4 rings. Over the SRAMs only met5 carries current. Supply enters only at pins where the straps meet the block boundary, outer edges and notch edges alike, and those pins are the only sources of the analysis.
+
+A met5 strap fed at both ends, carrying a uniform current density j over its share f of the layer, drops j Rs L\ :sup:`2` / 8f at its middle. With 180 mW over about 2.1 mm2 of free area (j = 48 mA/mm2), Rs = 0.0285 ohm per square, the full core width L = 3.25 mm and f = 4.7% per rail, that is 38 mV. met4 and met1 add under 0.1 mV, so the bound is about 39 mV of the 54 mV. The straps of the review's case (1.6 um at 153 um) would drop about 170 mV by the same bound. Where the block sits in a hierarchy, the chip's own grid drop adds to this, so the block keeps 15 mV of the 3% for it.
+
 Clocks, resets and modes
 ------------------------
 
