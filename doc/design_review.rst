@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work. Each finding 
      - After a reset or a unit's reconfiguration, compares read words that were never written. The four-state simulation turns match and capture state to X, and in silicon random contents give false records.
      - high
      - A unit takes part only once 40 symbols have been written since its restart.
-     - four-state reset simulation; bench run ``resets``: no record in the first 40 symbols after a reset and after a ``UNIT_CFG`` write
+     - four-state reset simulation (``tools/xprop.sh``); bench run ``resets``: no record in the first 40 symbols after a reset and after a ``UNIT_CFG`` write
    * - R3
      - A capture open on a unit that is disabled or retuned never completes, holds store space and drops every later match, or commits a record that mixes two channels.
      - high
@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before design work. Each finding 
      - The 14 SRAMs do not fit the stated arrangement in the stated 3.15 by 2.10 mm box, and that box gives 48.6%, not 52%.
      - high
      - The box is derived by the floorplan script from a packing of the SRAMs and the first synthesis's cell area. The strip is recomputed from the final cell area.
-     - floorplan script and its rule checks; utilization check at 52%
+     - floorplan script and its rule checks; utilization check at 52% (``make check-floorplan``); the 57% check comes with the second revision
    * - R5
      - Port 0 of each SRAM has pins on the south edge and the lower west edge, and port 1's tied pins lie on the other edges, so "one edge toward the logic" cannot hold.
      - medium
      - Each macro turns its port-0 corner toward its logic, every pin edge keeps a routing gap, and port 1 is tied in the wrapper.
-     - floorplan check of orientation and gaps; global routing without overflow at the macros
+     - floorplan check of orientation and gaps (``flow/check_floorplan.py``); global routing without overflow at the macros comes with the first full pass
    * - R6
      - One access address register cannot watch the advertising channels and a followed connection at once.
      - medium
@@ -56,12 +56,12 @@ The plan was reviewed against the requirements before design work. Each finding 
      - The first arctangent stage with the fold and two CORDIC iterations takes 7.2 to 7.9 ns of cell delay at the slow corner before wires, against about 8.5 ns.
      - medium
      - The fold has a stage of its own. The latency is 13 of the allowed 14, with the differentiator as the bus root.
-     - placed timing at the slow corner; latency check
+     - placed timing at the slow corner (runs/place_timing.rst); latency check (``tests/latency/run.sh``)
    * - R10
      - About 250 mW fed only at the boundary, with only met5 conducting over the SRAMs, gives about 100 mV with 1.6 um straps at a 153 um pitch, against 54 mV.
      - medium
      - The grid is derived in the plan from the power estimate, with the boundary pins as the only sources.
-     - sign-off static IR analysis with boundary sources
+     - the grid derivation in the plan; sign-off's static IR analysis with boundary sources comes with the first full pass
    * - S1
      - A fixed capture length keeps the capture open long after a short packet. A scan request's capture set for the longest advertising packet is still open when the scan response's access address arrives 150 us after the request ends, so the response gets no record.
      - high
