@@ -4,6 +4,9 @@ CONVERTER_CENTER_MHZ = 2441
 SAMPLE_RATE_HZ = 400_000_000
 ADVERTISING_CHANNELS = (37, 38, 39)
 ADVERTISING_CRC_INIT = 0x555555
+INTERFRAME_SPACE_US = 150
+SCAN_REQUEST = 0x3
+SCAN_RESPONSE = 0x4
 
 
 def round_fraction(value):
@@ -90,10 +93,38 @@ def advertising_pdu(random, length):
     return bytes(header) + bytes(random.getrandbits(8) for _ in range(length))
 
 
+def device_address(random):
+    return bytes(random.getrandbits(8) for _ in range(6))
+
+
+def scan_request_pdu(random, advertiser, advertiser_random):
+    header = [SCAN_REQUEST | (random.getrandbits(1) << 6) | (advertiser_random << 7), 12]
+    return bytes(header) + device_address(random) + advertiser
+
+
+def scan_response_pdu(random, advertiser, advertiser_random, data_length):
+    header = [SCAN_RESPONSE | (advertiser_random << 6), 6 + data_length]
+    return bytes(header) + advertiser + bytes(random.getrandbits(8) for _ in range(data_length))
+
+
 def data_pdu(random, length):
     llid = 1 if length == 0 else random.choice((1, 2))
     header = [llid | (random.getrandbits(2) << 2), length]
     return bytes(header) + bytes(random.getrandbits(8) for _ in range(length))
+
+
+# the reply acknowledges the packet (NESN one past its SN) and carries the
+# sequence number that the packet's NESN asks for
+def data_reply_pdu(random, packet, length):
+    sequence = (packet[0] >> 3) & 1
+    expected = (packet[0] >> 2) & 1
+    llid = 1 if length == 0 else random.choice((1, 2))
+    header = [llid | ((1 - sequence) << 2) | (expected << 3), length]
+    return bytes(header) + bytes(random.getrandbits(8) for _ in range(length))
+
+
+def interframe_samples():
+    return INTERFRAME_SPACE_US * SAMPLE_RATE_HZ // 1_000_000
 
 
 def payload_words(pdu_length):

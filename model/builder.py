@@ -3,7 +3,7 @@ from dataclasses import dataclass
 
 from model import ble, registers
 from model.correlate import PHASES, WINDOW_BITS
-from model.receiver import APPLY_DELAY, DECISION_DELAY, run
+from model.receiver import APPLY_DELAY, DECISION_DELAY, restart_quarter, run
 from model.registers import Settings, UnitConfig
 from model.scenario import Packet, Scenario, Write
 from model.signal import packet_length
@@ -78,14 +78,21 @@ class ScenarioBuilder:
                 return quarter
             quarter += PHASES
 
-    def configure(self, unit, channel, access_select=0, enable=True, center=None, quarter=None):
+    def configure(self, unit, channel, access_select=0, enable=True, center=None, quarter=None, cycle=None):
         if not 0 <= unit < self.units:
             raise ValueError('%s: unit %d of %d' % (self.scenario.name, unit, self.units))
         if center is None:
             center = ble.channel_center(channel)
         config = UnitConfig(enable, access_select, channel, center)
-        quarter = self.free_quarter(0 if quarter is None else quarter)
-        self.write(write_cycle(quarter), registers.unit_address(unit), config.encode())
+        if cycle is None:
+            quarter = self.free_quarter(0 if quarter is None else quarter)
+            cycle = write_cycle(quarter)
+        else:
+            quarter = restart_quarter(cycle)
+            if restart_quarter(cycle + APPLY_DELAY) != quarter:
+                raise ValueError('%s: unit %d write at %d has no single restart quarter'
+                                 % (self.scenario.name, unit, cycle))
+        self.write(cycle, registers.unit_address(unit), config.encode())
         self.unit_config[unit] = config
         self.unit_ready[unit] = quarter + ELIGIBLE_QUARTERS
         return quarter
@@ -144,13 +151,40 @@ class ScenarioBuilder:
         return ble.data_pdu(self.random, length)
 
     def limited_pdu(self, advertising, length, channel, access_address, crc_initial, longest_run=LONGEST_RUN):
+        return self.limited(lambda: self.random_pdu(advertising, length), channel, access_address, crc_initial,
+                            longest_run)
+
+    def limited(self, make, channel, access_address, crc_initial, longest_run=LONGEST_RUN, attempts=1000):
         # the slicer's offset estimate can misread a lone bit after 10 or more
         # equal bits, so packets meant to come through exactly avoid such runs
-        while True:
-            pdu = self.random_pdu(advertising, length)
+        for _ in range(attempts):
+            pdu = make()
             bits = ble.air_bits(access_address, pdu, channel, crc_initial)
             if longest_equal_run(bits[8:]) <= longest_run:
                 return pdu
+        raise ValueError('%s: no packet without a run of more than %d equal bits'
+                         % (self.scenario.name, longest_run))
+
+    def reply(self, sent, pdu, crc_initial, offset_hz=0, gap_symbols=2):
+        # the reply's first bit starts the interframe space after the last bit
+        # of the packet, each bit centred in the middle symbol of its pulse
+        start = sent.packet.start + SAMPLES_PER_SYMBOL * len(sent.packet.bits) + ble.interframe_samples()
+        if start + ACCESS_ADDRESS_END < self.capture_free:
+            raise ValueError('%s: the reply at %d meets the capture of the packet before it'
+                             % (self.scenario.name, start))
+        return self.send_at(start, sent.channel, sent.access_address, pdu, crc_initial, offset_hz, gap_symbols)
+
+    def candidate(self, sent):
+        # the model's candidate for a packet already sent, from the scenario so far
+        trial = Scenario(self.scenario.name, self.activity_end(), list(self.scenario.writes),
+                         list(self.scenario.packets), list(self.scenario.invalid), list(self.scenario.ready))
+        result = run(trial, units=self.units)
+        near = [candidate for candidate in result.candidates
+                if abs(SAMPLES_PER_QUARTER * (candidate.chosen_quarter + 1) - sent.access_end) < SAMPLES_PER_SYMBOL]
+        if len(near) != 1:
+            raise ValueError('%s: %d candidates for the packet at %d'
+                             % (self.scenario.name, len(near), sent.packet.start))
+        return near[0]
 
     def finish(self, end=None):
         self.scenario.end = self.activity_end() if end is None else end

@@ -12,9 +12,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, ROOT)
 
 from model import ble, registers
-from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors, write_cycle
+from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors
 from model.correlate import PHASES
-from model.receiver import DECISION_DELAY
+from model.receiver import DECISION_DELAY, quarter_end
 from model.scenario import format_scenario
 from model.tables import SAMPLES_PER_SYMBOL, pulse_lines, sincos_lines
 from model.unit import CYCLES_PER_QUARTER, SAMPLES_PER_QUARTER
@@ -28,10 +28,25 @@ THIRD_CONNECTION = 0x2B1E8C47
 # midway between two quarter marks all give distance 0
 MIDWAY_ADDRESS = 0xC98C9E51
 
+# bits of history that each unit and phase keeps
+HISTORY_BITS = 384
+
+# cycles from the end of the quarter that completes a history word to the
+# capture's assembly of it, and from a write's scheduled cycle to the cycle
+# in which the register file applies it, both as seen on the RTL with a
+# 40 ns pclk; they only aim writes at short capture states
+ASSEMBLY_DELAY = 48
+WRITE_LANDING = 15
+
 # symbol boundaries 25 samples after a quarter mark read clean packets exactly
 ALIGNED = 25
 
 WORKLOAD_OFFSETS = (150_000, -150_000)
+
+# a scan response of 37 bytes, the longest legacy advertising PDU, fills
+# CAP_LEN at its reset value of 11 words
+LONGEST_SCAN_DATA = 31
+LONGEST_ADVERTISING_WORDS = 11
 
 # records of three words carry the store's write pointer past its first
 # SRAM, which holds words 0 to 511
@@ -57,9 +72,27 @@ def summary_line(builder, result):
             % (builder.scenario.name, builder.scenario.end, len(builder.sent), records, busy, full, aborts))
 
 
+def scan_exchange(builder, channel, initial):
+    # the advertiser's address lies in both packets, under different whitening
+    for _ in range(100):
+        advertiser = ble.device_address(builder.random)
+        advertiser_random = builder.random.getrandbits(1)
+        try:
+            request = builder.limited(lambda: ble.scan_request_pdu(builder.random, advertiser, advertiser_random),
+                                      channel, ADVERTISING, initial, attempts=50)
+            response = builder.limited(lambda: ble.scan_response_pdu(builder.random, advertiser, advertiser_random,
+                                                                     LONGEST_SCAN_DATA),
+                                       channel, ADVERTISING, initial, attempts=50)
+        except ValueError:
+            continue
+        return request, response
+    raise CaseError('workload: no scan request and response without long runs of equal bits')
+
+
 def workload(budget, options):
     builder = ScenarioBuilder('workload', 101, budget, options.units)
     builder.set_global(registers.AA0 + 4, CONNECTION)
+    builder.set_global(registers.CAP_LEN, LONGEST_ADVERTISING_WORDS)
 
     # every unit on its own channel, the three advertising channels among them
     data_channels = builder.random.sample(range(ble.ADVERTISING_CHANNELS[0]), options.units - 3)
@@ -73,45 +106,86 @@ def workload(budget, options):
     # one packet for every unit, with transmitters at the largest carrier
     # offsets, so that a unit that reads no packet or slices at zero shows
     crc_initial = builder.random.getrandbits(24)
+    scan_unit = next(unit for unit in order if channels[unit] in ble.ADVERTISING_CHANNELS)
+    event_unit = next(unit for unit in order if channels[unit] not in ble.ADVERTISING_CHANNELS)
+    exchanges = []
     for index, unit in enumerate(order):
         channel = channels[unit]
         advertising = channel in ble.ADVERTISING_CHANNELS
         length = builder.random.randint(6, 15) if advertising else builder.random.randint(0, 8)
         address = ADVERTISING if advertising else CONNECTION
         initial = ble.ADVERTISING_CRC_INIT if advertising else crc_initial
-        pdu = builder.limited_pdu(advertising, length, channel, address, initial)
-        builder.send(channel, address, pdu, initial, offset_hz=WORKLOAD_OFFSETS[index % 2],
-                     alignment=ALIGNED + 100 * (index % 4), unit=unit)
+        offset = WORKLOAD_OFFSETS[index % 2]
+
+        if unit == scan_unit:
+            pdu, answer = scan_exchange(builder, channel, initial)
+        elif unit == event_unit:
+            pdu = builder.limited(lambda: ble.data_pdu(builder.random, 0), channel, address, initial)
+        else:
+            pdu = builder.limited_pdu(advertising, length, channel, address, initial)
+        sent = builder.send(channel, address, pdu, initial, offset_hz=offset,
+                            alignment=ALIGNED + 100 * (index % 4), unit=unit)
+
+        # the answer comes from the other device, at the other carrier offset
+        if unit == scan_unit:
+            exchanges.append(('scan request', sent, builder.reply(sent, answer, initial, -offset)))
+        elif unit == event_unit:
+            answer = builder.limited(lambda: ble.data_reply_pdu(builder.random, pdu, builder.random.randint(0, 8)),
+                                     channel, address, initial)
+            exchanges.append(('empty packet', sent, builder.reply(sent, answer, initial, -offset)))
         check(builder.fits(), 'workload: packet %d of %d does not fit' % (index + 1, len(order)))
 
     result = builder.finish()
     pairs = match_records(result, builder.sent)
     check(len(pairs) == len(builder.sent), 'workload: %d records for %d packets' % (len(pairs), len(builder.sent)))
     offsets = set()
+    found = {}
     for sent, record, candidate in pairs:
         check(sent is not None and candidate.distance == 0, 'workload: record without its clean packet')
         check(payload_errors(sent, record) == 0, 'workload: payload differs from the packet')
         offsets.add(4 * (record[1] + 1) - sent.access_end)
+        found[sent.access_end] = record
     check(len(offsets) == 1, 'workload: timestamps are not at one offset from the access address ends %s' % offsets)
-    return builder, result, ['timestamp offset %d samples' % offsets.pop()]
+
+    # a capture of CAP_LEN words would still be open when the answer's
+    # access address ends, so each exchange needs the length from the header
+    notes = ['timestamp offset %d samples' % offsets.pop()]
+    for kind, first, second in exchanges:
+        check(second.access_end - first.access_end < SAMPLES_PER_SYMBOL * 32 * LONGEST_ADVERTISING_WORDS,
+              'workload: the answer to the %s comes after a capture of CAP_LEN words would close' % kind)
+        record = found[first.access_end]
+        answer = found[second.access_end]
+        check(record[0] & 0xFF == ble.payload_words(first.pdu[1]),
+              'workload: the %s record holds %d words' % (kind, record[0] & 0xFF))
+        check(answer[0] & 0xFF == min(LONGEST_ADVERTISING_WORDS, ble.payload_words(second.pdu[1])),
+              'workload: the answer to the %s holds %d words' % (kind, answer[0] & 0xFF))
+        check(4 * (answer[1] - record[1]) == second.access_end - first.access_end,
+              'workload: the answer to the %s has no timestamp of its own' % kind)
+        notes.append('%s of %d words, answer of %d words %d cycles later'
+                     % (kind, record[0] & 0xFF, answer[0] & 0xFF, answer[1] - record[1]))
+    return builder, result, notes
 
 
 def word_positions(budget, options):
     builder = ScenarioBuilder('r1_word_positions', 102, budget, options.units)
+
+    # DC removal off, the shift at its reset value
+    builder.set_global(registers.DC_CTRL, 0x00A)
     channel = 17
     restarts = [builder.configure(unit, channel) for unit in range(8)]
     first = restarts[0]
 
     # the unit 0 window that is chosen ends 25 samples before the access
-    # address end, at bit index target mod 32
-    targets = [7, 15, 23, 31, 3, 11, 19, 27]
-    for number, target in enumerate(targets):
+    # address end, at bit index target mod 32, and once on the last bit of
+    # the ring, so that the payload starts again at bit 0
+    targets = [(7, 32), (15, 32), (HISTORY_BITS - 1, HISTORY_BITS), (23, 32), (3, 32), (11, 32), (19, 32), (27, 32)]
+    for number, (target, modulus) in enumerate(targets):
         start = builder.place(max(builder.air_free, builder.capture_free - ACCESS_ADDRESS_END,
                                   SAMPLES_PER_QUARTER * (builder.unit_ready[7] + PHASES) - ACCESS_ADDRESS_END),
                               ALIGNED)
         while True:
             chosen = (start + ACCESS_ADDRESS_END - ALIGNED) // SAMPLES_PER_QUARTER - 1
-            if ((chosen - first - PHASES) // PHASES) % 32 == target:
+            if ((chosen - first - PHASES) // PHASES) % modulus == target:
                 break
             start += SAMPLES_PER_QUARTER
         pdu = builder.random_pdu(True, 6)
@@ -127,6 +201,9 @@ def word_positions(budget, options):
         position = (candidate.chosen // PHASES) % 32
         positions[position] = positions.get(position, 0) + 1
     check(sorted(positions) == list(range(32)), 'r1_word_positions: positions %s' % sorted(positions))
+    ring_ends = [candidate for kind, candidate, record in result.outcomes
+                 if kind == 'record' and candidate.chosen // PHASES % HISTORY_BITS == HISTORY_BITS - 1]
+    check(len(ring_ends) == 1, 'r1_word_positions: %d records end on the last bit of the ring' % len(ring_ends))
     check(result.counters[0] == len(builder.sent) and result.counters[1] == 7 * len(builder.sent),
           'r1_word_positions: counters %s' % (result.counters,))
     return builder, result, ['chosen windows at every word position, %d to %d each'
@@ -224,6 +301,17 @@ def two_addresses(budget, options):
     return builder, result, notes
 
 
+def assembly_cycle(builder, sent, word):
+    # the cycle in which the capture assembles payload word `word`, after the
+    # history word that holds its last bit is complete
+    candidate = builder.candidate(sent)
+    last_address_bit = candidate.chosen // PHASES
+    last_bit = last_address_bit + 32 * word + 32
+    if (last_address_bit + 1) % 32:
+        last_bit = last_bit // 32 * 32 + 31
+    return quarter_end(candidate.chosen_quarter + PHASES * (last_bit - last_address_bit)) + ASSEMBLY_DELAY
+
+
 def abort(budget, options):
     builder = ScenarioBuilder('r3_abort', 105, budget, options.units)
     builder.configure(0, 5)
@@ -234,29 +322,41 @@ def abort(budget, options):
         # about 40 symbols after the access address, well inside the capture
         return builder.free_quarter(sent.access_end // SAMPLES_PER_QUARTER + 160)
 
-    def release(quarter):
-        builder.capture_free = 4 * (write_cycle(quarter) + 60 + DECISION_DELAY) + 4 * 200
+    def release(cycle):
+        builder.capture_free = 4 * (cycle + 60 + DECISION_DELAY) + 4 * 200
 
-    first = builder.send(5, ADVERTISING, builder.random_pdu(True, 9), unit=0)
-    quarter = write_inside(first)
-    builder.write(write_cycle(quarter), registers.unit_address(0),
-                  registers.UnitConfig(False, 0, 5, ble.channel_center(5)).encode())
-    release(quarter)
+    def disable(unit, channel, cycle):
+        builder.write(cycle, registers.unit_address(unit),
+                      registers.UnitConfig(False, 0, channel, ble.channel_center(channel)).encode())
+        release(cycle)
+
+    # the aborts aim at the cycle that assembles the first payload word, the
+    # cycle after it that decodes the length, and the wait for the read of
+    # the second word, though they abort wherever inside the capture they land
+
+    # a 40 ns pclk lands writes on every fourth cycle only, and the first
+    # packet's chosen phase 0 puts its assembly on one of them
+    first = builder.send(5, ADVERTISING, builder.random_pdu(True, 9), unit=0, alignment=ALIGNED + 100)
+    disable(0, 5, assembly_cycle(builder, first, 0) - WRITE_LANDING)
 
     second = builder.send(20, ADVERTISING, builder.random_pdu(True, 9), unit=1)
     builder.configure(3, 9, quarter=write_inside(second))
 
     third = builder.send(30, ADVERTISING, builder.random_pdu(True, 9), unit=2)
-    quarter = write_inside(third)
-    builder.configure(2, 31, quarter=quarter)
-    release(quarter)
+    cycle = assembly_cycle(builder, third, 0) + 1 - WRITE_LANDING
+    builder.configure(2, 31, cycle=cycle)
+    release(cycle)
 
     builder.send(31, ADVERTISING, builder.random_pdu(True, 9), unit=2)
     builder.send(9, ADVERTISING, builder.random_pdu(True, 9), unit=3)
+
+    fourth = builder.send(20, ADVERTISING, builder.random_pdu(True, 9), unit=1)
+    disable(1, 20, assembly_cycle(builder, fourth, 1) - 12 - WRITE_LANDING)
+
     builder.send(5, ADVERTISING, builder.random_pdu(True, 9))
 
     result = builder.finish()
-    check(result.counters == (3, 0, 0, 2), 'r3_abort: counters %s' % (result.counters,))
+    check(result.counters == (3, 0, 0, 3), 'r3_abort: counters %s' % (result.counters,))
     units = [(record[0] >> 22) & 0x3F for record in result.records]
     channels = [(record[0] >> 16) & 0x3F for record in result.records]
     check(units == [1, 2, 3] and channels == [20, 31, 9], 'r3_abort: records from units %s' % units)
@@ -427,7 +527,7 @@ def main():
     parser = argparse.ArgumentParser(description='write the test cases of tests/cases')
     parser.add_argument('--units', type=int, default=registers.UNIT_COUNT, help='channel units of the design')
     parser.add_argument('--cycles', type=int, default=150_000, help='largest core cycle count of a scenario')
-    parser.add_argument('--workload-cycles', type=int, default=450_000, help='the same for the workload run')
+    parser.add_argument('--workload-cycles', type=int, default=500_000, help='the same for the workload run')
     parser.add_argument('--ring-cycles', type=int, default=800_000, help='the same for the store_ring run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')

@@ -1,3 +1,5 @@
+import random
+
 from model import ble, receiver, registers
 from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, Sent, match_records, payload_errors, record_bits
 from model.receiver import run
@@ -123,3 +125,61 @@ def test_unit_count_bounds_the_unit_registers():
         except ValueError:
             continue
         raise AssertionError('ran with %d units' % units)
+
+
+def exchange_scenario(open_words=None):
+    builder = ScenarioBuilder('exchange', 15, 200_000)
+    builder.set_global(registers.CAP_LEN, 11)
+    builder.configure(4, 38)
+    advertiser = ble.device_address(builder.random)
+    request_pdu = builder.limited(lambda: ble.scan_request_pdu(builder.random, advertiser, 1), 38,
+                                  registers.ADVERTISING_ACCESS_ADDRESS, ble.ADVERTISING_CRC_INIT)
+    response_pdu = builder.limited(lambda: ble.scan_response_pdu(builder.random, advertiser, 1, 20), 38,
+                                   registers.ADVERTISING_ACCESS_ADDRESS, ble.ADVERTISING_CRC_INIT)
+    request = builder.send(38, registers.ADVERTISING_ACCESS_ADDRESS, request_pdu, unit=4)
+    if open_words is not None:
+        builder.capture_free = request.access_end + 400 * (32 * open_words + 2)
+    response = builder.reply(request, response_pdu, ble.ADVERTISING_CRC_INIT)
+    return builder, request, response
+
+
+def test_scan_exchange_pdus():
+    builder, request, response = exchange_scenario()
+    assert request.pdu[0] & 0xF == ble.SCAN_REQUEST and request.pdu[1] == 12
+    assert response.pdu[0] & 0xF == ble.SCAN_RESPONSE and response.pdu[1] == 26
+    assert request.pdu[8:14] == response.pdu[2:8]
+    assert (request.pdu[0] >> 7) == (response.pdu[0] >> 6) & 1 == 1
+
+    # the interframe space runs from the end of the request's last bit to
+    # the start of the response's first bit, each a whole symbol late
+    last_bit_end = request.packet.start + 400 * (len(request.packet.bits) + 1)
+    assert response.packet.start + 400 - last_bit_end == 60_000
+
+
+def test_reply_acknowledges():
+    generator = random.Random(2)
+    for header in range(16):
+        reply = ble.data_reply_pdu(generator, bytes([header, 0]), 0)
+        assert reply[0] & 0x3 == 1 and reply[1] == 0
+        assert (reply[0] >> 2) & 1 == 1 - ((header >> 3) & 1)
+        assert (reply[0] >> 3) & 1 == (header >> 2) & 1
+
+
+def test_response_gets_its_own_record():
+    builder, request, response = exchange_scenario()
+    result = builder.finish()
+    pairs = match_records(result, builder.sent)
+    assert result.counters == (2, 0, 0, 0)
+    assert [sent.access_end for sent, record, candidate in pairs] == [request.access_end, response.access_end]
+    assert [record[0] & 0xFF for sent, record, candidate in pairs] == [5, 8]
+    assert 4 * (pairs[1][1][1] - pairs[0][1][1]) == response.access_end - request.access_end
+    assert all(payload_errors(sent, record) == 0 for sent, record, candidate in pairs)
+
+
+def test_reply_inside_a_long_capture_is_refused():
+    # a capture of CAP_LEN words would still be open at the response
+    try:
+        exchange_scenario(open_words=11)
+    except ValueError:
+        return
+    raise AssertionError('a reply inside an open capture was accepted')
