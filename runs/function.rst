@@ -28,3 +28,20 @@ The first mutant run caught 23 of 30 mutants over all modules, below the bar of 
      - every run holds ``scan_mode`` at 0, since the bench tests the functional mode
 
 Over all modules the result is exactly at the bar, so any further survivor fails it.
+
+Coverage
+--------
+
+A later run added a scan request and response pair and a connection pair to the workload (review case S1), a window on the last bit of the history ring and three aborts aimed at the capture's short states. ``signoff run signoff/upland_rx.toml -j 4 --only coverage`` then gave 99.13% of lines and 98.52% of branches, against 97.56% and 97.03% before. The bench took 25.0 s of simulation, and the mutants stayed at 26 of 30 and 16 of 20 with the same survivors.
+
+.. list-table:: Code left uncovered
+   :header-rows: 1
+
+   * - Place
+     - Why
+   * - ``cap_ctrl``, abort in the cycle after a capture is accepted, or between its last payload word and the commit
+     - the interface leaves the order of decision, commit and APB write open within the block's internal delay, so the model gives no outcome for such a write
+   * - ``pkt_store``, the wrapped-pointer arms that feed only the pointer assertions
+     - reaching them takes more than 3,072 words through the store, about 4 million cycles at the air rate
+   * - ``reset_sync`` with ``scan_mode`` high
+     - the bench tests the functional mode, and the scan shift simulation is still to be written
