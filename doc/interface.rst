@@ -279,7 +279,7 @@ Units and their configuration
 
 A unit follows one channel. A write to ``UNIT_CFG[u]``, whatever its value, restarts unit u. The restart happens at the first quarter-symbol q with q mod 4 = 0 and 25q + 32 >= w, where w is the core cycle in which the register file applied the write. From then on the unit produces one bit for each phase in every symbol, starting with symbol 0 at quarter q + 4. The unit compares its history with the access address only once 40 symbols have been written, so the first window that can match closes at symbol 39. A disabled unit produces no bits and never matches.
 
-``AA_SEL`` chooses which of ``AA0`` to ``AA3`` the unit searches for. ``CHANNEL`` is the channel index that goes into the record header and seeds the dewhitening. ``CENTER`` is the channel's center frequency in frequency units. Global registers (``THRESHOLD``, ``GATE``, ``CAP_LEN``, ``DC_CTRL``, ``IQ_COEF`` and ``AA0`` to ``AA3``) take effect in the cycle after the register file applies the write, without a restart.
+``AA_SEL`` chooses which of ``AA0`` to ``AA3`` the unit searches for. Between a write to ``UNIT_CFG[u]`` and the unit's first 40 symbols after its restart, the unit offers no candidate, and a candidate it had open is dropped without being counted. ``CHANNEL`` is the channel index that goes into the record header and seeds the dewhitening. ``CENTER`` is the channel's center frequency in frequency units. Global registers (``THRESHOLD``, ``GATE``, ``CAP_LEN``, ``DC_CTRL``, ``IQ_COEF`` and ``AA0`` to ``AA3``) take effect in the cycle after the register file applies the write, without a restart. A capture takes ``CAP_LEN`` when it opens.
 
 Matching and capture
 --------------------
@@ -296,7 +296,7 @@ Only one capture is open at a time. The outcomes where requests meet are as foll
    * - Case
      - Outcome
    * - Candidates of several units are decided at the same quarter-symbol
-     - the lowest unit number opens the capture, each of the others counts once in ``DROP_BUSY``
+     - the lowest unit number opens the capture, or counts in ``DROP_FULL`` if the store lacks room, and each of the others counts once in ``DROP_BUSY``
    * - A candidate is decided while a capture is open, or within the two quarter-symbols after the one that received the capture's last payload bit
      - dropped, counted in ``DROP_BUSY``, ``IRQ_STATUS`` bit 1 set
    * - The store has fewer than 2 + max(``CAP_LEN``, 1) free words when a candidate would open a capture
@@ -325,7 +325,7 @@ The block is an APB slave with wait states. A transfer starts when ``psel`` and 
    * - Transfer that starts within 3 ``pclk`` cycles after ``rst_n`` rises
      - completes either as above or normally
    * - ``presetn`` low
-     - ``pready`` low, no transfer is taken, the core domain goes on working
+     - ``pready`` and ``irq`` low, no transfer is taken, the core domain goes on working
    * - ``psel`` and ``penable`` high in the first cycles after ``presetn`` rises
      - ``pready`` stays low until the bridge leaves reset, then the transfer is served
    * - ``rst_n`` low alone
