@@ -32,3 +32,8 @@ endef
 define check_equivalence
 	tools/equiv.sh $(DESIGN_TOP) $(FLOW_DIR) $(1) $(SLOW_LIB) "$(MACRO_LIBS)" $(EQUIV_THREADS) $(EQUIV_WALL_S) $(RTL_FILES)
 endef
+
+# laypnr states after each global route call how many gcell edges hold more wires than free tracks,
+# in GRT-9014 alone or in GRT-9016 beside the overflow against the platform's reserve, and GRT-9010 that none do
+GRT_SHORT_PATTERN = GRT-901[46]\].* ([0-9]+) (gcell edges )?have more wires than free tracks
+GRT_CLEAR_PATTERN = GRT-9010\].* all have free tracks
