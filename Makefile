@@ -23,9 +23,10 @@ STAMP_DIR = $(FLOW_DIR)/stamps
 RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/base
 MACRO_LEFS = $(VIEW_DIR)/$(HISTORY_MACRO).lef $(VIEW_DIR)/$(STORE_MACRO).lef
 MACRO_LIBS = $(VIEW_DIR)/$(HISTORY_MACRO).lib $(VIEW_DIR)/$(STORE_MACRO).lib
+MACRO_GDS = $(SRAM_DIR)/gds/$(HISTORY_MACRO).gds $(SRAM_DIR)/gds/$(STORE_MACRO).gds
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-export DESIGN_TOP FLOW_DIR FLOORPLAN_DIR SYNTH_NETLIST MACRO_LEFS MACRO_LIBS CELL_LIB_DIR
+export DESIGN_TOP FLOW_DIR FLOORPLAN_DIR SYNTH_NETLIST MACRO_LEFS MACRO_LIBS MACRO_GDS CELL_LIB_DIR
 
 include tools/tools.mk
 
@@ -123,15 +124,19 @@ GRT_INPUTS = $(CTS_DB) flow/config.mk tools/tools.mk
 $(STAMP_DIR)/grt.key: FORCE $(CTS_DB)
 	$(call write_key,$(GRT_INPUTS),$(FLOW_THREADS))
 
+# the router writes a congestion report only where it finds overflow, so old reports go first
 $(GRT_DB): $(STAMP_DIR)/grt.key
 	$(ORFS) clean_route
+	rm -f $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base/congestion*.rpt
 	$(ORFS) do-grt
 
 # detailed routing waits for a global route without overflow
 GRT_JUDGED = $(STAMP_DIR)/grt.judged
 
 $(GRT_JUDGED): $(GRT_DB)
-	python3 flow/check_flow.py overflow $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base/congestion_post_recover_power.rpt
+	python3 flow/check_flow.py overflow $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base/congestion_post_recover_power.rpt \
+	  --log $(FLOW_DIR)/logs/sky130hd/$(DESIGN_TOP)/base/5_1_grt.log --short-pattern '$(GRT_SHORT_PATTERN)' \
+	  --clear-pattern '$(GRT_CLEAR_PATTERN)'
 	touch $@
 
 grt: $(GRT_JUDGED)
@@ -148,8 +153,9 @@ route: $(ROUTE_DB)
 # final reports, netlist, parasitics and GDS
 FINAL_DB = $(RESULTS)/6_final.odb
 
-$(FINAL_DB): $(ROUTE_DB)
-	$(ORFS) do-finish do-gds
+$(FINAL_DB): $(ROUTE_DB) flow/gds_pins.py
+	$(ORFS) do-finish do-gds || { rm -f $@; exit 1; }
+	python3 flow/gds_pins.py $(RESULTS)/6_final.gds --top $(DESIGN_TOP) || { rm -f $@; exit 1; }
 
 final: $(FINAL_DB)
 

@@ -180,14 +180,15 @@ def die_edges(points):
     return named
 
 
-def pin_edge(edges, box):
-    _, x0, y0, x1, y1 = box
+def pin_edge(edges, box, setback):
+    layer, x0, y0, x1, y1 = box
     for name, first, second in edges:
+        gap = setback.get(layer, 0.0) if name in ("notch_top", "notch_side") else 0.0
         if first[1] == second[1]:
-            touches = abs(y0 - first[1]) < 1e-6 or abs(y1 - first[1]) < 1e-6
+            touches = abs(y0 - gap - first[1]) < 1e-6 or abs(y1 + gap - first[1]) < 1e-6
             along = min(first[0], second[0]) <= x0 and x1 <= max(first[0], second[0])
         else:
-            touches = abs(x0 - first[0]) < 1e-6 or abs(x1 - first[0]) < 1e-6
+            touches = abs(x0 - gap - first[0]) < 1e-6 or abs(x1 + gap - first[0]) < 1e-6
             along = min(first[1], second[1]) <= y0 and y1 <= max(first[1], second[1])
         if touches and along:
             if first[1] == second[1]:
@@ -282,7 +283,7 @@ def check_pins(design, plan, settings, rects, report):
             continue
         box = pin["boxes"][0]
         layer = box[0]
-        edge, (x, y) = pin_edge(edges, box)
+        edge, (x, y) = pin_edge(edges, box, plan["notch_pin_setback_um"])
         if edge is None:
             report(f"pin {name} lies on no edge of the die", False)
             continue

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -118,14 +119,42 @@ def check_constraints(args, report):
 
 
 def check_overflow(args, report):
-    # the router's last congestion report, after the repairs that follow global routing
-    text = read_text(args.report)
-    entries = re.findall(r"^\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*$", text, re.M)
-    markers = len(re.findall(r"^violation type:", text, re.M))
-    if len(entries) != markers:
-        raise Failure(f"{args.report}: {markers} violations, {len(entries)} of them read")
-    overflow = sum(int(congestion) for _, _, congestion in entries)
-    report(f"global route overflow {overflow} tracks on {len(entries)} gcell edges", overflow == 0)
+    # after the repairs that follow global routing, no gcell edge may carry more wires than it has free tracks
+    # the router's congestion report counts overflow against the platform's 20% reserve, and only its log
+    # counts the free tracks, which are what detailed routing fills
+    log = read_text(args.log).splitlines()
+    command = f"-congestion_report_file {args.report}"
+    calls = [index for index, line in enumerate(log) if line.startswith("global_route") and command in line]
+    if not calls:
+        raise Failure(f"{args.log}: no global route that writes {args.report}")
+    if not any(line.startswith("Elapsed time: ") for line in log[calls[-1]:]):
+        raise Failure(f"{args.log}: the global route step did not finish")
+    short = 0
+    pattern = re.compile(args.short_pattern)
+    clear = re.compile(args.clear_pattern)
+    for line in log[calls[-1] + 1:]:
+        if not line.startswith(("[", "wrote ")):
+            break
+        found = pattern.search(line)
+        if found:
+            short = int(found.group(1))
+        elif clear.search(line):
+            short = 0
+        elif "free tracks" in line:
+            raise Failure(f"{args.log}: unread line '{line[:100]}'")
+
+    written = any(line.startswith("wrote ") and args.report in line for line in log[calls[-1] + 1:])
+    if written:
+        text = read_text(args.report)
+        entries = re.findall(r"^\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*$", text, re.M)
+        markers = len(re.findall(r"^violation type:", text, re.M))
+        if len(entries) != markers:
+            raise Failure(f"{args.report}: {markers} violations, {len(entries)} of them read")
+        reserve = sum(int(congestion) for _, _, congestion in entries)
+        print(f"note: {reserve} tracks over the reserve of the platform on {len(entries)} gcell edges")
+    elif os.path.exists(args.report):
+        raise Failure(f"{args.report}: older than the log, which does not write it")
+    report(f"global route leaves {short} gcell edges with more wires than free tracks", short == 0)
 
 
 def main():
@@ -140,6 +169,11 @@ def main():
     constraints.add_argument("logs", nargs="+")
     overflow = modes.add_parser("overflow", help="overflow after global routing")
     overflow.add_argument("report", help="the router's congestion report")
+    overflow.add_argument("--log", required=True, help="the log of the global route step")
+    overflow.add_argument("--short-pattern", required=True,
+                          help="expression for the router's count of gcell edges short of free tracks, as its first group")
+    overflow.add_argument("--clear-pattern", required=True,
+                          help="expression for the router's line that no gcell edge is short of free tracks")
     args = parser.parse_args()
 
     failures = []

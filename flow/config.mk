@@ -11,6 +11,7 @@ export FLOW_SDC_FILE = $(CURDIR)/constraints/flow.sdc
 # srams, by their run-time views
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_GDS = $(MACRO_GDS)
 
 # corners
 export CORNERS = slow fast

@@ -16,6 +16,9 @@ NOTCH_SHARE = 0.2
 CHANNEL_MIN = 60.0
 BAND_MARGIN = 60.0
 HISTORY_CROSS = 60.0
+# the engine sits at the crossing, and its srams' wires run north and south through it
+HISTORY_CROSS_VERTICAL = 90.0
+CROSS_DENSITY = 0.2
 CORNER_ZONE_DEPTH = 100.0
 CORNER_ZONE_LENGTH = 200.0
 
@@ -30,6 +33,9 @@ BUS_CLEARANCE = 6.0
 
 PORT0_WEST_SPAN = 190.0
 PIN_LENGTH = 1.0
+# the router takes the notch as an obstruction on every layer, so a pin on a notch
+# edge keeps the wide-metal spacing of its layer from it instead of touching it
+NOTCH_PIN_SETBACK = {"met2": 0.28, "met3": 0.4}
 
 HISTORY_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
 STORE_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -149,7 +155,7 @@ class Floorplan:
         self.tap_share = tap_share
         self.macro_area = 8 * history["width"] * history["height"] + 6 * store["width"] * store["height"]
         self.free_target = cell_area / (utilization - tap_share)
-        self.history_block_width = 2 * history["width"] + HISTORY_CROSS
+        self.history_block_width = 2 * history["width"] + HISTORY_CROSS_VERTICAL
 
     def strip_height(self, free_area, core_width):
         revision_free = self.cell_area / (self.revision_utilization - self.tap_share)
@@ -235,7 +241,7 @@ class Floorplan:
         upper = round(self.history_upper_top - history["height"], 3)
         lower = round(self.history_lower_top - history["height"], 3)
         for parity, left in enumerate((self.core_left, self.history_east_x(column_x))):
-            right = snap_up(left + history["width"] + HISTORY_CROSS, SITE_WIDTH)
+            right = snap_up(left + history["width"] + HISTORY_CROSS_VERTICAL, SITE_WIDTH)
             names = [f"u_hist{parity + 2 * slot}.u_sram" for slot in range(4)]
             add(names[0], history, left, lower, "R180")
             add(names[1], history, right, lower, "MX")
@@ -362,6 +368,17 @@ def channel_mouths(plan):
         mouths.append((left_x, lower["y"], right_x, lower["y"] + depth))
         mouths.append((left_x, top - depth, right_x, top))
     return [tuple(round(v, 3) for v in m) for m in mouths]
+
+
+def cross_channels(plan):
+    # the horizontal cross channel of each history block, from its west to its east edge
+    channels = []
+    history = [m for m in plan.macros if m["master"] == HISTORY_MASTER]
+    for lower in (m for m in history if m["orient"] == "R180"):
+        upper = next(m for m in history if m["orient"] == "MY" and m["x"] == lower["x"])
+        right = next(m for m in history if m["orient"] == "MX" and m["y"] == lower["y"] and m["x"] > lower["x"])
+        channels.append((lower["x"], lower["y"] + lower["height"], right["x"] + right["width"], upper["y"]))
+    return [tuple(round(v, 3) for v in c) for c in channels]
 
 
 def bus_points(plan):
@@ -525,7 +542,7 @@ def coordinates(points):
     return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
 
 
-def write_outputs(plan, placed, mouths, bus, out, cell_area, flops):
+def write_outputs(plan, placed, mouths, crossings, bus, out, cell_area, flops):
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "floorplan.mk"), "w") as file:
         file.write(f"export DIE_AREA = {coordinates(plan.die_polygon())}\n")
@@ -543,8 +560,11 @@ def write_outputs(plan, placed, mouths, bus, out, cell_area, flops):
     with open(os.path.join(out, "pins.tcl"), "w") as file:
         for pin in placed:
             step_x, step_y = inward[pin["edge"]]
-            x = pin["x"] + PIN_LENGTH / 2 * step_x
-            y = pin["y"] + PIN_LENGTH / 2 * step_y
+            depth = PIN_LENGTH / 2
+            if pin["edge"] in ("notch_top", "notch_side"):
+                depth += NOTCH_PIN_SETBACK[pin["layer"]]
+            x = pin["x"] + depth * step_x
+            y = pin["y"] + depth * step_y
             file.write(f"place_pin -pin_name {{{pin['port']}}} -layer {pin['layer']}"
                        f" -location {{{x:.3f} {y:.3f}}} -pin_size {{{size[pin['layer']]}}}\n")
 
@@ -555,6 +575,12 @@ def write_outputs(plan, placed, mouths, bus, out, cell_area, flops):
             file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
                        f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
             file.write("$blockage setSoft\n")
+        # each engine's datapath and its srams' port-0 wires share the cross channel, so the
+        # cells there are held below the placement density to leave tracks for the wires
+        for x0, y0, x1, y1 in crossings:
+            file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
+                       f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
+            file.write(f"$blockage setMaxDensity {CROSS_DENSITY * 100:g}\n")
 
     root, groups, lengths, tree_length = bus
     with open(os.path.join(out, "bus_points.tcl"), "w") as file:
@@ -579,10 +605,13 @@ def write_outputs(plan, placed, mouths, bus, out, cell_area, flops):
         "channel_min_um": CHANNEL_MIN,
         "corner_zones": plan.corner_zones(),
         "corner_zone_length_um": CORNER_ZONE_LENGTH,
+        "notch_pin_setback_um": NOTCH_PIN_SETBACK,
         "macros": plan.macros,
         "macro_pin_edges": plan.edges,
         "pins": placed,
         "soft_blockages": mouths,
+        "cross_channels": cross_channels(plan),
+        "cross_channel_density": CROSS_DENSITY,
         "bus_root": root,
         "bus_groups": groups,
         "bus_path_um": lengths,
@@ -673,7 +702,7 @@ def main():
                       file=sys.stderr)
                 break
         sys.exit(1)
-    write_outputs(plan, placed, mouths, (root, groups, lengths, tree_length), args.output, cell_area, flops)
+    write_outputs(plan, placed, mouths, cross_channels(plan), (root, groups, lengths, tree_length), args.output, cell_area, flops)
 
 
 if __name__ == "__main__":

@@ -13,3 +13,13 @@ grt-engine-anchors,grt,,,,13791,,,cts_grt.rst
 grt-density-55,grt,,,,7967,,,cts_grt.rst
 grt-horizontal-cross-100,grt,,,,11212,,,cts_grt.rst
 grt-root-free,grt,,,,7278,,,cts_grt.rst
+grt-notch-pins,grt,0.148,0.00,0.100,10263,,,route_gds.rst
+place-cross-cap-hard,place,,,,,,,route_gds.rst
+grt-cross-cap-40,grt,-1.237,-25.0,0.105,7721,,,route_gds.rst
+grt-free-tracks,grt,-10.75,-204.19,0.110,3,,,route_gds.rst
+grt-vertical-90,grt,-1.45,-3.37,0.102,0,,,route_gds.rst
+grt-cap-20,grt,-0.59,-1.49,0.104,4,,,route_gds.rst
+grt-horizontal-80,grt,-2.29,-35.40,0.103,42,,,route_gds.rst
+route-free-tracks,route,,,,4,30,,route_gds.rst
+grt-reserve,grt,-0.64,-1.79,0.102,7568,,,route_gds.rst
+route-reserve,final,-0.178,-0.197,0.094,0,0,,route_gds.rst
