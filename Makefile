@@ -192,10 +192,15 @@ picture: $(PLACE_DB) flow/picture.tcl
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	test -s $(FLOW_DIR)/place.png
 
-# the flow's gates for CI, through placement
-ci-flow: check-floorplan early equiv $(STAGE_DIR)/3_place/summary.tsv
+# the flow's gates for CI, through detailed routing
+ROUTE_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base
+
+ci-flow: check-floorplan early $(STAGE_DIR)/3_place/summary.tsv $(STAGE_DIR)/5_route/summary.tsv
 	python3 flow/check_flow.py constraints $(FLOW_DIR)/logs/sky130hd/$(DESIGN_TOP)/base/*.log
 	python3 flow/check_flow.py stage $(STAGE_DIR)/3_place --key $(DESIGN_TOP):flow_placed_setup
+	python3 flow/check_flow.py stage $(STAGE_DIR)/5_route --key $(DESIGN_TOP):flow_routed_setup
+	python3 flow/check_flow.py drc $(ROUTE_REPORTS)/5_route_drc.rpt --key $(DESIGN_TOP):flow_router_drc
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route
 
 check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \

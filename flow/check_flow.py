@@ -157,6 +157,18 @@ def check_overflow(args, report):
     report(f"global route leaves {short} gcell edges with more wires than free tracks", short == 0)
 
 
+def check_drc(args, report):
+    text = read_text(args.report)
+    count = len(re.findall(r"^violation type:", text, re.M))
+    if text.strip() and count == 0:
+        raise Failure(f"{args.report}: no violation entries in a report that is not empty")
+    listed = pending_figure(args.pending, args.key)
+    if listed is None:
+        report(f"detailed routing leaves {count} violations, and {args.pending} has no row {args.key}", count == 0)
+    else:
+        report(f"detailed routing leaves {count} violations against {listed:.0f} in {args.pending}", count <= listed)
+
+
 def main():
     parser = argparse.ArgumentParser(description="the flow's own gates for CI")
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -174,6 +186,10 @@ def main():
                           help="expression for the router's count of gcell edges short of free tracks, as its first group")
     overflow.add_argument("--clear-pattern", required=True,
                           help="expression for the router's line that no gcell edge is short of free tracks")
+    drc = modes.add_parser("drc", help="violations left by detailed routing")
+    drc.add_argument("report", help="the router's violation report")
+    drc.add_argument("--pending", default="signoff/pending")
+    drc.add_argument("--key", required=True, help="row of the pending list that may hold a violation count")
     args = parser.parse_args()
 
     failures = []
@@ -184,7 +200,8 @@ def main():
             failures.append(text)
 
     try:
-        {"stage": check_stage, "constraints": check_constraints, "overflow": check_overflow}[args.mode](args, report)
+        {"stage": check_stage, "constraints": check_constraints, "overflow": check_overflow,
+         "drc": check_drc}[args.mode](args, report)
     except (Failure, ValueError) as error:
         print(f"check_flow: {error}")
         sys.exit(2)
