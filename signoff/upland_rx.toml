@@ -40,3 +40,45 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_regfile.acknowledge", "u_regfile.irq_level"]
+reason = "the four-phase request and acknowledge of a register access and the interrupt level, each through a sync2 of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "an outside pin; the core reset asserts at once and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+modes = ["func"]
+reason = "an outside pin; the APB reset asserts at once and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core's synchronized reset reaches the bridge only through a sync2 on pclk, so that the bridge answers with pslverr while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_addr", "u_apb_bridge.request_wdata", "u_apb_bridge.request_write"]
+to = ["u_regfile.access_addr", "u_regfile.access_wdata", "u_regfile.access_write"]
+reason = "held in registers without reset, loaded only while the handshake is idle, and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.response_rdata", "u_regfile.response_error"]
+to = ["u_apb_bridge.prdata", "u_apb_bridge.pslverr"]
+reason = "held in registers without reset, loaded before the acknowledge rises, and taken when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses bytes, and every register is a word, so the two low address bits are ignored as the interface states"
