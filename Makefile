@@ -197,9 +197,9 @@ ROUTE_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base
 
 ci-flow: check-floorplan early $(STAGE_DIR)/3_place/summary.tsv $(STAGE_DIR)/5_route/summary.tsv
 	python3 flow/check_flow.py constraints $(FLOW_DIR)/logs/sky130hd/$(DESIGN_TOP)/base/*.log
-	python3 flow/check_flow.py stage $(STAGE_DIR)/3_place --key $(DESIGN_TOP):flow_placed_setup
-	python3 flow/check_flow.py stage $(STAGE_DIR)/5_route --key $(DESIGN_TOP):flow_routed_setup
-	python3 flow/check_flow.py drc $(ROUTE_REPORTS)/5_route_drc.rpt --key $(DESIGN_TOP):flow_router_drc
+	python3 flow/check_flow.py stage $(STAGE_DIR)/3_place --key flow_placed_setup
+	python3 flow/check_flow.py stage $(STAGE_DIR)/5_route --key flow_routed_setup
+	python3 flow/check_flow.py drc $(ROUTE_REPORTS)/5_route_drc.rpt --key flow_router_drc
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route
 
 check-floorplan: $(PLACE_DB)
