@@ -165,3 +165,18 @@ Open points
 
       fail nets: 1 nets break an antenna rule: net8581 on met4 at u_store4.u_sram/din0[5] (ratio 1378.00, at most 400.00)
 - The supply pins on the notch edges were not checked against the notch in the same way as the signal pins.
+
+Clean build
+-----------
+
+The flow as committed was then run from an empty build folder by ``make ci`` in a fresh clone. Detailed
+routing again ended with no violation, and the routed netlist was proved equal to the RTL in 23 s. The
+flow's timer gave different figures from the runs above, which had been reached stage by stage::
+
+    placed:  setup worst -0.081 ns, total -0.081 ns, 1 endpoints; hold worst 0.045 ns
+    routed:  setup worst -0.831 ns, total -2.981 ns, 23 endpoints; hold worst 0.099 ns
+
+The placed miss is the register file's read select (``u_regfile.access_addr[3]`` to ``read_unit[24]``,
+7.63 ns of cells in 15 levels). Both figures stand in ``signoff/pending`` under ``flow_placed_setup`` and
+``flow_routed_setup`` until the routed layout gets its repair. The sign-off run described above read the
+layout of the stage-by-stage runs, not this one.

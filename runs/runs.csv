@@ -23,3 +23,4 @@ grt-horizontal-80,grt,-2.29,-35.40,0.103,42,,,route_gds.rst
 route-free-tracks,route,,,,4,30,,route_gds.rst
 grt-reserve,grt,-0.64,-1.79,0.102,7568,,,route_gds.rst
 route-reserve,final,-0.178,-0.197,0.094,0,0,,route_gds.rst
+ci-clean-build,route,-0.831,-2.98,0.099,0,0,,route_gds.rst
