@@ -33,7 +33,7 @@ include tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture ci-flow FORCE ci
+.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture ci-flow FORCE ci scan
 
 # a stage runs again when the content of its inputs changes
 # its key file is rewritten only then, and make compares the stage's result with the key's date
@@ -210,3 +210,9 @@ check-floorplan: $(PLACE_DB)
 # the test command of CI
 ci:
 	tests/ci.sh
+
+# scan shift simulation through every chain of a netlist of the flow
+SCAN_STAGE ?= 5_route
+
+scan: $(RESULTS)/$(SCAN_STAGE).v
+	tests/scan/run.sh $<
