@@ -300,7 +300,7 @@ Six 512x32 SRAMs form a 3,072-word ring, word a in SRAM a div 512 at row a mod 5
 Configuration
 -------------
 
-``apb_bridge`` runs on ``pclk``. A transfer loads address, write data and direction into registers without reset, then raises a request that ``sync2`` carries into the core domain. The register file performs the access in three core cycles: it decodes the address, gathers the read word, and loads read data and an error flag into registers without reset. A unit's fields lie spread over the die with the unit, so the unit is selected by a registered one-hot word and its fields are gathered in a cycle of their own. The register file then raises an acknowledge that ``sync2`` carries back. The bridge ends the transfer, drops the request, and waits for the acknowledge to fall before it takes the next transfer. The registers without reset are loaded only outside reset and only when the previous handshake has completed, so that neither reset corrupts a word that the other side is sampling. The core's reset state is carried to the bridge by ``sync2``; while it is seen the bridge ends every transfer with ``pslverr``.
+``apb_bridge`` runs on ``pclk``. A transfer loads address, write data and direction into registers without reset, then raises a request that ``sync2`` carries into the core domain. The register file performs the access, loads read data and an error flag into registers without reset, and raises an acknowledge that ``sync2`` carries back. The bridge ends the transfer, drops the request, and waits for the acknowledge to fall before it takes the next transfer. The registers without reset are loaded only outside reset and only when the previous handshake has completed, so that neither reset corrupts a word that the other side is sampling. The core's reset state is carried to the bridge by ``sync2``; while it is seen the bridge ends every transfer with ``pslverr``.
 
 ``irq`` is the OR of the enabled status bits, carried into the ``pclk`` domain by ``sync2``.
 

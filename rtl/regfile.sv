@@ -60,10 +60,9 @@ module regfile
 
   localparam int UNIT_FIELDS_WIDTH = 1 + 2 + 6 + CENTER_WIDTH;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     DECODE,
-    SELECT,
     EXECUTE,
     RESPOND
   } access_state_t;
@@ -95,9 +94,6 @@ module regfile
           end
         end
         DECODE: begin
-          access_state <= SELECT;
-        end
-        SELECT: begin
           access_state <= EXECUTE;
         end
         EXECUTE: begin
@@ -232,37 +228,20 @@ module regfile
   logic [31:0] read_unit_word;
   logic [UNIT_FIELDS_WIDTH-1:0] unit_fields;
 
-  logic [N_UNITS-1:0] unit_select;
-
-  // the unit's fields lie spread over the die, so the select is decoded
-  // in DECODE and the fields are gathered a cycle later, in SELECT
-  always_ff @(posedge clk) begin
-    if (access_state == DECODE) begin
-      for (int unit = 0; unit < N_UNITS; unit++) begin
-        unit_select[unit] <= unit_index == 6'(unit);
-      end
-    end
-  end
-
   // and-or select, so that synthesis builds a balanced tree and not a priority chain
   always_comb begin
     unit_fields = '0;
     for (int unit = 0; unit < N_UNITS; unit++) begin
-      unit_fields = unit_fields | ({UNIT_FIELDS_WIDTH{unit_select[unit]}} & {unit_center[unit*CENTER_WIDTH +: CENTER_WIDTH], unit_channel[unit*6 +: 6], unit_aa_select[unit*2 +: 2], unit_enable[unit]});
+      unit_fields = unit_fields | ({UNIT_FIELDS_WIDTH{unit_index == 6'(unit)}} & {unit_center[unit*CENTER_WIDTH +: CENTER_WIDTH], unit_channel[unit*6 +: 6], unit_aa_select[unit*2 +: 2], unit_enable[unit]});
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_state == DECODE) begin
       read_global <= global_word;
+      read_unit <= unit_fields;
       read_from_unit <= unit_hit;
       read_error <= !unit_hit && !global_hit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (access_state == SELECT) begin
-      read_unit <= unit_fields;
     end
   end
 
