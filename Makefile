@@ -216,3 +216,6 @@ SCAN_STAGE ?= 5_route
 
 scan: $(RESULTS)/$(SCAN_STAGE).v
 	tests/scan/run.sh $<
+
+# hand-off views
+include flow/views.mk

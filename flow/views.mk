@@ -1,0 +1,81 @@
+# hand-off views of the final layout
+# an ECO variant, once it is the final layout, is handed off with VIEW_VARIANT=eco
+VIEW_VARIANT ?= base
+VIEW_RESULTS ?= $(dir $(RESULTS))$(VIEW_VARIANT)
+VIEW_STAGE ?= 6_final
+VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb
+VIEW_GDS = $(VIEW_RESULTS)/$(VIEW_STAGE).gds
+
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_WORK = $(FLOW_DIR)/handoff_work
+
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
+VIEW_CHECK_CORNER = tt_025C_1v80
+
+VIEW_RC_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEW_RC_RULES = ss_100C_1v60 $(VIEW_RC_DIR)/rules.openrcx.sky130A.max.calibre \
+                tt_025C_1v80 $(VIEW_RC_DIR)/rules.openrcx.sky130A.nom.calibre \
+                ff_n40C_1v95 $(VIEW_RC_DIR)/rules.openrcx.sky130A.min.calibre
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).spef)
+corner_spef = $(DESIGN_TOP)_$(1).spef
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc)
+VIEW_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).pg.v $(VIEW_SPEFS) $(VIEW_LIBERTY) $(VIEW_SDCS)
+
+corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+
+# one router session on flow/views_NAME.tcl, logged in HANDOFF_WORK
+define run_view
+	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views_$(1).tcl RUN_LOG_NAME_STEM=handoff_$(2) \
+	  > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+export HANDOFF_DIR HANDOFF_WORK VIEW_DB VIEW_FILES VIEW_SDCS VIEW_CORNERS VIEW_RC_RULES
+
+.PHONY: views views-check
+
+# every view is written again from the final database, and the folder is cleared first,
+# so that no view of an earlier layout is left beside a failed one
+views:
+	test -s $(VIEW_DB) && test -s $(VIEW_GDS) || { echo "no final layout in $(VIEW_RESULTS)"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(VIEW_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+
+# abstract, netlists and parasitics
+	$(call run_view,layout,layout)
+
+# constraints of each mode as resolved on the routed tree
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	  VIEW_SPEF=$(HANDOFF_DIR)/$(call corner_spef,tt_025C_1v80) \
+	  VIEW_CORNER_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(call corner_lib,$(corner)))" \
+	  $(call run_view,sdc,sdc_$$mode); \
+	done
+
+# timing models in functional mode, one corner a session
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_CELL_LIB=$(call corner_lib,$$corner) VIEW_LIB_OUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	  VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef VIEW_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
+	  $(call run_view,liberty,liberty_$$corner); \
+	done
+
+	$(check_views)
+	ls -l $(HANDOFF_DIR)
+
+# each view is read back: GDS by KLayout, the rest by the router on the netlist
+define check_views
+	mkdir -p $(HANDOFF_WORK)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  names = [cell.name for cell in layout.top_cells()]; print("view check: GDS top cells", names); \
+	  sys.exit(names != [sys.argv[2]])' $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(DESIGN_TOP)
+	VIEW_CHECK=timing VIEW_NETLIST=$(DESIGN_TOP).v VIEW_SPEF=$(call corner_spef,$(VIEW_CHECK_CORNER)) VIEW_CELL_LIB=$(call corner_lib,$(VIEW_CHECK_CORNER)) \
+	  $(call run_view,check,check_timing)
+	VIEW_CHECK=supply VIEW_NETLIST=$(DESIGN_TOP).pg.v VIEW_CELL_LIB=$(call corner_lib,$(VIEW_CHECK_CORNER)) \
+	  $(call run_view,check,check_supply)
+	grep -h "^view check" $(HANDOFF_WORK)/check_timing.log $(HANDOFF_WORK)/check_supply.log
+endef
+
+views-check:
+	$(check_views)

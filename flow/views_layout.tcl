@@ -1,0 +1,56 @@
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+set top [$block getName]
+set out $::env(HANDOFF_DIR)
+
+# netlists without the cells that have no signal pin (fill, decap, tap)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal 0
+        foreach term [$master getMTerms] {
+            if {[$term getSigType] ni {POWER GROUND}} {
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/$top.v
+write_verilog -include_pwr_gnd -remove_cells $physical $out/$top.pg.v
+
+# parasitics for each corner, from the kit's maximum, nominal and minimum extraction rules
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} $::env(VIEW_RC_RULES) {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/${top}_$corner.spef
+}
+
+# abstract with every used layer closed over the die
+set abstract $::env(HANDOFF_WORK)/abstract.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# the abstract closes the whole bounding box, notch included
+# the converter pins face the notch, so the obstructions follow the die outline instead
+set file [open $abstract]
+set text [read $file]
+close $file
+if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+    error "no obstruction section in $abstract"
+}
+set layers [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$span]]
+set outline {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    lappend outline [format %g [$block dbuToMicrons $x]] [format %g [$block dbuToMicrons $y]]
+}
+set obstruction "\n  OBS\n"
+foreach {match layer} $layers {
+    append obstruction "    LAYER $layer ;\n      POLYGON $outline ;\n"
+}
+append obstruction "  END\n"
+set file [open $out/$top.lef w]
+puts -nonewline $file [string replace $text {*}$span $obstruction]
+close $file
