@@ -217,5 +217,13 @@ SCAN_STAGE ?= 5_route
 scan: $(RESULTS)/$(SCAN_STAGE).v
 	tests/scan/run.sh $<
 
+# repair of the routed layout
+include flow/eco.mk
+
+# full sign-off of the repaired layout, and the project's own checks of it
+.PHONY: signoff
+signoff: $(ECO_FINAL_DB)
+	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v tests/signoff.sh
+
 # hand-off views
 include flow/views.mk

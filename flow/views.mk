@@ -1,6 +1,6 @@
 # hand-off views of the final layout
-# an ECO variant, once it is the final layout, is handed off with VIEW_VARIANT=eco
-VIEW_VARIANT ?= base
+# the repaired layout is the final one
+VIEW_VARIANT ?= eco
 VIEW_RESULTS ?= $(dir $(RESULTS))$(VIEW_VARIANT)
 VIEW_STAGE ?= 6_final
 VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/upland_rx.v"
-def = "build/flow/results/sky130hd/upland_rx/base/6_final.def"
-gds = "build/flow/results/sky130hd/upland_rx/base/6_final.gds"
+def = "build/flow/results/sky130hd/upland_rx/eco/6_final.def"
+gds = "build/flow/results/sky130hd/upland_rx/eco/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

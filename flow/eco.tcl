@@ -1,0 +1,259 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# the base variant's routed database, beside this variant's results
+load_design ../base/5_route.odb ../base/5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# both corners on extracted wires, with the kit's maximum rules at the slow corner and minimum rules at the fast one
+proc read_extraction {} {
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} [list slow $::env(ECO_SLOW_RC_RULES) fast $::env(ECO_FAST_RC_RULES)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(OBJECTS_DIR)/eco_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+    }
+}
+
+# returns the count of limit violations and of slack misses
+proc report_eco {name} {
+    set out [open $::env(REPORTS_DIR)/5_eco_$name.rpt w]
+    set misses 0
+    foreach corner {slow fast} {
+        set setup [worst_slack -max -corner $corner]
+        set hold [worst_slack -min -corner $corner]
+        set line [format "%s %s setup worst %.3f total %.3f hold worst %.3f" $name $corner $setup \
+            [total_negative_slack -max -corner $corner] $hold]
+        puts $out $line
+        puts $line
+        incr misses [expr {($setup < $::setup_target) + ($hold < 0.0)}]
+    }
+    foreach check {max_slew max_capacitance} {
+        foreach corner {slow fast} {
+            with_output_to_variable text { report_check_types -$check -violators -corner $corner }
+            set count [regexp -all VIOLATED $text]
+            puts $out "$name $corner $check violators $count"
+            puts $out $text
+            puts "$name $corner $check violators $count"
+            incr misses $count
+        }
+    }
+    close $out
+    return $misses
+}
+
+proc placement_of {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+# signal nets whose wire is far longer than their pins' box, as the router leads them round full channels
+proc detoured_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        set xs [concat [lmap box $boxes { $box xMin }] [lmap box $boxes { $box xMax }]]
+        set ys [concat [lmap box $boxes { $box yMin }] [lmap box $boxes { $box yMax }]]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set length [$wire getLength]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        if {$length > 2.5 * $span + 300 * $dbu} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# routes the given nets again, ahead of the others, which give way
+# with their wires left in place, the router led repaired nets in the full cross channels round whole SRAM blocks
+proc reroute {nets} {
+    set names {}
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend names [$net getName]
+    }
+    puts "nets routed again: [llength $names]"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    set first {}
+    if {[llength $names] > 0} {
+        set first [list -first_nets $names]
+    }
+
+    # antenna margin against the other reading of wire areas at sign-off
+    repair_antennas -ratio_margin 10
+    check_placement -verbose
+    detailed_route {*}$::route_args {*}$first
+
+    # rerouted long nets can break the antenna rules again, and a route left with violations goes on from its wires
+    set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+    set tries 0
+    while {([check_antennas] > 0 || [file size $drc_report] > 0) && $tries < 3} {
+        repair_antennas -ratio_margin 10
+        detailed_route {*}$::route_args {*}$first
+        incr tries
+    }
+    if {[file size $drc_report] > 0} {
+        error "the router left violations, listed in $drc_report"
+    }
+    if {![design_is_routed -verbose]} {
+        error "the repaired design has unrouted nets"
+    }
+}
+
+# one round of repair on extracted wires, with the changed nets routed again
+proc repair_round {} {
+    set block [ord::get_db_block]
+
+    # placement of every cell ahead of the repair, and the pin count of every net
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [placement_of $inst]
+    }
+    set pin_counts {}
+    foreach net [$block getNets] {
+        dict set pin_counts [$net getName] [llength [$net getITerms]]
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin $::setup_margin -verbose
+    repair_timing -hold -hold_margin $::hold_margin -verbose
+
+    # only new and resized cells move in legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+            && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # nets whose pins were added, removed, resized or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [dict get $placed $name] ne [placement_of $inst]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pin_counts $name]
+            || [dict get $pin_counts $name] != [llength [$net getITerms]])} {
+            dict set touched $name $net
+        }
+    }
+    reroute [dict values $touched]
+}
+
+# repair targets, with margins that cover the difference to sign-off's extraction
+# there, long nets read up to 10% more capacitance, and the worst setup paths 0.1 to 0.2 ns less slack
+set setup_margin 0.3
+set setup_target 0.15
+set hold_margin 0.05
+
+read_extraction
+report_eco before
+
+remove_fillers
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+
+# a diode beside each of these macro pins, placed outside the macro edge that holds the pin
+# sign-off's antenna check read the met4 wire on these pins apart from the via that joins it to its driver
+set diode_pins {u_store4.u_sram din0[5]}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_nets {}
+foreach {name pin} $diode_pins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        error "no pin $name/$pin for a diode"
+    }
+    set iterm [$inst findITerm $pin]
+    set macro [$inst getBBox]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMax] >= [$macro yMax]} {
+        set y [expr {[$macro yMax] + $dbu}]
+    } elseif {[$box yMin] <= [$macro yMin]} {
+        set y [expr {[$macro yMin] - 4 * $dbu}]
+    } elseif {[$box xMax] >= [$macro xMax]} {
+        set x [expr {[$macro xMax] + $dbu}]
+    } else {
+        set x [expr {[$macro xMin] - 4 * $dbu}]
+    }
+    set diode [odb::dbInst_create $block $diode_master pin_diode_[llength $diode_nets]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    lappend diode_nets [$iterm getNet]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# detoured nets go first, so that the repair sees the wires they can have
+reroute [concat $diode_nets [detoured_nets]]
+read_extraction
+
+# rounds of repair, each followed by routing again the nets that the router led round a channel
+set round 0
+while {[report_eco round$round] > 0 && $round < 6} {
+    incr round
+    repair_round
+    global_route -start_incremental
+    reroute [detoured_nets]
+    read_extraction
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
