@@ -374,3 +374,8 @@ Verification plan
 -----------------
 
 A Python reference model (model/) computes the records from converter samples and the configuration schedule, bit for bit as specified above. The self-checking testbench drives the block from scenario files that the model's case generator writes, compares each record with the model's, and checks the interface rules that involve APB, resets and the stream.
+
+RTL freeze
+----------
+
+The RTL in rtl/ is frozen with the content it has had since commit ``aa3e3a6``, on which every run in runs/ was made. From the freeze on, a change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit message. Timing, slew, capacitance and antenna misses of the routed layout are repaired by the scripted repair of the routed database and leave the RTL unchanged. Coverage is part of CI from the freeze on.

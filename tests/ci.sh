@@ -27,7 +27,7 @@ step() {
 
 # a partial verdict is the pass of --only; anything else fails
 signoff_function() {
-  signoff run signoff/upland_rx.toml -j 4 --only lock,design,bench,mutants --out "$CI_DIR/signoff_function" || return 1
+  signoff run signoff/upland_rx.toml -j 4 --only lock,design,bench,coverage,mutants --out "$CI_DIR/signoff_function" || return 1
 }
 
 verdict_partial() {
@@ -49,7 +49,7 @@ step four_state env BUILD_DIR=$CI_DIR/xprop tools/xprop.sh
 start=$SECONDS
 if wait $function_pid && verdict_partial signoff_function; then
   passed=$((passed + 1))
-  echo "PASS signoff_function (lock, design, bench, mutants)"
+  echo "PASS signoff_function (lock, design, bench, coverage, mutants)"
 else
   failed=$((failed + 1))
   failures+=(signoff_function)
