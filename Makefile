@@ -33,7 +33,7 @@ include tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture ci-flow FORCE ci scan
+.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture picture-final ci-flow FORCE ci scan
 
 # a stage runs again when the content of its inputs changes
 # its key file is rewritten only then, and make compares the stage's result with the key's date
@@ -184,13 +184,17 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb flow/write_netlist.tcl
 equiv: $(RESULTS)/$(EQUIV_STAGE).v
 	$(call check_equivalence,$<)
 
-# placed layout with the unit groups in colour
-picture: $(PLACE_DB) flow/picture.tcl
+# a layout with the unit groups in colour, from its DEF
+define draw_picture
 	PICTURE_LEFS="$(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
-	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(FLOW_DIR)/place.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	test -s $(FLOW_DIR)/place.png
+	PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	test -s $(2)
+endef
+
+picture: $(PLACE_DB) flow/picture.tcl
+	$(call draw_picture,$(RESULTS)/3_place.def,$(FLOW_DIR)/place.png)
 
 # the flow's gates for CI, through detailed routing
 ROUTE_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base
@@ -224,6 +228,10 @@ include flow/eco.mk
 .PHONY: signoff
 signoff: $(ECO_FINAL_DB)
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v tests/signoff.sh
+
+# the repaired layout's picture, as in the README
+picture-final: $(ECO_FINAL_DB) flow/picture.tcl
+	$(call draw_picture,$(ECO_RESULTS)/6_final.def,$(FLOW_DIR)/final.png)
 
 # hand-off views
 include flow/views.mk

@@ -24,3 +24,9 @@ route-free-tracks,route,,,,4,30,,route_gds.rst
 grt-reserve,grt,-0.64,-1.79,0.102,7568,,,route_gds.rst
 route-reserve,final,-0.178,-0.197,0.094,0,0,,route_gds.rst
 ci-clean-build,route,-0.831,-2.98,0.099,0,0,,route_gds.rst
+grt-select-stage,grt,,,,13042,,,repair.rst
+eco-one-round,eco,0.302,0.00,0.111,,0,,repair.rst
+eco-diode-rounds,eco,0.302,0.00,0.111,,0,,repair.rst
+eco-first-nets,signoff,0.192,0.00,0.103,,0,,repair.rst
+eco-pin-diode,signoff,0.202,0.00,0.103,,0,,repair.rst
+eco-build,signoff,0.202,0.00,0.103,,0,,repair.rst
