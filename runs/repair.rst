@@ -83,6 +83,10 @@ with 8 threads. Sign-off's partial run on the result of ``eco-build``::
     PASS  slack        45 of 45 items passed, 129 s
     figures: period_ns=10 setup_slack_ns=0.20234 hold_slack_ns=0.10347
 
+The repaired DEF is the same with 4 and 8 threads: ``make eco-final`` in a clean clone after CI's flow, with
+8 threads, wrote a DEF equal line for line (dates aside) to the one of ``eco-pin-diode`` and to a rebuild in
+the build folder with 4 threads, whose routed base DEF also equalled the one sign-off had first read.
+
 The own report reads setup about 0.1 ns more optimistically than sign-off after the repair, and hold about
 7 ps more pessimistically. Hold repair adds buffers even where no hold miss is reported, because of its
 margin of 0.05 ns.
