@@ -84,3 +84,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: bounding box of the notched die at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6810000.0
