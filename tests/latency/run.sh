@@ -4,8 +4,7 @@ set -u
 RTL_DIR=${RTL_DIR:-rtl}
 BUILD_DIR=${BUILD_DIR:-build/ownchecks/latency}
 THREADS=4
-BUILD_TIMEOUT=1200
-RUN_TIMEOUT=300
+TIMEOUT=1500
 BENCH=latency_tb
 
 fail() {
@@ -31,16 +30,10 @@ done
 rm -rf "$BUILD_DIR"
 mkdir -p "$BUILD_DIR"
 
-timeout $BUILD_TIMEOUT verilator --binary --timing --timescale 1ns/1ps -j $THREADS -Wno-fatal -Wno-lint -Wno-style \
-  --top-module $BENCH --Mdir "$BUILD_DIR/obj" -o $BENCH "${sources[@]}" > "$BUILD_DIR/build.log" 2>&1
+tools/sim.sh run --dir "$BUILD_DIR" --top $BENCH --timescale 1ns/1ps --threads $THREADS --timeout $TIMEOUT "${sources[@]}" \
+  > "$BUILD_DIR/run.log" 2>&1
 status=$?
-[ $status -eq 124 ] && fail "build timed out after $BUILD_TIMEOUT s"
-[ $status -eq 0 ] || fail "build failed (exit $status), see $BUILD_DIR/build.log"
-
-# the model runs on one thread
-timeout $RUN_TIMEOUT "$BUILD_DIR/obj/$BENCH" > "$BUILD_DIR/run.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "run timed out after $RUN_TIMEOUT s"
+[ $status -eq 124 ] && fail "timed out after $TIMEOUT s"
 
 passes=0
 figure=""
@@ -50,11 +43,8 @@ while IFS= read -r line; do
       passes=$((passes + 1)) ;;
     "FIGURE latency_cycles "*)
       figure=$line ;;
-    "ERROR "* | "FAIL $BENCH:"*)
+    "ERROR"* | "FATAL"* | "FAIL $BENCH:"*)
       echo "$line" ;;
-    "- tests/latency/$BENCH.sv:"*": Verilog \$finish" | "- S i m u l a t i o n   R e p o r t:"* | "- Verilator: \$finish at "* | \
-    "- Verilator: cpu "*)
-      ;;
     *)
       echo "$line"
       fail "unparsed line in $BUILD_DIR/run.log" ;;
@@ -62,8 +52,8 @@ while IFS= read -r line; do
 done < "$BUILD_DIR/run.log"
 
 [ -n "$figure" ] && echo "$figure"
-[ $status -eq 0 ] || fail "bench exited with $status, see $BUILD_DIR/run.log"
-grep -q -e "^ERROR " -e "^FAIL " "$BUILD_DIR/run.log" && fail "see $BUILD_DIR/run.log"
+[ $status -eq 0 ] || fail "bench exited with $status, see $BUILD_DIR/run.log and $BUILD_DIR/simulator_seed1.log"
+grep -q -e "^ERROR" -e "^FATAL" -e "^FAIL " "$BUILD_DIR/run.log" && fail "see $BUILD_DIR/run.log"
 [ $passes -eq 1 ] || fail "no pass line in $BUILD_DIR/run.log"
 [ -n "$figure" ] || fail "no latency figure in $BUILD_DIR/run.log"
 

@@ -12,7 +12,7 @@ for file in tests/cases/gen_cases.py tb/upland_rx_tb.sv tests/unit/sky130_fd_sc_
     exit 1
   fi
 done
-rm -rf "$folder/tests" "$folder/obj"
+rm -rf "$folder/tests" "$folder/sim"
 mkdir -p "$folder/tests/cases"
 
 # the scenario keeps cap_ready low until the store has refused captures
@@ -26,22 +26,21 @@ if [ -z "$counters" ] || [ "$counters" -eq 0 ]; then
   exit 1
 fi
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-if ! verilator --binary --timing -Wno-fatal -j $threads --timescale 1ns/1ps --top-module upland_rx_tb \
-    --Mdir "$folder/obj" -o sim $rtl tb/models/*.v tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv tb/upland_rx_tb.sv \
-    > "$folder/build.log" 2>&1; then
-  echo "FAIL store_fill: bench build, see $folder/build.log"
-  exit 1
-fi
-
-# the bench reads its tables and scenario from tests/cases of its working folder
+# the bench reads its tables and scenario from tests/cases of its working folder, so it runs there
+root=$(pwd)
+sources=()
+for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v \
+    tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv tb/upland_rx_tb.sv; do
+  sources+=("$root/$file")
+done
 started=$(date +%s)
 status=0
-(cd "$folder" && timeout $limit obj/sim +test=store_full +period_ns=10) > "$folder/run.log" 2>&1 || status=$?
+(cd "$folder" && "$root/tools/sim.sh" run --dir sim --top upland_rx_tb --timescale 1ns/1ps --threads $threads \
+  --timeout $limit "${sources[@]}" +test=store_full +period_ns=10) > "$folder/run.log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - started ))
-last=$(grep -v '^- ' "$folder/run.log" | tail -n 1)
+last=$(tail -n 1 "$folder/run.log")
 if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
-  echo "FAIL store_fill: exit $status, last line '$last' after $seconds s, see $folder/run.log"
+  echo "FAIL store_fill: exit $status, last line '$last' after $seconds s, see $folder/run.log and $folder/sim"
   exit 1
 fi
 grep -E "DROP_FULL|FIGURE cycles" "$folder/run.log"

@@ -6,8 +6,7 @@ PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 CELL_MODELS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CHAINS=16
 THREADS=4
-BUILD_TIMEOUT=1800
-RUN_TIMEOUT=600
+TIMEOUT=2400
 BENCH=scan_tb
 
 fail() {
@@ -75,21 +74,11 @@ for ((chain = 0; chain < CHAINS; chain++)); do
   plusargs+=("+length$chain=${length[$chain]}")
 done
 
-# the kit's functional models without delays
-# the model is compiled at -O0 and in small functions, since at -Os one file still compiled after 40 minutes
-timeout $BUILD_TIMEOUT verilator --binary --timing --timescale 1ns/1ps -j $THREADS -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --output-split-cfuncs 3000 \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module $BENCH --Mdir "$BUILD_DIR/obj" -o $BENCH "${sources[@]}" \
-  > "$BUILD_DIR/build.log" 2>&1
+# the kit's functional models without delays, with every flip-flop unknown until the flush reaches it
+tools/sim.sh run --dir "$BUILD_DIR" --top $BENCH --timescale 1ns/1ps --define FUNCTIONAL --define UNIT_DELAY= --no-specify \
+  --threads $THREADS --timeout $TIMEOUT "${sources[@]}" "${plusargs[@]}" > "$BUILD_DIR/run.log" 2>&1
 status=$?
-[ $status -eq 124 ] && fail "build timed out after $BUILD_TIMEOUT s"
-[ $status -eq 0 ] || fail "build failed (exit $status), see $BUILD_DIR/build.log"
-
-# every flip-flop starts from a random value
-timeout $RUN_TIMEOUT "$BUILD_DIR/obj/$BENCH" +verilator+rand+reset+2 +verilator+seed+1 "${plusargs[@]}" \
-  > "$BUILD_DIR/run.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "run timed out after $RUN_TIMEOUT s"
+[ $status -eq 124 ] && fail "timed out after $TIMEOUT s"
 
 declare -A result
 done_line=""
@@ -102,18 +91,15 @@ while IFS= read -r line; do
       result[$chain]=$line ;;
     "DONE $CHAINS chains")
       done_line=$line ;;
-    "ERROR "* | *"%Fatal"* | *"%Error"*)
+    "ERROR"* | "FATAL"*)
       echo "$line" ;;
-    "- tests/scan/$BENCH.sv:"*": Verilog \$finish" | "- S i m u l a t i o n   R e p o r t:"* | "- Verilator: \$finish at "* | \
-    "- Verilator: cpu "*)
-      ;;
     *)
       echo "$line"
       fail "unparsed line in $BUILD_DIR/run.log" ;;
   esac
 done < "$BUILD_DIR/run.log"
 
-[ $status -eq 0 ] || fail "bench exited with $status, see $BUILD_DIR/run.log"
+[ $status -eq 0 ] || fail "bench exited with $status, see $BUILD_DIR/run.log and $BUILD_DIR/simulator_seed1.log"
 [ -n "$done_line" ] || fail "bench did not finish, see $BUILD_DIR/run.log"
 
 # a chain passes when the netlist and the simulation agree

@@ -18,15 +18,20 @@ sources_of() {
   esac
 }
 
-# apb_bridge_tb runs from several random start states
-runs_of() {
+# apb_bridge_tb runs from several random start states of the bridge, the register file and their synchronizers
+seeds_of() {
   case $1 in
     apb_bridge_tb)
-      for seed in 1 2 3 4; do
-        echo "+seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed"
-      done ;;
+      echo 1 2 3 4 ;;
     *)
-      echo "+verilator+seed+1" ;;
+      echo 1 ;;
+  esac
+}
+
+random_start_of() {
+  case $1 in
+    apb_bridge_tb)
+      echo apb_bridge regfile sync2 reset_sync ;;
   esac
 }
 
@@ -52,25 +57,24 @@ for bench in "${benches[@]}"; do
   done
   directory=$BUILD_DIR/$bench
   mkdir -p "$directory"
-  if ! verilator --binary --timing --timescale 1ns/10ps -j $THREADS -Wno-fatal -Wno-lint -Wno-style \
-      --top-module "$bench" --Mdir "$directory/obj" -o "$bench" $sources > "$directory/build.log" 2>&1; then
-    echo "FAIL $bench: build, see $directory/build.log"
-    failed=$((failed + 1))
-    continue
-  fi
-  while read -r arguments; do
-    log=$directory/run.log
-    timeout $TIMEOUT "$directory/obj/$bench" $arguments > "$log" 2>&1
+  options=()
+  for module in $(random_start_of "$bench"); do
+    options+=(--random-start "$module")
+  done
+  for seed in $(seeds_of "$bench"); do
+    log=$directory/seed$seed.log
+    tools/sim.sh run --dir "$directory" --top "$bench" --timescale 1ns/10ps --seed $seed --threads $THREADS \
+      --timeout $TIMEOUT "${options[@]}" $sources +seed=$seed > "$log" 2>&1
     status=$?
-    if [ $status -eq 0 ] && grep -q "^PASS $bench\$" "$log" && ! grep -q "^ERROR" "$log"; then
-      echo "PASS $bench $arguments"
+    if [ $status -eq 0 ] && grep -q "^PASS $bench\$" "$log" && ! grep -q -e "^ERROR" -e "^FATAL" "$log"; then
+      echo "PASS $bench seed $seed"
       passed=$((passed + 1))
     else
-      grep -m 5 -e "^ERROR" -e "Error" -e "Fatal" "$log"
-      echo "FAIL $bench $arguments (exit $status)"
+      grep -m 5 -e "^ERROR" -e "^FATAL" "$log" || tail -n 5 "$directory/simulator_seed$seed.log"
+      echo "FAIL $bench seed $seed (exit $status), see $log and $directory/simulator_seed$seed.log"
       failed=$((failed + 1))
     fi
-  done < <(runs_of "$bench")
+  done
 done
 
 echo "$passed passed, $failed failed"

@@ -7,32 +7,27 @@ mkdir -p "$out"
 status=0
 
 rtl="rtl/upland_rx_pkg.sv $(ls rtl/*.sv | grep -v upland_rx_pkg.sv)"
-if verilator --lint-only -Wall --top-module upland_rx tests/unit/upland_rx_waivers.vlt $rtl \
-    tb/models/*.v tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv > "$out/lint.log" 2>&1; then
+if tools/sim.sh lint --dir "$out/lint" --top upland_rx --waivers tests/unit/upland_rx_waivers.vlt $rtl \
+    tb/models/*.v tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv > "$out/lint.txt" 2>&1; then
   echo "LINT PASS upland_rx"
 else
-  grep -E '^%' "$out/lint.log" | head -n 20
-  echo "LINT FAIL upland_rx"
+  head -n 20 "$out/lint.txt"
+  echo "LINT FAIL upland_rx, see $out/lint/lint.log"
   status=1
 fi
 
 run_bench() {
   name=$1
   shift
-  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module ${name}_tb \
-      -Mdir "$out/$name" rtl/upland_rx_pkg.sv "$@" tests/unit/${name}_tb.sv > "$out/$name.build.log" 2>&1; then
-    grep -E '^%Error' "$out/$name.build.log" | head -n 20
-    echo "UNIT FAIL $name (build)"
-    status=1
-    return
-  fi
   for seed in 1 2 3; do
-    timeout 120 "$out/$name/V${name}_tb" +seed=$seed > "$out/$name.$seed.log" 2>&1
+    log=$out/$name.$seed.log
+    tools/sim.sh run --dir "$out/$name" --top ${name}_tb --seed $seed --threads 4 --timeout 120 \
+      rtl/upland_rx_pkg.sv "$@" tests/unit/${name}_tb.sv +seed=$seed > "$log" 2>&1
     result=$?
-    if [ $result -ne 0 ] || [ "$(grep -c '^UNIT PASS' "$out/$name.$seed.log")" != 1 ] \
-        || grep -qE '^UNIT FAIL|Assertion failed|%Error' "$out/$name.$seed.log"; then
-      grep -E 'FAIL|Assertion|%Error' "$out/$name.$seed.log" | head -n 10
-      echo "UNIT FAIL $name seed $seed (exit $result)"
+    if [ $result -ne 0 ] || [ "$(grep -c '^UNIT PASS' "$log")" != 1 ] || grep -qE '^UNIT FAIL|^ERROR|^FATAL' "$log"; then
+      grep -E 'FAIL|^ERROR|^FATAL' "$log" | head -n 10
+      [ -s "$log" ] || tail -n 5 "$out/$name/simulator_seed$seed.log"
+      echo "UNIT FAIL $name seed $seed (exit $result), see $log and $out/$name/simulator_seed$seed.log"
       status=1
     else
       echo "UNIT PASS $name seed $seed"
