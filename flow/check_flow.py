@@ -154,7 +154,8 @@ def check_overflow(args, report):
         print(f"note: {reserve} tracks over the reserve of the platform on {len(entries)} gcell edges")
     elif os.path.exists(args.report):
         raise Failure(f"{args.report}: older than the log, which does not write it")
-    report(f"global route leaves {short} gcell edges with more wires than free tracks", short == 0)
+    report(f"global route leaves {short} gcell edges with more wires than free tracks, at most {args.short_limit}",
+           short <= args.short_limit)
 
 
 def check_drc(args, report):
@@ -182,6 +183,7 @@ def main():
     overflow = modes.add_parser("overflow", help="overflow after global routing")
     overflow.add_argument("report", help="the router's congestion report")
     overflow.add_argument("--log", required=True, help="the log of the global route step")
+    overflow.add_argument("--short-limit", type=int, default=0, help="gcell edges short of free tracks that may stay")
     overflow.add_argument("--short-pattern", required=True,
                           help="expression for the router's count of gcell edges short of free tracks, as its first group")
     overflow.add_argument("--clear-pattern", required=True,

@@ -38,6 +38,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
+# wire parasitics of the estimates, fitted to the extraction of a routed layout
+export LAYER_PARASITICS_FILE = $(CURDIR)/flow/layer_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/bus_registers.tcl

@@ -1,19 +1,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# the base variant's routed database, beside this variant's results
-load_design ../base/5_route.odb ../base/5_route.sdc
+# the routed database of the source variant, beside this variant's results
+load_design ../$::env(ECO_SOURCE)/5_route.odb ../$::env(ECO_SOURCE)/5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# both corners on extracted wires, with the kit's maximum rules at the slow corner and minimum rules at the fast one
+# repairs size and buffer only: no pin swaps, no rebuilt or copied logic
+set_opt_config -keep_logic 1 -copy_registers off
+
+# both corners on the parasitics of sign-off's extractor, the kit's maximum rules at the slow corner and minimum
+# rules at the fast one; the router's own extraction read about 11% less capacitance on long nets
 proc read_extraction {} {
-    define_process_corner -ext_model_index 0 X
+    set def $::env(OBJECTS_DIR)/eco_extract.def
+    write_def $def
+    set commands {}
     foreach {corner rules} [list slow $::env(ECO_SLOW_RC_RULES) fast $::env(ECO_FAST_RC_RULES)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::env(OBJECTS_DIR)/eco_$corner.spef
+        set spef $::env(OBJECTS_DIR)/eco_$corner.spef
+        file delete $spef
+        lappend commands "EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef \
+            openroad -threads 4 -exit $::env(ECO_EXTRACT_SCRIPT) > $spef.log 2>&1"
     }
+    exec -ignorestderr sh -c "[lindex $commands 0] & slow=\$!; [lindex $commands 1] & fast=\$!; wait \$slow && wait \$fast"
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+        set spef $::env(OBJECTS_DIR)/eco_$corner.spef
+        if {![file exists $spef] || [file size $spef] == 0} {
+            error "no parasitics in $spef, see $spef.log"
+        }
+        read_spef -corner $corner $spef
     }
 }
 
@@ -136,8 +149,8 @@ proc repair_round {} {
 
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin $::setup_margin -verbose
-    repair_timing -hold -hold_margin $::hold_margin -verbose
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning -copy_registers off -verbose
+    repair_timing -hold -hold_margin $::hold_margin -skip_pin_swap -skip_gate_cloning -copy_registers off -verbose
 
     # only new and resized cells move in legalization
     set locked {}
@@ -192,38 +205,101 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 
-# a diode beside each of these macro pins, placed outside the macro edge that holds the pin
-# sign-off's antenna check read the met4 wire on these pins apart from the via that joins it to its driver
-set diode_pins {u_store4.u_sram din0[5]}
+# a diode beside every macro input whose met4 piece is long
+# sign-off's antenna check reads the met4 wire joined to such a pin apart from the via that leads to its driver
+# the met4 side-area ratio of 400 allows 15 um of met4 on an SRAM input (gate area 0.06 um2, 0.8 um thick),
+# and a pin gets a diode once its piece passes half of that
+set diode_length 7.5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set met4 [[ord::get_db_tech] findLayer met4]
+
+# length of the met4 wire that touches the pin's box through met4 alone
+proc met4_piece {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return 0.0
+    }
+    set rects {}
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+        if {![$shape isVia] && [$shape getTechLayer] eq $::met4} {
+            lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    set pin [$iterm getBBox]
+    set reached [list [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]
+    set length 0
+    set grown 1
+    while {$grown} {
+        set grown 0
+        set left {}
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            set touches 0
+            foreach other $reached {
+                lassign $other a0 b0 a1 b1
+                if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+                    set touches 1
+                    break
+                }
+            }
+            if {$touches} {
+                lappend reached $rect
+                incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+                set grown 1
+            } else {
+                lappend left $rect
+            }
+        }
+        set rects $left
+    }
+    return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_nets {}
-foreach {name pin} $diode_pins {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-        error "no pin $name/$pin for a diode"
+set diode_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
-    set iterm [$inst findITerm $pin]
     set macro [$inst getBBox]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box yMax] >= [$macro yMax]} {
-        set y [expr {[$macro yMax] + $dbu}]
-    } elseif {[$box yMin] <= [$macro yMin]} {
-        set y [expr {[$macro yMin] - 4 * $dbu}]
-    } elseif {[$box xMax] >= [$macro xMax]} {
-        set x [expr {[$macro xMax] + $dbu}]
-    } else {
-        set x [expr {[$macro xMin] - 4 * $dbu}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"
+            || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set piece [met4_piece $iterm]
+        if {$piece <= $diode_length} {
+            continue
+        }
+        puts [format "diode beside %s/%s, met4 piece %.1f um" [$inst getName] [[$iterm getMTerm] getName] $piece]
+
+        # just outside the macro edge that holds the pin
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box yMax] >= [$macro yMax]} {
+            set y [expr {[$macro yMax] + $dbu}]
+        } elseif {[$box yMin] <= [$macro yMin]} {
+            set y [expr {[$macro yMin] - 4 * $dbu}]
+        } elseif {[$box xMax] >= [$macro xMax]} {
+            set x [expr {[$macro xMax] + $dbu}]
+        } else {
+            set x [expr {[$macro xMin] - 4 * $dbu}]
+        }
+        set diode [odb::dbInst_create $block $diode_master pin_diode_$diode_count]
+        incr diode_count
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        lappend diode_nets [$iterm getNet]
     }
-    set diode [odb::dbInst_create $block $diode_master pin_diode_[llength $diode_nets]]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect [$iterm getNet]
-    lappend diode_nets [$iterm getNet]
 }
+puts "diodes beside macro inputs: $diode_count"
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]]} {

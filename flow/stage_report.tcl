@@ -4,8 +4,12 @@ load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 set out $::env(REPORT_DIR)
 file mkdir $out
 
-# placed stages are timed on estimated wires, routed ones on global routes
-if {[string match 5_* $::env(REPORT_STAGE)] || [string match 6_* $::env(REPORT_STAGE)]} {
+# routed stages are timed on extracted parasitics, global routes and placements on estimated wires
+if {$::env(REPORT_SPEF_DIR) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(REPORT_SPEF_DIR)/$corner.spef
+    }
+} elseif {$::env(REPORT_STAGE) eq "5_1_grt"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
