@@ -267,8 +267,12 @@ scan: $(RESULTS)/$(SCAN_STAGE).v
 # repair of the routed layout
 include flow/eco.mk
 
-# full sign-off of the repaired layout, and the project's own checks of it
+# the revision that cedes a strip along the north edge
+include flow/strip.mk
+
+# full sign-off of both revisions, and the project's own checks of them
 .PHONY: signoff
+# the revision is built inside, so that a failure of its layout leaves the other checks running
 signoff: $(ECO_FINAL_DB)
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v tests/signoff.sh
 

@@ -326,8 +326,8 @@ The outline is derived, not chosen. ``flow/floorplan.py`` packs the 14 SRAMs fro
      - 1302.72 x 1047.20 um, 20% of the box
    * - outline
      - 5.44 mm2, within the 7 mm2 allowed
-   * - strip for 57%, from the same cell area
-     - 65 um, 24 rows
+   * - strip for 57%, from the cells of the floorplan
+     - 59.84 um, 22 rows (see Second revision)
 
 Four store SRAMs stand in two facing pairs flush with the east edge, and two more as a facing pair on the south edge west of them, with the capture, store and drain logic in their channels and the stream pins on the east edge at the channel between the pairs. One history block of four sits above the notch, flush with the west edge, and the other north-east of the notch corner. Each is a 2 by 2 array with a cross channel at its middle, every macro's port-0 corner turned toward the crossing where its engine sits. A band along the north edge, the strip plus 60 um, holds no macro, and the APB bridge and register file sit there under the APB pins. Channels are at least 60 um wide, and every SRAM edge keeps that gap or lies on the core edge, since port 1's tied pins lie on the edges that port 0 does not use. No macro enters a zone of 100 um along both notch inner edges near the corner, where the front end sits beside the converter pins.
 
@@ -374,6 +374,39 @@ Verification plan
 -----------------
 
 A Python reference model (model/) computes the records from converter samples and the configuration schedule, bit for bit as specified above. The self-checking testbench drives the block from scenario files that the model's case generator writes, compares each record with the model's, and checks the interface rules that involve APB, resets and the stream.
+
+Second revision
+---------------
+
+The second revision cedes a strip along the whole north edge. Its netlist is the base's final netlist, changed only by sizing and buffering, and its macros keep their places and orientations. East, south, west and notch pins keep their shapes exactly. North pins, signal and supply, move down by the strip height with the same x, layer and order, and the met4 and met5 straps keep the base's positions below the new edge.
+
+The strip is a whole number of rows. Utilization by the plan's definition (the cells of the synthesized netlist with scan flip-flops, and the taps, over the core less the SRAMs) is 51.74% at the base's floorplan. The strip is the number of rows that brings the same figure nearest 57%, with the taps of the ceded rows left out. ``flow/strip_outline.py`` computes it from the base's floorplan and final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells and taps by the plan's definition
+     - 1.0389 mm2 at the base, 1.0356 mm2 in the revision
+   * - core width along the north edge
+     - 3156.06 um
+   * - one row of 2.72 um
+     - 0.267 points at 57%
+   * - strip
+     - 22 rows, 59.84 um
+   * - free area
+     - 2.0077 mm2 at the base, 1.8188 mm2 in the revision
+   * - utilization by the plan's definition
+     - 51.74% at the base, 56.94% in the revision
+   * - every cell of the base's final layout (tree, repair buffers, diodes)
+     - 1.1430 mm2, 56.93% of the base and 62.84% of the revision
+   * - space above the highest SRAM
+     - 122.72 um at the base, 62.88 um in the revision
+
+The earlier 65 um came from the planned cell area of 1.010 mm2. The figure of every final cell is not the plan's definition, because at the base it already reads 56.93% and would give no strip at all.
+
+The revision starts from the base's final database, not from its netlist, so that the base's placement is the start and every cell keeps its name. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline with the base's rows below it, moves the north pins, removes the taps of the ceded rows, builds the grid again with the base's scripts and checks its straps against the base's, takes out the base's repair buffers, and places every cell again from its base place. The stages after it are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic, no restitched chains): the clock tree, global route, detailed route and the repair of the routed layout.
 
 RTL freeze
 ----------

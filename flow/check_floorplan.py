@@ -215,6 +215,9 @@ def check_utilization(design, plan, sizes, target, tolerance, report):
             macros += width * height
         elif "decap" in component["master"] or "__fill_" in component["master"]:
             continue
+        elif component["placed"] and not inside(plan["core_polygon"], component["x"], component["y"] + height):
+            # a tap of rows that a revision cedes
+            continue
         else:
             cells += width * height
     core = polygon_area(plan["core_polygon"])
@@ -328,7 +331,8 @@ def driven_loads(design, net_name, depth=0, inverted=False):
             loads.append(("PIN", pin, inverted))
             continue
         master = design["components"][instance]["master"]
-        kind = re.match(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|inv|bufinv|clkinv)_", master)
+        kind = re.match(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|inv|bufinv|clkinv|clkinvlp)_",
+                        master)
         if kind and pin == "A" and depth < 64:
             output = design["pin_net"].get((instance, "Y" if "inv" in kind.group(1) else "X"))
             if output:
@@ -348,7 +352,8 @@ def clock_source(design, net_name, depth=0):
         master = design["components"][instance]["master"]
         if pin == "GCLK" and depth < 64:
             return clock_source(design, design["pin_net"].get((instance, "CLK")), depth + 1)
-        if pin in ("X", "Y") and re.match(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|bufinv|clkinv)_", master) and depth < 64:
+        if pin in ("X", "Y") and depth < 64 and \
+                re.match(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|inv|bufinv|clkinv|clkinvlp)_", master):
             return clock_source(design, design["pin_net"].get((instance, "A")), depth + 1)
     return None
 

@@ -6,8 +6,10 @@ VIEW_STAGE ?= 6_final
 VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb
 VIEW_GDS = $(VIEW_RESULTS)/$(VIEW_STAGE).gds
 
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_WORK = $(FLOW_DIR)/handoff_work
+# each revision's views in a folder of its own
+HANDOFF_NAME ?= base
+HANDOFF_DIR = $(FLOW_DIR)/handoff/$(HANDOFF_NAME)
+HANDOFF_WORK = $(FLOW_DIR)/handoff_work/$(HANDOFF_NAME)
 
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
@@ -33,11 +35,16 @@ endef
 
 export HANDOFF_DIR HANDOFF_WORK VIEW_DB VIEW_FILES VIEW_SDCS VIEW_CORNERS VIEW_RC_RULES
 
-.PHONY: views views-check
+.PHONY: views views-one views-check
+
+# the base from its repaired layout, and the revision that cedes the north strip from its own
+views:
+	$(MAKE) --no-print-directory views-one VIEW_VARIANT=eco HANDOFF_NAME=base
+	$(MAKE) --no-print-directory views-one VIEW_VARIANT=strip_eco HANDOFF_NAME=strip
 
 # every view is written again from the final database, and the folder is cleared first,
 # so that no view of an earlier layout is left beside a failed one
-views:
+views-one:
 	test -s $(VIEW_DB) && test -s $(VIEW_GDS) || { echo "no final layout in $(VIEW_RESULTS)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)

@@ -30,3 +30,16 @@ eco-diode-rounds,eco,0.302,0.00,0.111,,0,,repair.rst
 eco-first-nets,signoff,0.192,0.00,0.103,,0,,repair.rst
 eco-pin-diode,signoff,0.202,0.00,0.103,,0,,repair.rst
 eco-build,signoff,0.202,0.00,0.103,,0,,repair.rst
+fitted-rc-place,place,0.333,0.00,0.048,,,,correlation.rst
+fitted-rc-route,route,0.269,0.00,0.103,10,0,,correlation.rst
+fitted-rc-eco,eco,0.316,0.00,0.101,,0,,correlation.rst
+base-signoff-2,signoff,0.317,0.00,0.099,,0,1.1114,signoff_pass.rst
+strip-all,grt,,,,failed,,,strip.rst
+strip-ceded,grt,,,,failed,,,strip.rst
+strip-A,grt,,,,53540,,,strip.rst
+strip-B,grt,,,,6851,,,strip.rst
+strip-C,grt,,,,6872,,,strip.rst
+strip-D,grt,,,,19551,,,strip.rst
+strip-E,grt,,,,8745,,,strip.rst
+strip-F,grt,,,,12793,,,strip.rst
+strip-Z,grt,,,,1292,,,strip.rst

@@ -31,17 +31,36 @@ step() {
 
 # only a full pass counts
 signoff_full() {
-  signoff run signoff/upland_rx.toml -j "$SIGNOFF_THREADS" $SIGNOFF_ARGS --out "$SIGNOFF_DIR/full" || return 1
-  tail -1 "$LOG_DIR/signoff.log" | grep -q '^SIGNOFF PASS'
+  local name=$1
+  signoff run "signoff/$name.toml" -j "$SIGNOFF_THREADS" $SIGNOFF_ARGS --out "$SIGNOFF_DIR/$name" || return 1
+  tail -1 "$LOG_DIR/signoff_$name.log" | grep -q '^SIGNOFF PASS'
 }
 
-step signoff signoff_full
-step scan env BUILD_DIR="$LOG_DIR/scan" tests/scan/run.sh "$FINAL_NETLIST"
+# the revision is built from the base's final layout; its checks below read its latest layout,
+# the final one once it is routed, else the one with its clock tree
+strip_signoff() {
+  [ -s build/flow/results/sky130hd/upland_rx/strip_eco/6_final.def ] || { echo "the revision has no routed layout"; return 1; }
+  signoff_full upland_rx_strip
+}
+
+step signoff_upland_rx signoff_full upland_rx
+step scan_base env BUILD_DIR="$LOG_DIR/scan_base" tests/scan/run.sh "$FINAL_NETLIST"
+step floorplan_base make --no-print-directory check-floorplan
 step four_state env BUILD_DIR="$LOG_DIR/xprop" tools/xprop.sh
 step latency env BUILD_DIR="$LOG_DIR/latency" tests/latency/run.sh
-step floorplan make --no-print-directory check-floorplan
 
-grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff.log" | sed 's/^/    /'
+step strip_layout make --no-print-directory strip-final
+step strip_pins make --no-print-directory pin-report
+step strip_floorplan make --no-print-directory check-floorplan-strip
+step strip_scan make --no-print-directory strip-scan
+step strip_equiv make --no-print-directory strip-equiv
+step signoff_upland_rx_strip strip_signoff
+
+for name in upland_rx upland_rx_strip; do
+  echo "$name:"
+  grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff_$name.log" 2>/dev/null | sed 's/^/    /'
+done
+grep -E '^(PASS|FAIL) ' "$LOG_DIR/strip_pins.log" | sed 's/^/    /'
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,123 @@
+# the revision that cedes a strip along the north edge, a late change on the base's final layout
+STRIP_DIR = $(FLOW_DIR)/strip
+STRIP_RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/strip
+STRIP_LOGS = $(FLOW_DIR)/logs/sky130hd/upland_rx/strip
+STRIP_REPORTS = $(FLOW_DIR)/reports/sky130hd/upland_rx/strip
+STRIP_ECO_RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/strip_eco
+STRIP_ECO_REPORTS = $(FLOW_DIR)/reports/sky130hd/upland_rx/strip_eco
+STRIP_UTILIZATION = 57
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# repairs of the revision size and buffer only
+STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 \
+             PRE_CTS_TCL=$(CURDIR)/flow/strip_logic.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/strip_logic.tcl
+
+.PHONY: strip-outline strip-place strip-cts strip-grt strip-route strip-eco strip-final
+
+# outline: whole rows off the north edge, for the utilization asked of the revision
+STRIP_OUTLINE = $(STRIP_DIR)/outline.tcl
+
+$(STRIP_OUTLINE): $(ECO_FINAL_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/check_floorplan.py
+	python3 flow/strip_outline.py --plan $(FLOORPLAN_DIR)/floorplan.json --floorplan $(RESULTS)/2_floorplan.def \
+	  --final $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --utilization $(STRIP_UTILIZATION) --output $(STRIP_DIR)
+
+strip-outline: $(STRIP_OUTLINE)
+
+# new outline, rows, pins and grid, the clock tree taken out and the cells placed again from the base's places
+STRIP_PLACE_DB = $(STRIP_RESULTS)/3_place.odb
+STRIP_PLACE_INPUTS = $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(RESULTS)/3_place.sdc flow/strip.tcl flow/pdn.tcl flow/pdn_pins.tcl \
+                     flow/config.mk flow/layer_rc.tcl tools/tools.mk
+
+$(STAMP_DIR)/strip_place.key: FORCE $(ECO_FINAL_DB) $(STRIP_OUTLINE)
+	$(call write_key,$(STRIP_PLACE_INPUTS),$(FLOW_THREADS))
+
+$(STRIP_PLACE_DB): $(STAMP_DIR)/strip_place.key
+	rm -rf $(STRIP_RESULTS) $(STRIP_LOGS) $(STRIP_REPORTS)
+	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=3_strip \
+	  > $(STRIP_DIR)/place.log 2>&1 || { tail -20 $(STRIP_DIR)/place.log; rm -f $@; exit 1; }
+	$(call write_def,$(STRIP_PLACE_DB),$(STRIP_RESULTS)/3_place.def)
+
+strip-place: $(STRIP_PLACE_DB)
+
+# clock tree and the stages after it, as in the base
+STRIP_CTS_DB = $(STRIP_RESULTS)/4_cts.odb
+
+$(STRIP_CTS_DB): $(STRIP_PLACE_DB) flow/cts_post.tcl flow/strip_logic.tcl
+	$(STRIP_ORFS) do-cts
+	$(call write_def,$(STRIP_CTS_DB),$(STRIP_RESULTS)/4_cts.def)
+
+strip-cts: $(STRIP_CTS_DB)
+
+STRIP_GRT_DB = $(STRIP_RESULTS)/5_1_grt.odb
+STRIP_GRT_JUDGED = $(STAMP_DIR)/strip_grt.judged
+
+$(STRIP_GRT_DB): $(STRIP_CTS_DB)
+	rm -f $(STRIP_REPORTS)/congestion*.rpt
+	$(STRIP_ORFS) do-grt
+
+$(STRIP_GRT_JUDGED): $(STRIP_GRT_DB)
+	python3 flow/check_flow.py overflow $(STRIP_REPORTS)/congestion_post_recover_power.rpt \
+	  --log $(STRIP_LOGS)/5_1_grt.log --short-pattern '$(GRT_SHORT_PATTERN)' --clear-pattern '$(GRT_CLEAR_PATTERN)' \
+	  --short-limit $(GRT_SHORT_LIMIT)
+	touch $@
+
+strip-grt: $(STRIP_GRT_JUDGED)
+
+STRIP_ROUTE_DB = $(STRIP_RESULTS)/5_route.odb
+
+$(STRIP_ROUTE_DB): $(STRIP_GRT_JUDGED)
+	$(STRIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(STRIP_ROUTE_DB),$(STRIP_RESULTS)/5_route.def)
+
+strip-route: $(STRIP_ROUTE_DB)
+
+# the base's repair stage on the revision's routed layout
+STRIP_ECO_DB = $(STRIP_ECO_RESULTS)/5_route.odb
+STRIP_ECO_FINAL_DB = $(STRIP_ECO_RESULTS)/6_final.odb
+
+$(STRIP_ECO_DB): $(STRIP_ROUTE_DB) flow/eco.tcl flow/extract.tcl
+	rm -f $(STRIP_ECO_RESULTS)/5_* $(STRIP_ECO_RESULTS)/6_* $(STRIP_ECO_REPORTS)/5_eco* $(STRIP_ECO_REPORTS)/congestion_eco.rpt
+	ECO_SOURCE=strip ECO_SLOW_RC_RULES=$(ECO_RC_RULES).max.calibre ECO_FAST_RC_RULES=$(ECO_RC_RULES).min.calibre \
+	  ECO_EXTRACT_SCRIPT=$(CURDIR)/flow/extract.tcl $(ORFS) FLOW_VARIANT=strip_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_eco > $(STRIP_DIR)/eco.log 2>&1 || { tail -20 $(STRIP_DIR)/eco.log; rm -f $@; exit 1; }
+
+strip-eco: $(STRIP_ECO_DB)
+
+$(STRIP_ECO_FINAL_DB): $(STRIP_ECO_DB) flow/gds_pins.py
+	$(ORFS) FLOW_VARIANT=strip_eco do-finish do-gds || { rm -f $@; exit 1; }
+	test -s $(STRIP_ECO_RESULTS)/6_final.def || { rm -f $@; exit 1; }
+	python3 flow/gds_pins.py $(STRIP_ECO_RESULTS)/6_final.gds --top $(DESIGN_TOP) || { rm -f $@; exit 1; }
+
+strip-final: $(STRIP_ECO_FINAL_DB)
+
+# the revision's checks read its latest layout: the final one once it is routed, else the one with its tree
+STRIP_CHECK_DEF = $(if $(wildcard $(STRIP_ECO_FINAL_DB)),$(STRIP_ECO_RESULTS)/6_final.def,$(STRIP_RESULTS)/4_cts.def)
+
+.PHONY: check-floorplan-strip pin-report strip-equiv strip-scan
+
+# the floorplan and scan rules, with the revision's own outline, pins and utilization
+check-floorplan-strip: $(STRIP_CTS_DB)
+	python3 flow/check_floorplan.py --settings $(STRIP_DIR)/plan.json --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(STRIP_CHECK_DEF) --utilization $(STRIP_UTILIZATION) \
+	  --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+
+# every pin of the revision against the base's, supply pins included
+PIN_REPORT = $(FLOW_DIR)/pins/compare.txt
+
+pin-report: $(STRIP_CTS_DB) $(STRIP_OUTLINE)
+	mkdir -p $(dir $(PIN_REPORT))
+	python3 flow/compare_pins.py $(ECO_RESULTS)/6_final.def $(STRIP_CHECK_DEF) \
+	  --strip-height $$(awk '/^set strip_height/ { print $$3 }' $(STRIP_OUTLINE)) --report $(PIN_REPORT)
+
+# the revision's netlist proved equal to the rtl, and its scan chains shifted
+$(STRIP_RESULTS)/%.v: $(STRIP_RESULTS)/%.odb flow/write_netlist.tcl
+	$(call write_netlist,$<,$@)
+
+STRIP_NETLIST = $(if $(wildcard $(STRIP_ECO_FINAL_DB)),$(STRIP_ECO_RESULTS)/6_final.v,$(STRIP_RESULTS)/4_cts.v)
+
+strip-equiv: $(STRIP_RESULTS)/4_cts.v
+	$(call check_equivalence,$(STRIP_NETLIST))
+
+strip-scan: $(STRIP_RESULTS)/4_cts.v
+	BUILD_DIR=$(FLOW_DIR)/strip/scan tests/scan/run.sh $(STRIP_NETLIST)

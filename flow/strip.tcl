@@ -1,0 +1,210 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# the base's final database, under the constraints from before the clock tree
+load_design ../eco/6_final.odb ../base/3_place.sdc
+source $::env(STRIP_OUTLINE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($strip_height * $dbu)}]
+set die_top [[$block getDieArea] yMax]
+set core_top [expr {[[$block getCoreArea] yMax] - $strip}]
+puts "strip: $strip_rows rows, $strip_height um, new core top [expr {double($core_top) / $dbu}] um"
+
+# straps of the base that stay below the new edge, checked against the new grid
+proc straps {top} {
+    set found {}
+    foreach name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ni {met4 met5}} {
+                    continue
+                }
+                set layer [[$wire getTechLayer] getName]
+                if {$layer eq "met4"} {
+                    lappend found [list $name met4 [$wire xMin] [$wire xMax]]
+                } elseif {[$wire yMax] <= $top} {
+                    lappend found [list $name met5 [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+set base_straps [straps $core_top]
+
+# rows of the base below the new edge, which the revision keeps
+set base_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $core_top} {
+        lappend base_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getDirection] \
+            [$row getSiteCount] [$row getSpacing]]
+    }
+}
+
+# entries of the first list that the second lacks
+proc lacking {first second} {
+    set found {}
+    foreach item $first {
+        if {$item ni $second} {
+            lappend found $item
+        }
+    }
+    return $found
+}
+
+# fill, every wire, the grid and the clock tree go
+# the tree is built again after placement, from buffers as before
+remove_fillers
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
+foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+}
+
+set tree {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        lappend tree $inst
+    }
+}
+foreach inst $tree {
+    set input "NULL"
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+            if {[$load getInst] ne $inst} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        if {[llength [$output getBTerms]] > 0} {
+            error "the clock tree drives the port of [$output getName]"
+        }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+    }
+}
+puts "clock tree cells removed: [llength $tree]"
+
+# outline and tracks of the revision, with the base's rows below the new edge
+initialize_floorplan -die_area $strip_die -core_area $strip_core -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+}
+foreach row $base_rows {
+    odb::dbRow_create $block {*}$row
+}
+puts "rows kept from the base: [llength $base_rows]"
+
+# the detailed router left its gcell grid of the base's outline in the database, which global routing would take
+set gcells [$block getGCellGrid]
+if {$gcells ne "NULL"} {
+    $gcells resetGrid
+}
+
+# north pins move down with the edge and keep their x, layer and order
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes [$bpin getBoxes]
+        if {[llength $boxes] != 1} {
+            error "pin [$bterm getName] has [llength $boxes] shapes"
+        }
+        set box [lindex $boxes 0]
+        if {[$box yMax] != $die_top} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        set layer [$box getTechLayer]
+        set shape [list [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [expr {[$box yMax] - $strip}]]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$shape
+        $bpin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "north pins moved: $moved"
+
+# taps of the ceded rows go, and the cells there are placed again among the others
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE" || [[$inst getBBox] yMax] <= $core_top} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+        odb::dbInst_destroy $inst
+    } else {
+        $inst setPlacementStatus NONE
+        incr unplaced
+    }
+}
+puts "cells of the ceded rows to place again: $unplaced"
+
+# the grid again, by the base's own scripts
+source $::env(PDN_TCL)
+pdngen
+source $::env(POST_PDN_TCL)
+
+set strip_straps [straps $core_top]
+set missing [lacking $base_straps $strip_straps]
+set added [lacking $strip_straps $base_straps]
+if {[llength $missing] > 0 || [llength $added] > 0} {
+    error "straps differ from the base below the new edge: missing $missing, added $added"
+}
+puts "straps as in the base below the new edge: [llength $strip_straps]"
+
+# the repair buffers of the base go, since the cells are placed again, and the stages after placement
+# buffer for the new places; buffers that stand as inverters or at ports stay
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(rebuffer|load_slew|max_cap|wire|split)} [$inst getName]]} {
+        lappend buffers $inst
+    }
+}
+puts "repair buffers offered for removal: [llength $buffers]"
+
+# an empty list would take out every buffer
+if {[llength $buffers] > 0} {
+    remove_buffers $buffers
+}
+
+# every cell is placed again from the base's places, the cells of the ceded rows first put among the others
+# with only the ceded cells free, the placer crowded them into the channels beside the north srams
+global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+    -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/3_place.odb
+orfs_write_sdc $::env(RESULTS_DIR)/3_place.sdc

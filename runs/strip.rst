@@ -1,0 +1,107 @@
+North strip revision
+====================
+
+The revision cedes 22 rows (59.84 um) along the north edge, which brings utilization by the plan's
+definition from 51.74% to 56.94% (doc/plan.rst, Second revision). ``make strip-cts`` builds it from the
+base's final database of commit ``f91a11a``: new outline, the base's rows below the new edge, 84 north
+pins moved down, the grid built again (206 straps, all at the base's positions), 1,946 clock tree cells and
+the repair buffers taken out, 10,742 cells of the ceded rows placed again, then the base's clock tree stage.
+Its checks pass on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - pin comparison against the base (``make pin-report``)
+     - PASS, 769 shapes of 238 pins: 445 kept, 316 moved with the north edge by 59.840 um, 8 ceded
+   * - floorplan and scan rules (``make check-floorplan-strip``)
+     - 689 passed, 0 failed; utilization 56.94% (1.0356 mm2 over 1.8188 mm2)
+   * - scan shift through every chain (``make strip-scan``)
+     - 16 chains, 19,587 flip-flops, in the base's order
+   * - clock tree
+     - ``clk`` latency 3.58 to 3.72 ns, 136.5 ps of skew; ``pclk`` 8.3 ps
+
+The 8 ceded shapes are the met5 supply pins of the west and east edges inside the strip. They go with the
+straps that ended there, and every other shape on those edges is unchanged.
+
+Global route fails
+------------------
+
+Global routing of the revision ends with GRT-0116::
+
+    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 335% near
+    (1269.6, 1021.2) um. With 22133 tracks over 115% and 6872 gcell edges short of free tracks ...
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The base's global route on the same flow left 10 edges short of free tracks after its repairs. The SRAMs
+block met1 to met4 over 3.23 mm2, so the routable area outside them is 2.21 mm2 at the base and 2.02 mm2 in
+the revision: the strip takes 8.6% of it, all from the north band, while the wires stay the same. The base
+had no such margin. The overflow lies in the north half, in the channels beside the north SRAMs, the
+history blocks' cross channels and at the notch corner, and most of the ceded cells belong to units 16 to
+30, whose groups gather round regional registers at the top of the north band.
+
+Placements tried, each followed by the clock tree stage and global route (first routes, then the gcell
+edges short of free tracks at the end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - First routes, edges short
+     - At the end
+   * - base
+     - the base flow, base outline
+     - 20,578
+     - 10
+   * - strip-all
+     - every cell from its base place, timing and routes weighed (base of ``397cf56``)
+     - 53,087
+     - failed
+   * - strip-ceded
+     - only the ceded cells placed, the others fixed (base of ``397cf56``)
+     - 68,604
+     - failed, 22% of the die above 100%
+   * - A
+     - repair buffers out, full placement from the base places
+     - 95,997
+     - 53,540
+   * - B
+     - repair buffers out, every cell from its base place, routes weighed
+     - 42,376
+     - 6,851
+   * - C (kept in ``flow/strip.tcl``)
+     - as B, timing weighed too
+     - 42,992
+     - 6,872
+   * - D
+     - repair buffers out, placement from the centre, as the base flow starts
+     - 42,719
+     - 19,551
+   * - E
+     - as C, with the base's 20% density cap over the cross channels
+     - 47,277
+     - 8,745
+   * - F
+     - as E, repair buffers kept
+     - 57,189
+     - 12,793
+   * - Z
+     - as D on the base outline (a control)
+     - 24,696
+     - 1,292
+
+A control run of ``flow/strip.tcl`` with no rows ceded (base of ``397cf56``) took out and built again the
+grid and the clock tree, and ended with 10 edges short, as the base did, so the stage itself does not cause
+the overflow. Detailed routing of C, with the global route's congestion allowed, went from 60,611 to
+19,979 violations in six iterations, the sixth taking 8 minutes with 6 threads, and was stopped.
+
+Open
+----
+
+The revision is not routed, and so not signed off. No placement of the frozen netlist came near the base's
+margin. Routing it needs routable area that the fixed macros and the 57% outline do not leave. A north band
+planned as the strip plus about 120 um, which moves the history blocks south, would give it, and anchoring
+the three north unit groups below the band might relieve the band. Neither was tried, since both change
+the base's floorplan, which is frozen with its sign-off.
