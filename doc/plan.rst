@@ -406,7 +406,7 @@ The strip is a whole number of rows. Utilization by the plan's definition (the c
 
 The earlier 65 um came from the planned cell area of 1.010 mm2. The figure of every final cell is not the plan's definition, because at the base it already reads 56.93% and would give no strip at all.
 
-The revision starts from the base's final database, not from its netlist, so that the base's placement is the start and every cell keeps its name. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline with the base's rows below it, moves the north pins, removes the taps of the ceded rows, builds the grid again with the base's scripts and checks its straps against the base's, takes out the base's repair buffers, and places every cell again from its base place. The stages after it are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic, no restitched chains): the clock tree, global route, detailed route and the repair of the routed layout.
+The revision starts from the base's final database rather than from its netlist, so that every cell, net and chain keeps its name and the base's taps, grid scripts and rows carry over. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline with the base's rows below it, moves the north pins, replaces the taps of the ceded rows by taps in the new top row, builds the grid again with the base's scripts and checks its straps against the base's, and takes out the base's repair buffers. The cells are then placed by the base's own placement stages, with the bus registers anchored and the cross channels capped as in the base, but without the stitching of the chains, which keep the base's order. Placing the cells again from their base places was tried first and left global route four to eight times as many edges short of tracks (runs/strip.rst). The stages after placement are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic): the clock tree, global route, detailed route and the repair of the routed layout.
 
 RTL freeze
 ----------

@@ -9,10 +9,10 @@ STRIP_UTILIZATION = 57
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # repairs of the revision size and buffer only
-STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 \
+STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 POST_GLOBAL_PLACE_TCL= \
              PRE_CTS_TCL=$(CURDIR)/flow/strip_logic.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/strip_logic.tcl
 
-.PHONY: strip-outline strip-place strip-cts strip-grt strip-route strip-eco strip-final
+.PHONY: strip-outline strip-floorplan strip-place strip-cts strip-grt strip-route strip-eco strip-final
 
 # outline: whole rows off the north edge, for the utilization asked of the revision
 STRIP_OUTLINE = $(STRIP_DIR)/outline.tcl
@@ -24,18 +24,29 @@ $(STRIP_OUTLINE): $(ECO_FINAL_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/che
 
 strip-outline: $(STRIP_OUTLINE)
 
-# new outline, rows, pins and grid, the clock tree taken out and the cells placed again from the base's places
-STRIP_PLACE_DB = $(STRIP_RESULTS)/3_place.odb
-STRIP_PLACE_INPUTS = $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(RESULTS)/3_place.sdc flow/strip.tcl flow/pdn.tcl flow/pdn_pins.tcl \
-                     flow/config.mk flow/layer_rc.tcl tools/tools.mk
+# new outline, rows, pins and grid, with the clock tree and the repair buffers taken out and every cell but
+# the taps free, written as the revision's floorplan
+STRIP_FLOORPLAN_DB = $(STRIP_RESULTS)/2_floorplan.odb
+STRIP_FLOORPLAN_INPUTS = $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(RESULTS)/2_floorplan.sdc flow/strip.tcl flow/pdn.tcl \
+                         flow/pdn_pins.tcl $(FLOORPLAN_DIR)/blockages.tcl flow/config.mk flow/layer_rc.tcl tools/tools.mk
 
-$(STAMP_DIR)/strip_place.key: FORCE $(ECO_FINAL_DB) $(STRIP_OUTLINE)
-	$(call write_key,$(STRIP_PLACE_INPUTS),$(FLOW_THREADS))
+$(STAMP_DIR)/strip_floorplan.key: FORCE $(ECO_FINAL_DB) $(STRIP_OUTLINE)
+	$(call write_key,$(STRIP_FLOORPLAN_INPUTS),$(FLOW_THREADS))
 
-$(STRIP_PLACE_DB): $(STAMP_DIR)/strip_place.key
+$(STRIP_FLOORPLAN_DB): $(STAMP_DIR)/strip_floorplan.key
 	rm -rf $(STRIP_RESULTS) $(STRIP_LOGS) $(STRIP_REPORTS)
-	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=3_strip \
-	  > $(STRIP_DIR)/place.log 2>&1 || { tail -20 $(STRIP_DIR)/place.log; rm -f $@; exit 1; }
+	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=2_strip \
+	  > $(STRIP_DIR)/floorplan.log 2>&1 || { tail -20 $(STRIP_DIR)/floorplan.log; rm -f $@; exit 1; }
+	$(call write_def,$(STRIP_FLOORPLAN_DB),$(STRIP_RESULTS)/2_floorplan.def)
+
+strip-floorplan: $(STRIP_FLOORPLAN_DB)
+
+# the base's placement stages on the revision's outline, but for the stitching of the chains,
+# which keep the base's order
+STRIP_PLACE_DB = $(STRIP_RESULTS)/3_place.odb
+
+$(STRIP_PLACE_DB): $(STRIP_FLOORPLAN_DB) flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl
+	$(STRIP_ORFS) do-place
 	$(call write_def,$(STRIP_PLACE_DB),$(STRIP_RESULTS)/3_place.def)
 
 strip-place: $(STRIP_PLACE_DB)

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# the base's final database, under the constraints from before the clock tree
-load_design ../eco/6_final.odb ../base/3_place.sdc
+# the base's final database, under the constraints of its floorplan
+load_design ../eco/6_final.odb ../base/2_floorplan.sdc
 source $::env(STRIP_OUTLINE)
 
 set block [ord::get_db_block]
@@ -153,20 +153,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "north pins moved: $moved"
 
-# taps of the ceded rows go, and the cells there are placed again among the others
+# taps of the ceded rows go, and the cells there leave their places
+# the taps alternate between rows, so the new top row also takes the taps of the ceded row above it,
+# or cells at its ends would stand over 15 um from a tap
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ceded_taps {}
 set unplaced 0
 foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE" || [[$inst getBBox] yMax] <= $core_top} {
         continue
     }
-    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    if {[$inst getMaster] eq $tap_master} {
+        if {[lindex [$inst getLocation] 1] == $core_top} {
+            lappend ceded_taps [lindex [$inst getLocation] 0]
+        }
         odb::dbInst_destroy $inst
     } else {
         $inst setPlacementStatus NONE
         incr unplaced
     }
 }
-puts "cells of the ceded rows to place again: $unplaced"
+set top_orient ""
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] == $core_top} {
+        set top_orient [$row getOrient]
+    }
+}
+set added 0
+foreach x $ceded_taps {
+    set tap [odb::dbInst_create $block $tap_master TAP_STRIP_$added]
+    $tap setOrient $top_orient
+    $tap setLocation $x [expr {$core_top - $row_height}]
+    $tap setPlacementStatus FIRM
+    incr added
+}
+puts "cells of the ceded rows to place again: $unplaced, taps added to the new top row: $added"
 
 # the grid again, by the base's own scripts
 source $::env(PDN_TCL)
@@ -181,8 +203,16 @@ if {[llength $missing] > 0 || [llength $added] > 0} {
 }
 puts "straps as in the base below the new edge: [llength $strip_straps]"
 
-# the repair buffers of the base go, since the cells are placed again, and the stages after placement
-# buffer for the new places; buffers that stand as inverters or at ports stay
+# the placement caps and soft blockages of the base's floorplan, which its placement stages release
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+source $::env(FLOORPLAN_DIR)/blockages.tcl
+
+# every cell but the taps leaves its place for the base's placement stages, and the repair buffers of the
+# base go, as those stages buffer anew
+# placed again from their base places instead, the cells left global route four to eight times as many
+# edges short of free tracks
 set buffers {}
 foreach inst [$block getInsts] {
     if {[regexp {^(rebuffer|load_slew|max_cap|wire|split)} [$inst getName]]} {
@@ -195,16 +225,14 @@ puts "repair buffers offered for removal: [llength $buffers]"
 if {[llength $buffers] > 0} {
     remove_buffers $buffers
 }
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+        incr unplaced
+    }
+}
+puts "cells to place: $unplaced"
 
-# every cell is placed again from the base's places, the cells of the ceded rows first put among the others
-# with only the ceded cells free, the placer crowded them into the channels beside the north srams
-global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 \
-    -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/3_place.odb
-orfs_write_sdc $::env(RESULTS_DIR)/3_place.sdc
+orfs_write_db $::env(RESULTS_DIR)/2_floorplan.odb
+orfs_write_sdc $::env(RESULTS_DIR)/2_floorplan.sdc

@@ -43,3 +43,8 @@ strip-D,grt,,,,19551,,,strip.rst
 strip-E,grt,,,,8745,,,strip.rst
 strip-F,grt,,,,12793,,,strip.rst
 strip-Z,grt,,,,1292,,,strip.rst
+strip-R,grt,,,,1783,,,strip.rst
+strip-R1,grt,0.058,0.00,0.101,833,,,strip.rst
+strip-R2,grt,,,,2516,,,strip.rst
+strip-R1a,grt,,,,859,,,strip.rst
+strip-R1b,grt,,,,859,,,strip.rst

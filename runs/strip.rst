@@ -4,9 +4,10 @@ North strip revision
 The revision cedes 22 rows (59.84 um) along the north edge, which brings utilization by the plan's
 definition from 51.74% to 56.94% (doc/plan.rst, Second revision). ``make strip-cts`` builds it from the
 base's final database of commit ``f91a11a``: new outline, the base's rows below the new edge, 84 north
-pins moved down, the grid built again (206 straps, all at the base's positions), 1,946 clock tree cells and
-the repair buffers taken out, 10,742 cells of the ceded rows placed again, then the base's clock tree stage.
-Its checks pass on that layout:
+pins moved down, the grid built again (206 straps, all at the base's positions), 114 taps added to the new
+top row, 1,946 clock tree cells and the repair buffers taken out, every cell but the taps placed again by
+the base's placement stages (without the stitching of the chains), then the base's clock tree stage. Its
+checks pass on that layout:
 
 .. list-table::
    :header-rows: 1
@@ -19,8 +20,9 @@ Its checks pass on that layout:
      - 689 passed, 0 failed; utilization 56.94% (1.0356 mm2 over 1.8188 mm2)
    * - scan shift through every chain (``make strip-scan``)
      - 16 chains, 19,587 flip-flops, in the base's order
-   * - clock tree
-     - ``clk`` latency 3.58 to 3.72 ns, 136.5 ps of skew; ``pclk`` 8.3 ps
+   * - clock tree and its repair
+     - ``clk`` latency 3.52 to 3.64 ns, 117.4 ps of skew; ``pclk`` 7.7 ps; setup +0.058 ns and hold
+       +0.101 ns in the flow's timer after the tree
 
 The 8 ceded shapes are the met5 supply pins of the west and east edges inside the strip. They go with the
 straps that ended there, and every other shape on those edges is unchanged.
@@ -30,8 +32,8 @@ Global route fails
 
 Global routing of the revision ends with GRT-0116::
 
-    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 335% near
-    (1269.6, 1021.2) um. With 22133 tracks over 115% and 6872 gcell edges short of free tracks ...
+    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 344% near
+    (1269.6, 1021.2) um. With 11873 tracks over 115% and 833 gcell edges short of free tracks ...
     [ERROR GRT-0116] Global routing finished with congestion.
 
 The base's global route on the same flow left 10 edges short of free tracks after its repairs. The SRAMs
@@ -41,8 +43,8 @@ had no such margin. The overflow lies in the north half, in the channels beside 
 history blocks' cross channels and at the notch corner, and most of the ceded cells belong to units 16 to
 30, whose groups gather round regional registers at the top of the north band.
 
-Placements tried, each followed by the clock tree stage and global route (first routes, then the gcell
-edges short of free tracks at the end):
+Placements tried, each followed by the clock tree stage and global route (gcell edges short of tracks in
+the first routes, then short of free tracks at the end):
 
 .. list-table::
    :header-rows: 1
@@ -71,12 +73,12 @@ edges short of free tracks at the end):
      - repair buffers out, every cell from its base place, routes weighed
      - 42,376
      - 6,851
-   * - C (kept in ``flow/strip.tcl``)
+   * - C
      - as B, timing weighed too
      - 42,992
      - 6,872
    * - D
-     - repair buffers out, placement from the centre, as the base flow starts
+     - repair buffers out, placement from the centre in one step
      - 42,719
      - 19,551
    * - E
@@ -87,6 +89,22 @@ edges short of free tracks at the end):
      - as E, repair buffers kept
      - 57,189
      - 12,793
+   * - R
+     - repair buffers out, the base's placement stages (bus anchors, cross-channel caps, repairs)
+     - 37,070
+     - 1,783
+   * - R1 (kept in ``flow/strip.tcl``)
+     - as R, with taps added to the new top row
+     - 37,782
+     - 833
+   * - R2
+     - as R1, with a 40% density cap over the channel between the history blocks
+     - 44,585
+     - 2,516
+   * - R1a, R1b
+     - global route of R1 with layer reserves of 60, 45, 20 and 15%, or 20, 20, 10 and 10%
+     -
+     - 859, 859
    * - Z
      - as D on the base outline (a control)
      - 24,696
@@ -94,14 +112,16 @@ edges short of free tracks at the end):
 
 A control run of ``flow/strip.tcl`` with no rows ceded (base of ``397cf56``) took out and built again the
 grid and the clock tree, and ended with 10 edges short, as the base did, so the stage itself does not cause
-the overflow. Detailed routing of C, with the global route's congestion allowed, went from 60,611 to
-19,979 violations in six iterations, the sixth taking 8 minutes with 6 threads, and was stopped.
+the overflow. Detailed routing with the global route's congestion allowed did not converge: on C it went from 60,611 to
+19,979 violations in six iterations, the sixth taking 8 minutes with 6 threads, and on R1 from 46,616 to
+19,496 in seven. Both were stopped. The layer reserves of R1a and R1b moved the shortage by no more than
+3%, since the edges are short of physical tracks.
 
 Open
 ----
 
-The revision is not routed, and so not signed off. No placement of the frozen netlist came near the base's
-margin. Routing it needs routable area that the fixed macros and the 57% outline do not leave. A north band
+The revision is not routed, and so not signed off. The base's own placement stages come nearest, 833 edges, where
+the base's route kept 10. Routing it needs routable area that the fixed macros and the 57% outline do not leave. A north band
 planned as the strip plus about 120 um, which moves the history blocks south, would give it, and anchoring
 the three north unit groups below the band might relieve the band. Neither was tried, since both change
 the base's floorplan, which is frozen with its sign-off.
