@@ -15,10 +15,6 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
 VIEW_CHECK_CORNER = tt_025C_1v80
 
-VIEW_RC_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
-VIEW_RC_RULES = ss_100C_1v60 $(VIEW_RC_DIR)/rules.openrcx.sky130A.max.calibre \
-                tt_025C_1v80 $(VIEW_RC_DIR)/rules.openrcx.sky130A.nom.calibre \
-                ff_n40C_1v95 $(VIEW_RC_DIR)/rules.openrcx.sky130A.min.calibre
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).spef)
 corner_spef = $(DESIGN_TOP)_$(1).spef
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
@@ -33,7 +29,7 @@ define run_view
 	  > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 endef
 
-export HANDOFF_DIR HANDOFF_WORK VIEW_DB VIEW_FILES VIEW_SDCS VIEW_CORNERS VIEW_RC_RULES
+export HANDOFF_DIR HANDOFF_WORK VIEW_DB VIEW_FILES VIEW_SDCS VIEW_CORNERS
 
 .PHONY: views views-one views-check
 
@@ -50,8 +46,15 @@ views-one:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(VIEW_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 
-# abstract, netlists and parasitics
+# abstract and netlists
 	$(call run_view,layout,layout)
+
+# parasitics for each corner by sign-off's extractor, with the kit's maximum, nominal and minimum rules
+	$(call extract_one,$(VIEW_RESULTS)/$(VIEW_STAGE).def,max,$(HANDOFF_DIR)/$(call corner_spef,ss_100C_1v60)) & ss=$$!; \
+	$(call extract_one,$(VIEW_RESULTS)/$(VIEW_STAGE).def,nom,$(HANDOFF_DIR)/$(call corner_spef,tt_025C_1v80)) & tt=$$!; \
+	$(call extract_one,$(VIEW_RESULTS)/$(VIEW_STAGE).def,min,$(HANDOFF_DIR)/$(call corner_spef,ff_n40C_1v95)) & ff=$$!; \
+	wait $$ss && wait $$tt && wait $$ff || { tail -5 $(HANDOFF_DIR)/*.spef.log; exit 1; }
+	mv $(HANDOFF_DIR)/*.spef.log $(HANDOFF_WORK)/
 
 # constraints of each mode as resolved on the routed tree
 	for mode in $(VIEW_MODES); do \
@@ -86,3 +89,10 @@ endef
 
 views-check:
 	$(check_views)
+
+# the pin table of the integration notes, drawn from the base's abstract; the generated file is committed
+.PHONY: pin-table
+
+pin-table:
+	test -s $(FLOW_DIR)/handoff/base/$(DESIGN_TOP).lef || { echo "no abstract of the base; run make views first"; exit 1; }
+	python3 flow/lef_pins.py $(FLOW_DIR)/handoff/base/$(DESIGN_TOP).lef --output doc/integration_pins_base.rst --target pin-table

@@ -21,12 +21,6 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/$top.v
 write_verilog -include_pwr_gnd -remove_cells $physical $out/$top.pg.v
 
-# parasitics for each corner, from the kit's maximum, nominal and minimum extraction rules
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} $::env(VIEW_RC_RULES) {
-    extract_parasitics -ext_model_file $rules
-    write_spef $out/${top}_$corner.spef
-}
 
 # abstract with every used layer closed over the die
 set abstract $::env(HANDOFF_WORK)/abstract.lef
