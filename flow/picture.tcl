@@ -3,6 +3,25 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# highlight groups of the viewer
+# names give the look of each group at 5 um per pixel, where a cell blends its outline and fill
+# groups 9, 10 and 15 are left out, since at that size they look like 6, 1 and 2
+array set colour {
+    green 0
+    yellow 1
+    aquamarine 2
+    pink 3
+    red 4
+    dark_green 5
+    rust 6
+    blue 7
+    orange 8
+    sea_green 11
+    tan 12
+    ochre 13
+    grey_brown 14
+}
+
 # unit u belongs to group u * 8 / units
 set units 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -14,20 +33,45 @@ if {$units == 0} {
     error "picture: no channel units in $::env(PICTURE_DEF)"
 }
 
+# unit groups
+# the DEF escapes the brackets of a unit name, so each ?? stands for \[ or \]
+set unit_colours {red aquamarine grey_brown dark_green rust sea_green ochre blue}
+set highlights {}
+for {set unit 0} {$unit < $units} {incr unit} {
+    set name [lindex $unit_colours [expr {$unit * 8 / $units}]]
+    lappend highlights "g_unit??$unit??.*" $colour($name)
+}
+
+# front end, bus, engines, capture and store, configuration
+# each SRAM takes the colour of the logic that owns it, which tells history from store
+foreach {name patterns} {
+    tan {u_fe_*}
+    yellow {u_freq_bus.*}
+    green {u_corr* u_hist*}
+    orange {u_cap_ctrl.* u_pkt_store.* u_store*}
+    pink {u_apb_bridge.* u_regfile.*}
+} {
+    foreach pattern $patterns {
+        lappend highlights $pattern $colour($name)
+    }
+}
+
 # drawing needs the viewer, which runs this procedure and closes
-proc picture_draw {units} {
+proc picture_draw {highlights} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
     foreach layer {met4 met5 via3 via4} {
         gui::set_display_controls "Layers/$layer" visible false
     }
-    for {set unit 0} {$unit < $units} {incr unit} {
-        select -type Inst -name "g_unit??$unit??.*" -highlight [expr {$unit * 8 / $units}]
+
+    foreach {pattern group} $highlights {
+        if {[select -type Inst -name $pattern -highlight $group] == 0} {
+            error "picture: no instance matches $pattern"
+        }
     }
-    select -type Inst -name "u_freq_bus.*"
-    select -type Inst -name "u_fe_diff.root_*"
+
     gui::fit
     save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 
-gui::show "picture_draw $units" false
+gui::show [list picture_draw $highlights] false
