@@ -52,6 +52,7 @@ module upland_rx_tb;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
   logic [31:0] pwdata = '0;
+  logic scan_mode = 1'b0;
   logic [31:0] cap_data;
   logic cap_valid;
   logic cap_last;
@@ -83,7 +84,7 @@ module upland_rx_tb;
     .pslverr(pslverr),
     .irq(irq),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -97,6 +98,9 @@ module upland_rx_tb;
   real clk_drive = 2.0;
   real pclk_drive = 4.0;
   real reset_hold = 160.0;
+  bit clk_stopped = 1'b0;
+  bit pclk_stopped = 1'b0;
+  bit irq_quiet = 1'b0;
 
   int units = 0;
   int errors = 0;
@@ -1054,6 +1058,9 @@ module upland_rx_tb;
       if (!presetn && irq) begin
         rule_fault(8, "irq high during the APB reset");
       end
+      if (irq_quiet && irq) begin
+        rule_fault(8, "irq high with every interrupt source cleared by the resets");
+      end
     end
   end
 
@@ -1069,6 +1076,9 @@ module upland_rx_tb;
     #(0.1);
     if (monitors_on && pready) begin
       rule_fault(7, "pready high after presetn fell");
+    end
+    if (monitors_on && irq) begin
+      rule_fault(8, "irq high after presetn fell");
     end
   end
 
@@ -1183,7 +1193,8 @@ module upland_rx_tb;
 
   task automatic release_core_reset();
     rst_n = 1'b1;
-    core_base = clock_count + 3;
+    // scan mode bypasses the synchronizer, so cycle 0 is the first edge instead of the third
+    core_base = clock_count + (scan_mode ? 1 : 3);
     epoch_valid = 1'b1;
     epoch++;
     core_release_time = $realtime;
@@ -1634,6 +1645,55 @@ module upland_rx_tb;
         fail($sformatf("packet %0d gave %0d records", index, own_seen[index]));
       end
     end
+
+    // scan mode takes both resets straight from the ports
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b1, 32'h1, "record enabled before the scan mode resets");
+    scan_mode = 1'b1;
+    repeat (2) apb_sync();
+
+    // pclk stays stopped through both resets and clk through the release, because a register
+    // that only a synchronizer's clock edge would clear then keeps its old state
+    pclk_stopped = 1'b1;
+    if (pclk) begin
+      @(negedge pclk);
+    end
+    #(pclk_drive);
+    presetn = 1'b0;
+    assert_core_reset();
+    irq_quiet = 1'b1;
+    #(reset_hold);
+    clk_stopped = 1'b1;
+    if (clk) begin
+      @(negedge clk);
+    end
+    #(clk_drive);
+    if (irq || pready) begin
+      fail($sformatf("irq %0d and pready %0d during the scan mode resets", irq, pready));
+    end
+    presetn = 1'b1;
+    release_core_reset();
+    #(clk_drive);
+    pclk_stopped = 1'b0;
+
+    // the core left reset with rst_n, so a transfer waits for clk instead of failing
+    repeat (4) apb_sync();
+    fork
+      begin
+        apb_setup(1'b0, REG_ID, 32'h0);
+        apb_complete(data, error);
+      end
+      begin
+        repeat (8) @(posedge pclk);
+        clk_stopped = 1'b0;
+      end
+    join
+    if (error || data != id_value()) begin
+      fail($sformatf("ID after the scan mode resets with clk stopped: %08x (error %0d)", data, error));
+    end
+    expect_register(REG_THRESHOLD, 32'd4, "THRESHOLD after the scan mode resets");
+    expect_register(REG_RECORDS, 32'h0, "RECORDS after the scan mode resets");
+    expect_irq(1'b0, 32'h0, "after the scan mode resets");
     finish_run();
   endtask
 
@@ -1947,12 +2007,16 @@ module upland_rx_tb;
     fork
       forever begin
         #(0.5 * clk_period);
-        clk = ~clk;
+        if (clk || !clk_stopped) begin
+          clk = ~clk;
+        end
       end
       begin
         #(pclk_phase);
         forever begin
-          pclk = ~pclk;
+          if (pclk || !pclk_stopped) begin
+            pclk = ~pclk;
+          end
           #(0.5 * pclk_period);
         end
       end

@@ -19,8 +19,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg [3:0] mask0;
   reg [8:0] address0;
   reg [31:0] data0;
+  reg [31:0] read_word0;
   reg select1;
   reg [8:0] address1;
+  reg [31:0] read_word1;
 
   // port 0 inputs
   always @(posedge clk0) begin
@@ -31,7 +33,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     data0 <= din0;
   end
 
-  // port 0 access after the falling edge
+  // port 0 access after the falling edge, where dout takes the complement of the last word read in
+  // a cycle without a read. The kit's model has X there from the rising edge on, which two-state
+  // simulation turns into a fixed value that can equal the word, and a change on the falling edge
+  // cannot race the rising-edge registers behind zero-delay clock buffers.
   always @(negedge clk0) begin
     if (select0 && write0) begin
       if (mask0[0])
@@ -43,8 +48,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       if (mask0[3])
         memory[address0][31:24] <= data0[31:24];
     end
-    if (select0 && !write0)
+    if (select0 && !write0) begin
       dout0 <= memory[address0];
+      read_word0 <= memory[address0];
+    end else begin
+      dout0 <= ~read_word0;
+    end
   end
 
   // port 1 inputs
@@ -55,8 +64,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // port 1 read after the falling edge
   always @(negedge clk1) begin
-    if (select1)
+    if (select1) begin
       dout1 <= memory[address1];
+      read_word1 <= memory[address1];
+    end else begin
+      dout1 <= ~read_word1;
+    end
   end
 
 endmodule
