@@ -185,7 +185,7 @@ foreach x $ceded_taps {
     set tap [odb::dbInst_create $block $tap_master TAP_STRIP_$added]
     $tap setOrient $top_orient
     $tap setLocation $x [expr {$core_top - $row_height}]
-    $tap setPlacementStatus FIRM
+    $tap setPlacementStatus LOCKED
     incr added
 }
 puts "cells of the ceded rows to place again: $unplaced, taps added to the new top row: $added"

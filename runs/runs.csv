@@ -48,3 +48,4 @@ strip-R1,grt,0.058,0.00,0.101,833,,,strip.rst
 strip-R2,grt,,,,2516,,,strip.rst
 strip-R1a,grt,,,,859,,,strip.rst
 strip-R1b,grt,,,,859,,,strip.rst
+strip-R1-fixed,grt,0.003,0.00,0.101,940,,,strip.rst

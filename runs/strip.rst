@@ -21,7 +21,7 @@ checks pass on that layout:
    * - scan shift through every chain (``make strip-scan``)
      - 16 chains, 19,587 flip-flops, in the base's order
    * - clock tree and its repair
-     - ``clk`` latency 3.52 to 3.64 ns, 117.4 ps of skew; ``pclk`` 7.7 ps; setup +0.058 ns and hold
+     - ``clk`` latency 3.41 to 3.57 ns, 154.9 ps of skew; ``pclk`` 6.6 ps; setup +0.003 ns and hold
        +0.101 ns in the flow's timer after the tree
 
 The 8 ceded shapes are the met5 supply pins of the west and east edges inside the strip. They go with the
@@ -32,8 +32,8 @@ Global route fails
 
 Global routing of the revision ends with GRT-0116::
 
-    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 344% near
-    (1269.6, 1021.2) um. With 11873 tracks over 115% and 833 gcell edges short of free tracks ...
+    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 340% near
+    (1269.6, 1021.2) um. With 11983 tracks over 115% and 940 gcell edges short of free tracks ...
     [ERROR GRT-0116] Global routing finished with congestion.
 
 The base's global route on the same flow left 10 edges short of free tracks after its repairs. The SRAMs
@@ -93,10 +93,14 @@ the first routes, then short of free tracks at the end):
      - repair buffers out, the base's placement stages (bus anchors, cross-channel caps, repairs)
      - 37,070
      - 1,783
-   * - R1 (kept in ``flow/strip.tcl``)
-     - as R, with taps added to the new top row
+   * - R1
+     - as R, with taps added to the new top row, which the placement stages then moved
      - 37,782
      - 833
+   * - R1 fixed (kept in ``flow/strip.tcl``)
+     - as R1, with the added taps fixed, so that sign-off's tap rule holds
+     - 37,734
+     - 940
    * - R2
      - as R1, with a 40% density cap over the channel between the history blocks
      - 44,585
@@ -120,8 +124,8 @@ the overflow. Detailed routing with the global route's congestion allowed did no
 Open
 ----
 
-The revision is not routed, and so not signed off. The base's own placement stages come nearest, 833 edges, where
-the base's route kept 10. Routing it needs routable area that the fixed macros and the 57% outline do not leave. A north band
+The revision is not routed, and so not signed off. The base's own placement stages come nearest, 833 to 940 edges,
+where the base's route kept 10. Routing it needs routable area that the fixed macros and the 57% outline do not leave. A north band
 planned as the strip plus about 120 um, which moves the history blocks south, would give it, and anchoring
 the three north unit groups below the band might relieve the band. Neither was tried, since both change
 the base's floorplan, which is frozen with its sign-off.
