@@ -337,3 +337,5 @@ Resets
 ------
 
 Both resets act at once on assertion and release through a two-flop synchronizer of their own clock. Each must stay low for at least 4 ``pclk`` periods (160 ns) with both clocks running. That covers the bridge's view of the core reset and the core's view of a dropped request. A core reset clears every core register, the store and the counters, and leaves the SRAM contents undefined. A record cut on the stream by a core reset ends without ``cap_last``, and the next record starts with its marker. An APB reset clears the bridge alone.
+
+With ``scan_mode`` high the synchronizers are bypassed, so each reset clears its registers straight from its port, with or without running clocks, and releases them as its port rises. ``irq`` and ``pready`` are low while ``presetn`` is low in either mode.

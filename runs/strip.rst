@@ -24,6 +24,25 @@ checks pass on that layout:
      - ``clk`` latency 3.41 to 3.57 ns, 154.9 ps of skew; ``pclk`` 6.6 ps; setup +0.003 ns and hold
        +0.101 ns in the flow's timer after the tree
 
+Sign-off's checks that need no routing ran on the same layout, from a copy of the revision's configuration
+that names the placed DEF (``--only equiv,rtl,frozen,structure,crossings,placement,grid,macros``)::
+
+    PASS  grid         7 of 7 items passed, 20 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  macros       11 of 11 items passed, 38 s
+    PASS  crossings    8 of 8 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 81 s
+    FAIL  frozen       1 of 2 items passed, 149 s
+            fail pin_order: 44 changes: adc_i[0] (was bottom edge after the corner, is top edge after the corner), ...
+    PASS  rtl          7 of 7 items passed, 446 s
+
+equiv proves the revision's netlist equal to the base's final one, and rtl to the RTL. frozen keeps the
+logic, but names the edge of a notch pin by the nearer side of the bounding box: the 40 ``adc_i`` pins on
+the notch's top edge lie below the middle of the base's box and above the middle of the revision's, which is
+59.84 um lower, so they read as moved from the bottom to the top edge. Their shapes are the same in both
+DEFs, as the pin comparison shows; the row in signoff/pending starts with 'tool:'.
+
 The 8 ceded shapes are the met5 supply pins of the west and east edges inside the strip. They go with the
 straps that ended there, and every other shape on those edges is unchanged.
 

@@ -1,0 +1,333 @@
+Upland-RX integration
+=====================
+
+Upland-RX is delivered as one flat hard block, ``upland_rx``, in sky130 (sky130_fd_sc_hd) on a notched outline. Its signal pins are on met2 and met3, and its supply pins on met4 and met5. The block comes in two revisions. The base is signed off. The second revision cedes a strip of height h = 59.84 um (22 rows) along the whole north edge to the chip and keeps everything else in place. It is placed and has its clock tree, but it is not routed yet (runs/strip.rst), so its outline and pins below are final and its timing and drop figures are not yet available. This page gives what the chip's integrator does with either revision. The ports and registers are specified in the interface document, and the floorplan and clocking in the design plan.
+
+Coordinates are in um from the lower left corner of the bounding box, which is the origin of every view.
+
+Outline
+-------
+
+The outline is a rectangle less a notch at its south-west corner. The notch belongs to the converter's neighbour. The abstract obstructs every layer from nwell to met5 over the notched outline, so the chip routes around the block and not across it, and may place and route in the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Second revision
+   * - bounding box
+     - 3194.70 x 2129.76
+     - 3194.70 x 2069.92
+   * - notch
+     - x from 0 to 1299.50, y from 0 to 1047.20
+     - unchanged
+   * - vertices, counterclockwise from the notch corner on the south edge
+     - (1299.50, 0), (3194.70, 0), (3194.70, 2129.76), (0, 2129.76), (0, 1047.20), (1299.50, 1047.20)
+     - the same, with 2069.92 in place of 2129.76
+   * - area
+     - 5.443 mm2
+     - 5.252 mm2
+
+The strip height h is a whole number of 2.72 um standard-cell rows, derived in the design plan (Second revision).
+
+Pins
+----
+
+Signal pins are 1 um deep and lie on routing tracks. On the outer edges they touch the die edge. On the two notch edges they stand off the edge by 0.28 um on met2 and 0.40 um on met3, because the block's router takes the notch as an obstruction on every layer. The chip's wire to such a pin crosses that gap inside the outline.
+
+Supply pins are 2 um deep and lie where a met4 or met5 strap of the block's grid meets the edge, on the outer edges and on the notch edges alike. Where the grid itself ends a strap at the die edge, the abstract holds that end as a second, shallower shape inside the same pin (0.3 um deep on met4, 1.6 um on met5).
+
+.. list-table:: Pins of the base by edge
+   :header-rows: 1
+
+   * - Edge
+     - Signal ports
+     - Signal layer
+     - Supply pins of each rail
+   * - north, y = 2129.76
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``, from west to east
+     - met2
+     - 58 on met4
+   * - east, x = 3194.70
+     - ``cap_data``, ``cap_valid``, ``cap_last``, ``cap_ready``
+     - met3
+     - 31 on met5
+   * - south, y = 0
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - met2
+     - 9 on met4
+   * - notch, vertical, x = 1299.50
+     - ``clk``, ``rst_n``, ``adc_valid``, ``adc_q``, from the notch corner down
+     - met3
+     - 15 on met5
+   * - notch, horizontal, y = 1047.20
+     - ``adc_i``
+     - met2
+     - 23 of ``VDD`` and 24 of ``VSS`` on met4
+   * - west, x = 0
+     -
+     -
+     - 16 on met5
+
+In the second revision every north pin, signal and supply, lies lower by exactly h, with the same x, layer and order. The west and east met5 pins whose straps lie above the new north edge are ceded with the strip. The highest straps are ``VDD`` at y = 2110.04 and ``VSS`` at y = 2076.04, and the next ones lie 68.0 um lower, so the strip of 59.84 um takes one pin of each rail from each of the two edges, 8 shapes in all. Every other pin keeps its shape and place. ``flow/compare_pins.py`` checks these rules on the DEF of each revision, supply shapes included (``make pin-report``). On the placed revision it passed with 445 shapes kept, 316 moved by 59.840 um and those 8 ceded.
+
+The tables below list every pin shape of the base abstract, with runs of one bus or one supply at a single pitch shown as one row. They are generated from ``upland_rx.lef`` by ``flow/lef_pins.py`` (``make pin-table``) and are not edited by hand.
+
+.. include:: integration_pins_base.rst
+
+Supply and static drop
+----------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. The grid has met4 straps 1.6 um wide at a pitch of 54.28 um per rail, running north to south outside the SRAMs, and met5 straps 3.2 um wide at a pitch of 68.0 um per rail, running west to east across the whole core. The SRAMs' supply rings (``vccd1``, ``vssd1``) are joined to the met5 straps inside the block.
+
+The static drop was analysed with the met5 pins as the only sources. The chip must therefore connect every met5 pin, both on the west or notch edge and on the east edge, since each met5 strap is fed at its two ends. The met4 pins can be connected as well, but the analysis did not count them.
+
+The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in the base sign-off run (runs/signoff_pass.rst) at 300.6 mW on the workload, with each SRAM modelled at 5 mW.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - Figure
+     - Base
+   * - drop in the block, ``VDD``
+     - 17.8 mV, 0.99%
+   * - drop in the block, ``VSS``
+     - 18.5 mV, 1.03%
+   * - share left for the chip's grid up to the met5 pins, on the worse rail
+     - 35.5 mV, 1.97%
+   * - design bound of the block, from the plan
+     - 39 mV, which leaves 15 mV for the chip's grid
+
+The SRAM power is an estimate, so the chip's grid should be planned for the 15 mV that the block's design reserves. The 35.5 mV is the share that the measured base actually leaves.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Drives
+   * - ``clk``
+     - notch vertical edge, met3, centre (1300.40, 1037.34)
+     - 10 ns in ``func``, 40 ns in ``shift``
+     - every register but the 89 on ``pclk``, and the SRAMs
+   * - ``pclk``
+     - north edge, met2, centre (1520.99, 2129.26), and (1520.99, 2069.42) in the second revision
+     - 40 ns in both modes
+     - the APB bridge and the ``irq`` synchronizer, 89 registers
+
+The two clocks are asynchronous to each other, and every crossing between them is synchronized inside the block.
+
+The port budgets count from the mean clock arrival at the block's registers, which lies later than the clock pin by the insertion delays below. The chip's clock tree is balanced against these delays, and the timing models carry them in their arcs.
+
+.. list-table:: Clock insertion at the registers
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Base
+   * - ``clk`` mean arrival
+     - ss_100C_1v60
+     - 3.469 ns
+   * - ``clk`` mean arrival
+     - tt_025C_1v80
+     - 1.950 ns
+   * - ``clk`` mean arrival
+     - ff_n40C_1v95
+     - 1.307 ns
+   * - ``pclk`` mean arrival
+     - ss_100C_1v60
+     - 0.874 ns
+   * - ``pclk`` mean arrival
+     - tt_025C_1v80
+     - 0.497 ns
+   * - ``pclk`` mean arrival
+     - ff_n40C_1v95
+     - 0.338 ns
+   * - ``clk`` skew over all registers
+     - ss_100C_1v60
+     - 0.329 ns
+   * - port skew, the largest distance of a register on a port path from the mean arrival
+     - ss_100C_1v60
+     - 0.183 ns
+   * - clock slew at the register clock pins
+     - tt_025C_1v80
+     - 109 ps
+
+The figures come from the base sign-off run (runs/signoff_pass.rst). The second revision's tree is built again; in the flow's timer after the tree its ``clk`` arrivals span 3.41 to 3.57 ns at ss, and its sign-off figures wait for its routed layout.
+
+Port budgets
+------------
+
+A budget is the part of the period that the chip uses outside the block. An input budget of 3.5 ns means that the data reaches the port at most 3.5 ns after the clock edge at the block's registers. An output budget of 5.0 ns means that the chip needs 5.0 ns after the port before that edge. The minimum delay is 0 on every port. The chip holds each input until the clock edge at the block's registers, and each output holds its value until that edge. The constraints drive every input with ``sky130_fd_sc_hd__buf_4`` and load every output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``adc_i``, ``adc_q``, ``adc_valid``
+     - ``clk``
+     - input 3.5 ns
+     - input 10.0 ns
+   * - ``cap_ready``
+     - ``clk``
+     - input 5.0 ns
+     - input 10.0 ns
+   * - ``cap_data``, ``cap_valid``, ``cap_last``
+     - ``clk``
+     - output 5.0 ns
+     - output 10.0 ns
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - input 18.0 ns
+     - input 10.0 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - ``pclk``
+     - output 18.0 ns
+     - output 10.0 ns
+   * - ``scan_in[0]`` to ``scan_in[14]``
+     - ``clk``
+     - input 2.5 ns
+     - input 10.0 ns
+   * - ``scan_out[0]`` to ``scan_out[14]``
+     - ``clk``
+     - output 2.5 ns
+     - output 10.0 ns
+   * - ``scan_in[15]``
+     - ``pclk``
+     - input 10.0 ns
+     - input 10.0 ns
+   * - ``scan_out[15]``
+     - ``pclk``
+     - output 10.0 ns
+     - output 10.0 ns
+   * - ``scan_en``, ``scan_mode``
+     - ``clk`` and ``pclk``
+     - held at 0, input 2.5 ns to ``clk`` and 10.0 ns to ``pclk``
+     - held at 1, input 10.0 ns to both
+   * - ``rst_n``
+     - none
+     - at most 10.0 ns from the port
+     - at most 40.0 ns from the port
+   * - ``presetn``
+     - none
+     - at most 40.0 ns from the port
+     - at most 40.0 ns from the port
+
+The reset bounds cover the asynchronous assertion and have no hold check. Release is timed inside the block behind the reset synchronizers.
+
+Resets
+------
+
+Both resets are low active. Each asserts asynchronously and releases through a two-flip-flop synchronizer on its own clock, ``rst_n`` on ``clk`` and ``presetn`` on ``pclk``. The chip brings the block up as follows.
+
+#. Hold ``rst_n`` and ``presetn`` low and start ``clk`` and ``pclk``.
+#. Keep both resets low for at least 4 ``pclk`` periods (160 ns) with both clocks running. The order in which they rise is free.
+#. Start APB transfers more than 3 ``pclk`` cycles after ``rst_n`` rises. A transfer that starts earlier can complete with ``pslverr`` high, and a write is then lost.
+#. Count converter samples from core cycle 0, the third rising edge of ``clk`` after ``rst_n`` rises.
+
+The same minimum length applies to every later reset. ``rst_n`` alone clears the core and the store, and the APB side goes on answering with ``pslverr``. ``presetn`` alone clears the APB bridge, holds ``pready`` and ``irq`` low, and leaves the core working. In ``scan_mode`` both synchronizers are bypassed, so the resets reach the registers straight from the ports.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, none of its links inverts, and it holds registers of one clock only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 6 and 8 to 13
+     - ``clk``
+     - 1,300
+   * - 7 and 14
+     - ``clk``
+     - 1,299
+   * - 15
+     - ``pclk``
+     - 89
+
+The 16 chains hold 19,587 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
+
+Two modes are timed, ``func`` and ``shift``. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not timed as a mode of its own.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision's final layout into ``build/flow/handoff/base`` and ``build/flow/handoff/strip`` and reads each one back. The second revision has no routed layout yet, so only the base's views exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Left out
+   * - ``upland_rx.gds``
+     - the final layout with the SRAMs, pin shapes on both the pin and the drawn datatype
+     -
+   * - ``upland_rx.lef``
+     - outline, pins with their antenna figures, and an obstruction on every layer used, over the notched outline
+     - all inner geometry
+   * - ``upland_rx.v``
+     - gate-level netlist with the SRAMs
+     - fill, decap and tap cells, and supply connections
+   * - ``upland_rx.pg.v``
+     - the same netlist with its supply connections
+     - fill, decap and tap cells
+   * - ``upland_rx_ss_100C_1v60.spef``, ``upland_rx_tt_025C_1v80.spef``, ``upland_rx_ff_n40C_1v95.spef``
+     - parasitics, extracted by sign-off's extractor with the kit's maximum, nominal and minimum rules and contact resistances
+     -
+   * - ``upland_rx_func.sdc``, ``upland_rx_shift.sdc``
+     - the two modes as resolved on the routed clock tree, with the port budgets against the registers at the mean arrival
+     - the library name on the driving cells
+   * - ``upland_rx_ss_100C_1v60.lib``, ``upland_rx_tt_025C_1v80.lib``, ``upland_rx_ff_n40C_1v95.lib``
+     - timing models in the ``func`` mode, one corner each, without driving cells on the inputs
+     - the ``shift`` mode, and exceptions with ``-to`` or ``-through``, which are the crossings' ``set_max_delay`` and ``set_false_path -hold``
+
+The timing models carry the ``func`` derates (5% on cells and nets, 10% on the SRAMs), so a chip that derates the block again counts them twice. Scan timing at the chip is taken from the netlist, the parasitics and ``upland_rx_shift.sdc``, since no model holds the ``shift`` mode.
+
+The SRAMs have a typical view only, so their delays at ss and ff are estimates. No port path passes through an SRAM, and the estimate reaches the models only through the SRAMs' clock-pin load on the tree.
+
+Second revision
+---------------
+
+The second revision gives the chip the north strip and changes the block only as far as that needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Second revision
+   * - outline
+     - as given above
+     - north edge lowered by h
+   * - north pins, signal and supply
+     - on y = 2129.76
+     - lower by exactly h, with the same x, layer and order
+   * - west and east met5 pins
+     - 16 and 31 per rail
+     - those above the new north edge ceded
+   * - every other pin
+     -
+     - unchanged in shape and place
+   * - met4 and met5 straps
+     -
+     - in their base places below the new north edge
+   * - planned utilization
+     - 52%
+     - 57%
+   * - netlist
+     - synthesized from the frozen RTL, repaired after routing, proved equal to the RTL
+     - the base's final netlist with its own sizing and buffering, proved equal to it and to the RTL
+
+The SRAMs keep their places, because the floorplan keeps a band along the north edge free of macros; 62.9 um of it remain above the highest SRAM. The revision's global route leaves 940 gcell edges short of free tracks, where the base's left 10, so it is not routed and not signed off (runs/strip.rst). Its clock insertion, skew and static drop are to be measured in its own sign-off run.
