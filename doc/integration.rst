@@ -263,7 +263,7 @@ Two modes are timed, ``func`` and ``shift``. A capture cycle, with ``scan_mode``
 Hand-off views
 --------------
 
-``make views`` writes the views of each revision's final layout into ``build/flow/handoff/base`` and ``build/flow/handoff/strip`` and reads each one back. The second revision has no routed layout yet, so only the base's views exist.
+``make views`` writes the views of each revision's final layout into ``build/flow/handoff/base`` and ``build/flow/handoff/strip`` and reads each one back. The second revision has no routed layout yet, so only the base's views exist. Its abstract, with the final outline and pins (238 pins, 761 shapes), is written from its layout with the clock tree by ``make strip-abstract`` into ``build/flow/handoff/strip_placed``.
 
 .. list-table::
    :header-rows: 1

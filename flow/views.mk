@@ -96,3 +96,18 @@ views-check:
 pin-table:
 	test -s $(FLOW_DIR)/handoff/base/$(DESIGN_TOP).lef || { echo "no abstract of the base; run make views first"; exit 1; }
 	python3 flow/lef_pins.py $(FLOW_DIR)/handoff/base/$(DESIGN_TOP).lef --output doc/integration_pins_base.rst --target pin-table
+
+# the revision's abstract from its layout with the clock tree, whose outline and pins are final, while the
+# revision is not routed; its netlists are left out, since routing repairs change them
+.PHONY: strip-abstract strip-abstract-one
+
+strip-abstract:
+	test -s $(STRIP_RESULTS)/4_cts.odb || { echo "no layout of the revision; run make strip-cts first"; exit 1; }
+	$(MAKE) --no-print-directory strip-abstract-one VIEW_VARIANT=strip VIEW_STAGE=4_cts HANDOFF_NAME=strip_placed
+
+strip-abstract-one:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(call run_view,layout,layout)
+	rm -f $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).pg.v
+	python3 flow/lef_pins.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef --output $(HANDOFF_WORK)/pins.rst --target strip-abstract
