@@ -30,8 +30,8 @@ The plan was reviewed against the requirements before design work. Each finding 
    * - R4
      - The 14 SRAMs do not fit the stated arrangement in the stated 3.15 by 2.10 mm box, and that box gives 48.6%, not 52%.
      - high
-     - The box is derived by the floorplan script from a packing of the SRAMs and the first synthesis's cell area. The strip is recomputed from the final cell area.
-     - floorplan script and its rule checks; utilization check at 52% (``make check-floorplan``); the 57% check comes with the second revision
+     - The box is derived by the floorplan script from a packing of the SRAMs and the first synthesis's cell area. The strip is derived from the cells of the base's floorplan, by the same definition of utilization.
+     - floorplan script and its rule checks; utilization check at 52% (``make check-floorplan``, 51.74%) and at 57% on the second revision (``make check-floorplan-strip``, 56.94%)
    * - R5
      - Port 0 of each SRAM has pins on the south edge and the lower west edge, and port 1's tied pins lie on the other edges, so "one edge toward the logic" cannot hold.
      - medium
