@@ -124,6 +124,14 @@ the first routes, then short of free tracks at the end):
      - as R1, with a 40% density cap over the channel between the history blocks
      - 44,585
      - 2,516
+   * - R3
+     - as R1 fixed, without the base's caps over the cross channels
+     - 37,475
+     - 1,474
+   * - R4
+     - as R1 fixed, with a 50% cap over the two zones at the notch corner
+     - 44,462
+     - 1,564
    * - R1a, R1b
      - global route of R1 with layer reserves of 60, 45, 20 and 15%, or 20, 20, 10 and 10%
      -
