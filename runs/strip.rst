@@ -2,8 +2,8 @@ North strip revision
 ====================
 
 The revision cedes 22 rows (59.84 um) along the north edge, which brings utilization by the plan's
-definition from 51.74% to 56.94% (doc/plan.rst, Second revision). ``make strip-cts`` builds it from the
-base's final database of commit ``f91a11a``: new outline, the base's rows below the new edge, 84 north
+definition from 51.74% to 56.94% (doc/plan.rst, Second revision). ``make strip-cts`` of commit ``af36076`` builds
+it from the base's final database, which the flow of commit ``f91a11a`` built: new outline, the base's rows below the new edge, 84 north
 pins moved down, the grid built again (206 straps, all at the base's positions), 114 taps added to the new
 top row, 1,946 clock tree cells and the repair buffers taken out, every cell but the taps placed again by
 the base's placement stages (without the stitching of the chains), then the base's clock tree stage. Its
