@@ -62,3 +62,32 @@ The second pass ran with the bench that commit ``fe8ad84`` holds, but with an ea
 Power and IR drop rest on the SRAMs' typical-only views and the 5 mW each that the specification states,
 so both are estimates, as are the timing figures of paths that touch the SRAMs. DRC and LVS treat the SRAMs
 as the kit's black boxes. The shift mode was not searched for crossings, since it only shifts the chains.
+
+Clean checkout
+--------------
+
+CI ran on a clean clone of commit ``d5176c8`` with an empty home folder (8 passed, 0 failed, 22 minutes;
+the flow took 1,094 s and routed a DEF identical to the one above). ``make signoff`` then ran in that clone.
+It repaired the routed layout into a final DEF identical to the one above, and gave::
+
+    PASS signoff_upland_rx (1559 s)
+    PASS scan_base (7 s)
+    PASS floorplan_base (6 s)
+    PASS four_state (2 s)
+    PASS latency (0 s)
+    FAIL strip_layout (89 s)
+    PASS strip_pins (1 s)
+    PASS strip_floorplan (7 s)
+    PASS strip_scan (8 s)
+    PASS strip_equiv (16 s)
+    FAIL signoff_upland_rx_strip (0 s)
+    9 passed, 2 failed
+
+    SIGNOFF PASS upland_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The base's sign-off now includes the record check (17 items within 2% of runs/signoff.csv) and gate-level
+simulation with the committed SRAM models (24 items). Its figures equal those of the second pass above but
+for power, 300.0 mW, and the drop on ``VSS``, 18.46 mV (1.03%), which follow the bench's activity. The two
+failures are the second revision's: its global route leaves 940 gcell edges short of free tracks
+(runs/strip.rst), so it has no routed layout for sign-off.
+
