@@ -51,3 +51,5 @@ strip-R1b,grt,,,,859,,,strip.rst
 strip-R1-fixed,grt,0.003,0.00,0.101,940,,,strip.rst
 strip-R3,grt,,,,1474,,,strip.rst
 strip-R4,grt,,,,1564,,,strip.rst
+strip-P30,grt,,,,3208,,,strip.rst
+strip-P50,grt,,,,1933,,,strip.rst
