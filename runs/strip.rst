@@ -60,7 +60,17 @@ block met1 to met4 over 3.23 mm2, so the routable area outside them is 2.21 mm2 
 the revision: the strip takes 8.6% of it, all from the north band, while the wires stay the same. The base
 had no such margin. The overflow lies in the north half, in the channels beside the north SRAMs, the
 history blocks' cross channels and at the notch corner, and most of the ceded cells belong to units 16 to
-30, whose groups gather round regional registers at the top of the north band.
+30, whose groups gather round regional registers at the top of the north band. The router names the cut
+that fails on the kept placement::
+
+    [WARNING GRT-1285] 850 nets must cross the edge of the area from (1366.2, 1980.3) to (3194.7, 2069.9) um,
+    but at these settings the router counts 752 tracks across it, so the route can't finish.
+    Macros there: u_hist5.u_sram, u_hist7.u_sram, u_store3.u_sram.
+
+That is the north band above the east SRAMs, whose only openings are its west end, now 57 um high against
+117 um at the base, and the two channels between those SRAMs. Capping the band's density there (P30, P50)
+moved the failing cut to the channels round the east history block and the store column, with more nets
+across it (1,442 to 1,578 against 1,235 to 1,292 tracks).
 
 Placements tried, each followed by the clock tree stage and global route (gcell edges short of tracks in
 the first routes, then short of free tracks at the end):
@@ -132,6 +142,10 @@ the first routes, then short of free tracks at the end):
      - as R1 fixed, with a 50% cap over the two zones at the notch corner
      - 44,462
      - 1,564
+   * - P30, P50
+     - as R1 fixed, with a 30% or 50% cap over the north band east of the history blocks' west edge
+     - 36,761, 33,843
+     - 3,208, 1,933
    * - R1a, R1b
      - global route of R1 with layer reserves of 60, 45, 20 and 15%, or 20, 20, 10 and 10%
      -
