@@ -269,6 +269,7 @@ include flow/eco.mk
 
 # the revision that cedes a strip along the north edge
 include flow/strip.mk
+include flow/pin_access.mk
 
 # full sign-off of both revisions, and the project's own checks of them
 .PHONY: signoff

@@ -10,6 +10,8 @@ Outline
 
 The outline is a rectangle less a notch at its south-west corner. The notch belongs to the converter's neighbour. The abstract obstructs every layer from nwell to met5 over the notched outline, so the chip routes around the block and not across it, and may place and route in the notch.
 
+On the layer of each pin, signal or supply, the obstruction leaves a channel open from the pin to the edge that the pin faces, so that the chip's router reaches every pin on its own layer from outside. The channel is wider than the pin on every side by the layer's spacing to a wide shape, 0.28 um on met2, 0.40 um on met3 and met4 and 1.60 um on met5, and a wire that lands on the pin keeps that spacing to the obstruction. At the notch pins the channel also spans the gap between the outline and the pin.
+
 .. list-table::
    :header-rows: 1
 
@@ -275,7 +277,7 @@ Hand-off views
      - the final layout with the SRAMs, pin shapes on both the pin and the drawn datatype
      -
    * - ``upland_rx.lef``
-     - outline, pins with their antenna figures, and an obstruction on every layer used, over the notched outline
+     - outline, pins with their antenna figures, and an obstruction on every layer used, over the notched outline, open from each pin to the edge on the pin's layer
      - all inner geometry
    * - ``upland_rx.v``
      - gate-level netlist with the SRAMs
@@ -292,6 +294,8 @@ Hand-off views
    * - ``upland_rx_ss_100C_1v60.lib``, ``upland_rx_tt_025C_1v80.lib``, ``upland_rx_ff_n40C_1v95.lib``
      - timing models in the ``func`` mode, one corner each, without driving cells on the inputs
      - the ``shift`` mode, and exceptions with ``-to`` or ``-through``, which are the crossings' ``set_max_delay`` and ``set_false_path -hold``
+
+``make pin-access`` tries the abstract of each revision in OpenROAD as the chip's router, and ``make pin-access-one ABSTRACT=file`` tries one. The block is placed as a fixed macro in a die 156.4 um larger on every side, two periods of the tracks' common pitch of 78.2 um, so that its pins stay on the top's tracks. Each signal pin is wired to a top pin of its own shape and layer on the die edge that it faces, and the top is routed globally and in detail. The run fails unless the router reports no violation and every wire joins its two pins. On both revisions all 236 nets were routed with no violation, in 9 s each. An earlier abstract that obstructed the pins too stopped the router at the first notch pin, with no access point (runs/pin_access.rst).
 
 The timing models carry the ``func`` derates (5% on cells and nets, 10% on the SRAMs), so a chip that derates the block again counts them twice. Scan timing at the chip is taken from the netlist, the parasitics and ``upland_rx_shift.sdc``, since no model holds the ``shift`` mode.
 

@@ -45,6 +45,23 @@ foreach {match layer} $layers {
     append obstruction "    LAYER $layer ;\n      POLYGON $outline ;\n"
 }
 append obstruction "  END\n"
-set file [open $out/$top.lef w]
+set outlined $::env(HANDOFF_WORK)/outline.lef
+set file [open $outlined w]
 puts -nonewline $file [string replace $text {*}$span $obstruction]
 close $file
+
+# each pin is reached from outside on its own layer: the obstruction is cut from the pin to the edge, wider on
+# every side by the layer's spacing to a wide shape, so that a wire landing on the pin keeps its space to it
+set die [$block getDieArea]
+set clearance {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            dict set clearance [$layer getName] \
+              [$block dbuToMicrons [$layer getSpacing [$die dx] [$die dy]]]
+        }
+    }
+}
+exec python3 [file dirname [info script]]/abstract_access.py $outlined --output $out/$top.lef \
+  --clearance {*}[lmap {layer space} $clearance {string cat $layer = $space}] >@ stdout
