@@ -334,4 +334,4 @@ The second revision gives the chip the north strip and changes the block only as
      - synthesized from the frozen RTL, repaired after routing, proved equal to the RTL
      - the base's final netlist with its own sizing and buffering, proved equal to it and to the RTL
 
-The SRAMs keep their places, because the floorplan keeps a band along the north edge free of macros; 62.9 um of it remain above the highest SRAM. The revision's global route leaves 940 gcell edges short of free tracks, where the base's left 10, so it is not routed and not signed off (runs/strip.rst). Its clock insertion, skew and static drop are to be measured in its own sign-off run.
+The SRAMs keep the base's places in the revision, and 62.9 um of the north band remain above the highest SRAM. Other macro places were tried and routed worse. The revision's best global route leaves 940 gcell edges short of free tracks, where the base's left 10, so it is not routed and not signed off (runs/strip.rst). Its clock insertion, skew and static drop are to be measured in its own sign-off run.

@@ -378,7 +378,7 @@ A Python reference model (model/) computes the records from converter samples an
 Second revision
 ---------------
 
-The second revision cedes a strip along the whole north edge. Its netlist is the base's final netlist, changed only by sizing and buffering, and its macros keep their places and orientations. East, south, west and notch pins keep their shapes exactly. North pins, signal and supply, move down by the strip height with the same x, layer and order, and the met4 and met5 straps keep the base's positions below the new edge.
+The second revision cedes a strip along the whole north edge. Its netlist is the base's final netlist, changed only by sizing and buffering. The macros are not frozen, so the revision may place them again inside its outline by the base's floorplan rules. East, south, west and notch pins keep their shapes exactly. North pins, signal and supply, move down by the strip height with the same x, layer and order, and the met4 and met5 straps keep the base's positions below the new edge.
 
 The strip is a whole number of rows. Utilization by the plan's definition (the cells of the synthesized netlist with scan flip-flops, and the taps, over the core less the SRAMs) is 51.74% at the base's floorplan. The strip is the number of rows that brings the same figure nearest 57%, with the taps of the ceded rows left out. ``flow/strip_outline.py`` computes it from the base's floorplan and final layout:
 
@@ -406,7 +406,9 @@ The strip is a whole number of rows. Utilization by the plan's definition (the c
 
 The earlier 65 um came from the planned cell area of 1.010 mm2. The figure of every final cell is not the plan's definition, because at the base it already reads 56.93% and would give no strip at all.
 
-The revision starts from the base's final database rather than from its netlist, so that every cell, net and chain keeps its name and the base's taps, grid scripts and rows carry over. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline with the base's rows below it, moves the north pins, replaces the taps of the ceded rows by taps in the new top row, builds the grid again with the base's scripts and checks its straps against the base's, and takes out the base's repair buffers. The cells are then placed by the base's own placement stages, with the bus registers anchored and the cross channels capped as in the base, but without the stitching of the chains, which keep the base's order. Placing the cells again from their base places was tried first and left global route four to eight times as many edges short of tracks (runs/strip.rst). The stages after placement are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic): the clock tree, global route, detailed route and the repair of the routed layout.
+The revision starts from the base's final database rather than from its netlist, so that every cell, net and chain keeps its name and the base's grid scripts carry over. ``flow/strip_floorplan.py`` places the macros inside the revision's outline and writes their places, the cross-channel caps and the bus points. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline and moves the north pins. Where every macro keeps its place, the base's rows and taps stay below the new edge and the taps of the ceded rows move to the new top row. Where macros move, rows and taps are derived anew around them. The grid is then built again with the base's scripts and checked: every strap line of the base below the new edge must be there, and no supply pin may appear that the base lacks. A macro edge or its halo must not cross a met5 strap, since the grid builder then adds a strap of its own that can reach the block's edge. The base's repair buffers go, and the cells are placed by the base's own placement stages, with the bus registers anchored and the cross channels capped, but without the stitching of the chains, which keep the base's order. The stages after placement are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic): the clock tree, global route, detailed route and the repair of the routed layout.
+
+A channel budget of the base's routed layout (runs/strip.rst, Channel budget) shows where the strip hurts. The north band keeps 62.88 um, and above the west history block its wires need 82 um at the router's derating. That block stands on the notch with the 60 um channel below it, and its top edge would cross a met5 strap if it stood on the notch's edge, so the band there cannot grow inside the revision's outline. The store column and the east block have room below them, but lowering them gave more overflow, not less, and a base planned with a 90 um band margin overflowed in its own global route (197 and 551 edges). The flow therefore keeps the base's macro places, whose global route comes nearest (940 edges short of free tracks against a gate of 20). The revision is not routed.
 
 RTL freeze
 ----------

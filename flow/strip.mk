@@ -1,15 +1,17 @@
 # the revision that cedes a strip along the north edge, a late change on the base's final layout
-STRIP_DIR = $(FLOW_DIR)/strip
-STRIP_RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/strip
-STRIP_LOGS = $(FLOW_DIR)/logs/sky130hd/upland_rx/strip
-STRIP_REPORTS = $(FLOW_DIR)/reports/sky130hd/upland_rx/strip
-STRIP_ECO_RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/strip_eco
-STRIP_ECO_REPORTS = $(FLOW_DIR)/reports/sky130hd/upland_rx/strip_eco
+# a trial of the revision's floorplan can run beside it under a variant of its own
+STRIP_VARIANT ?= strip
+STRIP_DIR = $(FLOW_DIR)/$(STRIP_VARIANT)
+STRIP_RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/$(STRIP_VARIANT)
+STRIP_LOGS = $(FLOW_DIR)/logs/sky130hd/upland_rx/$(STRIP_VARIANT)
+STRIP_REPORTS = $(FLOW_DIR)/reports/sky130hd/upland_rx/$(STRIP_VARIANT)
+STRIP_ECO_RESULTS = $(FLOW_DIR)/results/sky130hd/upland_rx/$(STRIP_VARIANT)_eco
+STRIP_ECO_REPORTS = $(FLOW_DIR)/reports/sky130hd/upland_rx/$(STRIP_VARIANT)_eco
 STRIP_UTILIZATION = 57
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # repairs of the revision size and buffer only
-STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 POST_GLOBAL_PLACE_TCL= \
+STRIP_ORFS = $(ORFS) FLOW_VARIANT=$(STRIP_VARIANT) FLOORPLAN_DIR=$(CURDIR)/$(STRIP_PLAN_DIR) SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 POST_GLOBAL_PLACE_TCL= \
              PRE_CTS_TCL=$(CURDIR)/flow/strip_logic.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/strip_logic.tcl
 
 .PHONY: strip-outline strip-floorplan strip-place strip-cts strip-grt strip-route strip-eco strip-final
@@ -24,16 +26,33 @@ $(STRIP_OUTLINE): $(ECO_FINAL_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/che
 
 strip-outline: $(STRIP_OUTLINE)
 
+# macro places, cross-channel caps and bus points of the revision inside its outline
+STRIP_PLAN_DIR = $(STRIP_DIR)/floorplan
+STRIP_PLAN = $(STRIP_PLAN_DIR)/plan.json
+
+# the flow keeps every macro at the base's place, whose global route left the fewest edges short of tracks;
+# the places planned from the channel budget left more (runs/strip.rst, Own floorplan)
+STRIP_PLAN_ARGS ?= --keep-macros
+
+$(STRIP_PLAN): $(STRIP_OUTLINE) flow/strip_floorplan.py flow/floorplan.py flow/pdn.tcl $(MACRO_LEFS)
+	rm -rf $(STRIP_PLAN_DIR)
+	python3 flow/strip_floorplan.py --plan $(STRIP_DIR)/plan.json --history-lef $(VIEW_DIR)/$(HISTORY_MACRO).lef \
+	  --store-lef $(VIEW_DIR)/$(STORE_MACRO).lef --pdn flow/pdn.tcl $(STRIP_PLAN_ARGS) --output $(STRIP_PLAN_DIR) > $(STRIP_DIR)/floorplan.txt \
+	  || { cat $(STRIP_DIR)/floorplan.txt; exit 1; }
+	cat $(STRIP_DIR)/floorplan.txt
+
 # new outline, rows, pins and grid, with the clock tree and the repair buffers taken out and every cell but
 # the taps free, written as the revision's floorplan
 STRIP_FLOORPLAN_DB = $(STRIP_RESULTS)/2_floorplan.odb
 STRIP_FLOORPLAN_INPUTS = $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(RESULTS)/2_floorplan.sdc flow/strip.tcl flow/pdn.tcl \
-                         flow/pdn_pins.tcl $(FLOORPLAN_DIR)/blockages.tcl flow/config.mk flow/layer_rc.tcl tools/tools.mk
+                         flow/pdn_pins.tcl flow/macros.tcl flow/tapcell.tcl $(STRIP_PLAN) $(STRIP_PLAN_DIR)/macros.tcl \
+                         $(STRIP_PLAN_DIR)/blockages.tcl $(STRIP_PLAN_DIR)/bus_points.tcl flow/config.mk flow/layer_rc.tcl \
+                         tools/tools.mk
 
-$(STAMP_DIR)/strip_floorplan.key: FORCE $(ECO_FINAL_DB) $(STRIP_OUTLINE)
+$(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key: FORCE $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(STRIP_PLAN)
 	$(call write_key,$(STRIP_FLOORPLAN_INPUTS),$(FLOW_THREADS))
 
-$(STRIP_FLOORPLAN_DB): $(STAMP_DIR)/strip_floorplan.key
+$(STRIP_FLOORPLAN_DB): $(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key
 	rm -rf $(STRIP_RESULTS) $(STRIP_LOGS) $(STRIP_REPORTS)
 	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=2_strip \
 	  > $(STRIP_DIR)/floorplan.log 2>&1 || { tail -20 $(STRIP_DIR)/floorplan.log; rm -f $@; exit 1; }
@@ -61,7 +80,7 @@ $(STRIP_CTS_DB): $(STRIP_PLACE_DB) flow/cts_post.tcl flow/strip_logic.tcl
 strip-cts: $(STRIP_CTS_DB)
 
 STRIP_GRT_DB = $(STRIP_RESULTS)/5_1_grt.odb
-STRIP_GRT_JUDGED = $(STAMP_DIR)/strip_grt.judged
+STRIP_GRT_JUDGED = $(STAMP_DIR)/$(STRIP_VARIANT)_grt.judged
 
 $(STRIP_GRT_DB): $(STRIP_CTS_DB)
 	rm -f $(STRIP_REPORTS)/congestion*.rpt
@@ -89,14 +108,14 @@ STRIP_ECO_FINAL_DB = $(STRIP_ECO_RESULTS)/6_final.odb
 
 $(STRIP_ECO_DB): $(STRIP_ROUTE_DB) flow/eco.tcl flow/extract.tcl
 	rm -f $(STRIP_ECO_RESULTS)/5_* $(STRIP_ECO_RESULTS)/6_* $(STRIP_ECO_REPORTS)/5_eco* $(STRIP_ECO_REPORTS)/congestion_eco.rpt
-	ECO_SOURCE=strip ECO_SLOW_RC_RULES=$(ECO_RC_RULES).max.calibre ECO_FAST_RC_RULES=$(ECO_RC_RULES).min.calibre \
-	  ECO_EXTRACT_SCRIPT=$(CURDIR)/flow/extract.tcl $(ORFS) FLOW_VARIANT=strip_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	ECO_SOURCE=$(STRIP_VARIANT) ECO_SLOW_RC_RULES=$(ECO_RC_RULES).max.calibre ECO_FAST_RC_RULES=$(ECO_RC_RULES).min.calibre \
+	  ECO_EXTRACT_SCRIPT=$(CURDIR)/flow/extract.tcl $(ORFS) FLOW_VARIANT=$(STRIP_VARIANT)_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_eco > $(STRIP_DIR)/eco.log 2>&1 || { tail -20 $(STRIP_DIR)/eco.log; rm -f $@; exit 1; }
 
 strip-eco: $(STRIP_ECO_DB)
 
 $(STRIP_ECO_FINAL_DB): $(STRIP_ECO_DB) flow/gds_pins.py
-	$(ORFS) FLOW_VARIANT=strip_eco do-finish do-gds || { rm -f $@; exit 1; }
+	$(ORFS) FLOW_VARIANT=$(STRIP_VARIANT)_eco do-finish do-gds || { rm -f $@; exit 1; }
 	test -s $(STRIP_ECO_RESULTS)/6_final.def || { rm -f $@; exit 1; }
 	python3 flow/gds_pins.py $(STRIP_ECO_RESULTS)/6_final.gds --top $(DESIGN_TOP) || { rm -f $@; exit 1; }
 
@@ -109,7 +128,7 @@ STRIP_CHECK_DEF = $(if $(wildcard $(STRIP_ECO_FINAL_DB)),$(STRIP_ECO_RESULTS)/6_
 
 # the floorplan and scan rules, with the revision's own outline, pins and utilization
 check-floorplan-strip: $(STRIP_CTS_DB)
-	python3 flow/check_floorplan.py --settings $(STRIP_DIR)/plan.json --config flow/config.mk \
+	python3 flow/check_floorplan.py --settings $(STRIP_PLAN) --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(STRIP_CHECK_DEF) --utilization $(STRIP_UTILIZATION) \
 	  --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 
@@ -132,3 +151,20 @@ strip-equiv: $(STRIP_RESULTS)/4_cts.v
 
 strip-scan: $(STRIP_RESULTS)/4_cts.v
 	BUILD_DIR=$(FLOW_DIR)/strip/scan tests/scan/run.sh $(STRIP_NETLIST)
+
+# nets across each channel of the base's routed layout against the tracks it offers, in the base and in the
+# revision, with the overflow of the revision's global route in each
+.PHONY: channel-budget strip-congestion-map
+
+channel-budget:
+	test -s $(STRIP_REPORTS)/congestion.rpt || { echo "no congestion report of the revision's global route"; exit 1; }
+	python3 flow/channel_budget.py --def $(RESULTS)/5_route.def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  --revision $(STRIP_DIR)/plan.json --tech-lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+	  --congestion $(STRIP_REPORTS)/congestion.rpt --json $(STRIP_DIR)/channel_budget.json --rst $(STRIP_DIR)/channel_budget.rst
+
+# the gcell edges that the revision's last global route left over capacity
+STRIP_CONGESTION = $(firstword $(wildcard $(STRIP_REPORTS)/congestion_post_recover_power.rpt $(STRIP_REPORTS)/congestion.rpt))
+
+strip-congestion-map:
+	test -n "$(STRIP_CONGESTION)" || { echo "no congestion report in $(STRIP_REPORTS)"; exit 1; }
+	python3 flow/congestion_map.py $(STRIP_CONGESTION) --plan $(STRIP_PLAN) --um-per-pixel 8 --output $(STRIP_DIR)/congestion.png

@@ -53,3 +53,11 @@ strip-R3,grt,,,,1474,,,strip.rst
 strip-R4,grt,,,,1564,,,strip.rst
 strip-P30,grt,,,,3208,,,strip.rst
 strip-P50,grt,,,,1933,,,strip.rst
+strip-sv1,grt,,,,728,,,strip.rst
+strip-sv2,grt,,,,2227,,,strip.rst
+strip-sv3,grt,,,,1795,,,strip.rst
+strip-sv4,grt,,,,2293,,,strip.rst
+strip-sv5,grt,,,,1719,,,strip.rst
+strip-mid-band,grt,,,,1426,,,strip.rst
+base-band90,grt,,,,551,,,strip.rst
+base-band90-notch195,grt,,,,197,,,strip.rst

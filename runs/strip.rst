@@ -162,11 +162,217 @@ the overflow. Detailed routing with the global route's congestion allowed did no
 19,496 in seven. Both were stopped. The layer reserves of R1a and R1b moved the shortage by no more than
 3%, since the edges are short of physical tracks.
 
+Channel budget
+--------------
+
+The budget sets, for every channel between the SRAMs and between an SRAM and the notch, the nets that cross
+it against the tracks it offers. ``flow/channel_budget.py`` finds the channels from the macro boxes and the
+core outline of the base's floorplan, and draws one cut across each at its middle: a vertical line for a
+channel whose wires run east and west, a horizontal one for north and south. A net counts once if any of its
+wires in the base's routed DEF (``5_route.def``) crosses the cut. The tracks are those of the DEF on the
+layers that run along the channel (met1 and met3, or met2 and met4), less every track that lies within the
+layer's minimum spacing and half its minimum width of a supply wire, supply via, SRAM obstruction or routing
+blockage where it crosses the cut. The netlist of the revision is the base's, so the base's count stands as
+the revision's demand. Only the north band changes, from 122.72 um (the SRAM tops at 1988.0 um to the core
+top) to 62.88 um. The last two columns come from the revision's failed global route (R1 fixed): the gcell
+edges whose usage exceeds their capacity with the centre inside the channel (in the north band, up to the die
+edge), and the sum of usage less capacity over them. The bay east of the notch has one rectangle for both of
+its cuts.
+
+.. csv-table::
+   :header: channel, flow, span um, nets, met1, met2, met3, met4, tracks, ratio, revision span um, revision tracks, revision ratio, overflowing edges, overflow
+
+   north band over u_hist4, e-w, 122.72, 86, 274, , 180, , 454, 0.19, 62.88, 234, 0.37, 0, 0
+   "north band, u_hist4 to u_hist6", e-w, 122.72, 209, 270, , 180, , 450, 0.46, 62.88, 230, 0.91, 33, 91
+   north band over u_hist6, e-w, 122.72, 243, 274, , 180, , 454, 0.54, 62.88, 234, 1.04, 683, 1999
+   "north band, u_hist6 to u_hist5", e-w, 122.72, 139, 270, , 180, , 450, 0.31, 62.88, 230, 0.6, 47, 166
+   north band over u_hist5, e-w, 122.72, 236, 274, , 180, , 454, 0.52, 62.88, 234, 1.01, 660, 3133
+   "north band, u_hist5 to u_hist7", e-w, 122.72, 227, 270, , 180, , 450, 0.5, 62.88, 230, 0.99, 71, 201
+   north band over u_hist7, e-w, 122.72, 193, 274, , 180, , 454, 0.43, 62.88, 234, 0.82, 111, 247
+   "north band, u_hist7 to u_store3", e-w, 122.72, 193, 270, , 180, , 450, 0.43, 62.88, 230, 0.84, 19, 26
+   north band over u_store3, e-w, 122.72, 119, 274, , 180, , 454, 0.26, 62.88, 234, 0.51, 192, 344
+   bay east of notch, n-s, 370.3, 454, , 805, , 364, 1169, 0.39, 370.3, 1169, 0.39, 259, 1061
+   bay east of notch, e-w, 1047.2, 844, 2310, , 1540, , 3850, 0.22, 1047.2, 3850, 0.22, 259, 1061
+   u_hist0 to u_hist2, n-s, 90.16, 114, , 196, , 90, 286, 0.4, 90.16, 286, 0.4, 127, 547
+   u_hist0 to u_hist4, e-w, 64.8, 55, 151, , 95, , 246, 0.22, 64.8, 246, 0.22, 0, 0
+   u_hist2 to u_hist6, e-w, 64.8, 187, 151, , 95, , 246, 0.76, 64.8, 246, 0.76, 698, 3305
+   u_hist4 to u_hist6, n-s, 90.16, 74, , 196, , 90, 286, 0.26, 90.16, 286, 0.26, 2, 5
+   u_hist1 to u_hist3, n-s, 90.16, 155, , 196, , 90, 286, 0.54, 90.16, 286, 0.54, 262, 1205
+   u_hist1 to u_hist5, e-w, 64.8, 194, 151, , 95, , 246, 0.79, 64.8, 246, 0.79, 384, 1764
+   u_hist3 to u_hist7, e-w, 64.8, 130, 151, , 95, , 246, 0.53, 64.8, 246, 0.53, 0, 0
+   u_hist5 to u_hist7, n-s, 90.16, 137, , 196, , 90, 286, 0.48, 90.16, 286, 0.48, 78, 105
+   u_hist2 to u_hist1, n-s, 292.56, 616, , 636, , 288, 924, 0.67, 292.56, 924, 0.67, 211, 547
+   u_hist3 to u_store2, n-s, 80.96, 227, , 176, , 79, 255, 0.89, 80.96, 255, 0.89, 43, 57
+   u_hist6 to u_hist5, n-s, 292.56, 535, , 636, , 288, 924, 0.58, 292.56, 924, 0.58, 6, 18
+   u_hist7 to u_store3, n-s, 80.96, 131, , 176, , 79, 255, 0.51, 80.96, 255, 0.51, 553, 1429
+   u_store0 to u_store1, e-w, 100.88, 131, 231, , 148, , 379, 0.35, 100.88, 379, 0.35, 219, 609
+   u_store1 to u_store2, e-w, 100.96, 154, 231, , 149, , 380, 0.41, 100.96, 380, 0.41, 165, 234
+   u_store2 to u_store3, e-w, 100.96, 112, 231, , 149, , 380, 0.29, 100.96, 380, 0.29, 53, 140
+   u_store4 to u_store0, n-s, 120.06, 110, , 261, , 119, 380, 0.29, 120.06, 380, 0.29, 5, 11
+   u_store4 to u_store5, e-w, 100.88, 143, 231, , 148, , 379, 0.38, 100.88, 379, 0.38, 118, 210
+   u_store5 to u_hist1, e-w, 175.2, 337, 395, , 258, , 653, 0.52, 175.2, 653, 0.52, 131, 250
+   u_store5 to u_hist3, e-w, 175.2, 389, 395, , 258, , 653, 0.6, 175.2, 653, 0.6, 68, 90
+   u_store5 to u_store1, n-s, 120.06, 227, , 261, , 119, 380, 0.6, 120.06, 380, 0.6, 373, 991
+   u_hist0 to notch edge, e-w, 61.96, 34, 141, , 91, , 232, 0.15, 61.96, 232, 0.15, 0, 0
+   u_hist2 to notch edge, e-w, 61.96, 112, 141, , 91, , 232, 0.48, 61.96, 232, 0.48, 29, 38
+
+The router takes 20% off every layer, so a ratio above 0.8 already fills a channel in its terms. Well below
+that lie the bay east of the notch (0.39 north to south and 0.22 east to west, 844 nets on 3,850 tracks), the
+channels round the west column of the west history block (``u_hist0`` to the notch edge 0.15, ``u_hist0`` to
+``u_hist4`` 0.22, ``u_hist4`` to ``u_hist6`` 0.26), the north band over ``u_hist4`` and ``u_store3`` (0.37
+and 0.51 in the revision), and the channels of the store column. Between ``u_store0`` and ``u_store1``,
+``u_store1`` and ``u_store2``, ``u_store2`` and ``u_store3``, ``u_store4`` and ``u_store5``, and ``u_store4``
+and ``u_store0``, 37 to 51 um would keep the ratio at 0.8, against 100.88 to 120.06 um now. Below the history
+blocks there is less: the channel from ``u_hist2`` to the notch edge needs 37 um of its 61.96 um, and those
+from ``u_store5`` to ``u_hist1`` and ``u_hist3`` need 113 and 131 um of their 175.2 um, so the west block can
+move south by about 25 um and the east block by about 45 um. The bay's north and south traffic needs 180 um
+of its 370 um width.
+
+The north band must grow. Over ``u_hist6`` 243 nets cross 234 tracks of the revision (1.04), over ``u_hist5``
+236 (1.01), between ``u_hist5`` and ``u_hist7`` 227 cross 230 (0.99) and between ``u_hist4`` and ``u_hist6``
+209 (0.91). In the base the same cuts stood at 0.46 to 0.54. The band offers 3.7 free tracks per micron of
+height, so the cut over ``u_hist6`` needs 66 um to hold its nets at all and 82 um at 0.8, 19 um more than the
+revision leaves. Moving the north SRAMs about 20 um south fits the room found above. The band holds 1,816 of
+the route's 6,720 overflowing edges (6,207 of 22,165 tracks). The next channels that run east and west, the
+history blocks' cross channels, cannot take the band's excess: they are near full in the base already
+(``u_hist2`` to ``u_hist6`` 0.76, ``u_hist1`` to ``u_hist5`` 0.79) and carry the largest overflows of the
+revision (698 edges and 3,305 tracks, 384 edges and 1,764 tracks). Of the channels that run north and south,
+only ``u_hist3`` to ``u_store2`` lies above 0.8 (0.89, 227 nets on 255 tracks) and needs 90 um against
+80.96 um.
+
+Some channels with low ratios overflowed in the revision all the same (``u_hist7`` to ``u_store3`` at 0.51
+with 553 edges, ``u_store5`` to ``u_store1`` at 0.60 with 373). The cut counts only what passes through a
+channel. It does not see wires that run along it to the SRAM pins on its edges, or the revision's own
+placement, which differs from the base's. The router's own cut (GRT-1285, 850 nets over 752 tracks) uses a
+region and a track count of its own and is not reproduced here. Tracks between the core and the die edge
+are left out.
+
+``make channel-budget`` writes the table from the base's routed DEF and the revision's last congestion
+report. The budget above is from the base of ``f91a11a`` and the global route of R1 fixed.
+
+Own floorplan
+-------------
+
+The macros are not frozen in the revision, so ``flow/strip_floorplan.py`` places them again inside the
+revision's outline by the base's floorplan rules (channels of 60 um or flush with the core edge, the corner
+zones, port-0 corners toward the engines, SRAM tops on the 6.9 um grid) and writes the macro places, the
+cross-channel caps and the bus points into ``build/flow/strip/floorplan``. ``flow/strip.tcl`` then moves the
+macros, derives rows and taps anew around them and builds the grid with the base's scripts. A new rule came
+from the first trial: a macro edge with its 2 um halo must not cross a met5 strap, since the grid builder
+then cuts the strap and adds one of its own in the channel, which can reach the block's edge as a new supply
+pin. ``flow/strip.tcl`` now fails on any supply pin that the base does not have. Each trial ran the base's
+placement stages, the clock tree and global route with 8 threads; the pictures below are drawn from the
+routes' congestion reports by ``flow/congestion_map.py``.
+
+The budget asks for 82 um of north band above the west history block, where the revision leaves 62.88 um.
+That block stands on the notch with the 60 um channel below it, so it can move south only onto the notch's
+edge. The store column and the east block have room to give, so the trials lowered them and moved the unit
+groups that gathered in the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Macro places
+     - Bus points
+     - Edges short of free tracks
+   * - R1 fixed (``STRIP_VARIANT=strip``, the flow's)
+     - every macro at the base's place, the base's rows and taps
+     - the base's
+     - 940
+   * - sv1
+     - west block flush on the notch's top edge (band 124.98 um above it), the column's upper pair 20.7
+       and 55.2 um lower (band 118.08 um)
+     - group 4 in the band over the column, group 5 beside the east block's cross channel
+     - 728, but the block's top edge at 1463.74 um falls under the VDD strap at 1464.04 um, and the grid
+       builder added a VSS strap to the west edge, a supply pin the base lacks
+   * - sv2
+     - west block kept, east block 55.2 um lower and 20.7 um east (band 104.28 um, cross channel 78.6 um,
+       63.5 um between it and the notch corner, but no channel left under it toward the gap), column's
+       upper pair lower
+     - groups 6 and 7 both in the gap between the blocks
+     - 2,227, with the notch corner at 394%
+   * - sv3
+     - column's upper pair lower only
+     - groups 6 and 7 in the gap
+     - 1,795, notch corner at 347%
+   * - sv4
+     - column's upper pair lower only
+     - as the base's, the band's groups in the middle of the band
+     - 2,293; the router's cut: 888 nets over 692 tracks above the east block
+   * - sv5
+     - every macro at the base's place, rows and taps derived anew
+     - the band's groups in the middle of the band
+     - 1,719
+   * - strip, first run
+     - as R1 fixed
+     - the band's groups in the middle of the band
+     - 1,426
+
+The last three rows hold the macros of R1 fixed and differ from it only in rows, taps or bus points by
+a few microns, yet leave 1,426 to 2,293 edges against 940. At 57% on met1 to met4 the revision's global
+route moves by that much with small changes of placement, so no margin is left to plan with. Every trial
+leaves the notch corner and the history blocks' cross channels over capacity. Lowering the east block
+brings its band back but closes the channel below it, through which the bay reaches the gap between the
+blocks, and the corner then overflows three to four times over. The flow keeps the base's places
+(``STRIP_PLAN_ARGS = --keep-macros``), the only arrangement that reproduces 940.
+
+.. image:: strip_congestion.png
+   :width: 400
+
+Gcell edges over capacity in the revision's global route (R1 fixed): horizontal overflow in red, vertical
+in yellow, brighter where further over; the SRAMs in grey. The base's own route at the end of its repairs,
+drawn the same way, shows the same places at a lower level (``base_congestion.png``).
+
+A base with a wider band
+------------------------
+
+The third attempt changes the base. ``flow/floorplan.py`` sizes the band as the strip plus 60 um; with 90 um
+the revision keeps 90 um of band, above the 82 um of the budget. The box is limited to 6.81 mm2 by the
+outline goal and the east half has no width to spare, so the wider band comes from the notch and from the
+other channels. Two such bases were taken to global route in a build folder of their own, from the same
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Outline
+     - North band
+     - Edges short of free tracks in the base's own route
+   * - signed off
+     - box 3194.70 x 2129.76 um, notch 1299.50 x 1047.20 um (20%)
+     - 122.72 um
+     - 10
+   * - band margin 90 um, notch a fifth
+     - box 3194.70 x 2129.76 um, notch 1334.00 x 1020.00 um; the east block 19.8 um from the notch corner
+     - 148.08 um
+     - 551, notch corner at 257%
+   * - band margin 90 um, notch 19.5%
+     - box 3186.88 x 2124.32 um, notch 1301.34 x 1014.56 um
+     - 150.42 um
+     - 197, the mouth of the channel between the south pair and the column at 154%
+
+Neither base routes, so neither was taken further, and the signed-off base stands. A wider band leaves the
+base short of tracks in the channels that gave the room, as the budget's low ratios there are for wires that
+cross them, not for those that run along them to the SRAM pins.
+
+Timing figure at global route
+-----------------------------
+
+The flow's estimate at global route reads -1.439 ns on 37 endpoints where the routed layout reads +0.270 ns.
+It follows the guides of the last incremental routes of the repairs, which detour on crowded gcells: the worst
+paths are two to twenty cells long with 0.75 to 1.8 ns of wire, one of them an SRAM output to the register
+beside it. The placement estimate with the per-layer parasitics fitted to sign-off's extraction tracks the
+routed figure (+0.333 against +0.270 ns), so that estimate judges a run before routing, and the global
+route's figure judges only its overflow.
+
 Open
 ----
 
-The revision is not routed, and so not signed off. The base's own placement stages come nearest, 833 to 940 edges,
-where the base's route kept 10. Routing it needs routable area that the fixed macros and the 57% outline do not leave. A north band
-planned as the strip plus about 120 um, which moves the history blocks south, would give it, and anchoring
-the three north unit groups below the band might relieve the band. Neither was tried, since both change
-the base's floorplan, which is frozen with its sign-off.
+The revision is not routed and not signed off. Its best global route leaves 940 gcell edges short of free
+tracks, on the base's macro places, against a gate of 20. What limits it is room for wires: the strip takes
+8.6% of the routable area, the north band above the west history block cannot regain the 19 um that its
+wires need without a base that itself fails to route, and the other channels that carry the same wires, the
+cross channels and the notch corner, are near full in the base. Neither a floorplan of its own nor a base with
+a wider band got within the gate.
