@@ -90,12 +90,17 @@ endef
 views-check:
 	$(check_views)
 
-# the pin table of the integration notes, drawn from the base's abstract; the generated file is committed
+# the pin tables of the integration notes, drawn from each revision's abstract; the generated files are committed
+# the revision's abstract is the routed one once it exists, before that the one from its layout with the clock tree
 .PHONY: pin-table
+
+STRIP_TABLE_LEF = $(if $(wildcard $(FLOW_DIR)/handoff/strip/$(DESIGN_TOP).lef),$(FLOW_DIR)/handoff/strip/$(DESIGN_TOP).lef,$(FLOW_DIR)/handoff/strip_placed/$(DESIGN_TOP).lef)
 
 pin-table:
 	test -s $(FLOW_DIR)/handoff/base/$(DESIGN_TOP).lef || { echo "no abstract of the base; run make views first"; exit 1; }
+	test -s $(STRIP_TABLE_LEF) || { echo "no abstract of the revision; run make views or make strip-abstract first"; exit 1; }
 	python3 flow/lef_pins.py $(FLOW_DIR)/handoff/base/$(DESIGN_TOP).lef --output doc/integration_pins_base.rst --target pin-table
+	python3 flow/lef_pins.py $(STRIP_TABLE_LEF) --output doc/integration_pins_strip.rst --target pin-table
 
 # the revision's abstract from its layout with the clock tree, whose outline and pins are final, while the
 # revision is not routed; its netlists are left out, since routing repairs change them
