@@ -118,6 +118,25 @@ class Revision:
         tops = [m["y"] + m["height"] for m in self.macros if m["x"] < x1 and m["x"] + m["width"] > x0]
         return max(tops) if tops else self.core_bottom
 
+    def below_band(self, groups, need):
+        """bus points in the band above a history block, where it is lower than its wires need, move to the channel below the block"""
+        history = [m for m in self.macros if m["master"] == HISTORY_MASTER]
+        moved = []
+        for x, y in groups:
+            # the block whose columns or cross channel lie under the point
+            block = [m for m in history if m["x"] - base_plan.HISTORY_CROSS_VERTICAL <= x <= m["x"] + m["width"] + base_plan.HISTORY_CROSS_VERTICAL]
+            top = max((m["y"] + m["height"] for m in block), default=None)
+            if block and y > top and self.core_top - top < need:
+                left = min(m["x"] for m in block)
+                right = max(m["x"] + m["width"] for m in block)
+                bottom = min(m["y"] for m in block)
+                below = max([m["y"] + m["height"] for m in self.macros if m["x"] < right and m["x"] + m["width"] > left
+                             and m["y"] + m["height"] <= bottom] + [self.corner_y if x < self.corner_x else self.core_bottom])
+                moved.append((round(x, 2), round((bottom + below) / 2, 2)))
+            else:
+                moved.append((x, y))
+        return moved
+
     def anchors(self):
         rect = {m["instance"].split(".")[0]: box(m) for m in self.macros}
         west = [rect[f"u_hist{i}"] for i in (0, 2, 4, 6)]
@@ -153,6 +172,8 @@ def main():
     parser.add_argument("--pdn", required=True, help="grid script, for the met5 straps")
     parser.add_argument("--halo", type=float, default=2.0, help="halo of the srams' grid")
     parser.add_argument("--keep-macros", action="store_true", help="every macro at the base's place")
+    parser.add_argument("--band-need", type=float, help="band height that the wires need; a bus point where the band "
+                        "is lower moves to the channel below its history block")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -169,6 +190,8 @@ def main():
         root, groups = tuple(plan["bus_root"]), [tuple(point) for point in plan["bus_groups"]]
     else:
         root, groups = revision.anchors()
+    if args.band_need:
+        groups = revision.below_band(groups, args.band_need)
     lengths, tree_length, bus_problems = base_plan.bus_tree(revision, root, groups)
     problems += bus_problems
 

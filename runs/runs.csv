@@ -61,3 +61,4 @@ strip-sv5,grt,,,,1719,,,strip.rst
 strip-mid-band,grt,,,,1426,,,strip.rst
 base-band90,grt,,,,551,,,strip.rst
 base-band90-notch195,grt,,,,197,,,strip.rst
+strip-sv6,grt,,,,2455,,,strip.rst

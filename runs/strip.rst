@@ -308,9 +308,16 @@ groups that gathered in the band:
      - as R1 fixed
      - the band's groups in the middle of the band
      - 1,426
+   * - sv6 (``--keep-macros --band-need 82``)
+     - every macro at the base's place, the base's rows and taps
+     - groups 5 and 6, whose band above the history blocks is under the 82 um of the budget, in the channels
+       below those blocks (bus tree 5.70 mm against 7.49 mm)
+     - 2,455; the router's cut: 1,085 nets over 914 tracks round the east block and the band above it
 
-The last three rows hold the macros of R1 fixed and differ from it only in rows, taps or bus points by
-a few microns, yet leave 1,426 to 2,293 edges against 940. At 57% on met1 to met4 the revision's global
+Rows sv5 and "strip, first run" hold the macros of R1 fixed and differ from it only in rows, taps or in bus
+points a few tens of microns lower, yet leave 1,426 and 1,719 edges against 940. Taking the two groups out of
+the band altogether (sv6) shortened the bus but left more overflow, since the units' wires to the engines
+and the register file still cross the band. At 57% on met1 to met4 the revision's global
 route moves by that much with small changes of placement, so no margin is left to plan with. Every trial
 leaves the notch corner and the history blocks' cross channels over capacity. Lowering the east block
 brings its band back but closes the channel below it, through which the bay reaches the gap between the
