@@ -375,6 +375,8 @@ Verification plan
 
 A Python reference model (model/) computes the records from converter samples and the configuration schedule, bit for bit as specified above. The self-checking testbench drives the block from scenario files that the model's case generator writes, compares each record with the model's, and checks the interface rules that involve APB, resets and the stream.
 
+In the scenario runs the testbench also compares every write into a history SRAM with the model's word, through the SRAM models. The write of bit n of stream (u, p) goes to word (n div 32) mod 12 of the stream, and holds bits 32 (n div 32) to n in its bits 0 to n mod 32, with the bits above at 0, because a word's first bit starts it from zero instead of a read. The interface leaves open the bits that a unit produces between a write to its ``UNIT_CFG`` and the restart. The model treats a bit as undetermined when its quarter-symbol ends less than 100 cycles before such a write, and those bits alone are not compared. A disable stops the stream in the cycle it lands, so the number of bits written before it is also left open. The model gives the words and counts in ``tests/cases/NAME.hist``. The ``resets`` and ``registers`` runs make their own stimulus, and their history writes are not compared.
+
 Second revision
 ---------------
 

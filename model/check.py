@@ -1,6 +1,8 @@
 import argparse
+import os
 import sys
 
+from model.history import history_lines
 from model.receiver import run
 from model.registers import UNIT_COUNT
 from model.scenario import read_scenario
@@ -19,6 +21,18 @@ def compare(path, units=UNIT_COUNT):
     for index, (expected, computed) in enumerate(zip(scenario.records, result.records)):
         if expected != computed:
             faults.append('%s: record %d differs from the model' % (path, index))
+    history_path = os.path.splitext(path)[0] + '.hist'
+    try:
+        with open(history_path) as handle:
+            kept = handle.read().splitlines()
+    except OSError:
+        return faults + ['%s: no history file' % history_path]
+    try:
+        computed = history_lines(scenario.name, scenario, result, units)
+    except ValueError as error:
+        return faults + ['%s: %s' % (history_path, error)]
+    if kept != computed:
+        faults.append('%s: history words differ from the model' % history_path)
     return faults
 
 

@@ -1319,12 +1319,21 @@ module upland_rx_tb;
 
   task automatic run_scenario();
     string path;
+    int history_file;
     logic [31:0] unused;
     bit error;
     scenario_mode = 1'b1;
     load_tables();
     path = {"tests/cases/", test_name, ".scn"};
     read_scenario(path);
+
+    // the history SRAM models compare their writes with this file, and skip the check without it
+    history_file = $fopen({"tests/cases/", test_name, ".hist"}, "r");
+    if (history_file == 0) begin
+      fail($sformatf("cannot open tests/cases/%s.hist", test_name));
+      finish_run();
+    end
+    $fclose(history_file);
     fork
       watchdog(real'(end_cycle + 4000) * clk_period + 20.0 * reset_hold);
     join_none

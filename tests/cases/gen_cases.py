@@ -14,6 +14,7 @@ sys.path.insert(0, ROOT)
 from model import ble, registers
 from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors
 from model.correlate import PHASES
+from model.history import history_lines
 from model.receiver import DECISION_DELAY, quarter_end
 from model.scenario import format_scenario
 from model.tables import SAMPLES_PER_SYMBOL, pulse_lines, sincos_lines
@@ -520,7 +521,12 @@ def build(task):
     except (CaseError, ValueError) as error:
         return name, None, ['FAILED %s' % error], time.time() - started
     lines = [summary_line(builder, result)] + ['    ' + note for note in notes]
-    return name, format_scenario(builder.scenario), lines, time.time() - started
+    try:
+        history = history_lines(name, builder.scenario, result, options.units)
+    except ValueError as error:
+        return name, None, ['FAILED %s' % error], time.time() - started
+    texts = (format_scenario(builder.scenario), '\n'.join(history) + '\n')
+    return name, texts, lines, time.time() - started
 
 
 def main():
@@ -552,16 +558,17 @@ def main():
         outcomes = pool.map(build, [(name, options) for name in names], chunksize=1)
 
     failed = 0
-    for name, text, lines, seconds in outcomes:
+    for name, texts, lines, seconds in outcomes:
         print(lines[0] + '  (%.1f s)' % seconds)
-        if options.verbose or text is None:
+        if options.verbose or texts is None:
             for line in lines[1:]:
                 print(line)
-        if text is None:
+        if texts is None:
             failed += 1
             continue
-        with open(os.path.join(options.out, name + '.scn'), 'w') as handle:
-            handle.write(text)
+        for suffix, text in zip(('.scn', '.hist'), texts):
+            with open(os.path.join(options.out, name + suffix), 'w') as handle:
+                handle.write(text)
     print('%d passed, %d failed' % (len(outcomes) - failed, failed))
     return 1 if failed else 0
 

@@ -1,5 +1,6 @@
 import glob
 import os
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -32,7 +33,7 @@ def test_cases_are_current():
         command = [sys.executable, os.path.join(CASES, 'gen_cases.py'), '--out', folder]
         completed = subprocess.run(command, capture_output=True, text=True, timeout=600)
         assert completed.returncode == 0, completed.stdout + completed.stderr
-        for name in [name + '.scn' for name in NAMES] + ['sincos.hex', 'pulse.hex']:
+        for name in [name + suffix for name in NAMES for suffix in ('.scn', '.hist')] + ['sincos.hex', 'pulse.hex']:
             with open(os.path.join(folder, name)) as fresh, open(os.path.join(CASES, name)) as kept:
                 assert fresh.read() == kept.read(), name
 
@@ -51,8 +52,22 @@ def test_changed_record_is_caught():
         path = os.path.join(folder, 'changed.scn')
         with open(path, 'w') as handle:
             handle.write(format_scenario(scenario))
+        shutil.copy(os.path.join(CASES, 'r3_abort.hist'), os.path.join(folder, 'changed.hist'))
         faults = compare(path)
     assert faults == ['%s: record 1 differs from the model' % path]
+
+
+def test_changed_history_is_caught():
+    with open(os.path.join(CASES, 'r3_abort.hist')) as handle:
+        lines = handle.read().splitlines()
+    lines[200] = '%08X' % (int(lines[200], 16) ^ 0x100)
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, 'r3_abort.scn')
+        shutil.copy(os.path.join(CASES, 'r3_abort.scn'), path)
+        with open(os.path.join(folder, 'r3_abort.hist'), 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        faults = compare(path)
+    assert faults == ['%s: history words differ from the model' % (path[:-4] + '.hist')]
 
 
 def test_bad_lines_are_refused():
