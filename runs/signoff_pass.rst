@@ -91,3 +91,25 @@ for power, 300.0 mW, and the drop on ``VSS``, 18.46 mV (1.03%), which follow the
 failures are the second revision's: its global route leaves 940 gcell edges short of free tracks
 (runs/strip.rst), so it has no routed layout for sign-off.
 
+
+Bench with the history word check
+---------------------------------
+
+Once the sign-off bench compared every history SRAM write with the model's word (runs/function.rst),
+the whole sign-off ran again on the same base layout (flow of ``f91a11a``, final DEF identical to the clean
+checkout's), from commit ``cdeaabb`` with 8 threads, in 27 minutes::
+
+    PASS  bench        16 of 16 items passed, 73 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  slack        45 of 45 items passed, 311 s
+    PASS  gatesim      24 of 24 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 1114 s
+            note: survivor 7 (all): rtl/hist_ram.sv:30: '!select_n' stuck at 1, in the logic of u_hist6.read_issued
+            note: survivor 92 (control): rtl/hist_ram.sv:30: u_hist2.write_n stuck at 1 in '!select_n && write_n', in the logic of u_hist2.read_issued
+    PASS  drc          3 of 3 items passed, 1640 s
+    figures: ... setup_slack_ns=0.3167 hold_slack_ns=0.099261 ... power_mw=299.98 wire_length_um=5.2636e+06
+    SIGNOFF PASS upland_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Gate-level simulation ran the word check on the synthesized and the final netlist from three random starts
+and from all ones, and passed. The run was made without ``--record``, so runs/signoff.csv keeps the second
+pass's figures, which this run repeats but for power (299.98 mW).
