@@ -113,3 +113,10 @@ checkout's), from commit ``cdeaabb`` with 8 threads, in 27 minutes::
 Gate-level simulation ran the word check on the synthesized and the final netlist from three random starts
 and from all ones, and passed. The run was made without ``--record``, so runs/signoff.csv keeps the second
 pass's figures, which this run repeats but for power (299.98 mW).
+
+``make signoff`` ran again on the clean clone of commit ``cdb428b``, after its CI run (8 passed, 0 failed,
+flow 999 s), with an empty home folder. The base's final DEF came out identical to the build's, and
+sign-off gave ``SIGNOFF PASS upland_rx: 30 passed`` in 1,403 s, with the figures of the run above. The own
+checks scan_base, floorplan_base, four_state, latency, strip_pins, strip_floorplan, strip_scan and
+strip_equiv passed; strip_layout failed at the revision's global route (940 gcell edges short of free
+tracks, as in the build), so signoff_upland_rx_strip had no layout: 9 passed, 2 failed.
