@@ -459,7 +459,7 @@ def find_channels(plan, revision_plan):
 
 # measures of a cut
 
-def crossings(wires, cut, units):
+def crossing_mask(wires, cut, units):
     at = cut["at"] * units
     low, high = cut["low"] * units, cut["high"] * units
     if cut["axis"] == "x":
@@ -470,7 +470,15 @@ def crossings(wires, cut, units):
         ends = (wires["y0"], wires["y1"])
         position = wires["x0"]
         across = wires["x0"] == wires["x1"]
-    mask = across & (np.minimum(*ends) <= at) & (np.maximum(*ends) > at) & (position >= low) & (position <= high)
+    return across & (np.minimum(*ends) <= at) & (np.maximum(*ends) > at) & (position >= low) & (position <= high)
+
+
+def crossing_nets(wires, cut, units):
+    return np.unique(wires["net"][crossing_mask(wires, cut, units)])
+
+
+def crossings(wires, cut, units):
+    mask = crossing_mask(wires, cut, units)
     per_layer = {name: int(np.unique(wires["net"][mask & (wires["layer"] == index)]).size)
                  for index, name in enumerate(wires["layers"])}
     return int(np.unique(wires["net"][mask]).size), {k: v for k, v in per_layer.items() if v}
@@ -560,6 +568,50 @@ def write_rst(path, rows):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
+def read_layout(def_path, plan_path, plan, layers, views):
+    design, nets, wires = read_def(def_path, {macro["instance"] for macro in plan["macros"]})
+    units = design["units"]
+    for macro in plan["macros"]:
+        placed = design["macros"].get(macro["instance"])
+        expected = (round(macro["x"] * units), round(macro["y"] * units), TRANSFORM.get(macro["orient"]))
+        if placed is None or (placed[0], placed[1], TRANSFORM.get(placed[2])) != expected:
+            fail(f"{macro['instance']} lies at {placed} in {def_path}, not where {plan_path} puts it")
+    die = [min(p[i] for p in plan["die_polygon"]) for i in (0, 1)] + [max(p[i] for p in plan["die_polygon"]) for i in (0, 1)]
+    if [round(v * units) for v in die] != design["die"]:
+        fail(f"the die of {def_path} is not the die of {plan_path}")
+
+    # blockers by kind and layer
+    found = {"specials": special_shapes(design, def_path), "blockages": design["blockages"], "macros": []}
+    for macro in plan["macros"]:
+        if macro["master"] not in views:
+            fail(f"no view of {macro['master']} among --macro-lef")
+        found["macros"].extend(placed_obstructions(macro, views[macro["master"]], units))
+    blockers = {kind: {name: np.array([s[1:] for s in shapes if s[0] == name], dtype=float).reshape(-1, 4)
+                       for name in SIGNAL_LAYERS}
+                for kind, shapes in found.items()}
+    return {"design": design, "nets": nets, "wires": wires, "units": units, "layers": layers, "blockers": blockers}
+
+
+def measure(channels, layout):
+    design, wires, units = layout["design"], layout["wires"], layout["units"]
+    layers, blockers = layout["layers"], layout["blockers"]
+    for item in channels:
+        cut = item["cut"]
+        demand, by_layer = crossings(wires, cut, units)
+        base = tracks(cut, cut["high"], layers, design, blockers, units)
+        revision_high = item.pop("revision_high", cut["high"])
+        revision = tracks(cut, revision_high, layers, design, blockers, units) if revision_high != cut["high"] else base
+        base_total = sum(entry["free"] for entry in base.values())
+        revision_total = sum(entry["free"] for entry in revision.values())
+        item.update({
+            "demand": demand, "demand_by_layer": by_layer,
+            "base": {"span_um": round(cut["high"] - cut["low"], 2), "layers": base, "tracks": base_total,
+                     "ratio": ratio(demand, base_total)},
+            "revision": {"span_um": round(revision_high - cut["low"], 2), "layers": revision,
+                         "tracks": revision_total, "ratio": ratio(demand, revision_total)},
+        })
+
+
 def main():
     parser = argparse.ArgumentParser(description="nets against tracks across the channels between the macros")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the base")
@@ -578,51 +630,19 @@ def main():
     views = dict(read_macro_lef(path) for path in args.macro_lef)
     channels = find_channels(plan, revision_plan)
     congestion, entries = read_congestion(args.congestion)
-
-    design, nets, wires = read_def(args.def_path, {macro["instance"] for macro in plan["macros"]})
-    units = design["units"]
-    for macro in plan["macros"]:
-        placed = design["macros"].get(macro["instance"])
-        expected = (round(macro["x"] * units), round(macro["y"] * units), TRANSFORM.get(macro["orient"]))
-        if placed is None or (placed[0], placed[1], TRANSFORM.get(placed[2])) != expected:
-            fail(f"{macro['instance']} lies at {placed} in {args.def_path}, not where {args.floorplan} puts it")
-    die = [min(p[i] for p in plan["die_polygon"]) for i in (0, 1)] + [max(p[i] for p in plan["die_polygon"]) for i in (0, 1)]
-    if [round(v * units) for v in die] != design["die"]:
-        fail(f"the die of {args.def_path} is not the die of {args.floorplan}")
-
-    # blockers by kind and layer
-    found = {"specials": special_shapes(design, args.def_path), "blockages": design["blockages"], "macros": []}
-    for macro in plan["macros"]:
-        if macro["master"] not in views:
-            fail(f"no view of {macro['master']} among --macro-lef")
-        found["macros"].extend(placed_obstructions(macro, views[macro["master"]], units))
-    blockers = {kind: {name: np.array([s[1:] for s in shapes if s[0] == name], dtype=float).reshape(-1, 4)
-                       for name in SIGNAL_LAYERS}
-                for kind, shapes in found.items()}
+    layout = read_layout(args.def_path, args.floorplan, plan, layers, views)
+    measure(channels, layout)
 
     rows = []
     for item in channels:
-        cut = item["cut"]
-        demand, by_layer = crossings(wires, cut, units)
-        base = tracks(cut, cut["high"], layers, design, blockers, units)
-        revision_high = item.get("revision_high", cut["high"])
-        revision = tracks(cut, revision_high, layers, design, blockers, units) if revision_high != cut["high"] else base
-        base_total = sum(entry["free"] for entry in base.values())
-        revision_total = sum(entry["free"] for entry in revision.values())
-        item.update({
-            "demand": demand, "demand_by_layer": by_layer,
-            "base": {"span_um": round(cut["high"] - cut["low"], 2), "layers": base, "tracks": base_total,
-                     "ratio": ratio(demand, base_total)},
-            "revision": {"span_um": round(revision_high - cut["low"], 2), "layers": revision,
-                         "tracks": revision_total, "ratio": ratio(demand, revision_total)},
-            "congestion": overflow(congestion, item.get("revision_rect", item["rect"])),
-        })
-        rows.append([item["name"], item["flow"], item["base"]["span_um"], demand]
+        base, revision = item["base"]["layers"], item["revision"]
+        item["congestion"] = overflow(congestion, item.get("revision_rect", item["rect"]))
+        rows.append([item["name"], item["flow"], item["base"]["span_um"], item["demand"]]
                     + [base[name]["free"] if name in base else None for name in SIGNAL_LAYERS]
-                    + [base_total, item["base"]["ratio"], item["revision"]["span_um"], revision_total,
-                       item["revision"]["ratio"], item["congestion"]["edges"], item["congestion"]["overflow"]])
-        item.pop("revision_high", None)
+                    + [item["base"]["tracks"], item["base"]["ratio"], revision["span_um"], revision["tracks"],
+                       revision["ratio"], item["congestion"]["edges"], item["congestion"]["overflow"]])
 
+    nets, wires, blockers = layout["nets"], layout["wires"], layout["blockers"]
     summary = {
         "def": args.def_path, "floorplan": args.floorplan, "revision": args.revision,
         "congestion": args.congestion, "congestion_entries": entries, "overflowing_edges": len(congestion),

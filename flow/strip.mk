@@ -154,13 +154,21 @@ strip-scan: $(STRIP_RESULTS)/4_cts.v
 
 # nets across each channel of the base's routed layout against the tracks it offers, in the base and in the
 # revision, with the overflow of the revision's global route in each
-.PHONY: channel-budget strip-congestion-map
+.PHONY: channel-budget cut-classes strip-congestion-map
 
 channel-budget:
 	test -s $(STRIP_REPORTS)/congestion.rpt || { echo "no congestion report of the revision's global route"; exit 1; }
 	python3 flow/channel_budget.py --def $(RESULTS)/5_route.def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
 	  --revision $(STRIP_DIR)/plan.json --tech-lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 	  --congestion $(STRIP_REPORTS)/congestion.rpt --json $(STRIP_DIR)/channel_budget.json --rst $(STRIP_DIR)/channel_budget.rst
+
+# the nets across each cut by function, the router's failing cut among them, and each cut once the
+# configuration bus replaces the static wires
+cut-classes:
+	python3 flow/cut_classes.py --def $(RESULTS)/5_route.def $(if $(wildcard $(RESULTS)/5_route.v),--netlist $(RESULTS)/5_route.v) \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --revision $(STRIP_DIR)/plan.json --config flow/config.mk \
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) --grt-log $(STRIP_LOGS)/5_1_grt.log \
+	  --revision-def $(STRIP_RESULTS)/4_cts.def --json $(STRIP_DIR)/cut_classes.json --rst $(STRIP_DIR)/cut_classes.rst
 
 # the gcell edges that the revision's last global route left over capacity
 STRIP_CONGESTION = $(firstword $(wildcard $(STRIP_REPORTS)/congestion_post_recover_power.rpt $(STRIP_REPORTS)/congestion.rpt))
