@@ -412,7 +412,9 @@ The revision starts from the base's final database rather than from its netlist,
 
 A channel budget of the base's routed layout (runs/strip.rst, Channel budget) shows where the strip hurts. The north band keeps 62.88 um, and above the west history block its wires need 82 um at the router's derating. That block stands on the notch with the 60 um channel below it, and its top edge would cross a met5 strap if it stood on the notch's edge, so the band there cannot grow inside the revision's outline. The store column and the east block have room below them, but lowering them gave more overflow, not less, and a base planned with a 90 um band margin overflowed in its own global route (197 and 551 edges). The flow therefore keeps the base's macro places, whose global route comes nearest (940 edges short of free tracks against a gate of 20). The revision is not routed.
 
+A classification of the nets across the failing cuts found about a third of those in the north band to be the register file's static configuration wires. A base that held the configuration at its users, written over a narrow bus, with the APB pins over the gap between the history blocks and the frequency bus branched below the cross channels, routed with no gcell edge short of tracks, but its revision left 989 to 1,634 (runs/strip.rst, Configuration held where it is used). The band still carries the three unit groups that stand in it, and the change was not taken.
+
 RTL freeze
 ----------
 
-The RTL in rtl/ is frozen with the content it has had since commit ``aa3e3a6``, on which every run in runs/ was made. From the freeze on, a change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit message. Timing, slew, capacitance and antenna misses of the routed layout are repaired by the scripted repair of the routed database and leave the RTL unchanged. Coverage is part of CI from the freeze on.
+The RTL in rtl/ is frozen with the content it has had since commit ``aa3e3a6``, on which every run in runs/ was made. From the freeze on, a change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit message. The one change proposed after the freeze, the configuration bus, had the revision's failed route as its reason; its trial missed too, so the RTL is unchanged. Timing, slew, capacitance and antenna misses of the routed layout are repaired by the scripted repair of the routed database and leave the RTL unchanged. Coverage is part of CI from the freeze on.

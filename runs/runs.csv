@@ -62,3 +62,9 @@ strip-mid-band,grt,,,,1426,,,strip.rst
 base-band90,grt,,,,551,,,strip.rst
 base-band90-notch195,grt,,,,197,,,strip.rst
 strip-sv6,grt,,,,2455,,,strip.rst
+base-cfg-1,grt,,,,183,,,strip.rst
+base-cfg-2,grt,,,,59,,,strip.rst
+base-cfg-3,route,-0.746,-3.85,0.090,0,0,1.0973,strip.rst
+strip-cfg-3,grt,,,,1634,,,strip.rst
+base-cfg-4,route,,,,1,0,,strip.rst
+strip-cfg-4,grt,,,,989,,,strip.rst

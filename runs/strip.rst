@@ -364,6 +364,113 @@ Neither base routes, so neither was taken further, and the signed-off base stand
 base short of tracks in the channels that gave the room, as the budget's low ratios there are for wires that
 cross them, not for those that run along them to the SRAM pins.
 
+Configuration held where it is used
+-----------------------------------
+
+The first three attempts worked on the supply of tracks. The fourth asked what the nets across the failing cuts
+are. ``make cut-classes`` (flow/cut_classes.py) takes every net that crosses a cut of the channel budget in the
+base's routed DEF, follows it through buffers and inverters, and through logic cones where an end is
+combinational, to the registers and ports at its ends, and gives it one class. It then removes the classes
+that a configuration bus would take over (unit configuration, the channel table of ``cap_ctrl`` and the engines'
+configuration) and adds the bus's own nets where its planned tree crosses the cut: 18 write nets and the 5 nets
+of the gather chain twice. The table below is its output for the cuts whose revision ratio is above 0.6, and
+for the router's failing cut (GRT-1285: 850 nets across the edge of the area from (1366.2, 1980.3) to (3194.7,
+2069.9) um), counted once on the base's placement and once on the revision's.
+
+.. csv-table::
+   :header: channel, nets, frequency bus, unit config, channel table, engine config, timestamp, unit symbols, history SRAM, store SRAM, capture, APB, scan, clock and reset, other, revision tracks, revision ratio, removed nets, added bus nets, ratio after
+
+With the planned bus, two cuts of the north band stay above 0.8: over ``u_hist5`` at 0.88 and over ``u_hist6`` at
+0.84. What is left on them is mostly the frequency bus (63 and 82 nets, the branches to the three unit groups
+that stand in the band) and the nets inside those groups. Before the trial the APB pins were also moved from
+the middle of the north edge to the gap between the history blocks, where the bridge and the register file
+sit, and the frequency bus was given a branch buffer below each history block's vertical cross channel, so
+that the band's groups take their branch up that channel (the survey of obstacle-avoiding rectilinear Steiner
+minimum trees, section II, buffering-aware construction). The change itself kept the register map, the
+restart, drop and abort rules and the 13-cycle latency. Each unit held its ``CENTER`` and ``ENABLE``, each
+engine the ``AA_SEL`` of its units and a copy of the access addresses and threshold, and ``cap_ctrl`` the
+channels, all written over an 18-wire bus in three beats and read back over a 5-wire chain. A write reached the
+unit, its engine and ``cap_ctrl`` in one cycle, w = s + 4. A review of the changed specification found eight
+faults, among them a late acknowledge that could end the bridge's next transfer after an APB reset at its
+minimum length, and the growth of the outline with the netlist. Both were fixed before the third trial. The
+RTL, the flow changes and the specification of the change are kept on the branch ``config-bus-2`` (commit
+``7ca946b``), and the sign-off bench passed on it (16 of 16) before its trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - ``base-cfg-1``
+     - configuration bus, register file's bus drivers in the gap
+     - global route of the base 183 gcell edges short; the outline grew with the cells to 3207.12 x 2137.92 um, over the outline goal
+   * - ``base-cfg-2``
+     - APB pins over the gap, branch buffers on the frequency bus, no acknowledge to a request withdrawn by an APB reset
+     - 59 edges short, all at the junction of the channels at the notch corner, where the front end crowded round the bus root; same grown outline
+   * - ``base-cfg-3``
+     - outline held at the freeze's, placement density capped at 30% in a 200 um square round the notch corner, ``GATE`` and the unit enables held once, a 4-bit chain
+     - 0 edges short; detailed route with no violation and 5.30 m of wire; placed cell area 1.0973 mm2 against 1.0917 (+0.52%), utilization 52.34%; setup -0.746 ns on the routed layout before repair (the read data of ``u_hist1``, at the middle block's crossing), and the repair stage left 7 router violations at that crossing
+   * - ``strip-cfg-3``
+     - the revision from ``base-cfg-3``'s routed layout, 22 rows
+     - utilization 57.60%; its first global route left 1,634 edges short (940 for the signed-off base's revision), and the router's failing cut moved to the area from (1828.5, 945.3) to (3194.7, 1890.6) um, 1,788 nets on 1,519 tracks
+   * - ``base-cfg-4``, ``strip-cfg-4``
+     - as ``base-cfg-3`` without the branch buffers (branch ``config-bus-3``, commit ``046c2a8``)
+     - base: 1 edge short, detailed route with no violation, 5.33 m of wire; revision: 989 edges short, its failing cut the area from (1828.5, 945.3) to (3194.7, 1980.3) um, 1,737 nets on 1,503 tracks
+
+The routed ``base-cfg-3`` measured against the signed-off base gives the north band's cuts as follows (nets in
+the base's routed DEF, ratio against the revision's tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Nets before
+     - Ratio before
+     - Nets after
+     - Ratio after
+   * - north band, ``u_hist4`` to ``u_hist6``
+     - 209
+     - 0.91
+     - 226
+     - 0.98
+   * - north band over ``u_hist6``
+     - 243
+     - 1.04
+     - 191
+     - 0.82
+   * - north band over ``u_hist5``
+     - 236
+     - 1.01
+     - 162
+     - 0.69
+   * - north band, ``u_hist5`` to ``u_hist7``
+     - 227
+     - 0.99
+     - 235
+     - 1.02
+   * - north band over ``u_hist7``
+     - 193
+     - 0.82
+     - 197
+     - 0.84
+   * - north band, ``u_hist7`` to ``u_store3``
+     - 193
+     - 0.84
+     - 177
+     - 0.77
+
+The cuts over ``u_hist5`` and ``u_hist6`` fell as planned, but the two cuts at the band's groups rose, since the
+groups' own nets and the bus's branch between groups 5 and 4 still run along the band, and the revision's
+overflow spread over the whole die (runs/strip4_congestion.png, of ``strip-cfg-3``). The branches through the
+cross channels crowded the middle block's crossing, where the engine and the SRAMs' port-0 corners sit: without
+them the revision came to 989 edges, near the 940 of the signed-off base's revision and as far from the gate.
+The fourth attempt therefore missed too. The
+base keeps its signed-off RTL and layout, and the change was not taken.
+
+.. image:: strip4_congestion.png
+   :width: 480
+
 Timing figure at global route
 -----------------------------
 
@@ -382,4 +489,7 @@ tracks, on the base's macro places, against a gate of 20. What limits it is room
 8.6% of the routable area, the north band above the west history block cannot regain the 19 um that its
 wires need without a base that itself fails to route, and the other channels that carry the same wires, the
 cross channels and the notch corner, are near full in the base. Neither a floorplan of its own nor a base with
-a wider band got within the gate.
+a wider band got within the gate. Holding the configuration at its users, with the APB pins over the gap and
+the frequency bus branched below the cross channels, routed the base with no gcell edge short, but its
+revision left 989 to 1,634 edges short, since the band still carries its three unit groups and the whole die is
+fuller (57.60% with 22 rows).
