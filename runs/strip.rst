@@ -380,6 +380,19 @@ for the router's failing cut (GRT-1285: 850 nets across the edge of the area fro
 .. csv-table::
    :header: channel, nets, frequency bus, unit config, channel table, engine config, timestamp, unit symbols, history SRAM, store SRAM, capture, APB, scan, clock and reset, other, revision tracks, revision ratio, removed nets, added bus nets, ratio after
 
+   "north band, u_hist4 to u_hist6 (e-w)", 209, 62, 40, 0, 0, 0, 0, 0, 0, 0, 0, 12, 18, 77, 230, 0.91, 40, 0, 0.73
+   north band over u_hist6 (e-w), 243, 82, 74, 0, 0, 0, 0, 4, 0, 1, 0, 9, 16, 57, 234, 1.04, 74, 28, 0.84
+   north band over u_hist5 (e-w), 236, 63, 56, 1, 2, 0, 3, 4, 2, 3, 13, 9, 9, 71, 234, 1.01, 59, 28, 0.88
+   "north band, u_hist5 to u_hist7 (e-w)", 227, 103, 73, 0, 0, 0, 0, 1, 1, 0, 0, 8, 12, 29, 230, 0.99, 73, 28, 0.79
+   north band over u_hist7 (e-w), 193, 56, 52, 0, 0, 0, 1, 1, 2, 0, 0, 6, 7, 68, 234, 0.82, 52, 28, 0.72
+   "north band, u_hist7 to u_store3 (e-w)", 193, 66, 91, 0, 0, 0, 0, 0, 0, 0, 0, 8, 14, 14, 230, 0.84, 91, 28, 0.57
+   u_hist2 to u_hist6 (e-w), 187, 0, 1, 0, 0, 0, 0, 74, 0, 13, 0, 9, 3, 87, 246, 0.76, 1, 28, 0.87
+   u_hist1 to u_hist5 (e-w), 194, 0, 11, 1, 2, 0, 0, 82, 18, 12, 0, 8, 3, 57, 246, 0.79, 14, 28, 0.85
+   u_hist2 to u_hist1 (n-s), 616, 72, 72, 12, 1, 1, 3, 14, 11, 121, 94, 74, 28, 113, 924, 0.67, 85, 0, 0.57
+   u_hist3 to u_store2 (n-s), 227, 22, 32, 0, 0, 0, 4, 0, 46, 0, 0, 6, 12, 105, 255, 0.89, 32, 28, 0.87
+   "router's cut, area (1366.2, 1980.3, 3194.7, 2069.9)", 525, 71, 133, 1, 3, 0, 11, 12, 3, 4, 62, 35, 39, 151, 798, 0.66, 137, 28, 0.52
+   "router's cut on the revision's placement, area (1366.2, 1980.3, 3194.7, 2069.9)", 861, 213, 192, 0, 0, 0, 0, 2, 3, 0, 80, 48, 39, 284, 798, 1.08, 192, 28, 0.87
+
 With the planned bus, two cuts of the north band stay above 0.8: over ``u_hist5`` at 0.88 and over ``u_hist6`` at
 0.84. What is left on them is mostly the frequency bus (63 and 82 nets, the branches to the three unit groups
 that stand in the band) and the nets inside those groups. Before the trial the APB pins were also moved from
