@@ -1,0 +1,91 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``3d12104``, tagged ``v1.0``. ``make signoff`` ran on a clean checkout of it, with build/
+empty and an empty HOME, and then ``signoff run --release`` ran on each configuration in the same checkout.
+The base is signed off. The second revision is not routed, so its release run fails, and it is handed over as
+the abstract of its layout with the clock tree (doc/integration.rst, Second revision).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx``
+     - SIGNOFF PASS, 29 passed (31 min)
+   * - ``make signoff``, own checks
+     - 9 passed, 2 failed (``strip_layout``, ``signoff_upland_rx_strip``)
+   * - ``signoff run signoff/upland_rx.toml --release``
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/upland_rx_strip.toml --release``
+     - SIGNOFF FAIL, 5 passed (the revision has no routed layout)
+
+The last lines of the two release runs:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=85381 die_area_um2=6.8039e+06 core_area_um2=6.6015e+06 cell_area_um2=1.1114e+06 wire_length_um=5.2636e+06 power_mw=299.98 period_ns=10 setup_slack_ns=0.3167 hold_slack_ns=0.099261 timed_endpoints=89230 exceptions=20 excepted_endpoints=7688 max_delays_ns=50
+   SIGNOFF PASS upland_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for upland_rx_strip: run once with --record, and commit it
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=1.0119e+05
+   SIGNOFF FAIL upland_rx_strip (not signed off): 5 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record; not applicable: lock, rebuilt, levels, faults
+
+Sign-off's lock comparison does not apply in a checkout of its own. The revision's run fails on every check that reads its
+routed layout, and its record has no row, since no run of it has measured a figure. Its ``pin_order`` row in
+signoff/pending is not what stops it.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through every chain of the base's final netlist
+     - pass
+   * - floorplan, utilization and scan rules of the base
+     - pass
+   * - four-state reset simulation, latency to the filter input
+     - pass, pass
+   * - revision's layout (``make strip-final``)
+     - fail: its global route leaves 940 gcell edges short of free tracks, against a gate of 20 (runs/strip.rst)
+   * - revision's pins against the base's, supply shapes included
+     - pass: 769 shapes of 238 pins, 445 kept, 316 moved with the north edge by 59.840 um, 8 ceded
+   * - revision's floorplan rules, scan shift and equivalence to the base
+     - pass, on its layout with the clock tree
+   * - revision's sign-off
+     - fail: no routed layout
+
+Figures against the README
+--------------------------
+
+Every figure of the base in the README's table was measured again and agrees: setup +0.317 ns at ss, hold
++0.099 ns at ff, 5.26 m of wire, static drop 1.03% (18.46 mV), 300.0 mW on the workload, die 6,803,944 um2,
+4 samples per cycle. The revision's figures in the README were measured on its layout with the clock tree, which this
+checkout rebuilt with the same results: utilization 56.94% by the plan's definition, and the pins above.
+
+Hand-off
+--------
+
+In the same checkout, ``make views-one VIEW_VARIANT=eco HANDOFF_NAME=base`` wrote the base's views from its
+final layout and read each one back (GDS top cell, netlist with 101,727 instances and 236 ports, SPEF
+covering every loaded net, both SDC modes, the LEF with 238 pins, and Liberty at the three corners, one corner
+a session). ``make strip-abstract`` wrote the revision's abstract (238 pins, 761 shapes), ``make pin-table``
+wrote both pin tables of the integration notes, byte-identical to the committed ones, and ``make pin-access``
+routed all 236 signal pins of each abstract with no violation.
+
+Not run
+-------
+
+The revision's detailed route, repair, views from a routed layout, and sign-off, since its global route does
+not get within the gate. ``make views`` as a whole fails for the same reason, at the revision, after the base's
+views are written. The store-full run (``tests/long/store_fill.sh``) was not run for this release.
