@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``3d12104``, tagged ``v1.0``. ``make signoff`` ran on a clean checkout of it, with build/
+Release 1.0 is commit ``3d12104``. The repository carries no tag for it, so the commit names the release.
+``make signoff`` ran on a clean checkout of it, with build/
 empty and an empty HOME, and then ``signoff run --release`` ran on each configuration in the same checkout.
 The base is signed off. The second revision is not routed, so its release run fails, and it is handed over as
 the abstract of its layout with the clock tree (doc/integration.rst, Second revision).
@@ -88,4 +89,24 @@ Not run
 
 The revision's detailed route, repair, views from a routed layout, and sign-off, since its global route does
 not get within the gate. ``make views`` as a whole fails for the same reason, at the revision, after the base's
-views are written. The store-full run (``tests/long/store_fill.sh``) was not run for this release.
+views are written. The store-full run (``tests/long/store_fill.sh``) was not run when the release was made; it
+ran later on the release's commit, as below.
+
+Store-full run
+--------------
+
+``tests/long/store_fill.sh`` ran on a clean checkout of commit ``3d12104`` (the release's RTL and bench) with
+build/ empty, and passed in 36 s of wall time (17 s of simulation by its own count, 4 threads):
+
+.. code-block:: text
+
+   [92193047.217 ns] RECORDS 340 (expected 340)
+   [92193047.217 ns] DROP_BUSY 0 (expected 0)
+   [92193047.217 ns] DROP_FULL 3 (expected 3)
+   [92193047.217 ns] ABORTS 0 (expected 0)
+   FIGURE cycles 9219441
+   BENCH PASS
+   PASS store_fill: 3 captures refused for lack of room, 17 s
+
+With ``cap_ready`` held low, the store refused three captures for lack of room and counted them, and after the
+drain resumed all 340 committed records came out as the reference model expects.
