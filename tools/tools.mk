@@ -37,3 +37,8 @@ endef
 # in GRT-9014 alone or in GRT-9016 beside the overflow against the platform's reserve, and GRT-9010 that none do
 GRT_SHORT_PATTERN = GRT-901[46]\].* ([0-9]+) (gcell edges )?have more wires than free tracks
 GRT_CLEAR_PATTERN = GRT-9010\].* all have free tracks
+# a global route that stops short of tracks states the count and the tightest area in GRT-9012, and each cut
+# that no route can cross in GRT-1285
+GRT_FAILED_PATTERN = GRT-9012\].* up to ([0-9]+)% near \(([0-9.]+), ([0-9.]+)\) um\. With [0-9]+ tracks over [0-9]+% and ([0-9]+) gcell edges short
+GRT_CUT_PATTERN = GRT-1285\] ([0-9]+) nets must cross the edge of the area from \(([0-9.]+), ([0-9.]+)\) to \(([0-9.]+), ([0-9.]+)\) um, but at these settings the router counts ([0-9]+) tracks
+export GRT_SHORT_PATTERN GRT_CLEAR_PATTERN GRT_FAILED_PATTERN GRT_CUT_PATTERN
