@@ -33,7 +33,7 @@ include tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan early equiv picture picture-final ci-flow FORCE ci scan \
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad early equiv picture picture-final ci-flow FORCE ci scan \
         fit-layer-rc
 
 # a stage runs again when the content of its inputs changes
@@ -73,17 +73,19 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan, power grid and scan swap
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
+# the floorplan candidate (flow/floorplan.py --candidate), release 1.0's north band unless set
+FLOORPLAN_ARGS ?=
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/stat.txt $(MACRO_LEFS) $(MACRO_LIBS) flow/floorplan.py flow/config.mk \
                    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
                    constraints/flow.sdc constraints/func.sdc tools/tools.mk
 
 $(STAMP_DIR)/floorplan.key: FORCE $(SYNTH_NETLIST) $(MACRO_LEFS)
-	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS))
+	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS) $(FLOORPLAN_ARGS))
 
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.key
 	rm -rf $(FLOORPLAN_DIR)
 	python3 flow/floorplan.py --history-lef $(VIEW_DIR)/$(HISTORY_MACRO).lef --store-lef $(VIEW_DIR)/$(STORE_MACRO).lef \
-	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --output $(FLOORPLAN_DIR)
+	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --pdn flow/pdn.tcl $(FLOORPLAN_ARGS) --output $(FLOORPLAN_DIR)
 	$(ORFS) clean_synth clean_floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(FLOORPLAN_DB),$(RESULTS)/2_floorplan.def)
@@ -252,6 +254,12 @@ ci-flow: check-floorplan early $(STAGE_DIR)/3_place/summary.tsv $(STAGE_DIR)/5_r
 check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+
+# the floorplan check seen to fail on a bad input for each rule of a floorplan without the north band
+check-floorplan-bad: $(PLACE_DB)
+	python3 tests/floorplan/bad_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 --folder $(FLOW_DIR)/floorplan_bad \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
 
 # the test command of CI

@@ -113,7 +113,7 @@ def placed_obstructions(macro, view, units):
 
 # def
 
-def read_def(path, macros):
+def read_def(path, macros, need_wires=True):
     design = {"tracks": {}, "vias": {}, "blockages": [], "specials": [], "units": None, "die": None, "macros": {}}
     nets = []
     segments = []
@@ -217,7 +217,9 @@ def read_def(path, macros):
     if declared_nets is None or declared_nets != len(nets):
         fail(f"{path} declares {declared_nets} nets and holds {len(nets)}")
     if not segments:
-        fail(f"{path} holds no routed wires")
+        if need_wires:
+            fail(f"{path} holds no routed wires")
+        return design, nets, None
     layers = sorted({segment[1] for segment in segments})
     columns = list(zip(*segments))
     wires = {"net": np.array(columns[0], dtype=np.int32),
@@ -226,6 +228,62 @@ def read_def(path, macros):
     for key, column in zip(("x0", "y0", "x1", "y1"), columns[2:]):
         wires[key] = np.array(column, dtype=np.int64)
     return design, nets, wires
+
+
+def read_guides(path, layers):
+    """the global route's guides as wires: a guide longer than wide on a layer gives a wire along the layer's
+    direction through its middle, from one end to the other; a guide of one gcell joins layers and gives none.
+    A guide covers whole gcells, so a wire that ends in the gcell of a cut may count as crossing it."""
+    nets = []
+    segments = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    net = None
+    inside = False
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words == ["("]:
+                if net is None or inside:
+                    fail(f"{path}:{number}: a guide block opens without a net")
+                inside = True
+            elif words == [")"]:
+                if not inside:
+                    fail(f"{path}:{number}: a guide block closes that did not open")
+                inside = False
+                net = None
+            elif not inside:
+                if len(words) != 1:
+                    fail(f"{path}:{number}: cannot parse a net name: {line.strip()}")
+                nets.append(words[0])
+                net = len(nets) - 1
+            else:
+                if len(words) != 5:
+                    fail(f"{path}:{number}: cannot parse a guide: {line.strip()}")
+                x0, y0, x1, y1 = map(int, words[:4])
+                layer = words[4]
+                if layer not in layers:
+                    continue
+                if layers[layer]["direction"] == "HORIZONTAL" and x1 - x0 > y1 - y0:
+                    segments.append((net, layer, x0, (y0 + y1) // 2, x1, (y0 + y1) // 2))
+                elif layers[layer]["direction"] == "VERTICAL" and y1 - y0 > x1 - x0:
+                    segments.append((net, layer, (x0 + x1) // 2, y0, (x0 + x1) // 2, y1))
+    if inside:
+        fail(f"{path} ends inside a guide block: the file is incomplete")
+    if not segments:
+        fail(f"{path} holds no guide longer than a gcell")
+    names = sorted({segment[1] for segment in segments})
+    columns = list(zip(*segments))
+    wires = {"net": np.array(columns[0], dtype=np.int32),
+             "layer": np.array([names.index(name) for name in columns[1]], dtype=np.int8),
+             "layers": names}
+    for key, column in zip(("x0", "y0", "x1", "y1"), columns[2:]):
+        wires[key] = np.array(column, dtype=np.int64)
+    return nets, wires
 
 
 def parse_vias(text, path):
@@ -454,7 +512,40 @@ def find_channels(plan, revision_plan):
 
     order = {"west history block": 0, "east history block": 1, "macro pair": 2}
     pairs.sort(key=lambda item: (order.get(item["group"], 3), item["name"], item["flow"]))
-    return north + bay_channels + pairs + sorted(edge_channels, key=lambda item: item["name"])
+    entries = entry_cuts(plan, boxes, blocks) if plan.get("candidate") else []
+    return north + bay_channels + entries + pairs + sorted(edge_channels, key=lambda item: item["name"])
+
+
+def entry_cut(name, group, axis, at, low, high):
+    flow = "e-w" if axis == "x" else "n-s"
+    rect = [at, low, at, high] if axis == "x" else [low, at, high, at]
+    return {"name": name, "group": group, "flow": flow, "rect": [round(v, 3) for v in rect],
+            "cut": {"axis": axis, "at": round(at, 3), "low": round(low, 3), "high": round(high, 3)}}
+
+
+def entry_cuts(plan, boxes, blocks):
+    """cuts of a floorplan without the north band: the west channel's east mouth, from the notch's top edge to
+    the west history block, and the four entries of each block's crossing, where its cross channels meet"""
+    cuts = []
+    corner_x, corner_y = plan["core_polygon"][-1]
+    for label, members in blocks:
+        rects = [boxes[name] for name in members]
+        left, right = min(r[0] for r in rects), max(r[2] for r in rects)
+        bottom, top = min(r[1] for r in rects), max(r[3] for r in rects)
+        if left < corner_x:
+            # the block above the notch: its channel to the notch's top edge opens east only
+            cuts.append(entry_cut(f"west channel, east mouth at x {right:.2f}", "channel mouth", "x", right, corner_y, bottom))
+        # the crossing: between the columns' inner edges and the rows' inner edges
+        inner_x = sorted({r[0] for r in rects} | {r[2] for r in rects})
+        inner_y = sorted({r[1] for r in rects} | {r[3] for r in rects})
+        x0, x1 = inner_x[1], inner_x[2]
+        y0, y1 = inner_y[1], inner_y[2]
+        group = f"{label} crossing"
+        cuts.append(entry_cut(f"{label} crossing, south entry", group, "y", y0, x0, x1))
+        cuts.append(entry_cut(f"{label} crossing, north entry", group, "y", y1, x0, x1))
+        cuts.append(entry_cut(f"{label} crossing, west entry", group, "x", x0, y0, y1))
+        cuts.append(entry_cut(f"{label} crossing, east entry", group, "x", x1, y0, y1))
+    return cuts
 
 
 # measures of a cut
@@ -568,8 +659,11 @@ def write_rst(path, rows):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-def read_layout(def_path, plan_path, plan, layers, views):
-    design, nets, wires = read_def(def_path, {macro["instance"] for macro in plan["macros"]})
+def read_layout(def_path, plan_path, plan, layers, views, guides=None, need_wires=True):
+    design, nets, wires = read_def(def_path, {macro["instance"] for macro in plan["macros"]},
+                                   need_wires=need_wires and guides is None)
+    if guides is not None:
+        nets, wires = read_guides(guides, layers)
     units = design["units"]
     for macro in plan["macros"]:
         placed = design["macros"].get(macro["instance"])
@@ -592,15 +686,29 @@ def read_layout(def_path, plan_path, plan, layers, views):
     return {"design": design, "nets": nets, "wires": wires, "units": units, "layers": layers, "blockers": blockers}
 
 
-def measure(channels, layout):
+def measure(channels, layout, revision_layout=None, revision_channels=None):
     design, wires, units = layout["design"], layout["wires"], layout["units"]
     layers, blockers = layout["layers"], layout["blockers"]
+    matched = {item["name"]: item for item in revision_channels or []}
     for item in channels:
         cut = item["cut"]
         demand, by_layer = crossings(wires, cut, units)
         base = tracks(cut, cut["high"], layers, design, blockers, units)
         revision_high = item.pop("revision_high", cut["high"])
-        revision = tracks(cut, revision_high, layers, design, blockers, units) if revision_high != cut["high"] else base
+        if revision_layout is not None:
+            # the same channel on the revision's own layout, where its macros moved
+            other = matched.get(item["name"])
+            if other is None:
+                fail(f"the revision has no channel {item['name']}")
+            other_cut = other["cut"]
+            item["revision_cut"] = other_cut
+            item["revision_rect"] = other.get("revision_rect", other["rect"])
+            revision_high = other.pop("revision_high", other_cut["high"])
+            revision = tracks(other_cut, revision_high, revision_layout["layers"], revision_layout["design"],
+                              revision_layout["blockers"], revision_layout["units"])
+            revision_high = revision_high - other_cut["low"] + cut["low"]
+        else:
+            revision = tracks(cut, revision_high, layers, design, blockers, units) if revision_high != cut["high"] else base
         base_total = sum(entry["free"] for entry in base.values())
         revision_total = sum(entry["free"] for entry in revision.values())
         item.update({
@@ -612,6 +720,18 @@ def measure(channels, layout):
         })
 
 
+def revision_side(args, revision_plan, layers, views):
+    """the revision's layout and channels, where the revision has a floorplan of its own"""
+    if not getattr(args, "revision_layout", None):
+        return None, None
+    if "macros" not in revision_plan:
+        fail(f"{args.revision} has no macros: give the revision's plan with --revision-layout")
+    revision_layout = read_layout(args.revision_layout, args.revision, revision_plan, layers, views, need_wires=False)
+    # the revision's channels against an outline of its own: its cuts lie inside its own core
+    own = dict(revision_plan, ceded_um=0.0)
+    return revision_layout, find_channels(revision_plan, own)
+
+
 def main():
     parser = argparse.ArgumentParser(description="nets against tracks across the channels between the macros")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the base")
@@ -620,6 +740,10 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", action="append", required=True)
     parser.add_argument("--congestion", required=True, help="congestion report of the revision's global route")
+    parser.add_argument("--guides", help="route guides of the base's global route, read for the wires in place of "
+                        "the DEF's routing")
+    parser.add_argument("--revision-layout", help="DEF of the revision's own floorplan or placement, whose channels "
+                        "give the revision's tracks; with it --revision is the revision's plan with its macros")
     parser.add_argument("--json", required=True)
     parser.add_argument("--rst", required=True)
     args = parser.parse_args()
@@ -630,8 +754,9 @@ def main():
     views = dict(read_macro_lef(path) for path in args.macro_lef)
     channels = find_channels(plan, revision_plan)
     congestion, entries = read_congestion(args.congestion)
-    layout = read_layout(args.def_path, args.floorplan, plan, layers, views)
-    measure(channels, layout)
+    layout = read_layout(args.def_path, args.floorplan, plan, layers, views, args.guides)
+    revision_layout, revision_channels = revision_side(args, revision_plan, layers, views)
+    measure(channels, layout, revision_layout, revision_channels)
 
     rows = []
     for item in channels:

@@ -6,6 +6,10 @@ import re
 import sys
 
 CHANNEL_MIN = 60.0
+# an sram's top edge lies 0.8 um above a multiple of 6.9 um
+SRAM_GRID = 6.9
+SRAM_GRID_OFFSET = 0.8
+SRAM_GRID_TOLERANCE = 0.1
 BAND_MARGIN = 60.0
 CHAIN_COUNT = 16
 CHAIN_CLOCKS = ("clk", "pclk")
@@ -102,6 +106,94 @@ def read_def(path):
     if special:
         special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)\s+\d+", special.group(1)))
     return {"points": points, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers}
+
+
+def read_grid(path):
+    """rows, hard placement blockages and the met4 and met5 supply wires of a DEF, as rectangles in um"""
+    text = open(path).read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M).group(1))
+    sites = {"unithd": (0.46, 2.72)}
+    rows = []
+    for found in re.finditer(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)\s*;",
+                             text, re.M):
+        name, site, x, y, count, rows_by, step, _ = found.groups()
+        if site not in sites:
+            raise Failure(f"{path}: row {name} of unknown site {site}")
+        x, y = int(x) / scale, int(y) / scale
+        rows.append((name, (x, y, x + int(count) * int(step) / scale, y + sites[site][1] * int(rows_by))))
+    if len(rows) != len(re.findall(r"^ROW\s", text, re.M)):
+        raise Failure(f"{path}: unread ROW statement")
+    blockages = []
+    section = re.search(r"^BLOCKAGES\s+(\d+)\s*;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if section:
+        for item in section.group(2).split(";"):
+            item = item.strip()
+            if not item:
+                continue
+            found = re.match(r"-\s+PLACEMENT(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)$", item, re.S)
+            if found is None:
+                if item.startswith("- LAYER"):
+                    continue
+                raise Failure(f"{path}: unread blockage '{item[:80]}'")
+            if found.group(1).strip():
+                continue
+            blockages.append(tuple(int(v) / scale for v in found.groups()[1:]))
+    wires = []
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        for found in re.finditer(r"(?:ROUTED|NEW)\s+(met[45])\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                                 r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", special.group(1)):
+            layer, width, x0, y0, x1, y1 = found.groups()
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = int(width) / 2
+            if y0 == y1:
+                rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            wires.append((layer, tuple(v / scale for v in rect)))
+    return {"rows": rows, "blockages": blockages, "wires": wires}
+
+
+def check_flush(design, grid, plan, rects, halo, report):
+    """the slivers above flush srams: a hard blockage each, and no row, tap, met4 strap or supply pin there"""
+    flush = plan.get("flush_blockages") or []
+    tap = [name for name, c in design["components"].items() if "tapvpwrvgnd" in c["master"] and c["placed"]]
+    die_top = max(y for x, y in design["points"])
+    for rect in flush:
+        rect = tuple(rect)
+        label = f"blockage ({rect[0]:.2f}, {rect[1]:.2f}) to ({rect[2]:.2f}, {rect[3]:.2f})"
+        report(f"{label} is a hard placement blockage of the layout",
+               any(all(abs(a - b) < 0.001 for a, b in zip(rect, found)) for found in grid["blockages"]))
+        rows = [name for name, box in grid["rows"] if overlap(box, rect)]
+        report(f"{label} holds no row ({', '.join(rows[:3]) or 'none'})", not rows)
+        taps = [name for name in tap if overlap((design["components"][name]["x"], design["components"][name]["y"],
+                                                  design["components"][name]["x"] + 0.46,
+                                                  design["components"][name]["y"] + 2.72), rect)]
+        report(f"{label} holds no tap ({', '.join(taps[:3]) or 'none'})", not taps)
+        straps = [box for layer, box in grid["wires"] if layer == "met4" and overlap(box, rect)]
+        report(f"{label} holds no met4 strap ({len(straps)})", not straps)
+        pins = [box for name in ("VDD", "VSS") for box in design["pins"].get(name, {"boxes": []})["boxes"]
+                if box[4] >= die_top - 1e-6 and box[3] > rect[0] and box[1] < rect[2]]
+        report(f"{label} has no supply pin above it on the north edge ({len(pins)})", not pins)
+    # a macro edge of a moved sram keeps its grid halo clear of every met5 strap
+    for name in plan.get("strap_checked", []):
+        rect = rects.get(name)
+        if rect is None:
+            report(f"{name} of the strap rule is placed", False)
+            continue
+        crossing = [box for layer, box in grid["wires"] if layer == "met5" and box[0] < rect[2] and box[2] > rect[0]
+                    and ((box[1] < rect[1] and box[3] > rect[1] - halo) or (box[3] > rect[3] and box[1] < rect[3] + halo))]
+        report(f"{name} keeps its edges and their {halo} um halo clear of met5 straps"
+               + (f" (strap at {crossing[0][1]:.2f} to {crossing[0][3]:.2f} um)" if crossing else ""), not crossing)
+
+
+def flush_covered(plan, rect, core_top):
+    for x0, y0, x1, y1 in plan.get("flush_blockages") or []:
+        if x0 <= rect[0] + 1e-6 and x1 >= rect[2] - 1e-6 and abs(y0 - rect[3]) < 1e-6 and abs(y1 - core_top) < 1e-6:
+            return True
+    return False
 
 
 def read_sizes(paths):
@@ -252,7 +344,12 @@ def check_macros(design, plan, sizes, report):
         report(f"{name} turned {orient}, port 0 at {CORNER.get(orient, '?')}, planned {want}", orient == want)
         for zone in plan["corner_zones"]:
             report(f"{name} keeps out of the notch corner zone", not overlap(rect, zone))
-        report(f"{name} keeps out of the north band", rect[3] <= band_top + 1e-6)
+        if not plan.get("candidate"):
+            report(f"{name} keeps out of the north band", rect[3] <= band_top + 1e-6)
+        offset = (rect[3] - SRAM_GRID_OFFSET) % SRAM_GRID
+        offset = min(offset, SRAM_GRID - offset)
+        report(f"{name} top edge at {rect[3]:.2f} um lies {SRAM_GRID_OFFSET} um above a multiple of {SRAM_GRID} um",
+               offset <= SRAM_GRID_TOLERANCE)
     names = sorted(rects)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
@@ -264,6 +361,8 @@ def check_macros(design, plan, sizes, report):
         west = rect[0] - (corner_x if rect[1] < corner_y else min(xs))
         south = rect[1] - (corner_y if rect[0] < corner_x else min(ys))
         for side, gap in (("W", west), ("S", south), ("E", max(xs) - rect[2]), ("N", core_top - rect[3])):
+            if side == "N" and flush_covered(plan, rect, core_top):
+                continue
             if abs(gap) > 1e-6:
                 report(f"{name} leaves {gap:.1f} um to the core edge on its {side} side", gap >= CHANNEL_MIN)
     return rects
@@ -442,6 +541,14 @@ def main():
         placed = read_def(args.placed)
         check_utilization(floorplan, plan, sizes, args.utilization, args.tolerance, report)
         rects = check_macros(placed, plan, sizes, report)
+        halo = float(plan.get("grid_halo_um", 2.0))
+        if plan.get("flush_blockages") is not None or plan.get("strap_checked"):
+            flush_x = float(settings.get("MACRO_HALO_X", "nan"))
+            for x0, y0, x1, y1 in plan.get("flush_blockages") or []:
+                covered = [r for r in rects.values() if abs(r[3] - y0) < 1e-6 and r[0] < x1 and r[2] > x0]
+                report(f"blockage from x {x0:.2f} to {x1:.2f} um reaches MACRO_HALO_X ({flush_x}) beyond its sram",
+                       len(covered) == 1 and abs(covered[0][0] - x0 - flush_x) < 0.001 and abs(x1 - covered[0][2] - flush_x) < 0.001)
+            check_flush(placed, read_grid(args.placed), plan, rects, halo, report)
         check_pins(placed, plan, settings, rects, report)
         check_scan(placed, settings, report)
     except (Failure, OSError, KeyError, ValueError) as error:

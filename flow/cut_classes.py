@@ -793,6 +793,10 @@ def main():
     parser.add_argument("--grt-log", required=True, help="log of the revision's global route")
     parser.add_argument("--revision-def", help="placed DEF of the revision, whose nets with pins inside and outside "
                                                "the router's failing area are classified as well")
+    parser.add_argument("--guides", help="route guides of the base's global route, read for the wires in place of "
+                        "the DEF's routing")
+    parser.add_argument("--revision-layout", help="DEF of the revision's own floorplan or placement, whose channels "
+                        "give the revision's tracks; with it --revision is the revision's plan with its macros")
     parser.add_argument("--json", required=True)
     parser.add_argument("--rst", required=True)
     args = parser.parse_args()
@@ -808,8 +812,9 @@ def main():
     macro_views = dict(budget.read_macro_lef(path) for path in args.macro_lef)
 
     channels = budget.find_channels(plan, revision_plan)
-    layout = budget.read_layout(args.def_path, args.floorplan, plan, layers, macro_views)
-    budget.measure(channels, layout)
+    layout = budget.read_layout(args.def_path, args.floorplan, plan, layers, macro_views, args.guides)
+    revision_layout, revision_channels = budget.revision_side(args, revision_plan, layers, macro_views)
+    budget.measure(channels, layout, revision_layout, revision_channels)
     units = layout["units"]
     net_names = [plain(name) for name in layout["nets"]]
 

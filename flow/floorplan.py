@@ -22,6 +22,18 @@ CROSS_DENSITY = 0.2
 CORNER_ZONE_DEPTH = 100.0
 CORNER_ZONE_LENGTH = 200.0
 
+# floorplan candidates: 0 keeps a north band free of macros (release 1.0); 1 and 2 stand the north srams at
+# the north core edge, and 2 also moves the east history block west into the gap between the blocks
+CANDIDATES = (0, 1, 2)
+EAST_SHIFT_MOST = 100.0
+# the srams' grid ring keeps this halo, and a met5 strap that crosses it is cut and patched by the grid builder
+GRID_HALO = 2.0
+# a macro of candidates 1 and 2 whose top lies within this of the core edge counts as flush, with a blockage
+# for placement and the met4 grid over the sliver above it, as wide as the macro and its halo for rows
+# (MACRO_HALO_X of flow/config.mk, which the floorplan check compares)
+FLUSH_LIMIT = 20.0
+FLUSH_HALO_X = 5.06
+
 # sram rows route when the top edge lies 0.8 um above a multiple of 6.9 um
 SRAM_GRID = 6.9
 SRAM_GRID_OFFSET = 0.8
@@ -146,7 +158,16 @@ def cell_area_from_stat(stat_path, liberty_path, macro_names):
 
 
 class Floorplan:
-    def __init__(self, history, store, cell_area, utilization, revision_utilization, tap_share):
+    def __init__(self, history, store, cell_area, utilization, revision_utilization, tap_share, candidate=0,
+                 straps=None, east_lower_drop=0.0, east_shift=EAST_SHIFT_MOST):
+        self.candidate = candidate
+        self.band_rule = candidate == 0
+        self.strap_checked = set()
+        self.straps = straps
+        self.east_lower_drop = east_lower_drop
+        self.west_lower_drop = 0.0
+        self.east_shift = east_shift
+        self.flush = []
         self.history = history
         self.store = store
         self.cell_area = cell_area
@@ -248,6 +269,76 @@ class Floorplan:
             add(names[2], history, left, upper, "MY")
             add(names[3], history, right, upper, "R0")
         self.macros = macros
+        if self.candidate:
+            self.no_band()
+
+    def by_name(self, name):
+        return next(m for m in self.macros if m["instance"] == f"{name}.u_sram")
+
+    def strap_lines(self, low, high):
+        """met5 strap bands that reach into [low, high]"""
+        width, pitch, first = self.straps
+        found = []
+        index = math.floor((low - first) / (pitch / 2)) - 1
+        while first + index * pitch / 2 - width / 2 < high:
+            centre = first + index * pitch / 2
+            if centre + width / 2 > low:
+                found.append((round(centre - width / 2, 3), round(centre + width / 2, 3)))
+            index += 1
+        return found
+
+    def edge_straps(self, macro):
+        """met5 straps that cross a macro's top or bottom edge with its grid halo"""
+        y0, y1 = macro["y"], macro["y"] + macro["height"]
+        return self.strap_lines(y0 - GRID_HALO + 1e-6, y0 + 1e-6) + self.strap_lines(y1 - 1e-6, y1 + GRID_HALO - 1e-6)
+
+    def north_srams(self):
+        # both history blocks and the store column's upper pair, each moved as a whole
+        return [m for m in self.macros if m["master"] == HISTORY_MASTER] + [self.by_name("u_store2"), self.by_name("u_store3")]
+
+    def no_band(self):
+        if self.straps is None:
+            sys.exit("floorplan: candidates 1 and 2 need the grid script's met5 straps")
+        top = max(m["y"] + m["height"] for m in self.macros)
+        # the highest top on the sram grid below the core edge whose edges keep clear of the straps
+        raised = self.sram_top(self.core_top)
+        moved = self.north_srams()
+        while True:
+            shift = round(raised - top, 3)
+            if all(not self.edge_straps(dict(m, y=m["y"] + shift)) for m in moved):
+                break
+            raised = round(raised - SRAM_GRID, 3)
+        self.raise_um = shift
+        # the strap rule holds for the srams that move; release 1.0's other places stay as they are
+        self.strap_checked = {m["instance"] for m in moved}
+        for macro in moved:
+            macro["y"] = round(macro["y"] + shift, 3)
+        east = [m for m in self.macros if m["master"] == HISTORY_MASTER and int(m["instance"][6]) % 2 == 1]
+        if self.candidate == 2:
+            west_right = max(m["x"] + m["width"] for m in self.macros
+                             if m["master"] == HISTORY_MASTER and int(m["instance"][6]) % 2 == 0)
+            room = min(m["x"] for m in east) - west_right - CHANNEL_MIN
+            self.east_shift_um = snap_down(min(self.east_shift, room), SITE_WIDTH)
+            for macro in east:
+                macro["x"] = round(macro["x"] - self.east_shift_um, 3)
+        else:
+            self.east_shift_um = 0.0
+        if self.candidate == 2 and self.east_shift_um:
+            self.strap_checked |= {m["instance"] for m in east}
+        if self.west_lower_drop:
+            for macro in self.macros:
+                if macro["master"] == HISTORY_MASTER and int(macro["instance"][6]) % 2 == 0 and macro["orient"] in ("R180", "MX"):
+                    macro["y"] = round(macro["y"] - self.west_lower_drop, 3)
+        if self.east_lower_drop:
+            for macro in east:
+                if macro["orient"] in ("R180", "MX"):
+                    macro["y"] = round(macro["y"] - self.east_lower_drop, 3)
+        # the sliver above each flush sram: no row, tap, met4 strap or supply pin
+        for macro in self.macros:
+            gap = self.core_top - macro["y"] - macro["height"]
+            if 1e-6 < gap < FLUSH_LIMIT:
+                self.flush.append((round(macro["x"] - FLUSH_HALO_X, 3), round(macro["y"] + macro["height"], 3),
+                                   round(macro["x"] + macro["width"] + FLUSH_HALO_X, 3), round(self.core_top, 3)))
 
     def east_channel(self):
         room = self.core_right - self.corner_x - 2 * self.store["width"]
@@ -315,6 +406,14 @@ def edge_gaps(plan, rect):
     return {"W": west, "S": south, "E": plan.core_right - x1, "N": plan.core_top - y1}
 
 
+def flush_covered(plan, rect):
+    """a macro whose sliver up to the core edge lies under a flush blockage counts as flush"""
+    for x0, y0, x1, y1 in getattr(plan, "flush", []):
+        if x0 <= rect[0] + 1e-6 and x1 >= rect[2] - 1e-6 and abs(y0 - rect[3]) < 1e-6 and abs(y1 - plan.core_top) < 1e-6:
+            return True
+    return False
+
+
 def rules(plan, edges):
     problems = []
     rects = {m["instance"]: box(m) for m in plan.macros}
@@ -326,14 +425,19 @@ def rules(plan, edges):
         for zone in plan.corner_zones():
             if boxes_overlap(rect, zone):
                 problems.append(f"{name} enters the zone at the notch corner")
-        if rect[3] > plan.macro_top + 1e-6:
+        if getattr(plan, "band_rule", True) and rect[3] > plan.macro_top + 1e-6:
             problems.append(f"{name} enters the north band")
+        if macro["instance"] in getattr(plan, "strap_checked", ()):
+            for low, high in plan.edge_straps(macro):
+                problems.append(f"{name} has a met5 strap at {low:.2f} to {high:.2f} um across an edge or its {GRID_HALO} um halo")
         offset = (rect[3] - SRAM_GRID_OFFSET) % SRAM_GRID
         offset = min(offset, SRAM_GRID - offset)
         if offset > SRAM_GRID_TOLERANCE:
             problems.append(f"{name} top edge {rect[3]:.2f} is {offset:.2f} um off the sram grid")
         for side, distance in edge_gaps(plan, rect).items():
             if -1e-6 < distance < 1e-6:
+                continue
+            if side == "N" and flush_covered(plan, rect):
                 continue
             if distance < CHANNEL_MIN and side in edges[macro["master"]]:
                 problems.append(f"{name} leaves {distance:.1f} um to the core edge on its {side} side")
@@ -383,6 +487,8 @@ def cross_channels(plan):
 
 def bus_points(plan):
     # the root at the notch corner, one point a unit group in the free regions between the srams
+    if getattr(plan, "candidate", 0):
+        return no_band_points(plan)
     rect = {m["instance"].split(".")[0]: box(m) for m in plan.macros}
     west = [rect[f"u_hist{i}"] for i in (0, 2, 4, 6)]
     east = [rect[f"u_hist{i}"] for i in (1, 3, 5, 7)]
@@ -404,6 +510,47 @@ def bus_points(plan):
         ((east_left + east_right) / 2, band_y),
         ((west_left + west_right) / 2, band_y),
         ((west_right + east_left) / 2, plan.corner_y + 0.65 * (macro_top - plan.corner_y)),
+    ]
+    return root, [(round(x, 2), round(y, 2)) for x, y in groups]
+
+
+def no_band_points(plan):
+    """bus points without a north band: the groups beside the history srams of their units
+
+    Group g holds units 4g to 4g+3, kept in history srams 0 to 3 (the blocks' lower rows) for even g and 4 to 7
+    (the upper rows) for odd g. The groups of release 1.0 in the bay, the store channels and the room under the
+    east block keep their rules; the three of the old band go below the east block's lower row (group 4) and
+    into the gap between the blocks beside the lower row (group 6) and the upper row (group 5), with group 7
+    between them, where the register file and the bridge also stand under the apb pins."""
+    rect = {m["instance"].split(".")[0]: box(m) for m in plan.macros}
+    west = [rect[f"u_hist{i}"] for i in (0, 2, 4, 6)]
+    east = [rect[f"u_hist{i}"] for i in (1, 3, 5, 7)]
+    west_right = max(r[2] for r in west)
+    east_left = min(r[0] for r in east)
+    east_bottom = min(r[1] for r in east)
+    lower = (rect["u_hist0"][1] + rect["u_hist0"][3]) / 2
+    upper = (rect["u_hist4"][1] + rect["u_hist4"][3]) / 2
+    gap_x = (west_right + east_left) / 2
+    bay_x = (plan.corner_x + rect["u_store4"][0]) / 2
+    column_channel_x = (rect["u_store4"][2] + rect["u_store0"][0]) / 2
+    column_x = (rect["u_store1"][0] + rect["u_store1"][2]) / 2
+    under_east = (rect["u_store5"][3] + east_bottom) / 2
+
+    root = (plan.corner_x + BUS_GRID, plan.corner_y + BUS_GRID)
+    store_channel = (column_channel_x, (rect["u_store4"][3] + rect["u_store5"][1]) / 2)
+    if getattr(plan, "group1_under_east", False):
+        # out of the store column's lower pair, whose entries the revision's router found short of tracks:
+        # at the east end of the room under the east block, above the store channel
+        store_channel = ((rect["u_store5"][2] + rect["u_store0"][0]) / 2, under_east)
+    groups = [
+        (bay_x, plan.core_bottom + 0.25 * (plan.corner_y - plan.core_bottom)),
+        store_channel,
+        ((rect["u_store5"][0] + rect["u_store5"][2]) / 2, under_east),
+        (column_x, (rect["u_store1"][3] + rect["u_store2"][1]) / 2),
+        ((plan.corner_x + CORNER_ZONE_DEPTH + rect["u_store5"][0]) / 2, under_east),
+        (gap_x, upper),
+        (gap_x, lower),
+        (gap_x, (lower + upper) / 2),
     ]
     return root, [(round(x, 2), round(y, 2)) for x, y in groups]
 
@@ -507,7 +654,14 @@ def pins(plan):
     # apb and interrupt on the north edge, in a fixed order
     apb = (["pclk", "presetn"] + bits("paddr", 12) + ["psel", "penable", "pwrite"] + bits("pwdata", 32)
            + bits("prdata", 32) + ["pready", "pslverr", "irq"])
-    row(apb, "N", spread(len(apb), vertical_pitch, plan.width / 2, plan.core_left, plan.core_right))
+    apb_centre = plan.width / 2
+    if getattr(plan, "candidate", 0):
+        # over the gap between the history blocks, where the bridge and the register file stand
+        rect = {m["instance"].split(".")[0]: box(m) for m in plan.macros}
+        west_right = max(rect[f"u_hist{i}"][2] for i in (0, 2, 4, 6))
+        east_left = min(rect[f"u_hist{i}"][0] for i in (1, 3, 5, 7))
+        apb_centre = (west_right + east_left) / 2
+    row(apb, "N", spread(len(apb), vertical_pitch, apb_centre, plan.core_left, plan.core_right))
 
     # scan on the south edge, in the bay east of the notch
     bay_low = plan.corner_x + CORNER_ZONE_DEPTH
@@ -538,8 +692,38 @@ def pin_rules(plan, placed):
     return problems
 
 
+def met5_straps(pdn_script, core_bottom):
+    """width, pitch and first centre line of the met5 straps, from the grid script"""
+    found = re.search(r"add_pdn_stripe -grid core -layer met5 -width ([\d.]+) -pitch ([\d.]+) -offset ([\d.]+)",
+                      open(pdn_script).read())
+    if not found:
+        sys.exit(f"floorplan: no met5 straps in {pdn_script}")
+    width, pitch, offset = map(float, found.groups())
+    return width, pitch, round(core_bottom + offset, 3)
+
+
 def coordinates(points):
     return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+
+
+def write_flush(file, flush):
+    # hard blockages over the slivers above flush srams, so that no row and no tap stands there
+    for x0, y0, x1, y1 in flush:
+        file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
+                   f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
+
+
+def write_grid_blockages(out, flush):
+    # met4 obstructions over the same slivers while the grid is built, so that no strap reaches the edge there
+    # as a supply pin; flow/pdn_pins.tcl takes them out again
+    with open(os.path.join(out, "grid_blockages.tcl"), "w") as file:
+        file.write("set block [ord::get_db_block]\n")
+        file.write("set units [$block getDbUnitsPerMicron]\n")
+        file.write("set layer [[[ord::get_db] getTech] findLayer met4]\n")
+        file.write("set ::grid_blockages {}\n")
+        for x0, y0, x1, y1 in flush:
+            file.write(f"lappend ::grid_blockages [odb::dbObstruction_create $block $layer [expr {{round({x0} * $units)}}]"
+                       f" [expr {{round({y0} * $units)}}] [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
 
 
 def write_outputs(plan, placed, mouths, crossings, bus, out, cell_area, flops):
@@ -581,6 +765,8 @@ def write_outputs(plan, placed, mouths, crossings, bus, out, cell_area, flops):
             file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
                        f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
             file.write(f"$blockage setMaxDensity {CROSS_DENSITY * 100:g}\n")
+        write_flush(file, plan.flush)
+    write_grid_blockages(out, plan.flush)
 
     root, groups, lengths, tree_length = bus
     with open(os.path.join(out, "bus_points.tcl"), "w") as file:
@@ -616,6 +802,16 @@ def write_outputs(plan, placed, mouths, crossings, bus, out, cell_area, flops):
         "bus_groups": groups,
         "bus_path_um": lengths,
         "bus_tree_um": tree_length,
+        "candidate": plan.candidate,
+        "group1_under_east": plan.group1_under_east,
+        "raise_um": getattr(plan, "raise_um", 0.0),
+        "east_shift_um": getattr(plan, "east_shift_um", 0.0),
+        "east_lower_drop_um": plan.east_lower_drop,
+        "west_lower_drop_um": plan.west_lower_drop,
+        "flush_blockages": plan.flush,
+        "strap_checked": sorted(plan.strap_checked),
+        "grid_halo_um": GRID_HALO,
+        "met5_straps": list(plan.straps) if plan.straps else None,
     }
     with open(os.path.join(out, "floorplan.json"), "w") as file:
         json.dump(summary, file, indent=1)
@@ -631,6 +827,17 @@ def main():
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--revision-utilization", type=float, default=57.0)
     parser.add_argument("--tap-distance", type=float, default=14.0)
+    parser.add_argument("--candidate", type=int, choices=CANDIDATES, default=0,
+                        help="0: north band (release 1.0); 1: north srams at the north edge; 2: as 1, east block moved west")
+    parser.add_argument("--pdn", help="grid script, for the met5 straps that candidates 1 and 2 keep clear of")
+    parser.add_argument("--east-lower-drop", type=float, default=0.0,
+                        help="lowers the east block's lower row, in um, where its crossing's budget asks for it")
+    parser.add_argument("--west-lower-drop", type=float, default=0.0,
+                        help="lowers the west block's lower row, in um, where its crossing's budget asks for it")
+    parser.add_argument("--group1-under-east", action="store_true",
+                        help="candidates 1 and 2: group 1's regional register under the east block, not in the store channel")
+    parser.add_argument("--east-shift", type=float, default=EAST_SHIFT_MOST,
+                        help="most that candidate 2 moves the east block west, in um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -659,9 +866,19 @@ def main():
     # one tap of one site every two tap distances along each row
     tap_share = SITE_WIDTH / (2 * args.tap_distance)
 
+    straps = None
+    if args.pdn:
+        straps = met5_straps(args.pdn, MARGIN_Y)
+    for drop in (args.east_lower_drop, args.west_lower_drop):
+        if drop and abs(drop / SRAM_GRID - round(drop / SRAM_GRID)) > 1e-6:
+            sys.exit(f"floorplan: a lower-row drop of {drop} um is not a multiple of {SRAM_GRID} um")
+
     def build(area):
-        plan = Floorplan(history, store, area, args.utilization / 100, args.revision_utilization / 100, tap_share)
+        plan = Floorplan(history, store, area, args.utilization / 100, args.revision_utilization / 100, tap_share,
+                         args.candidate, straps, args.east_lower_drop, args.east_shift)
         plan.edges = edges
+        plan.group1_under_east = args.group1_under_east
+        plan.west_lower_drop = args.west_lower_drop
         plan.size()
         plan.place()
         found = rules(plan, edges)
@@ -685,9 +902,16 @@ def main():
     print(f"outline area     {(plan.width * plan.height - plan.notch_width * plan.notch_height) / 1e6:.4f} mm2")
     print(f"core area        {plan.core_area / 1e6:.4f} mm2, srams {plan.macro_area / 1e6:.4f} mm2, free {plan.free_area / 1e6:.4f} mm2")
     print(f"utilization      {100 * utilization:.2f} %")
-    print(f"north band       {plan.band:.2f} um, strip for {args.revision_utilization:g} % {plan.strip:.2f} um "
+    band = f"{plan.band:.2f} um" if plan.band_rule else "none"
+    print(f"north band       {band}, strip for {args.revision_utilization:g} % {plan.strip:.2f} um "
           f"({math.ceil(plan.strip / ROW_HEIGHT)} rows), then "
           f"{100 * (cell_area + tap_share * revision_free) / revision_free:.2f} %")
+    if plan.candidate:
+        print(f"candidate        {plan.candidate}: north srams raised {plan.raise_um:.2f} um, east block moved west "
+              f"{plan.east_shift_um:.2f} um, lower rows lowered {plan.west_lower_drop:.2f} um (west) and "
+              f"{plan.east_lower_drop:.2f} um (east)")
+        for rect in plan.flush:
+            print(f"flush blockage   {rect[0]:9.3f} {rect[1]:9.3f} {rect[2]:9.3f} {rect[3]:9.3f}")
     for macro in plan.macros:
         print(f"macro            {macro['instance']:18s} {macro['x']:9.3f} {macro['y']:9.3f} {macro['orient']:4s} port 0 at {macro['corner']}")
     if not bus_problems:

@@ -8,6 +8,9 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# no met4 strap over the slivers above flush srams, while the grid is built
+source $::env(FLOORPLAN_DIR)/grid_blockages.tcl
+
 # core grid, fed only where its straps meet the block edge
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins

@@ -1,5 +1,10 @@
 # supply pins only where a met4 or met5 strap meets the block edge, notch edges included
 set block [ord::get_db_block]
+
+# the obstructions that kept the grid's met4 off the slivers above flush srams go
+foreach obstruction $::grid_blockages {
+    odb::dbObstruction_destroy $obstruction
+}
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
 set reach [expr {round(80.0 * $units)}]

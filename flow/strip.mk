@@ -16,12 +16,18 @@ STRIP_ORFS = $(ORFS) FLOW_VARIANT=$(STRIP_VARIANT) FLOORPLAN_DIR=$(CURDIR)/$(STR
 
 .PHONY: strip-outline strip-floorplan strip-place strip-cts strip-grt strip-route strip-eco strip-final
 
+# the base's layout that the revision starts from: its final repaired layout, or for a trial of a floorplan
+# before the base is closed, an earlier stage of it (STRIP_SOURCE=base/4_cts)
+STRIP_SOURCE ?= eco/6_final
+STRIP_SOURCE_DB = $(FLOW_DIR)/results/sky130hd/upland_rx/$(STRIP_SOURCE).odb
+STRIP_SOURCE_DEF = $(FLOW_DIR)/results/sky130hd/upland_rx/$(STRIP_SOURCE).def
+
 # outline: whole rows off the north edge, for the utilization asked of the revision
 STRIP_OUTLINE = $(STRIP_DIR)/outline.tcl
 
-$(STRIP_OUTLINE): $(ECO_FINAL_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/check_floorplan.py
+$(STRIP_OUTLINE): $(STRIP_SOURCE_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/check_floorplan.py
 	python3 flow/strip_outline.py --plan $(FLOORPLAN_DIR)/floorplan.json --floorplan $(RESULTS)/2_floorplan.def \
-	  --final $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --final $(STRIP_SOURCE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --utilization $(STRIP_UTILIZATION) --output $(STRIP_DIR)
 
 strip-outline: $(STRIP_OUTLINE)
@@ -30,9 +36,10 @@ strip-outline: $(STRIP_OUTLINE)
 STRIP_PLAN_DIR = $(STRIP_DIR)/floorplan
 STRIP_PLAN = $(STRIP_PLAN_DIR)/plan.json
 
-# the flow keeps every macro at the base's place, whose global route left the fewest edges short of tracks;
-# the places planned from the channel budget left more (runs/strip.rst, Own floorplan)
-STRIP_PLAN_ARGS ?= --keep-macros
+# on release 1.0's floorplan the flow keeps every macro at the base's place, whose global route left the fewest
+# edges short of tracks; the places planned from the channel budget left more (runs/strip.rst, Own floorplan)
+# on a floorplan without the north band, the north srams move down into the new core
+STRIP_PLAN_ARGS ?= $(if $(filter --candidate,$(FLOORPLAN_ARGS)),--lower-north,--keep-macros)
 
 $(STRIP_PLAN): $(STRIP_OUTLINE) flow/strip_floorplan.py flow/floorplan.py flow/pdn.tcl $(MACRO_LEFS)
 	rm -rf $(STRIP_PLAN_DIR)
@@ -44,17 +51,18 @@ $(STRIP_PLAN): $(STRIP_OUTLINE) flow/strip_floorplan.py flow/floorplan.py flow/p
 # new outline, rows, pins and grid, with the clock tree and the repair buffers taken out and every cell but
 # the taps free, written as the revision's floorplan
 STRIP_FLOORPLAN_DB = $(STRIP_RESULTS)/2_floorplan.odb
-STRIP_FLOORPLAN_INPUTS = $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(RESULTS)/2_floorplan.sdc flow/strip.tcl flow/pdn.tcl \
+STRIP_FLOORPLAN_INPUTS = $(STRIP_SOURCE_DB) $(STRIP_OUTLINE) $(RESULTS)/2_floorplan.sdc flow/strip.tcl flow/pdn.tcl \
                          flow/pdn_pins.tcl flow/macros.tcl flow/tapcell.tcl $(STRIP_PLAN) $(STRIP_PLAN_DIR)/macros.tcl \
-                         $(STRIP_PLAN_DIR)/blockages.tcl $(STRIP_PLAN_DIR)/bus_points.tcl flow/config.mk flow/layer_rc.tcl \
+                         $(STRIP_PLAN_DIR)/blockages.tcl $(STRIP_PLAN_DIR)/grid_blockages.tcl $(STRIP_PLAN_DIR)/bus_points.tcl \
+                         flow/config.mk flow/layer_rc.tcl \
                          tools/tools.mk
 
-$(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key: FORCE $(ECO_FINAL_DB) $(STRIP_OUTLINE) $(STRIP_PLAN)
+$(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key: FORCE $(STRIP_SOURCE_DB) $(STRIP_OUTLINE) $(STRIP_PLAN)
 	$(call write_key,$(STRIP_FLOORPLAN_INPUTS),$(FLOW_THREADS))
 
 $(STRIP_FLOORPLAN_DB): $(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key
 	rm -rf $(STRIP_RESULTS) $(STRIP_LOGS) $(STRIP_REPORTS)
-	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=2_strip \
+	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) STRIP_SOURCE=$(STRIP_SOURCE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=2_strip \
 	  > $(STRIP_DIR)/floorplan.log 2>&1 || { tail -20 $(STRIP_DIR)/floorplan.log; rm -f $@; exit 1; }
 	$(call write_def,$(STRIP_FLOORPLAN_DB),$(STRIP_RESULTS)/2_floorplan.def)
 
@@ -137,7 +145,7 @@ PIN_REPORT = $(FLOW_DIR)/pins/compare.txt
 
 pin-report: $(STRIP_CTS_DB) $(STRIP_OUTLINE)
 	mkdir -p $(dir $(PIN_REPORT))
-	python3 flow/compare_pins.py $(ECO_RESULTS)/6_final.def $(STRIP_CHECK_DEF) \
+	python3 flow/compare_pins.py $(STRIP_SOURCE_DEF) $(STRIP_CHECK_DEF) \
 	  --strip-height $$(awk '/^set strip_height/ { print $$3 }' $(STRIP_OUTLINE)) --report $(PIN_REPORT)
 
 # the revision's netlist proved equal to the rtl, and its scan chains shifted
@@ -156,17 +164,27 @@ strip-scan: $(STRIP_RESULTS)/4_cts.v
 # revision, with the overflow of the revision's global route in each
 .PHONY: channel-budget cut-classes strip-congestion-map
 
-channel-budget:
+# the base's wires: its detailed routes (BUDGET_FROM=route), or the guides of its global route (BUDGET_FROM=grt)
+# for a floorplan judged before the base is routed
+BUDGET_FROM ?= route
+BUDGET_BASE = $(if $(filter grt,$(BUDGET_FROM)),--def $(RESULTS)/5_1_grt.def --guides $(RESULTS)/route.guide,--def $(RESULTS)/5_route.def)
+# on a floorplan without the north band the revision's tracks come from its own layout, where its macros moved
+BUDGET_REVISION = $(if $(filter --candidate,$(FLOORPLAN_ARGS)),--revision $(STRIP_PLAN) --revision-layout $(STRIP_RESULTS)/4_cts.def,--revision $(STRIP_DIR)/plan.json)
+
+$(RESULTS)/5_1_grt.def: $(GRT_DB)
+	$(call write_def,$(GRT_DB),$@)
+
+channel-budget: $(if $(filter grt,$(BUDGET_FROM)),$(RESULTS)/5_1_grt.def)
 	test -s $(STRIP_REPORTS)/congestion.rpt || { echo "no congestion report of the revision's global route"; exit 1; }
-	python3 flow/channel_budget.py --def $(RESULTS)/5_route.def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
-	  --revision $(STRIP_DIR)/plan.json --tech-lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+	python3 flow/channel_budget.py $(BUDGET_BASE) --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  $(BUDGET_REVISION) --tech-lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 	  --congestion $(STRIP_REPORTS)/congestion.rpt --json $(STRIP_DIR)/channel_budget.json --rst $(STRIP_DIR)/channel_budget.rst
 
 # the nets across each cut by function, the router's failing cut among them, and each cut once the
 # configuration bus replaces the static wires
-cut-classes:
-	python3 flow/cut_classes.py --def $(RESULTS)/5_route.def $(if $(wildcard $(RESULTS)/5_route.v),--netlist $(RESULTS)/5_route.v) \
-	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --revision $(STRIP_DIR)/plan.json --config flow/config.mk \
+cut-classes: $(if $(filter grt,$(BUDGET_FROM)),$(RESULTS)/5_1_grt.def)
+	python3 flow/cut_classes.py $(BUDGET_BASE) $(if $(filter route,$(BUDGET_FROM)),$(if $(wildcard $(RESULTS)/5_route.v),--netlist $(RESULTS)/5_route.v)) \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json $(BUDGET_REVISION) --config flow/config.mk \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) --grt-log $(STRIP_LOGS)/5_1_grt.log \
 	  --revision-def $(STRIP_RESULTS)/4_cts.def --json $(STRIP_DIR)/cut_classes.json --rst $(STRIP_DIR)/cut_classes.rst
 
@@ -176,3 +194,11 @@ STRIP_CONGESTION = $(firstword $(wildcard $(STRIP_REPORTS)/congestion_post_recov
 strip-congestion-map:
 	test -n "$(STRIP_CONGESTION)" || { echo "no congestion report in $(STRIP_REPORTS)"; exit 1; }
 	python3 flow/congestion_map.py $(STRIP_CONGESTION) --plan $(STRIP_PLAN) --um-per-pixel 8 --output $(STRIP_DIR)/congestion.png
+
+# a floorplan candidate judged before any closure (flow/floorplan_trial.sh), in a build folder of its own:
+# make floorplan-trial TRIAL_DIR=build/c1 FLOORPLAN_ARGS="--candidate 1"
+TRIAL_DIR ?= $(FLOW_DIR)/trial
+
+.PHONY: floorplan-trial
+floorplan-trial:
+	flow/floorplan_trial.sh $(TRIAL_DIR) "$(FLOORPLAN_ARGS)"

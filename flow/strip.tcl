@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# the base's final database, under the constraints of its floorplan
-load_design ../eco/6_final.odb ../base/2_floorplan.sdc
+# the base's final database (or the stage that STRIP_SOURCE names), under the constraints of its floorplan
+load_design ../$::env(STRIP_SOURCE).odb ../base/2_floorplan.sdc
 source $::env(STRIP_OUTLINE)
 
 set block [ord::get_db_block]

@@ -43,6 +43,13 @@ class Revision:
         self.macro_top = self.core_top - CHANNEL_MIN
         self.edges = plan["macro_pin_edges"]
         self.base = {m["instance"]: m for m in plan["macros"]}
+        self.candidate = plan.get("candidate", 0)
+        self.group1_under_east = plan.get("group1_under_east", False)
+        # without a north band (floorplan candidates 1 and 2) the band rule does not apply
+        self.band_rule = not self.candidate
+        self.strap_checked = set()
+        self.flush = []
+        self.lowered_um = 0.0
 
     def corner_zones(self):
         return [tuple(zone) for zone in self.plan["corner_zones"]]
@@ -82,6 +89,39 @@ class Revision:
         self.macros.append({"instance": name, "master": master["name"], "x": round(x, 3), "y": round(y, 3),
                             "width": master["width"], "height": master["height"], "orient": orient,
                             "corner": base_plan.CORNER[orient]})
+
+    def edge_straps(self, macro):
+        """met5 straps across a macro's top or bottom edge with its halo"""
+        found = []
+        y0, y1 = macro["y"], macro["y"] + macro["height"]
+        for low, high in ((y0 - self.halo, y0), (y1, y1 + self.halo)):
+            found += [(a, b) for a, b, _ in self.strap_lines(low + 1e-6, high - 1e-6)]
+        return found
+
+    def lower_north(self):
+        """the base's north srams (both history blocks and the store column's upper pair) move down as a whole,
+        by the smallest step of the sram grid that puts their tops inside the new core with every moved edge
+        clear of the straps; the sliver left above each gets the base's flush blockage"""
+        self.macros = []
+        for name, macro in sorted(self.base.items()):
+            self.add(name, self.store if macro["master"] == STORE_MASTER else self.history, macro["x"], macro["y"],
+                     macro["orient"])
+        moved = [m for m in self.macros if m["master"] == HISTORY_MASTER
+                 or m["instance"] in ("u_store2.u_sram", "u_store3.u_sram")]
+        top = max(m["y"] + m["height"] for m in moved)
+        step = math.ceil((top - self.core_top) / base_plan.SRAM_GRID - 1e-9) * base_plan.SRAM_GRID
+        while not all(not self.edge_straps(dict(m, y=m["y"] - step)) for m in moved):
+            step += base_plan.SRAM_GRID
+        self.lowered_um = round(step, 3)
+        for macro in moved:
+            macro["y"] = round(macro["y"] - self.lowered_um, 3)
+        self.strap_checked = {m["instance"] for m in moved}
+        self.flush = []
+        for macro in self.macros:
+            gap = self.core_top - macro["y"] - macro["height"]
+            if 1e-6 < gap < base_plan.FLUSH_LIMIT:
+                self.flush.append((round(macro["x"] - base_plan.FLUSH_HALO_X, 3), round(macro["y"] + macro["height"], 3),
+                                   round(macro["x"] + macro["width"] + base_plan.FLUSH_HALO_X, 3), round(self.core_top, 3)))
 
     def place(self, keep):
         self.macros = []
@@ -172,6 +212,8 @@ def main():
     parser.add_argument("--pdn", required=True, help="grid script, for the met5 straps")
     parser.add_argument("--halo", type=float, default=2.0, help="halo of the srams' grid")
     parser.add_argument("--keep-macros", action="store_true", help="every macro at the base's place")
+    parser.add_argument("--lower-north", action="store_true", help="the base's north srams move down into the new "
+                        "core, for a base of floorplan candidate 1 or 2")
     parser.add_argument("--band-need", type=float, help="band height that the wires need; a bus point where the band "
                         "is lower moves to the channel below its history block")
     parser.add_argument("--output", required=True)
@@ -182,12 +224,22 @@ def main():
     store = base_plan.read_macro(args.store_lef)
     revision = Revision(plan, history, store, met5_straps(args.pdn, min(y for x, y in plan["core_polygon"])),
                         args.halo)
-    revision.place(args.keep_macros)
+    if args.lower_north:
+        if not revision.candidate:
+            sys.exit("strip floorplan: --lower-north needs a base without a north band")
+        revision.lower_north()
+        print(f"north srams      lowered {revision.lowered_um:.2f} um")
+        for rect in revision.flush:
+            print(f"flush blockage   {rect[0]:9.3f} {rect[1]:9.3f} {rect[2]:9.3f} {rect[3]:9.3f}")
+    else:
+        revision.place(args.keep_macros)
 
     problems = base_plan.rules(revision, revision.edges)
     # kept macros keep the base's bus points too
     if args.keep_macros:
         root, groups = tuple(plan["bus_root"]), [tuple(point) for point in plan["bus_groups"]]
+    elif args.lower_north:
+        root, groups = base_plan.no_band_points(revision)
     else:
         root, groups = revision.anchors()
     if args.band_need:
@@ -219,6 +271,9 @@ def main():
     revised["bus_groups"] = groups
     revised["bus_path_um"] = lengths
     revised["bus_tree_um"] = tree_length
+    revised["flush_blockages"] = revision.flush
+    revised["strap_checked"] = sorted(revision.strap_checked)
+    revised["lowered_um"] = revision.lowered_um
 
     os.makedirs(args.output, exist_ok=True)
     with open(os.path.join(args.output, "plan.json"), "w") as file:
@@ -241,6 +296,8 @@ def main():
             file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
                        f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
             file.write("$blockage setSoft\n" if density is None else f"$blockage setMaxDensity {density:g}\n")
+        base_plan.write_flush(file, revision.flush)
+    base_plan.write_grid_blockages(args.output, revision.flush)
 
     with open(os.path.join(args.output, "bus_points.tcl"), "w") as file:
         file.write(f"set bus_root {{{root[0]:.2f} {root[1]:.2f}}}\n")

@@ -83,7 +83,8 @@ def main():
     macro_top = max(check_floorplan.macro_rect(c, sizes)[3] for c in floorplan["components"].values()
                     if sizes[c["master"]][2].startswith("BLOCK"))
     north_gap = core_top - height - macro_top
-    if north_gap < plan["channel_min_um"]:
+    # without a north band the revision's floorplan moves the north srams down into the new core
+    if not plan.get("candidate") and north_gap < plan["channel_min_um"]:
         print(f"strip_outline: a strip of {rows} rows leaves {north_gap:.2f} um above the srams, "
               f"under the {plan['channel_min_um']} um channel")
         sys.exit(1)
