@@ -87,3 +87,46 @@ The plan was reviewed against the requirements before design work. Each finding 
      - medium
      - The earlier of the two middle positions wins, and the first run of equal best distances is taken.
      - bench run ``r7_alignments``, packet midway between two marks
+
+Floorplan without the north band
+--------------------------------
+
+A reading of the plan's floorplan without the north band (doc/plan.rst, Second revision) against the route
+record, the SRAM views, the grid's strap positions and release 1.0's macro places gave rows R15 to R19. The
+floorplan was tried and not taken (runs/strip.rst, Fifth attempt: no north band), so the rows are covered by the
+trials' checks and not by the signed-off design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - Tops flush at 2110.72 um break the rule that an SRAM top lies 0.8 um above a multiple of 6.9 um and lie inside the VDD strap centred at 2110.04 um, where the grid builder adds a strap that can reach a kept edge as a new supply pin.
+     - high
+     - Tops at 2105.3 um (a raise of 117.3 um, 1.14 um clear of the strap), a hard placement blockage and a met4 grid obstruction over the 5.42 um left, and the floorplan check takes the SRAM as flush.
+     - ``make check-floorplan`` on each candidate base (720 items passed on ``nb-c1``) and ``make check-floorplan-bad`` (each rule seen to fail once); the candidate base's supply pins compared with release 1.0's: 194 north met4 shapes above the flush SRAMs gone, none added, the rest unchanged
+   * - R16
+     - Moving the north SRAMs down by 68 um in the revision puts their tops inside the strap at 2042.04 um, off the grid, and leaves an 8.16 um gap that gets rows, taps and met4 straps whose ends become north supply pins the base lacks.
+     - high
+     - ``flow/strip_floorplan.py --lower-north`` takes the smallest grid step that keeps the strap rule (69 um, tops at 2036.3 um) and the same blockage over the 14.58 um gap.
+     - the revision flow's strap and supply-pin check and ``make check-floorplan-strip`` (721 items, no row, tap or strap in the gaps) on each trial's revision; ``make pin-report`` with supply shapes, passed on all six trials
+   * - R17
+     - Moving pins with a channel's centre would move the 35 stream pins in the revision, whose channel between the store pairs loses 69 um, and east pins must stay exactly.
+     - medium
+     - Pins follow a moved channel at base only; in the revision every kept-edge pin keeps the base's place.
+     - ``make pin-report`` on each trial's revision (445 shapes kept); stream pins at 1039.0 to 1085.3 um inside the revision's channel, 953.0 to 1102.3 um
+   * - R18
+     - The west channel above the notch and the store channel are dead ends, the west one reached only through its east mouth above the notch corner and the lower cross channel.
+     - medium
+     - The west channel holds no unit group, and its east mouth is a cut of the channel budget, held to 0.8 in the revision.
+     - ``make channel-budget`` of each trial: the mouth at 0.62 to 0.78 of the revision's tracks, and 0.92 where the west block's lower row came down (``nb-t4``)
+   * - R19
+     - With the upper rows at the edge the crossings lose their north entries as ways in, and the nets from the north must enter from the other three sides.
+     - medium
+     - All four entries of each crossing are cuts of the budget, and the horizontal cross channels may widen where a crossing's budget asks.
+     - ``make channel-budget`` of each trial with the eight entry cuts; trials ``nb-t3`` and ``nb-t4`` widened the cross channels, and their revisions did not route

@@ -329,7 +329,7 @@ The outline is derived, not chosen. ``flow/floorplan.py`` packs the 14 SRAMs fro
    * - strip for 57%, from the cells of the floorplan
      - 59.84 um, 22 rows (see Second revision)
 
-Four store SRAMs stand in two facing pairs flush with the east edge, and two more as a facing pair on the south edge west of them, with the capture, store and drain logic in their channels and the stream pins on the east edge at the channel between the pairs. One history block of four sits above the notch, flush with the west edge, and the other north-east of the notch corner. Each is a 2 by 2 array with a cross channel at its middle, every macro's port-0 corner turned toward the crossing where its engine sits. A band along the north edge, the strip plus 60 um, holds no macro, and the APB bridge and register file sit there under the APB pins. Channels are at least 60 um wide, and every SRAM edge keeps that gap or lies on the core edge, since port 1's tied pins lie on the edges that port 0 does not use. No macro enters a zone of 100 um along both notch inner edges near the corner, where the front end sits beside the converter pins.
+Four store SRAMs stand in two facing pairs flush with the east edge, and two more as a facing pair on the south edge west of them, with the capture, store and drain logic in their channels and the stream pins on the east edge at the channel between the pairs. One history block of four sits above the notch, flush with the west edge, and the other north-east of the notch corner. Each is a 2 by 2 array with a cross channel at its middle, every macro's port-0 corner turned toward the crossing where its engine sits. A band along the north edge, the strip plus 60 um, holds no macro, and the APB bridge and register file sit there under the APB pins. A floorplan without that band, with the north SRAMs at the north edge, was tried for both revisions and not taken, since its revisions did not route either (Second revision). Channels are at least 60 um wide, and every SRAM edge keeps that gap or lies on the core edge, since port 1's tied pins lie on the edges that port 0 does not use. No macro enters a zone of 100 um along both notch inner edges near the corner, where the front end sits beside the converter pins.
 
 The frequency bus runs from its root register at the notch corner to one regional register for each group of four units, and from there to the units' input registers. Its route is an obstacle-avoiding rectilinear tree (the survey of obstacle-avoiding rectilinear Steiner minimum trees, section II, critical-trunk approach): the floorplan script finds shortest rectilinear paths from the root to the eight group points on a grid that leaves out every macro, which serves as the spanning graph of CAD for Physical Design, Tutorial 4, so that every path keeps out of the SRAMs and its repeaters stand in channels. The tree is 7.6 mm long, with paths of 700 to 2430 um to the regional registers. The root and regional registers are placed at those points before global placement, and each group of units gathers round its regional register.
 
@@ -413,6 +413,8 @@ The revision starts from the base's final database rather than from its netlist,
 A channel budget of the base's routed layout (runs/strip.rst, Channel budget) shows where the strip hurts. The north band keeps 62.88 um, and above the west history block its wires need 82 um at the router's derating. That block stands on the notch with the 60 um channel below it, and its top edge would cross a met5 strap if it stood on the notch's edge, so the band there cannot grow inside the revision's outline. The store column and the east block have room below them, but lowering them gave more overflow, not less, and a base planned with a 90 um band margin overflowed in its own global route (197 and 551 edges). The flow therefore keeps the base's macro places, whose global route comes nearest (940 edges short of free tracks against a gate of 20). The revision is not routed.
 
 A classification of the nets across the failing cuts found about a third of those in the north band to be the register file's static configuration wires. A base that held the configuration at its users, written over a narrow bus, with the APB pins over the gap between the history blocks and the frequency bus branched below the cross channels, routed with no gcell edge short of tracks, but its revision left 989 to 1,634 (runs/strip.rst, Configuration held where it is used). The band still carries the three unit groups that stand in it, and the change was not taken.
+
+The fifth attempt withdrew the north band for both revisions (runs/strip.rst, Fifth attempt: no north band). Both history blocks and the store column's upper pair stood at the north core edge, 117.3 um higher at base (tops at 2105.3 um, on the SRAM grid and clear of the met5 straps) and 69 um lower in the revision, with a placement blockage and a met4 grid obstruction over the sliver above them, so that no row, tap, strap or supply pin appears there. The band's area went into the channels below them, the APB pins over the gap between the history blocks, and the three unit groups of the band to the room under the east block and to that gap. The channel budget gained the west channel's east mouth and the four entries of each crossing as cuts. Every base of it routed globally with no gcell edge short of tracks, with a placed setup estimate of +0.23 to +0.46 ns and a bus tree of 3.3 to 3.9 mm, but no revision came within the gate: 1,325 and 3,745 edges for the two candidates of the plan, and 836 at best when the east block moved west by 42.78 um only, keeping clear of the notch corner. Widening the cross channels or moving a group shifted the overflow to the region that gave up the room. The base therefore keeps release 1.0's floorplan, and the candidates stay options of the floorplan script (``FLOORPLAN_ARGS``, flow/README.rst).
 
 RTL freeze
 ----------

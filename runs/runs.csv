@@ -68,3 +68,21 @@ base-cfg-3,route,-0.746,-3.85,0.090,0,0,1.0973,strip.rst
 strip-cfg-3,grt,,,,1634,,,strip.rst
 base-cfg-4,route,,,,1,0,,strip.rst
 strip-cfg-4,grt,,,,989,,,strip.rst
+base-nb-c1,place,0.303,0.000,0.048,,,,strip.rst
+base-nb-c1,grt,,,,0,,,strip.rst
+strip-nb-c1,grt,,,,1325,,,strip.rst
+base-nb-c2,place,0.464,0.000,0.053,,,,strip.rst
+base-nb-c2,grt,,,,0,,,strip.rst
+strip-nb-c2,grt,,,,3745,,,strip.rst
+base-nb-t1,place,0.233,0.000,0.070,,,,strip.rst
+base-nb-t1,grt,,,,0,,,strip.rst
+strip-nb-t1,grt,,,,836,,,strip.rst
+base-nb-t2,place,0.246,0.000,0.085,,,,strip.rst
+base-nb-t2,grt,,,,0,,,strip.rst
+strip-nb-t2,grt,,,,2577,,,strip.rst
+base-nb-t3,place,0.315,0.000,0.052,,,,strip.rst
+base-nb-t3,grt,,,,0,,,strip.rst
+strip-nb-t3,grt,,,,1458,,,strip.rst
+base-nb-t4,place,0.315,0.000,0.058,,,,strip.rst
+base-nb-t4,grt,,,,0,,,strip.rst
+strip-nb-t4,grt,,,,1315,,,strip.rst

@@ -484,6 +484,245 @@ base keeps its signed-off RTL and layout, and the change was not taken.
 .. image:: strip4_congestion.png
    :width: 480
 
+Fifth attempt: no north band
+----------------------------
+
+All four attempts kept the rule that a band along the north edge holds no macro. The fifth withdraws it
+(doc/plan.rst, Second revision): the north SRAMs, both history blocks and the store column's upper pair, stand
+at the north core edge, the band's area goes into the channels below them, and the RTL is unchanged.
+``flow/floorplan.py --candidate N`` writes each candidate, ``make floorplan-trial`` judges it
+(``flow/floorplan_trial.sh``), and ``flow/trial_summary.py`` writes the figures below into ``trial.json``. Each
+trial ran in a build folder of its own from the same working tree, 8 threads a run, and the six were run a
+second time from the final scripts with the same figures.
+
+- Candidate 1 (``nb-c1``): the history blocks and the store column's upper pair 117.3 um higher, tops at
+  2105.3 um, 5.42 um below the core edge and 1.14 um clear of the VDD strap centred at 2110.04 um; every other
+  macro at release 1.0's place. The west channel (above the notch) grows from 62 to 179 um, the room under the
+  east block from 175 to 293 um and the channel between the store column's pairs from 101 to 218 um. The APB
+  pins stand over the gap between the history blocks, and the bus points of the three groups of the old band
+  go under the east block (group 4) and into that gap (groups 5 and 6, group 7 between them).
+- Candidate 2 (``nb-c2``): as candidate 1, with the east history block 99.82 um further west (gap 193 um,
+  channel to the store column 181 um).
+
+The sliver above each flush SRAM holds a hard placement blockage and, while the grid is built, a met4
+obstruction. On both candidates' layouts the floorplan check passed (720 items on ``nb-c1`` placed and 721 on its
+revision with its clock tree, which read 57.07% utilization by the plan's definition; 716 and 717 on
+``nb-c2``), and ``make
+check-floorplan-bad`` on ``nb-c1`` showed each new rule failing once on a bad input made from the good one:
+
+.. code-block:: text
+
+   pass good input: exit 0, 0 failures
+   pass strap across an edge: exit 1, FAIL u_store1.u_sram keeps its edges and their 2.0 um halo clear of met5 straps (strap at 952.44 to 955.64 um) (1 failures in all)
+   pass top off the sram grid: exit 1, FAIL u_hist4.u_sram top edge at 2104.30 um lies 0.8 um above a multiple of 6.9 um (3 failures in all)
+   pass row inside a blockage: exit 1, FAIL blockage (2487.22, 2105.30) to (3180.44, 2110.72) holds no row (ROW_BAD) (1 failures in all)
+   pass tap inside a blockage: exit 1, FAIL blockage (2487.22, 2105.30) to (3180.44, 2110.72) holds no tap (TAP_BAD) (1 failures in all)
+   pass met4 strap inside a blockage: exit 1, FAIL blockage (2487.22, 2105.30) to (3180.44, 2110.72) holds no met4 strap (1) (1 failures in all)
+   pass flush blockage missing: exit 1, FAIL blockage (2487.22, 2105.30) to (3180.44, 2110.72) is a hard placement blockage of the layout (1 failures in all)
+   7 passed, 0 failed
+
+(The strap case puts the unmoved ``u_store1`` under the rule: its top, at release 1.0's place, meets the met5
+strap at 954.04 um, as does ``u_store5``'s. The rule covers the SRAMs that move.)
+
+Against release 1.0 the base of candidate 1 loses the 194 met4 supply pin shapes of the north edge above the flush
+SRAMs and gains none; every other supply shape is unchanged. In each revision, derived from its base's
+database after the clock tree, the north SRAMs move down 69 um (tops at 2036.3 um, 14.58 um below the new edge,
+the smallest grid step that keeps the strap rule), and the pin comparison against its base passed on all six
+trials (575 shapes of 238 pins: 445 kept, 122 moved with the edge by 59.84 um, 8 ceded). The stream pins
+(1039.0 to 1085.3 um) lie inside the revision's channel between the store column's pairs (953.0 to 1102.3 um).
+
+Global routes, placed setup at ss with the fitted parasitics, and the frequency bus tree from the floorplan
+script (gcell edges short of free tracks at the first and the last global route call; the revision's route
+stops at its first call):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Base: edges short, first / end
+     - Base placed setup
+     - Bus tree, base / revision
+     - Revision: edges short
+     - Revision's tightest gcell
+     - Router's failing cut in the revision
+   * - ``nb-c1``, candidate 1
+     - 0 / 0
+     - +0.303 ns
+     - 3.88 / 3.83 mm
+     - 1,325
+     - 263% at the notch corner
+     - 809 nets over 720 tracks, area (2359.8, 0) to (3194.7, 945.3): the store column's lower pair and the store channel
+   * - ``nb-c2``, candidate 2
+     - 0 / 0
+     - +0.464 ns
+     - 3.93 / 3.88 mm
+     - 3,745
+     - 1,169% at the notch corner
+     - 1,669 nets over 1,345 tracks, area (1262.7, 0) to (3194.7, 1642.2): the east block's lower row and everything south-east
+   * - ``nb-t1``, candidate 2 with a 42.78 um shift
+     - 0 / 0
+     - +0.233 ns
+     - 3.90 / 3.85 mm
+     - 836
+     - 471% at the notch corner
+     - 439 nets over 404 tracks, area (2497.8, 0) to (3194.7, 538.2): ``u_store0`` and the channel to ``u_store1``
+   * - ``nb-t2``, candidate 1, group 1 under the east block
+     - 0 / 0
+     - +0.246 ns
+     - 3.31 / 3.25 mm
+     - 2,577
+     - 285% at the notch corner
+     - 1,323 nets over 1,192 tracks, area (1932.0, 945.3) to (3194.7, 1414.5)
+   * - ``nb-t3``, as ``nb-t1``, east lower row 27.6 um lower
+     - 0 / 0
+     - +0.315 ns
+     - 3.88 / 3.87 mm
+     - 1,458
+     - 581% at the notch corner
+     - 855 nets over 723 tracks, the area of ``nb-c1``
+   * - ``nb-t4``, as ``nb-t3``, west lower row 13.8 um lower
+     - 0 / 0
+     - +0.315 ns
+     - 3.88 / 3.87 mm
+     - 1,315
+     - 818% at the notch corner
+     - 422 nets over 391 tracks, the area of ``nb-t1``
+
+Every base routed globally with no edge short, met the placed setup bound (-0.5 ns) and kept the bus tree
+far below release 1.0's 7.6 mm, since the groups of the old band now stand near the root. No revision came
+within the gate of 20 edges. Total global route wire grew from base to revision by 2% to 8% (``nb-c1``: 6.69 to
+7.25 m), on 8.8% fewer tracks; the placer read 58% of its free area filled in the base and 68% in the
+revision, and raised its target density to 0.82 to spread the crowded spots.
+
+Channel budget from each base's global route (``make channel-budget BUDGET_FROM=grt``), nets that cross each cut
+against the revision's free tracks on its own layout, with the revision's overflowing gcell edges inside each
+channel's area in brackets (the entry cuts are lines and hold none). Counts from guides read high at SRAM pin
+edges, where a guide ends in the gcell of the cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - ``nb-c1``
+     - ``nb-c2``
+     - ``nb-t1``
+     - ``nb-t3``
+     - ``nb-t4``
+   * - west channel, east mouth
+     - 319 / 409 = 0.78
+     - 315 / 409 = 0.77
+     - 276 / 409 = 0.67
+     - 255 / 409 = 0.62
+     - 329 / 359 = 0.92
+   * - west crossing, south / north / west / east entry
+     - 0.40 / 0.95 / 0.48 / 0.89
+     - 0.87 / 0.77 / 0.47 / 1.02
+     - 0.71 / 0.75 / 0.48 / 0.92
+     - 0.74 / 0.83 / 0.47 / 0.90
+     - 0.51 / 0.86 / 0.51 / 0.80
+   * - east crossing, south / north / west / east entry
+     - 1.09 / 1.13 / 0.75 / 0.78
+     - 0.82 / 1.08 / 0.83 / 0.69
+     - 0.65 / 1.06 / 0.96 / 0.79
+     - 0.80 / 1.12 / 0.81 / 0.78
+     - 0.58 / 0.99 / 0.84 / 0.60
+   * - west block's cross channel, east arm (``u_hist2`` to ``u_hist6``)
+     - 0.79 (425)
+     - 0.81 (458)
+     - 0.83 (463)
+     - 0.80 (513)
+     - 0.71 (314)
+   * - east block's cross channel, west arm (``u_hist1`` to ``u_hist5``)
+     - 0.54 (111)
+     - 0.72 (527)
+     - 0.72 (367)
+     - 0.64 (317)
+     - 0.59 (595)
+   * - gap between the blocks (``u_hist2`` to ``u_hist1``)
+     - 0.65 (553)
+     - 0.81 (222)
+     - 0.60 (370)
+     - 0.77 (48)
+     - 0.66 (525)
+   * - east block to store column (``u_hist3`` to ``u_store2``)
+     - 1.16 (584)
+     - 0.60 (3)
+     - 0.69 (28)
+     - 0.81 (826)
+     - 0.67 (244)
+   * - room under the east block (``u_store5`` to ``u_hist1``)
+     - 0.71 (157)
+     - 0.81 (91)
+     - 0.71 (248)
+     - 0.88 (126)
+     - 0.79 (383)
+   * - store channel (``u_store5`` to ``u_store1``)
+     - 0.87 (202)
+     - 0.73 (295)
+     - 0.73 (89)
+     - 0.83 (246)
+     - 0.76 (140)
+
+The classification of the router's failing cut (``make cut-classes``) names the store SRAM interface as the
+largest class on ``nb-c1``, ``nb-t1``, ``nb-t3`` and ``nb-t4`` (184 to 240 nets of 286 to 877), and nets without a
+named function on ``nb-c2`` and ``nb-t2``; the unit configuration is never the largest (46 to 209 nets). The
+configuration bus of the fourth attempt therefore stays out.
+
+Reading the maps and cuts, trial by trial:
+
+- ``nb-c1``: overflow at the east block's crossing and its dead-end upper vertical channel, the west block's
+  cross channel towards the gap, the notch corner, the 81 um channel from the east block to the store column
+  (1.16 of its tracks) and the store pairs' channels (runs/strip5_c1_congestion.png).
+- ``nb-c2``: the wider channel to the store column cleared (0.60), but the east block's lower-left SRAM stood over
+  the notch corner, where all traffic between the bay and the gap turns, and the corner reached 1,169%
+  (runs/strip5_c2_congestion.png).
+- ``nb-t1`` names the first cause, the channel from the east block to the store column, and keeps the second
+  clear: the block moves west by 42.78 um only, so its west edge stays at the notch corner's x (1318.82 um).
+  The channel came to 0.69 and the revision to 836 edges, the best of all five attempts
+  (runs/strip5_t1_congestion.png). What remains is spread: the two cross channels' arms next to the gap (463 and
+  367 edges), the gap, the east block's upper vertical channel and the store pairs' channels, and the router's
+  cut at ``u_store0``, where 499 nets of the revision's placement cross 399 tracks against 286 of the base's.
+- ``nb-t2`` names the failing cut of ``nb-c1``, with group 1's register inside it (112 frequency bus and 145
+  configuration nets across it on the revision's placement); moved under the east block, the group crowded
+  that room and the channel beside it instead (2,577 edges).
+- ``nb-t3`` names the arm of the east block's cross channel (367 edges in ``nb-t1``) and widens that channel to
+  92.4 um as the plan allows; the room under the block lost the same 27.6 um and the revision rose to 1,458.
+- ``nb-t4`` adds the west block's arm (463 edges) and widens its channel to 78.6 um; the west channel's mouth
+  rose to 0.92, above the 0.8 it is held to, and the revision came to 1,315.
+
+Each change relieved the cut that it named and moved the overflow to the region that gave up the room. The
+revision's 5% more utilization by the plan's definition is 10 points in the placer's terms (58% to 68% of its
+free area), and at that fill the channels around the crossings, the gap and the store pairs all run out of
+met1 to met4 tracks together. The fifth attempt missed as well: its best revision, ``nb-t1``, left 836 edges
+short of free tracks against the gate of 20. The base stays at release 1.0, whose layout the working tree's
+flow rebuilds unchanged (floorplan, placed, clock tree and routed DEFs identical to those of commit
+``3d12104``; the repair stage was not run again), and the candidates stay available as options of the
+floorplan script.
+
+Sign-off's frozen check, whose pin_order item has a 'tool:' row in signoff/pending, was tried again with
+signoff 1.6d on the revision of ``nb-t1`` from a copy of the revision's configuration whose start is that
+trial's base after the clock tree (``--only frozen``): pin_order read 72 changes, the converter pins on the
+notch's top edge again named by the box (``adc_i[0]`` "was bottom edge after the corner, is top edge after
+``prdata[5]``"), now also ordered among the APB pins that stand above them over the gap. The logic item failed
+on that start as well (2,088 changes, the first at a unit's clock gate); that start is not the final layout
+that the revision's configuration names, and the cause was not examined.
+
+Layout of the better base, ``nb-c1`` after placement, with the groups coloured as in the README's picture:
+
+.. image:: strip5_c1_base.png
+   :width: 480
+
+Revisions of ``nb-c1``, ``nb-c2`` and ``nb-t1`` after their global routes, overflowing gcell edges over the macros:
+
+.. image:: strip5_c1_congestion.png
+   :width: 400
+
+.. image:: strip5_c2_congestion.png
+   :width: 400
+
+.. image:: strip5_t1_congestion.png
+   :width: 400
+
 Timing figure at global route
 -----------------------------
 
@@ -497,12 +736,11 @@ route's figure judges only its overflow.
 Open
 ----
 
-The revision is not routed and not signed off. Its best global route leaves 940 gcell edges short of free
-tracks, on the base's macro places, against a gate of 20. What limits it is room for wires: the strip takes
-8.6% of the routable area, the north band above the west history block cannot regain the 19 um that its
-wires need without a base that itself fails to route, and the other channels that carry the same wires, the
-cross channels and the notch corner, are near full in the base. Neither a floorplan of its own nor a base with
-a wider band got within the gate. Holding the configuration at its users, with the APB pins over the gap and
-the frequency bus branched below the cross channels, routed the base with no gcell edge short, but its
-revision left 989 to 1,634 edges short, since the band still carries its three unit groups and the whole die is
-fuller (57.60% with 22 rows).
+The revision is not routed and not signed off. Its best global route of five attempts leaves 836 gcell edges
+short of free tracks against a gate of 20, on a base without the north band (``nb-t1``, Fifth attempt); on the
+signed-off base's macro places it left 940. What limits it is room for wires: the strip takes 8.6% of the
+routable area, and at the revision's fill the channels round the crossings, the gap between the history blocks,
+the notch corner and the store pairs' channels run out of met1 to met4 tracks together, so that every change
+of the macros so far moved the overflow instead of removing it. Neither a floorplan of its own, a base with a
+wider band, a base that held the configuration at its users, nor a base without the north band got within the
+gate.
