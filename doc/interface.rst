@@ -286,7 +286,33 @@ Matching and capture
 
 A window is the newest 40 bits of one unit and phase. It matches when its Hamming distance to the preamble followed by the selected access address is at most ``THRESHOLD``. The preamble is the 8 alternating bits whose last bit differs from bit 0 of the access address. The access address goes on air least significant bit first.
 
-A match opens a candidate window of four positions for that unit: the matching quarter-symbol and the next three, one for each phase. After the fourth position the candidate is decided. Among the positions that match, those with the smallest distance are taken, and of these the first run of consecutive positions. The chosen position is the middle of that run, and the earlier of the two middle positions when the run is even. The candidate then offers its unit, phase, distance, timestamp and payload start.
+A match opens a candidate window of four positions for that unit: the matching quarter-symbol and the next three, one for each phase. After the fourth position the candidate is decided. Among the positions that match, those with the smallest distance are taken, and of these the first run of consecutive positions. The chosen position is the middle of that run, and the earlier of the two middle positions when the run is even, with one exception in release 1.1: a run of two positions that begins at the window's first position takes its later position when the window's third position matches too. The candidate then offers its unit, phase, distance, timestamp and payload start.
+
+The exception covers a symbol boundary that lies exactly on a quarter-symbol mark. The first two positions then match equally, and the earlier of them samples a quarter symbol early and misreads payload bits. The third position's match shows that the signal lies on the later side, since the position before the window did not match. Release 1.0 takes the earlier middle position of every even run, this case included. The rule of each release is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of best positions
+     - Release 1.0
+     - Release 1.1
+   * - odd length
+     - middle position
+     - middle position
+   * - two positions, from the window's first position, and the third position matches
+     - first position
+     - second position
+   * - two positions, from the window's first position, and the third position does not match
+     - first position
+     - first position
+   * - two positions, from the second or third position
+     - first of the two
+     - first of the two
+   * - all four positions
+     - second position
+     - second position
+
+A candidate from the run of two that release 1.1 moves is a quarter symbol later in phase and timestamp, and its payload start, record and capture follow it. Its capture therefore ends a quarter symbol later than in release 1.0, and so do the window in which further candidates count in ``DROP_BUSY`` and the time during which a ``UNIT_CFG`` write of its unit aborts it. A candidate decided in that last quarter symbol is dropped and counted in ``DROP_BUSY``, and a ``UNIT_CFG`` write of the unit in it aborts the capture.
 
 Only one capture is open at a time. The outcomes where requests meet are as follows.
 

@@ -285,7 +285,7 @@ With 40 units an engine would have 20 bits, and each SRAM five bits or 20 of eve
 
 A stream takes part in the compare only once bit 39 has been written since its unit's restart, so no compare reads a word that was never written. The window (bits n - 39 to n) is compared with the 40-bit pattern made of the preamble and the access address selected by the unit. The distance is counted by a pipelined adder tree.
 
-Each unit has a candidate collector in its engine. A match opens it. It then takes the distances of the four positions (the matching dump and the next three), decides as the interface document states, and offers the candidate to the capture. The timestamp of the chosen position is 25q + 24 for its quarter q, and the payload starts at bit n + 1 of the chosen phase.
+Each unit has a candidate collector in its engine. A match opens it. It then takes the distances of the four positions (the matching dump and the next three), decides as the interface document states, and offers the candidate to the capture. From release 1.1 each collector also keeps whether its third position matched, one register bit, which the rule for a run of two at the window's first position needs. The timestamp of the chosen position is 25q + 24 for its quarter q, and the payload starts at bit n + 1 of the chosen phase.
 
 Capture
 -------
