@@ -291,3 +291,6 @@ picture-final: $(ECO_FINAL_DB) flow/picture.tcl
 
 # hand-off views
 include flow/views.mk
+
+# the even-run rule of release 1.1, an ECO on release 1.0
+include flow/evenrun.mk
