@@ -53,7 +53,7 @@ EVENRUN_FINAL_DB = $(EVENRUN_RESULTS)/6_final.odb
 EVENRUN_INPUTS = $(ECO_FINAL_DB) $(EVENRUN_PATCH) $(MACRO_LIBS) $(EXTRACT_LEFS) flow/evenrun.tcl flow/extract.tcl \
                  flow/config.mk flow/layer_rc.tcl tools/tools.mk $(ECO_RC_RULES).max.calibre $(ECO_RC_RULES).min.calibre
 
-.PHONY: evenrun evenrun-final
+.PHONY: evenrun evenrun-final evenrun-picture
 
 $(STAMP_DIR)/evenrun.key: FORCE $(EVENRUN_PATCH)
 	$(call write_key,$(EVENRUN_INPUTS),$(FLOW_THREADS))
@@ -74,3 +74,21 @@ $(EVENRUN_FINAL_DB): $(EVENRUN_DB) flow/gds_pins.py
 	python3 flow/gds_pins.py $(EVENRUN_RESULTS)/6_final.gds --top $(DESIGN_TOP) || { rm -f $@; exit 1; }
 
 evenrun-final: $(EVENRUN_FINAL_DB)
+
+# the changed bench on release 1.0's RTL and netlists, where its exact-mark and window checks must fail
+EVENRUN_RELEASE10 = $(EVENRUN_DIR)/release10
+
+.PHONY: evenrun-release10-check
+
+evenrun-release10-check: $(EVENRUN_SRC)/design.json $(ECO_FINAL_DB)
+	eco/even_run/apply.sh $(EVENRUN_RELEASE10)/src
+	rm -rf $(EVENRUN_RELEASE10)/src/rtl
+	cp -r rtl $(EVENRUN_RELEASE10)/src/rtl
+	signoff run signoff/upland_rx_evenrun.toml -j 4 --only bench,gatesim -D design=$(EVENRUN_RELEASE10)/src/design.json \
+	  -D synth=$(SYNTH_NETLIST) -D final=$(ECO_RESULTS)/6_final --out $(EVENRUN_RELEASE10)/signoff \
+	  > $(EVENRUN_RELEASE10)/signoff.log 2>&1 || true
+	python3 eco/even_run/expect_fail.py $(EVENRUN_RELEASE10)/signoff/report.json
+
+# the ECO's layout with a square round each cell of the patch
+evenrun-picture: $(EVENRUN_FINAL_DB) flow/picture.tcl
+	PICTURE_MARK="evenrun_* u_corr*.third_match*" $(call draw_picture,$(EVENRUN_RESULTS)/6_final.def,$(EVENRUN_DIR)/evenrun.png)

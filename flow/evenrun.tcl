@@ -183,7 +183,9 @@ foreach item $patch_registers {
     if {[$block findInst $name] ne "NULL"} {
         error "instance $name exists already"
     }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    # the database keeps a register's brackets escaped, as the netlist reader does, so that the DEF and the
+    # netlist written from it name the register alike
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [string map {[ \\[ ] \\]} $name]]
     foreach {pin net_name} $pins {
         connect_pin $inst $pin $net_name
     }
@@ -540,6 +542,16 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
     error "$moved start cells moved"
 }
+
+# the worst setup path at the slow corner into each register that the patch feeds
+set patch_path [open $::env(REPORTS_DIR)/5_evenrun_patch_path.rpt w]
+foreach pattern {u_corr*.decision_offset* u_corr*.third_match*} {
+    with_output_to_variable text {
+        report_checks -path_delay max -corner slow -to [get_pins -hierarchical $pattern/D] -fields {fanout cap slew} -digits 3
+    }
+    puts $patch_path $text
+}
+close $patch_path
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_evenrun_antennas.rpt
 filler_placement -prefix EVENRUN_FILLER_ $::env(FILL_CELLS)

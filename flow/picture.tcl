@@ -70,6 +70,37 @@ proc picture_draw {highlights} {
         }
     }
 
+    # cells of a patch, too small to see at this scale, get a square of 100 um around each
+    if {[info exists ::env(PICTURE_MARK)]} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set marked 0
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            set hit 0
+            foreach pattern $::env(PICTURE_MARK) {
+                if {[string match $pattern $name]} {
+                    set hit 1
+                }
+            }
+            if {!$hit} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set corners [list [expr {$x - 50}] [expr {$y - 50}] [expr {$x + 50}] [expr {$y + 50}]]
+            lassign $corners x0 y0 x1 y1
+            foreach {a b c d} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1 $x1 $y1 $x0 $y1 $x0 $y1 $x0 $y0] {
+                gui::add_ruler $a $b $c $d "" "" 0
+            }
+            incr marked
+        }
+        if {$marked == 0} {
+            error "picture: no instance matches $::env(PICTURE_MARK)"
+        }
+    }
+
     gui::fit
     save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }

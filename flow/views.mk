@@ -33,9 +33,11 @@ export HANDOFF_DIR HANDOFF_WORK VIEW_DB VIEW_FILES VIEW_SDCS VIEW_CORNERS
 
 .PHONY: views views-one views-check
 
-# the base from its repaired layout, and the revision that cedes the north strip from its own
+# the base of release 1.0 from its repaired layout, release 1.1's from its ECO, and the revision that cedes the
+# north strip from its own
 views:
 	$(MAKE) --no-print-directory views-one VIEW_VARIANT=eco HANDOFF_NAME=base
+	$(MAKE) --no-print-directory views-one VIEW_VARIANT=evenrun HANDOFF_NAME=evenrun
 	$(MAKE) --no-print-directory views-one VIEW_VARIANT=strip_eco HANDOFF_NAME=strip
 
 # every view is written again from the final database, and the folder is cleared first,
@@ -108,7 +110,7 @@ pin-table:
 
 strip-abstract:
 	test -s $(STRIP_RESULTS)/4_cts.odb || { echo "no layout of the revision; run make strip-cts first"; exit 1; }
-	$(MAKE) --no-print-directory strip-abstract-one VIEW_VARIANT=strip VIEW_STAGE=4_cts HANDOFF_NAME=strip_placed
+	$(MAKE) --no-print-directory strip-abstract-one VIEW_VARIANT=$(STRIP_VARIANT) VIEW_STAGE=4_cts HANDOFF_NAME=$(STRIP_VARIANT)_placed
 
 strip-abstract-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)

@@ -1,12 +1,18 @@
 include = "signoff/upland_rx.limits.toml"
-design = "build/evenrun/src/design.json"
+design = "$design"
 
 # release 1.1: the even-run rule as an ECO on release 1.0's final layout
 # the design is the copy with the patches of eco/even_run, and files.synth its synthesis with release 1.0's settings
-[files]
+# make evenrun-release10-check sets the variables to release 1.0's RTL and netlists under the changed bench
+[vars]
+design = "build/evenrun/src/design.json"
 synth = "build/evenrun/synth/upland_rx.v"
-def = "build/flow/results/sky130hd/upland_rx/evenrun/6_final.def"
-gds = "build/flow/results/sky130hd/upland_rx/evenrun/6_final.gds"
+final = "build/flow/results/sky130hd/upland_rx/evenrun/6_final"
+
+[files]
+synth = "$synth"
+def = "$final.def"
+gds = "$final.gds"
 
 [frozen]
 start = "build/flow/results/sky130hd/upland_rx/eco/6_final.def"

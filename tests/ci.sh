@@ -34,8 +34,18 @@ verdict_partial() {
   tail -1 "$CI_DIR/$1.log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-# sign-off's function checks run beside the flow
-signoff_function > "$CI_DIR/signoff_function.log" 2>&1 &
+# the same checks on release 1.1's changed sources, the copy with the patches of eco/even_run
+signoff_function_evenrun() {
+  make --no-print-directory evenrun-src || return 1
+  signoff run signoff/upland_rx_evenrun.toml -j 4 --only lock,design,bench,coverage,mutants \
+    --out "$CI_DIR/signoff_function_evenrun" || return 1
+}
+
+# sign-off's function checks run beside the flow, one configuration after the other
+{
+  signoff_function > "$CI_DIR/signoff_function.log" 2>&1
+  signoff_function_evenrun > "$CI_DIR/signoff_function_evenrun.log" 2>&1
+} &
 function_pid=$!
 
 step flow make ci-flow
@@ -46,18 +56,26 @@ step capture_path tests/unit/run_capture_path.sh $CI_DIR/capture
 step latency env BUILD_DIR=$CI_DIR/latency tests/latency/run.sh
 step four_state env BUILD_DIR=$CI_DIR/xprop tools/xprop.sh
 
-start=$SECONDS
-if wait $function_pid && verdict_partial signoff_function; then
-  passed=$((passed + 1))
-  echo "PASS signoff_function (lock, design, bench, coverage, mutants)"
-else
-  failed=$((failed + 1))
-  failures+=(signoff_function)
-  echo "FAIL signoff_function, last lines of $CI_DIR/signoff_function.log:"
-  tail -25 "$CI_DIR/signoff_function.log" | sed 's/^/    /'
-fi
+# release 1.1's model, scenarios and own checks on the changed sources
+step evenrun_sources make --no-print-directory evenrun-src
+step evenrun_model_tests python3 build/evenrun/src/tests/model/run_tests.py
+step evenrun_scenarios bash -c 'cd build/evenrun/src && python3 -m model.check tests/cases/*.scn'
+step evenrun_latency env BUILD_DIR=$CI_DIR/latency_evenrun RTL_DIR=build/evenrun/src/rtl tests/latency/run.sh
+step evenrun_four_state env BUILD_DIR=$CI_DIR/xprop_evenrun RTL_DIR=build/evenrun/src/rtl tools/xprop.sh
 
-grep -E '^(PASS|FAIL) ' "$CI_DIR/signoff_function.log" | sed 's/^/    /'
+wait $function_pid
+for name in signoff_function signoff_function_evenrun; do
+  if verdict_partial $name; then
+    passed=$((passed + 1))
+    echo "PASS $name (lock, design, bench, coverage, mutants)"
+  else
+    failed=$((failed + 1))
+    failures+=($name)
+    echo "FAIL $name, last lines of $CI_DIR/$name.log:"
+    tail -25 "$CI_DIR/$name.log" | sed 's/^/    /'
+  fi
+  grep -E '^(PASS|FAIL) ' "$CI_DIR/$name.log" | sed 's/^/    /'
+done
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -56,11 +56,57 @@ step strip_scan make --no-print-directory strip-scan
 step strip_equiv make --no-print-directory strip-equiv
 step signoff_upland_rx_strip strip_signoff
 
-for name in upland_rx upland_rx_strip; do
+# release 1.1: the even-run rule as an ECO on the base's final layout, judged on the changed sources
+EVENRUN_RESULTS=build/flow/results/sky130hd/upland_rx/evenrun
+EVENRUN_STRIP=(STRIP_VARIANT=strip_evenrun STRIP_SOURCE=evenrun/6_final)
+
+step evenrun_layout make --no-print-directory evenrun-final
+step signoff_upland_rx_evenrun signoff_full upland_rx_evenrun
+step scan_evenrun env BUILD_DIR="$LOG_DIR/scan_evenrun" tests/scan/run.sh "$EVENRUN_RESULTS/6_final.v"
+step four_state_evenrun env BUILD_DIR="$LOG_DIR/xprop_evenrun" RTL_DIR=build/evenrun/src/rtl tools/xprop.sh
+step latency_evenrun env BUILD_DIR="$LOG_DIR/latency_evenrun" RTL_DIR=build/evenrun/src/rtl tests/latency/run.sh
+
+# its revision, from the ECO's final layout; the logic items run on the layout with the clock tree
+evenrun_strip_logic() {
+  local out=$SIGNOFF_DIR/upland_rx_evenrun_strip_logic
+  signoff run signoff/upland_rx_evenrun_strip.toml -j "$SIGNOFF_THREADS" --only equiv,rtl,frozen \
+    -D layout=strip_evenrun/4_cts --out "$out" || return 1
+  python3 - "$out/report.json" <<'PYTHON'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+checks = report["checks"]
+failed = []
+for name in ("equiv", "rtl"):
+    if checks.get(name, {}).get("status") != "pass":
+        failed.append(name)
+items = {item["name"]: item for item in checks.get("frozen", {}).get("items", [])}
+if items.get("logic", {}).get("status") != "pass":
+    failed.append("frozen:logic")
+print("logic items of the revision:", "failed " + ", ".join(failed) if failed else "equiv, rtl and frozen:logic passed")
+sys.exit(1 if failed else 0)
+PYTHON
+}
+
+evenrun_strip_signoff() {
+  [ -s build/flow/results/sky130hd/upland_rx/strip_evenrun_eco/6_final.def ] || { echo "the revision has no routed layout"; return 1; }
+  signoff_full upland_rx_evenrun_strip
+}
+
+step evenrun_strip_layout make --no-print-directory strip-cts "${EVENRUN_STRIP[@]}"
+step evenrun_strip_logic evenrun_strip_logic
+step evenrun_strip_pins make --no-print-directory pin-report "${EVENRUN_STRIP[@]}" PIN_REPORT=build/flow/pins/compare_evenrun.txt
+step evenrun_strip_abstract make --no-print-directory strip-abstract "${EVENRUN_STRIP[@]}"
+step evenrun_strip_final make --no-print-directory strip-final "${EVENRUN_STRIP[@]}"
+step signoff_upland_rx_evenrun_strip evenrun_strip_signoff
+
+for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip; do
   echo "$name:"
   grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff_$name.log" 2>/dev/null | sed 's/^/    /'
 done
 grep -E '^(PASS|FAIL) ' "$LOG_DIR/strip_pins.log" | sed 's/^/    /'
+grep -E '^(PASS|FAIL) ' "$LOG_DIR/evenrun_strip_pins.log" | sed 's/^/    /'
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
