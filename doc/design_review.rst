@@ -130,3 +130,33 @@ trials' checks and not by the signed-off design.
      - medium
      - All four entries of each crossing are cuts of the budget, and the horizontal cross channels may widen where a crossing's budget asks.
      - ``make channel-budget`` of each trial with the eight entry cuts; trials ``nb-t3`` and ``nb-t4`` widened the cross channels, and their revisions did not route
+
+Late functional change: the even run
+------------------------------------
+
+A reading of the plan's late change to the candidate rule (doc/plan.rst, History and correlator engines) against the requirements gave rows R20 to R22. The rule itself was decided by the reference model before the RTL: the later middle position, the first candidate, read 340 of the model sweep's 2,575 packets worse than release 1.0, so release 1.1 takes the later position only for a run of two at the window's first position whose third position matches too (runs/evenrun.rst, Rule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - A copy of the decision offset's fan-in cone back to registers copies each engine's 16-to-1 selection of the collector's run fields, which also feeds the unchanged ``run_start``, ``run_length``, ``best_distance`` and ``decision_distance``, so almost nothing goes dead and about 270 register outputs an engine are routed again.
+     - high
+     - The copy stops at nets of the released netlist with the same function as the new netlist's, found by random simulation from the registers (4,096 samples), among them the nets behind the D inputs of ``run_start`` and ``run_length``, and proved by the ECO's equivalence. The trial copy's size is an ECO target.
+     - sign-off's frozen figures and goals (cells added at most 174, removed at most 4) and equiv and rtl of ``signoff/upland_rx_evenrun.toml``
+   * - R21
+     - Running release 1.0's repair stage again creates ``pin_diode_0`` where that name exists, and lets resized cells move, so the frozen placement fails on them.
+     - high
+     - The ECO has its own round (``flow/evenrun.tcl``): it counts the 522 diodes in place, names any new one ``evenrun_diode_N``, holds every start cell locked and untouched, and resizes or buffers only the patch's cells.
+     - frozen placement with only the four removed gates excepted, and the goals cells moved 0 and cells resized 0
+   * - R22
+     - The revision's configuration takes release 1.0's final netlist and the unpatched design, so a revision of the ECO base fails equiv, rtl and frozen logic, and its wildcard pending row turns that into an open item.
+     - medium
+     - ``signoff/upland_rx_evenrun_strip.toml`` takes the ECO netlist and the patched design, and its pending rows name each check that fails for lack of a routed layout. Release 1.0's revision configuration stays.
+     - equiv, rtl and frozen logic of that configuration on the revision's layout with the clock tree (``make signoff``, step ``evenrun_strip_logic``)

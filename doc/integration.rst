@@ -301,6 +301,29 @@ The timing models carry the ``func`` derates (5% on cells and nets, 10% on the S
 
 The SRAMs have a typical view only, so their delays at ss and ff are estimates. No port path passes through an SRAM, and the estimate reaches the models only through the SRAMs' clock-pin load on the tree.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the candidate rule for a run of two equal best positions at the start of a unit's candidate window (interface document, Matching and capture). It was made as an ECO on release 1.0's final layout, so what the chip sees of the block changes only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.0
+   * - outline, pins and supply shapes
+     - none: sign-off's frozen check keeps the pins, outline, placement and clock tree of release 1.0's layout
+   * - abstract LEF
+     - none in its outline, pins and obstructions
+   * - netlist, parasitics, SDC and timing models
+     - written again from the ECO's layout, with 170 cells added and 4 removed inside the correlator engines
+   * - records
+     - a capture from a run of two at the window's first position, with a matching third position, is a quarter symbol later in phase and timestamp, and its payload is read from the later phase
+   * - busy and abort windows
+     - for such a capture, a quarter symbol later than in release 1.0: a candidate decided in that quarter counts in ``DROP_BUSY``, and a ``UNIT_CFG`` write of its unit in it aborts the capture
+
+Software that compares records with release 1.0's can expect the difference above and no other. Ports, registers, latency, throughput and the record format are unchanged.
+
 Second revision
 ---------------
 

@@ -391,13 +391,46 @@ proc legalize {} {
     check_placement -verbose
 }
 
-# each added register takes the clock and reset nets of the nearest register that shares them in the new netlist
+# each added register takes a clock and a reset net that its neighbours in the new netlist share: the one whose
+# driver lies nearest, among those that have taken fewer than two added registers (clock leaves) or four
+# (resets); ten registers on one leaf had raised the clock slew at the typical corner from 116 to 274 ps
+set shared_limit [dict create CLK 2 GATE 2 RESET_B 4 SET_B 4]
+set shared_count {}
 foreach {inst shared} $registers {
     foreach {pin neighbours} $shared {
-        set neighbour [nearest $inst $neighbours]
-        set net [[$neighbour findITerm $pin] getNet]
+        set choices {}
+        foreach name $neighbours {
+            set net [[[find_inst $name] findITerm $pin] getNet]
+            if {$net eq "NULL" || [dict exists $choices [$net getName]]} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver ne {}} {
+                dict set choices [$net getName] [list $net [distance $inst $driver]]
+            }
+        }
+        set best {}
+        foreach {name item} $choices {
+            lassign $item net d
+            set count [expr {[dict exists $shared_count $name] ? [dict get $shared_count $name] : 0}]
+            if {$count < [dict get $shared_limit $pin] && ($best eq {} || $d < [lindex $best 1])} {
+                set best [list $net $d]
+            }
+        }
+        if {$best eq {}} {
+            error "[$inst getName]/$pin: every net of its neighbours is full"
+        }
+        set net [lindex $best 0]
+        dict incr shared_count [$net getName]
         [$inst findITerm $pin] connect $net
-        note "[$inst getName]/$pin on [$net getName], as [$neighbour getName]"
+        note "[$inst getName]/$pin on [$net getName]"
+
+        # the register moves beside its clock leaf's driver, since its data paths have slack to spare and a
+        # leaf wire stretched out to it had raised the clock slew at the typical corner from 116 to 168 ps
+        if {$pin in {CLK GATE}} {
+            set box [[driver_of $net] getBBox]
+            $inst setLocation [$box xMin] [$box yMin]
+        }
     }
 }
 

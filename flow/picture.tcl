@@ -70,11 +70,11 @@ proc picture_draw {highlights} {
         }
     }
 
-    # cells of a patch, too small to see at this scale, get a square of 100 um around each
+    # cells of a patch, too small to see at this scale, are framed: one square round each cluster of them
     if {[info exists ::env(PICTURE_MARK)]} {
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
-        set marked 0
+        set clusters {}
         foreach inst [$block getInsts] {
             set name [string map {\\ {}} [$inst getName]]
             set hit 0
@@ -89,15 +89,31 @@ proc picture_draw {highlights} {
             set box [$inst getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set corners [list [expr {$x - 50}] [expr {$y - 50}] [expr {$x + 50}] [expr {$y + 50}]]
-            lassign $corners x0 y0 x1 y1
-            foreach {a b c d} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1 $x1 $y1 $x0 $y1 $x0 $y1 $x0 $y0] {
-                gui::add_ruler $a $b $c $d "" "" 0
+            set joined 0
+            for {set index 0} {$index < [llength $clusters]} {incr index} {
+                lassign [lindex $clusters $index] x0 y0 x1 y1
+                if {$x > $x0 - 150 && $x < $x1 + 150 && $y > $y0 - 150 && $y < $y1 + 150} {
+                    lset clusters $index [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+                    set joined 1
+                    break
+                }
             }
-            incr marked
+            if {!$joined} {
+                lappend clusters [list $x $y $x $y]
+            }
         }
-        if {$marked == 0} {
+        if {[llength $clusters] == 0} {
             error "picture: no instance matches $::env(PICTURE_MARK)"
+        }
+        foreach cluster $clusters {
+            lassign $cluster x0 y0 x1 y1
+            set x0 [expr {$x0 - 40}]
+            set y0 [expr {$y0 - 40}]
+            set x1 [expr {$x1 + 40}]
+            set y1 [expr {$y1 + 40}]
+            foreach {a b c d} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1 $x1 $y1 $x0 $y1 $x0 $y1 $x0 $y0] {
+                gui::add_ruler $a $b $c $d " " "" 0
+            }
         }
     }
 

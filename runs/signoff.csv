@@ -14,3 +14,18 @@ upland_rx,setup_slack_ns,0.316702
 upland_rx,synth_cells,85381
 upland_rx,timed_endpoints,89230
 upland_rx,wire_length_um,5.2636e+06
+upland_rx_evenrun,bench_cycles,472037
+upland_rx_evenrun,bench_samples_per_cycle,4
+upland_rx_evenrun,cell_area_um2,1.11313e+06
+upland_rx_evenrun,core_area_um2,6.60147e+06
+upland_rx_evenrun,die_area_um2,6.80394e+06
+upland_rx_evenrun,excepted_endpoints,7752
+upland_rx_evenrun,exceptions,20
+upland_rx_evenrun,hold_slack_ns,0.099263
+upland_rx_evenrun,max_delays_ns,50
+upland_rx_evenrun,period_ns,10
+upland_rx_evenrun,power_mw,300.26
+upland_rx_evenrun,setup_slack_ns,0.316702
+upland_rx_evenrun,synth_cells,85278
+upland_rx_evenrun,timed_endpoints,89422
+upland_rx_evenrun,wire_length_um,5.28034e+06
