@@ -5,8 +5,9 @@ EVENRUN_SRC = $(EVENRUN_DIR)/src
 EVENRUN_SYNTH_DIR = $(EVENRUN_DIR)/synth
 EVENRUN_NETLIST = $(EVENRUN_SYNTH_DIR)/$(DESIGN_TOP).v
 EVENRUN_RTL := $(addprefix $(EVENRUN_SRC)/,$(RTL_FILES))
-EVENRUN_SOURCES = $(DESIGN_JSON) $(RTL_FILES) $(shell find tb model tests -type f -not -name '*.pyc' | sort) \
-                  $(wildcard eco/even_run/*)
+# immediate, since the patched synthesis below gives its prerequisites the copy's RTL_FILES
+EVENRUN_SOURCES := $(DESIGN_JSON) $(RTL_FILES) $(shell find tb model tests -type f -not -name '*.pyc' | sort) \
+                   $(wildcard eco/even_run/*)
 
 .PHONY: evenrun-src evenrun-synth
 
