@@ -314,7 +314,7 @@ Release 1.1 changes the candidate rule for a run of two equal best positions at 
    * - outline, pins and supply shapes
      - none: sign-off's frozen check keeps the pins, outline, placement and clock tree of release 1.0's layout
    * - abstract LEF
-     - none in its outline, pins and obstructions
+     - none in its outline, pins and obstructions; the antenna figures of ``scan_out[12]``, whose chain takes added registers, grow (met4 partial area 198.4 to 208.9 um2)
    * - netlist, parasitics, SDC and timing models
      - written again from the ECO's layout, with 170 cells added and 4 removed inside the correlator engines
    * - records

@@ -86,3 +86,8 @@ strip-nb-t3,grt,,,,1458,,,strip.rst
 base-nb-t4,place,0.315,0.000,0.058,,,,strip.rst
 base-nb-t4,grt,,,,0,,,strip.rst
 strip-nb-t4,grt,,,,1315,,,strip.rst
+evenrun-2,evenrun,-0.818,-4.68,0.096,,0,,evenrun.rst
+evenrun-3,evenrun,0.316,0.00,0.101,,0,,evenrun.rst
+evenrun-4,signoff,0.317,0.00,0.099,,0,1.1131,evenrun.rst
+evenrun-5,evenrun,0.316,0.00,0.101,,0,,evenrun.rst
+evenrun-6,evenrun,0.316,0.00,0.101,,0,,evenrun.rst
