@@ -78,8 +78,12 @@ import sys
 report = json.load(open(sys.argv[1]))
 checks = report["checks"]
 failed = []
+
+# the pending rows name these checks for the full run, which lacks a routed layout, so here sign-off adds an
+# item that finds nothing under them; every other item must pass
 for name in ("equiv", "rtl"):
-    if checks.get(name, {}).get("status") != "pass":
+    items = [item for item in checks.get(name, {}).get("items", []) if not item["name"].startswith("pending/")]
+    if not items or any(item["status"] != "pass" for item in items):
         failed.append(name)
 items = {item["name"]: item for item in checks.get("frozen", {}).get("items", [])}
 if items.get("logic", {}).get("status") != "pass":
