@@ -120,8 +120,8 @@ match between the two netlists and gate names do not. The patch simulates both n
 samples from the registers, inputs and macro outputs, and copies the fan-in cones of the changed registers
 (``decision_offset`` of both engines) back to the first nets whose function equals a net of the released
 netlist, or its inverse through a new inverter. Registers that the released netlist lacks (``third_match``)
-are added as scan flip-flops, with their own cones, and take the clock and reset nets of their nearest
-neighbour that shares them. Where equal nets exist in several copies, as behind a buffer tree, each new pin
+are added as scan flip-flops, with their own cones, and take clock and reset nets of their neighbours, as
+below. Where equal nets exist in several copies, as behind a buffer tree, each new pin
 joins the copy whose driver is nearest.
 
 The trial copy gave 170 cells, 32 of them registers, 3 inverters and 135 gates, and 4 gates of the old cones
@@ -135,7 +135,7 @@ clock leaf whose buffer is nearest, at most two to a leaf, and stands beside tha
 scan chain just ahead of its nearest neighbour on the same clock. Only nets whose pins changed lose their wires
 before the incremental global and detailed routes.
 
-The first runs found three faults of the stage, each fixed before the next:
+The first runs found five faults of the stage, each fixed before the next run:
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ The first runs found three faults of the stage, each fixed before the next:
      - setup -0.387 ns after routing, +0.316 ns after the repair round; sign-off found 125 nets without parasitics
      - added registers had unescaped brackets in the database, so the DEF and netlist named them apart; they now take the escaped form
    * - 4
-     - sign-off failed only ``clocks``: 274 ps of clock slew at the typical corner against 150 (release 1.0: 116 ps), 69 pins over
+     - sign-off failed only ``clocks``: 274 ps of clock slew at the typical corner against 150 (release 1.0: 109 to 116 ps), 69 pins over
      - each added register had taken the leaf of its nearest neighbour, so ten of them hung on one leaf; a leaf now takes at most two
    * - 5
      - 168 ps of clock slew, 60 pins over
@@ -186,3 +186,78 @@ rebuild of release 1.0 from synthesis to its final GDS took 29.5 minutes in the 
 The ECO's final layout (``make evenrun-picture``), coloured as runs/final.png, with a frame round each of
 the two clusters of the patch's cells, one under the west history block above the notch and one at the notch
 corner, where the engines' collectors sit. The frames' labels are their lengths in um.
+
+Sign-off
+--------
+
+In the working build the full sign-off of the fifth run failed only ``clocks`` (above), and the sixth run's
+``clocks``, ``slack``, ``frozen``, ``parasitics`` and ``electrical`` passed on their own. ``make signoff`` on
+a clean checkout of commit ``d56e9ff`` then gave SIGNOFF PASS (30 checks passed) for ``upland_rx_evenrun``. Its figures
+against release 1.0's base from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at ss, 1.60 V, 100 C (ns)
+     - +0.317
+     - +0.317
+   * - hold slack at ff (ns)
+     - +0.099
+     - +0.099
+   * - power on the workload (mW, SRAMs at 5 mW each: estimate)
+     - 299.98
+     - 300.23
+   * - static drop on VDD
+     - 0.99% (17.8 mV)
+     - 0.99% (17.8 mV)
+   * - static drop on VSS
+     - 1.03% (18.5 mV)
+     - 1.03% (18.5 mV)
+   * - wire length (m)
+     - 5.2636
+     - 5.2798
+   * - cell area (um2)
+     - 1,111,401
+     - 1,113,128
+   * - clock slew, worst sink at tt (ps)
+     - 109.0
+     - 121.9
+   * - registers
+     - 19,587
+     - 19,619
+   * - cells added, removed, resized and moved against release 1.0
+     - 
+     - 174, 4, 0, 0
+   * - nets routed again
+     - 
+     - 1,280
+
+The frozen check held the placement, pins, outline and clock tree, with the four removed gates and the 32
+added registers as the only exceptions, and the goals on its figures passed. The ECO stage took
+3.3 minutes from the patched copy to the final GDS (copy and synthesis 11 s, patch 12 s, layout, finish and GDS 2.9 minutes) in that checkout, against 34.7 minutes, with a CI run sharing the machine for part of it for release 1.0's rebuild from synthesis to its final
+GDS.
+
+Revision of the ECO base
+------------------------
+
+The revision that cedes the north strip is built from the ECO's final layout as the flow variant
+``strip_evenrun`` (``make strip-cts STRIP_VARIANT=strip_evenrun STRIP_SOURCE=evenrun/6_final``), with
+release 1.0's revision floorplan. Its configuration, signoff/upland_rx_evenrun_strip.toml, takes the ECO
+netlist as files.synth and as the start of its [frozen] table, and the patched design. Release 1.0's revision
+configuration is unchanged. On the layout with the clock tree
+(``--only equiv,rtl,frozen -D layout=strip_evenrun/4_cts``), equiv passed (6 of 6), rtl passed (7 of 7), and
+frozen passed its logic item and failed ``pin_order`` on the 44 converter pins of the notch, which sign-off
+names by the nearer side of the bounding box (the ``tool:`` row of signoff/pending). The pin comparison
+against the ECO base passed with its supply shapes:
+
+.. code-block:: text
+
+   PASS 769 shapes of 238 pins: 445 kept, 316 moved with the north edge by 59.840 um, 8 ceded, 0 failed
+
+``make strip-abstract STRIP_VARIANT=strip_evenrun`` wrote its abstract again (238 pins, 761 shapes). A full
+run of its configuration ends OPEN: design, bench, coverage, mutants, size and lock pass, and every other
+check fails for lack of a routed layout and is named by a row of its own in signoff/pending, with no
+wildcard. The revision stays unrouted, so its release run fails, as at release 1.0.

@@ -1,5 +1,137 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``d56e9ff``. It is release 1.0's base with the even-run rule changed as an ECO on
+release 1.0's final layout (runs/evenrun.rst). ``make signoff`` ran on a clean checkout of it, with build/
+empty and an empty HOME, and ``signoff run signoff/upland_rx_evenrun.toml --release`` ran in the same
+checkout once the ECO's sign-off in it had passed, beside the revision's last steps of ``make signoff``.
+An earlier clean run of commit ``6629d0d`` signed off release 1.0's base but stopped at the ECO stage, whose
+source key read the patched copy's RTL before the copy existed; ``d56e9ff`` fixed that key. Release 1.1's base is signed off. Its revision, like release 1.0's, is not routed, so its own
+configuration ends open and its release run would fail; it was not run.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx`` (release 1.0's base)
+     - SIGNOFF PASS, 29 passed (23 min)
+   * - ``make signoff``, sign-off of ``upland_rx_evenrun`` (release 1.1's base)
+     - SIGNOFF PASS, 30 passed (24 min)
+   * - ``make signoff``, own checks
+     - 17 passed, 5 failed: the four steps that need the revisions' routed layouts (``strip_layout``, ``evenrun_strip_final`` and both revisions' sign-off), and ``evenrun_strip_logic`` (below)
+   * - ``signoff run signoff/upland_rx_evenrun.toml --release``
+     - SIGNOFF PASS, 30 passed
+
+The last lines of the release run:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=85278 die_area_um2=6.8039e+06 core_area_um2=6.6015e+06 cell_area_um2=1.1131e+06 wire_length_um=5.2798e+06 power_mw=300.23 period_ns=10 setup_slack_ns=0.3167 hold_slack_ns=0.099263 timed_endpoints=89422 exceptions=20 excepted_endpoints=7752 max_delays_ns=50
+   SIGNOFF PASS upland_rx_evenrun: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0's base
+     - Release 1.1's base
+   * - scan shift through every chain of the final netlist
+     - pass, 19,587 flip-flops
+     - pass, 19,619 flip-flops on 16 chains
+   * - floorplan, utilization and scan rules
+     - pass
+     - not run: the ECO keeps release 1.0's floorplan, which sign-off's frozen check holds
+   * - four-state reset simulation, latency to the filter input
+     - pass, pass
+     - pass, pass, on the patched RTL
+   * - revision's layout through routing
+     - fail: global route short of tracks (runs/strip.rst)
+     - fail, the same
+   * - revision's pins against its base's, supply shapes included
+     - pass: 769 shapes of 238 pins, 445 kept, 316 moved by 59.840 um, 8 ceded
+     - pass: the same figures
+   * - revision's floorplan, scan and equivalence to its base
+     - pass, on its layout with the clock tree
+     - equiv and rtl on its layout with the clock tree: every proof item passed (6 and 7), frozen logic passed; the step failed (see below)
+   * - revision's abstract
+     - written
+     - written again, 238 pins, 761 shapes
+   * - revision's sign-off
+     - fail: no routed layout
+     - fail: no routed layout
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at ss, 1.60 V, 100 C (ns)
+     - +0.317
+     - +0.317
+   * - hold slack at ff (ns)
+     - +0.099
+     - +0.099
+   * - power on the workload (mW, SRAMs at 5 mW each: estimate)
+     - 299.98
+     - 300.23
+   * - static drop on VDD
+     - 0.99% (17.8 mV)
+     - 0.99% (17.8 mV)
+   * - static drop on VSS
+     - 1.03% (18.5 mV)
+     - 1.03% (18.5 mV)
+   * - wire length (m)
+     - 5.2636
+     - 5.2798
+   * - cell area (um2)
+     - 1,111,401
+     - 1,113,128
+   * - clock slew, worst sink at tt (ps)
+     - 109.0
+     - 121.9
+   * - registers
+     - 19,587
+     - 19,619
+   * - cells added, removed, resized and moved against release 1.0
+     - 
+     - 174, 4, 0, 0
+   * - nets routed again
+     - 
+     - 1,280
+
+The step ``evenrun_strip_logic`` failed because sign-off added to equiv and rtl an item that found nothing
+under the pending rows written for the revision's full run, which lacks a routed layout; every proof item
+passed. Commit ``388970f`` makes the step judge the proof items alone, and was seen to fail on a report with
+one proof item failed; the step was not run again in this checkout.
+
+Release 1.0's floorplan, placed, clock tree and routed DEFs from this checkout are byte-identical to those
+built from a clean checkout of ``3d12104``, so make still rebuilds release 1.0's layout unchanged.
+
+Not run
+~~~~~~~
+
+The revision's routing, its views from a routed layout and its sign-off, for both releases, since its global
+route does not get within the gate. The release run of either revision's configuration, which fails for lack
+of a routed layout. The store-full run on release 1.1's sources. ``make views`` ran in the working build
+(build/flow/handoff/evenrun, each view read back), not in this checkout.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``3d12104``. The repository carries no tag for it, so the commit names the release.
 ``make signoff`` ran on a clean checkout of it, with build/
@@ -8,7 +140,7 @@ The base is signed off. The second revision is not routed, so its release run fa
 the abstract of its layout with the clock tree (doc/integration.rst, Second revision).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +176,7 @@ routed layout, and its record has no row, since no run of it has measured a figu
 signoff/pending is not what stops it.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +199,7 @@ Own checks
      - fail: no routed layout
 
 Figures against the README
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure of the base in the README's table was measured again and agrees: setup +0.317 ns at ss, hold
 +0.099 ns at ff, 5.26 m of wire, static drop 1.03% (18.46 mV), 300.0 mW on the workload, die 6,803,944 um2,
@@ -75,7 +207,7 @@ Every figure of the base in the README's table was measured again and agrees: se
 checkout rebuilt with the same results: utilization 56.94% by the plan's definition, and the pins above.
 
 Hand-off
---------
+~~~~~~~~
 
 In the same checkout, ``make views-one VIEW_VARIANT=eco HANDOFF_NAME=base`` wrote the base's views from its
 final layout and read each one back (GDS top cell, netlist with 101,727 instances and 236 ports, SPEF
@@ -85,7 +217,7 @@ wrote both pin tables of the integration notes, byte-identical to the committed 
 routed all 236 signal pins of each abstract with no violation.
 
 Not run
--------
+~~~~~~~
 
 The revision's detailed route, repair, views from a routed layout, and sign-off, since its global route does
 not get within the gate. ``make views`` as a whole fails for the same reason, at the revision, after the base's
@@ -93,7 +225,7 @@ views are written. The store-full run (``tests/long/store_fill.sh``) was not run
 ran later on the release's commit, as below.
 
 Store-full run
---------------
+~~~~~~~~~~~~~~
 
 ``tests/long/store_fill.sh`` ran on a clean checkout of commit ``3d12104`` (the release's RTL and bench) with
 build/ empty, and passed in 36 s of wall time (17 s of simulation by its own count, 4 threads):

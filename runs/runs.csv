@@ -91,3 +91,4 @@ evenrun-3,evenrun,0.316,0.00,0.101,,0,,evenrun.rst
 evenrun-4,signoff,0.317,0.00,0.099,,0,1.1131,evenrun.rst
 evenrun-5,evenrun,0.316,0.00,0.101,,0,,evenrun.rst
 evenrun-6,evenrun,0.316,0.00,0.101,,0,,evenrun.rst
+release-1.1,signoff,0.317,0.00,0.099,,0,1.1131,release.rst
