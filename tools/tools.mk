@@ -42,3 +42,9 @@ GRT_CLEAR_PATTERN = GRT-9010\].* all have free tracks
 GRT_FAILED_PATTERN = GRT-9012\].* up to ([0-9]+)% near \(([0-9.]+), ([0-9.]+)\) um\. With [0-9]+ tracks over [0-9]+% and ([0-9]+) gcell edges short
 GRT_CUT_PATTERN = GRT-1285\] ([0-9]+) nets must cross the edge of the area from \(([0-9.]+), ([0-9.]+)\) to \(([0-9.]+), ([0-9.]+)\) um, but at these settings the router counts ([0-9]+) tracks
 export GRT_SHORT_PATTERN GRT_CLEAR_PATTERN GRT_FAILED_PATTERN GRT_CUT_PATTERN
+
+# gatesyn maps a patch's cone onto the spare cell types alone, for area, since the cone has no clock
+define spare_map
+	SYNTH_SLOW_LIB=$(SLOW_LIB) SPARE_CELLS="$(SPARE_CELLS)" $(GATESYN) tools/spare_map.tcl $(1) $(2) > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
