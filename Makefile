@@ -232,7 +232,7 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).v
 # a layout with the unit groups in colour, from its DEF
 define draw_picture
 	PICTURE_LEFS="$(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
-	PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),5) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(2).log 2>&1 \
 	  || { tail -20 $(2).log; exit 1; }
 	test -s $(2)
@@ -294,3 +294,8 @@ include flow/views.mk
 
 # the even-run rule of release 1.1, an ECO on release 1.0
 include flow/evenrun.mk
+
+# spare cells of release 1.2, an ECO on release 1.1
+include flow/spares.mk
+
+include flow/candidates.mk

@@ -92,4 +92,5 @@ evenrun-release10-check: $(EVENRUN_SRC)/design.json $(ECO_FINAL_DB)
 
 # the ECO's layout with a square round each cell of the patch
 evenrun-picture: $(EVENRUN_FINAL_DB) flow/picture.tcl
-	PICTURE_MARK="evenrun_* u_corr*.third_match*" $(call draw_picture,$(EVENRUN_RESULTS)/6_final.def,$(EVENRUN_DIR)/evenrun.png)
+	PICTURE_MARK="evenrun_* u_corr*.third_match*" PICTURE_MARK_NAME='^(u_corr[0-9])' \
+	  PICTURE_MARK_DEFAULT="decision gates" $(call draw_picture,$(EVENRUN_RESULTS)/6_final.def,$(EVENRUN_DIR)/evenrun.png)

@@ -70,10 +70,14 @@ proc picture_draw {highlights} {
         }
     }
 
-    # cells of a patch, too small to see at this scale, are framed: one square round each cluster of them
+    # cells of a patch, too small to see at this scale, are labelled: one label at the mean place of each cluster of
+    # them, named by PICTURE_MARK_NAME, a pattern whose first group gives the label (shortened by PICTURE_MARK_MAP);
+    # cells that it names alike form one cluster, and the rest join the cluster within 150 um or take
+    # PICTURE_MARK_DEFAULT
     if {[info exists ::env(PICTURE_MARK)]} {
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
+        set naming [expr {[info exists ::env(PICTURE_MARK_NAME)] ? $::env(PICTURE_MARK_NAME) : {^$}}]
         set clusters {}
         foreach inst [$block getInsts] {
             set name [string map {\\ {}} [$inst getName]]
@@ -86,34 +90,46 @@ proc picture_draw {highlights} {
             if {!$hit} {
                 continue
             }
+            set label {}
+            regexp $naming $name -> label
+            if {[info exists ::env(PICTURE_MARK_MAP)]} {
+                set label [string map $::env(PICTURE_MARK_MAP) $label]
+            }
             set box [$inst getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             set joined 0
             for {set index 0} {$index < [llength $clusters]} {incr index} {
-                lassign [lindex $clusters $index] x0 y0 x1 y1
-                if {$x > $x0 - 150 && $x < $x1 + 150 && $y > $y0 - 150 && $y < $y1 + 150} {
-                    lset clusters $index [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+                lassign [lindex $clusters $index] x0 y0 x1 y1 cluster_label
+                set near [expr {$x > $x0 - 150 && $x < $x1 + 150 && $y > $y0 - 150 && $y < $y1 + 150}]
+                if {$label eq {} ? $near : ($label eq $cluster_label || ($cluster_label eq {} && $near))} {
+                    if {$cluster_label eq {}} {
+                        set cluster_label $label
+                    }
+                    lassign [lindex $clusters $index] x0 y0 x1 y1 cluster_label sum_x sum_y count
+                    lset clusters $index [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] \
+                        [expr {max($y1, $y)}] $cluster_label [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
                     set joined 1
                     break
                 }
             }
             if {!$joined} {
-                lappend clusters [list $x $y $x $y]
+                lappend clusters [list $x $y $x $y $label $x $y 1]
             }
         }
         if {[llength $clusters] == 0} {
             error "picture: no instance matches $::env(PICTURE_MARK)"
         }
         foreach cluster $clusters {
-            lassign $cluster x0 y0 x1 y1
-            set x0 [expr {$x0 - 40}]
-            set y0 [expr {$y0 - 40}]
-            set x1 [expr {$x1 + 40}]
-            set y1 [expr {$y1 + 40}]
-            foreach {a b c d} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1 $x1 $y1 $x0 $y1 $x0 $y1 $x0 $y0] {
-                gui::add_ruler $a $b $c $d " " "" 0
+            lassign $cluster x0 y0 x1 y1 label sum_x sum_y count
+            if {$label eq {} && [info exists ::env(PICTURE_MARK_DEFAULT)]} {
+                set label $::env(PICTURE_MARK_DEFAULT)
             }
+            if {$label eq {}} {
+                error "picture: a cluster at [format {%.0f %.0f} $x0 $y0] um has no name"
+            }
+            gui::add_label [expr {$sum_x / $count}] [expr {$sum_y / $count}] $label center white \
+                [expr {[info exists ::env(PICTURE_MARK_SIZE)] ? $::env(PICTURE_MARK_SIZE) : 12}]
         }
     }
 

@@ -62,6 +62,7 @@ step evenrun_model_tests python3 build/evenrun/src/tests/model/run_tests.py
 step evenrun_scenarios bash -c 'cd build/evenrun/src && python3 -m model.check tests/cases/*.scn'
 step evenrun_latency env BUILD_DIR=$CI_DIR/latency_evenrun RTL_DIR=build/evenrun/src/rtl tests/latency/run.sh
 step evenrun_four_state env BUILD_DIR=$CI_DIR/xprop_evenrun RTL_DIR=build/evenrun/src/rtl tools/xprop.sh
+step spares_config signoff validate signoff/upland_rx_spares.toml
 
 wait $function_pid
 for name in signoff_function signoff_function_evenrun; do

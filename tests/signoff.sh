@@ -105,7 +105,24 @@ step evenrun_strip_abstract make --no-print-directory strip-abstract "${EVENRUN_
 step evenrun_strip_final make --no-print-directory strip-final "${EVENRUN_STRIP[@]}"
 step signoff_upland_rx_evenrun_strip evenrun_strip_signoff
 
-for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip; do
+# release 1.1's views and its store-full run on the patched copy
+step views_evenrun make --no-print-directory views-one VIEW_VARIANT=evenrun HANDOFF_NAME=evenrun
+step store_fill_evenrun tests/long/store_fill.sh "$LOG_DIR/store_fill_evenrun" build/evenrun/src
+
+# release 1.2: spare cells on release 1.1's final layout; releases 1.0 and 1.1 must rebuild unchanged, which
+# the release runs' DEFs and GDS show when this run is compared with theirs (flow/gds_compare.py)
+SPARES_RESULTS=build/flow/results/sky130hd/upland_rx/spares
+
+step spares_layout make --no-print-directory spares-final
+step signoff_upland_rx_spares signoff_full upland_rx_spares
+step scan_spares env BUILD_DIR="$LOG_DIR/scan_spares" tests/scan/run.sh "$SPARES_RESULTS/6_final.v"
+step four_state_spares env BUILD_DIR="$LOG_DIR/xprop_spares" RTL_DIR=build/evenrun/src/rtl tools/xprop.sh
+step latency_spares env BUILD_DIR="$LOG_DIR/latency_spares" RTL_DIR=build/evenrun/src/rtl tests/latency/run.sh
+step floorplan_spares make --no-print-directory check-floorplan-spares
+step spares_fit make --no-print-directory spares-fit
+step views_spares make --no-print-directory views-one VIEW_VARIANT=spares HANDOFF_NAME=spares
+
+for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip upland_rx_spares; do
   echo "$name:"
   grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff_$name.log" 2>/dev/null | sed 's/^/    /'
 done
