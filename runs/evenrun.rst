@@ -18,8 +18,11 @@ threshold of 4, and on the mark at each of the four phases. Each packet is the p
 and a 78-bit body with a lone bit after every run of 2 to 7 equal bits. Five rules were compared: release
 1.0's (``earlier``), the later middle position (``later``), the middle position next to the smaller distance
 just outside the run (``outside``), the later position of a run of two at the window's first position
-(``start_pair``), and the same only when the window's third position matches too (``pair_match``). Payload
-bits read wrong, from the run of the committed copy:
+(``start_pair``), and the same only when the window's third position matches too (``pair_match``). The
+table gives the payload bits read wrong, from the run of the committed copy, by carrier offset and by the
+boundary's place: on the mark, 1 to 49 samples after it, 50 samples after it, 51 to 99 samples after it, and
+on the mark at the other three phases. Each cell holds five figures, one for each rule in the order
+earlier/later/outside/start_pair/pair_match:
 
 .. code-block:: text
 
@@ -127,7 +130,12 @@ joins the copy whose driver is nearest.
 The trial copy gave 170 cells, 32 of them registers, 3 inverters and 135 gates, and 4 gates of the old cones
 left without a load. The cut holds 71 nets, among them the nets behind the D inputs of ``run_start`` and
 ``run_length`` that carry ``collect_start`` and ``collect_length``. It does not go back to the 16-to-1
-selection of the run fields. The trial's figures became the ECO's goals in sign-off.
+selection of the run fields. The goals of signoff/upland_rx_evenrun.toml are the trial's figures with an
+allowance for the repair round: cells added at most 174, the patch's 170 and 4 for the repair round's buffers,
+cells removed at most 4, and nets routed again at most 1,500. They were committed with the configuration
+(commit dd935b2), after the stage's first runs and before its release run, and no allowance was stated then.
+From release 1.2 on, a goal is set from the trial and a stated allowance before the stage's release run, and
+the record says when.
 
 Each new cell goes to the centre of its drivers and loads, into the nearest run of abutting fillers wide
 enough for it (306 fillers removed in all), with every start cell locked. Each added register takes the
@@ -247,11 +255,45 @@ The revision that cedes the north strip is built from the ECO's final layout as 
 ``strip_evenrun`` (``make strip-cts STRIP_VARIANT=strip_evenrun STRIP_SOURCE=evenrun/6_final``), with
 release 1.0's revision floorplan. Its configuration, signoff/upland_rx_evenrun_strip.toml, takes the ECO
 netlist as files.synth and as the start of its [frozen] table, and the patched design. Release 1.0's revision
-configuration is unchanged. On the layout with the clock tree
-(``--only equiv,rtl,frozen -D layout=strip_evenrun/4_cts``), equiv passed (6 of 6), rtl passed (7 of 7), and
-frozen passed its logic item and failed ``pin_order`` on the 44 converter pins of the notch, which sign-off
-names by the nearer side of the bounding box (the ``tool:`` row of signoff/pending). The pin comparison
-against the ECO base passed with its supply shapes:
+configuration is unchanged. The checks that need no routed layout were run on the layout with the clock tree
+of the clean checkout of release 1.1 (``--only structure,crossings,placement,macros,grid,frozen,equiv,rtl
+-D layout=strip_evenrun/4_cts``, signoff 1.6d). Every item passed, apart from the items that sign-off adds
+where a pending row of the full run finds nothing to hold, and frozen's ``pin_order``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items passed
+     - Failed
+   * - structure
+     - 7 of 8
+     - the pending row's item
+   * - crossings
+     - 8 of 9
+     - the pending row's item
+   * - placement
+     - 4 of 5
+     - the pending row's item
+   * - macros
+     - 11 of 12
+     - the pending row's item
+   * - grid
+     - 7 of 8
+     - the pending row's item
+   * - equiv
+     - 6 of 7
+     - the pending row's item
+   * - rtl
+     - 7 of 8
+     - the pending row's item (130 of 59,736 points rest on random cycles)
+   * - frozen
+     - 1 of 2 (logic)
+     - ``pin_order``, 44 changes, under the ``tool:`` row
+
+``pin_order`` fails on the 44 converter pins of the notch, which sign-off names by the nearer side of the
+bounding box (the ``tool:`` row of signoff/pending). The pin comparison against the ECO base passed with its
+supply shapes:
 
 .. code-block:: text
 
