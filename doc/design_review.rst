@@ -160,3 +160,35 @@ A reading of the plan's late change to the candidate rule (doc/plan.rst, History
      - medium
      - ``signoff/upland_rx_evenrun_strip.toml`` takes the ECO netlist and the patched design, and its pending rows name each check that fails for lack of a routed layout. Release 1.0's revision configuration stays.
      - equiv, rtl and frozen logic of that configuration on the revision's layout with the clock tree (``make signoff``, step ``evenrun_strip_logic``)
+
+A reading of the plan for spare cells and metal-only changes gave rows R23 to R26 (runs/spares.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R23
+     - A spare flip-flop on the nearest leaf, the neighbours' reset and the neighbours' chain could take a gated unit clock, ``pclk`` (an unsynchronized crossing), the APB reset, or no reset at all beside the front end's registers.
+     - high
+     - Each spare flip-flop takes a leaf of the ungated core clock traced from ``clk`` with every clock gate stopping the trace, the core reset traced from its synchronizer, and a ``clk`` chain ahead of a register whose scan input comes from no synchronizer stage. The three clusters within 150 um of the APB bridge add a ``pclk`` flip-flop on the APB reset and the ``pclk`` chain.
+     - sign-off's clocks, crossings and structure checks of ``upland_rx_spares`` (passed), the scan shift through all 16 chains (passed), runs/spares_flops.tsv
+   * - R24
+     - An output left unrouted has no li1 to met1 contact, so a later change held to met1 to met4 would need new contacts.
+     - high
+     - Every spare output gets its contact and a short met1 wire at placement, clear of every routed shape; the tied inputs get theirs from the router through the tie wires.
+     - drc and lvs of ``upland_rx_spares`` (passed); the later change's frozen check is not run yet
+   * - R25
+     - 25 cells, 234 um2 a cluster, and a plan utilization that does not see cells added after synthesis.
+     - medium
+     - The stage measures the spares' area over the plan's free area of 2.0077 mm2: 13,460.4 um2, 0.670%, so 52.41% against the 52.49% allowed.
+     - the stage's report, runs/spares.rst
+   * - R26
+     - Goals equal to the planned count fail on the first repair buffer, and on the nets that each spare flip-flop joins and the neighbours that the router moves.
+     - medium
+     - Goals set from the trial before the full runs: cells added at most 1,523 (1,503 and 20), nets routed again at most 4,900 (the trial's 3,924 and a quarter).
+     - sign-off's goals of ``upland_rx_spares`` (passed)
