@@ -29,3 +29,18 @@ upland_rx_evenrun,setup_slack_ns,0.316702
 upland_rx_evenrun,synth_cells,85278
 upland_rx_evenrun,timed_endpoints,89422
 upland_rx_evenrun,wire_length_um,5.28034e+06
+upland_rx_spares,bench_cycles,472037
+upland_rx_spares,bench_samples_per_cycle,4
+upland_rx_spares,cell_area_um2,1.1266e+06
+upland_rx_spares,core_area_um2,6.60147e+06
+upland_rx_spares,die_area_um2,6.80394e+06
+upland_rx_spares,excepted_endpoints,7998
+upland_rx_spares,exceptions,20
+upland_rx_spares,hold_slack_ns,0.09948
+upland_rx_spares,max_delays_ns,50
+upland_rx_spares,period_ns,10
+upland_rx_spares,power_mw,301.022
+upland_rx_spares,setup_slack_ns,0.314727
+upland_rx_spares,synth_cells,85278
+upland_rx_spares,timed_endpoints,89914
+upland_rx_spares,wire_length_um,5.31347e+06

@@ -179,8 +179,16 @@ Sign-off
 --------
 
 The first full run of signoff/upland_rx_spares.toml passed every check but ``record``, which asks for a
-recorded run (30 passed). The recorded run, on the stage's final run with the stub paths on met1, is in
-runs/signoff.csv. Release 1.2 against release 1.1 (release 1.1 from the release run of its clean checkout):
+recorded run (30 passed). The recorded run (``--record``), on the stage's final run with the stub paths on
+met1, gave SIGNOFF PASS with 30 checks passed (rebuilt, levels, faults and record not applicable) and the same
+figures, and its row is in runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS upland_rx_spares: 30 passed; not applicable: rebuilt, levels, faults, record Release 1.2 against release 1.1 (release 1.1 from the release run of its clean checkout):
 
 .. list-table::
    :header-rows: 1
