@@ -67,10 +67,11 @@ step four_state_evenrun env BUILD_DIR="$LOG_DIR/xprop_evenrun" RTL_DIR=build/eve
 step latency_evenrun env BUILD_DIR="$LOG_DIR/latency_evenrun" RTL_DIR=build/evenrun/src/rtl tests/latency/run.sh
 
 # its revision, from the ECO's final layout; the logic items run on the layout with the clock tree
-evenrun_strip_logic() {
-  local out=$SIGNOFF_DIR/upland_rx_evenrun_strip_logic
-  signoff run signoff/upland_rx_evenrun_strip.toml -j "$SIGNOFF_THREADS" --only equiv,rtl,frozen \
-    -D layout=strip_evenrun/4_cts --out "$out" || return 1
+strip_logic() {
+  local name=$1 variant=$2
+  local out=$SIGNOFF_DIR/${name}_logic
+  signoff run "signoff/$name.toml" -j "$SIGNOFF_THREADS" --only equiv,rtl,frozen \
+    -D layout="$variant/4_cts" --out "$out" || return 1
   python3 - "$out/report.json" <<'PYTHON'
 import json
 import sys
@@ -99,7 +100,7 @@ evenrun_strip_signoff() {
 }
 
 step evenrun_strip_layout make --no-print-directory strip-cts "${EVENRUN_STRIP[@]}"
-step evenrun_strip_logic evenrun_strip_logic
+step evenrun_strip_logic strip_logic upland_rx_evenrun_strip strip_evenrun
 step evenrun_strip_pins make --no-print-directory pin-report "${EVENRUN_STRIP[@]}" PIN_REPORT=build/flow/pins/compare_evenrun.txt
 step evenrun_strip_abstract make --no-print-directory strip-abstract "${EVENRUN_STRIP[@]}"
 step evenrun_strip_final make --no-print-directory strip-final "${EVENRUN_STRIP[@]}"
@@ -122,12 +123,21 @@ step floorplan_spares make --no-print-directory check-floorplan-spares
 step spares_fit make --no-print-directory spares-fit
 step views_spares make --no-print-directory views-one VIEW_VARIANT=spares HANDOFF_NAME=spares
 
+# its revision, from the spares base's final layout, with the spares of the ceded rows moved by script
+SPARES_STRIP=(STRIP_VARIANT=strip_spares STRIP_SOURCE=spares/6_final STRIP_FLOORPLAN_AFTER=flow/strip_spares.tcl)
+
+step spares_strip_layout make --no-print-directory strip-cts "${SPARES_STRIP[@]}"
+step spares_strip_logic strip_logic upland_rx_spares_strip strip_spares
+step spares_strip_pins make --no-print-directory pin-report "${SPARES_STRIP[@]}" PIN_REPORT=build/flow/pins/compare_spares.txt
+step spares_strip_abstract make --no-print-directory strip-abstract "${SPARES_STRIP[@]}"
+
 for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip upland_rx_spares; do
   echo "$name:"
   grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff_$name.log" 2>/dev/null | sed 's/^/    /'
 done
 grep -E '^(PASS|FAIL) ' "$LOG_DIR/strip_pins.log" | sed 's/^/    /'
 grep -E '^(PASS|FAIL) ' "$LOG_DIR/evenrun_strip_pins.log" | sed 's/^/    /'
+grep -E '^(PASS|FAIL) ' "$LOG_DIR/spares_strip_pins.log" | sed 's/^/    /'
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
