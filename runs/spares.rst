@@ -282,13 +282,42 @@ type on its own, so the cone zigzags between the clusters. A mapping that keeps 
 or a cone written with fewer levels, was not tried. The antenna figure is the checker's pass or fail, and no
 ratio was computed.
 
+Revision of the spares base
+---------------------------
+
+The revision that cedes the north strip is built from the spares base's final layout as the flow variant
+``strip_spares`` (``make strip-cts STRIP_VARIANT=strip_spares STRIP_SOURCE=spares/6_final
+STRIP_FLOORPLAN_AFTER=flow/strip_spares.tcl``), with release 1.0's revision floorplan, which the flows of
+releases 1.0 and 1.1 leave unchanged. The revision's floorplan leaves the cells of the ceded rows unplaced, and
+``flow/strip_spares.tcl`` then moves those spares, 94 of them, and 2 more that stood where the new top row
+takes the ceded row's taps, to the nearest free sites below the new edge, a tie with a free site on either
+side. Every spare is then LOCKED (FIXED in the DEF), since the placement stages release every firm cell after
+the bus registers' turn. Two faults were met on the way: the legalizer, run to move the spares, placed every
+other cell too, so the script places them itself, and two spares of the new top row stood on its new taps.
+
+On the layout with the clock tree all 1,503 spares are fixed and 1,407 stand where they stood in the spares
+base. Its configuration, signoff/upland_rx_spares_strip.toml, takes the spares base's netlist as files.synth
+and the start of its [frozen] table, and release 1.1's patched design. Run on that layout
+(``--only structure,crossings,placement,macros,grid,frozen,equiv,rtl -D layout=strip_spares/4_cts``,
+signoff 1.6d), structure, crossings, placement, macros, grid and equiv passed every item but the one that the
+pending row of the full run holds, frozen passed logic and failed ``pin_order`` on the 44 converter pins of the
+notch under the ``tool:`` row, and rtl passed every item but the pending row's (130 of 59,736 points rest on random
+cycles, as for release 1.1). The pin comparison against the spares base passed with its
+supply shapes:
+
+.. code-block:: text
+
+   PASS 769 shapes of 238 pins: 445 kept, 316 moved with the north edge by 59.840 um, 8 ceded, 0 failed
+
+``make strip-abstract STRIP_VARIANT=strip_spares`` wrote its abstract again (238 pins, 761 shapes). The revision stays unrouted, with a pending row for each check, and no full run of its configuration was made.
+
 Not done
 --------
 
-* The revision of the spares base (the ceded rows' spares moved by script, built to its clock tree, its logic
-  items, pins and abstract) was not built.
 * No release run and no clean-checkout run of release 1.2 were made. The revision's logic step after commit
   ``388970f``, release 1.1's views and the store-full run on release 1.1's sources are in ``make signoff``
   (tests/signoff.sh) but were run here only in the working build: the store-full run on the patched copy passed
   (3 captures refused for lack of room, 18 s), and the revision's logic items on its clock-tree layout passed
   in the clean checkout of release 1.1 (runs/evenrun.rst).
+* The spares base's views were written in the working build (``make views-one VIEW_VARIANT=spares
+  HANDOFF_NAME=spares``) and are not described in the integration notes.
