@@ -324,6 +324,26 @@ Release 1.1 changes the candidate rule for a run of two equal best positions at 
 
 Software that compares records with release 1.0's can expect the difference above and no other. Ports, registers, latency, throughput and the record format are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 1,503 spare cells to release 1.1's final layout for metal-only changes (runs/spares.rst). The function is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.1
+   * - outline, pins and supply shapes
+     - none: sign-off's frozen check keeps the pins, outline, placement and clock tree of release 1.1's layout, with the 123 spare flip-flops as new clock sinks
+   * - abstract LEF
+     - none in its outline, pins and obstructions; the antenna figures of 11 pins change (``rst_n``, ``adc_valid``, seven converter data pins, ``prdata[6]`` and ``prdata[17]``), whose nets the router moved while routing the spares' nets
+   * - netlist, parasitics, SDC and timing models
+     - written again from the spares base's layout; the ``clk`` chains 0 to 14 take 1 to 18 more flip-flops each (120 in all), and the ``pclk`` chain 15 takes 3
+   * - power
+     - 301.02 mW on the workload against 300.23 mW, with the same estimate for the SRAMs
+
+
 Second revision
 ---------------
 
