@@ -314,7 +314,10 @@ supply shapes:
 Not done
 --------
 
-* No release run and no clean-checkout run of release 1.2 were made. The revision's logic step after commit
+* The release run (``signoff run signoff/upland_rx_spares.toml --release``) was made in the working build, on
+  the layout that the recorded run judged, at commit ``cf6a2e5``: SIGNOFF PASS with 31 checks passed (rebuilt,
+  levels and faults not applicable). No run of release 1.2 on a clean checkout was made, so no commit is named
+  release 1.2 yet. The revision's logic step after commit
   ``388970f``, release 1.1's views and the store-full run on release 1.1's sources are in ``make signoff``
   (tests/signoff.sh) but were run here only in the working build: the store-full run on the patched copy passed
   (3 captures refused for lack of room, 18 s), and the revision's logic items on its clock-tree layout passed
