@@ -99,13 +99,24 @@ def read_def(path):
         head = rest.split("+", 1)[0]
         connections = [(plain(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
-        nets[name] = {"connections": connections, "layers": layers}
+        nets[name] = {"connections": connections, "layers": layers, "routes": rest[len(head):] if layers else ""}
+
+    vias = {}
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.S | re.M)
+    if section:
+        for item in section.group(1).split(";"):
+            found = re.match(r"\s*-\s+(\S+)(.*)$", item, re.S)
+            if found:
+                rule = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", found.group(2))
+                layers = [rule.group(1), rule.group(2)] if rule else re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", found.group(2))
+                vias[found.group(1)] = {"layers": list(dict.fromkeys(layers)), "li1": None}
 
     special_layers = set()
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if special:
         special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)\s+\d+", special.group(1)))
-    return {"points": points, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers}
+    return {"points": points, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers,
+            "scale": scale, "vias": vias}
 
 
 def read_grid(path):
@@ -207,6 +218,234 @@ def read_sizes(paths):
                 sizes[found.group(1)] = (float(size.group(1)), float(size.group(2)),
                                          " ".join(k for k in kind.groups() if k) if kind else "")
     return sizes
+
+
+def read_shapes(paths):
+    """li1 pin rectangles and sizes of the macros, the routing layers and li1 shapes of the vias, in um"""
+    shapes = {"pins": {}, "sizes": {}, "vias": {}, "routing": set(), "widths": {}}
+    for path in paths:
+        text = open(path).read()
+        for found in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            if re.search(r"^\s*TYPE\s+ROUTING\s*;", found.group(2), re.M):
+                shapes["routing"].add(found.group(1))
+                width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", found.group(2), re.M)
+                if width:
+                    shapes["widths"][found.group(1)] = float(width.group(1))
+        for found in re.finditer(r"^VIA\s+(\S+)[^\n]*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            layers, li1, layer = [], [], None
+            for kind, body in re.findall(r"\b(LAYER|RECT|POLYGON)\s+([^;]*);", found.group(2)):
+                if kind == "LAYER":
+                    layer = body.split()[0]
+                    layers.append(layer)
+                elif layer == "li1":
+                    if kind == "POLYGON":
+                        raise Failure(f"{path}: via {found.group(1)} has a li1 polygon")
+                    li1.append(tuple(float(v) for v in body.split()[-4:]))
+            shapes["vias"][found.group(1)] = {"layers": layers, "li1": li1}
+        for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            body = found.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            origin = re.search(r"ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body)
+            ox, oy = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+            if size:
+                shapes["sizes"][found.group(1)] = (float(size.group(1)), float(size.group(2)))
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                layer = None
+                for kind, item in re.findall(r"\b(LAYER|RECT|POLYGON)\s+([^;]*);", pin.group(2)):
+                    if kind == "LAYER":
+                        layer = item.split()[0]
+                    elif layer == "li1":
+                        if kind == "POLYGON":
+                            raise Failure(f"{path}: pin {pin.group(1)} of {found.group(1)} has a li1 polygon")
+                        x0, y0, x1, y1 = (float(v) for v in item.split()[-4:])
+                        pins.setdefault(pin.group(1), []).append((x0 + ox, y0 + oy, x1 + ox, y1 + oy))
+            shapes["pins"][found.group(1)] = pins
+    return shapes
+
+
+def pin_rects(design, shapes, instance, pin, cache):
+    # li1 shapes of an instance pin in DEF units
+    key = (instance, pin)
+    if key not in cache:
+        component = design["components"].get(instance)
+        if component is None or not component["placed"]:
+            raise Failure(f"net pin of {instance}, which is not a placed component")
+        master = component["master"]
+        if master not in shapes["pins"]:
+            raise Failure(f"no LEF macro {master}")
+        scale = design["scale"]
+        width, height = (round(v * scale) for v in shapes["sizes"][master])
+        x, y = round(component["x"] * scale), round(component["y"] * scale)
+        rects = []
+        for lx0, ly0, lx1, ly1 in shapes["pins"][master].get(pin, []):
+            x0, y0, x1, y1 = round(lx0 * scale), round(ly0 * scale), round(lx1 * scale), round(ly1 * scale)
+            orient = component["orient"]
+            if orient == "N":
+                rects.append((x + x0, y + y0, x + x1, y + y1))
+            elif orient == "S":
+                rects.append((x + width - x1, y + height - y1, x + width - x0, y + height - y0))
+            elif orient == "FN":
+                rects.append((x + width - x1, y + y0, x + width - x0, y + y1))
+            elif orient == "FS":
+                rects.append((x + x0, y + height - y1, x + x1, y + height - y0))
+            else:
+                raise Failure(f"{instance} is turned {orient}, which the li1 rule does not read")
+        cache[key] = rects
+    return cache[key]
+
+
+def covered(rect, shapes):
+    # whether the union of the shapes holds the whole rectangle, all in DEF units
+    x0, y0, x1, y1 = rect
+    if any(a <= x0 and b <= y0 and c >= x1 and d >= y1 for a, b, c, d in shapes):
+        return True
+    clipped = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in shapes]
+    clipped = [r for r in clipped if r[0] < r[2] and r[1] < r[3]]
+    if not clipped:
+        return False
+    xs = sorted({x0, x1} | {r[0] for r in clipped} | {r[2] for r in clipped})
+    ys = sorted({y0, y1} | {r[1] for r in clipped} | {r[3] for r in clipped})
+    for xa, xb in zip(xs, xs[1:]):
+        for ya, yb in zip(ys, ys[1:]):
+            if not any(2 * a < xa + xb < 2 * c and 2 * b < ya + yb < 2 * d for a, b, c, d in clipped):
+                return False
+    return True
+
+
+def touches(point, shapes):
+    return any(a <= point[0] <= c and b <= point[1] <= d for a, b, c, d in shapes)
+
+
+ROUTE_START = re.compile(r"(?:\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW)\s+")
+ROUTE_TOKEN = re.compile(r"\(([^)]*)\)|([^\s()]+)")
+VIA_ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def li1_pieces(routes, vias, li1_vias):
+    """the li1 of a net's routing in DEF units: contacts of li1 vias, wires along li1 and li1 patches"""
+    pieces = []
+    for chunk in ROUTE_START.split(routes)[1:]:
+        chunk = chunk.split("+", 1)[0]
+        if not chunk.startswith("li1") and not any(name in chunk for name in li1_vias):
+            continue
+        tokens = ROUTE_TOKEN.findall(chunk)
+        layer = tokens[0][1]
+        last = None
+        path = []
+        index = 1
+        while index < len(tokens):
+            group, word = tokens[index]
+            if group:
+                values = group.split()
+                last = (last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1]))
+                if layer == "li1":
+                    path.append((last, int(values[2]) if len(values) > 2 else None))
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                index += 1
+            elif word == "RECT":
+                index += 1
+                dx0, dy0, dx1, dy1 = (int(v) for v in tokens[index][0].split())
+                if layer == "li1":
+                    pieces.append(("patch", last, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)))
+            elif word == "VIRTUAL":
+                # a virtual point joins no wire to the one before it
+                index += 1
+                values = tokens[index][0].split()
+                last = (last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1]))
+                if layer == "li1":
+                    pieces.append(("wire", path))
+                    path = [(last, None)]
+            elif word == "TAPER" or word in VIA_ORIENTS:
+                pass
+            else:
+                via = vias.get(word)
+                if via is None or layer not in via["layers"]:
+                    raise Failure(f"via {word} on {layer}, which no LEF or DEF given defines")
+                if "li1" in via["layers"]:
+                    pieces.append(("contact", last, word))
+                if layer == "li1":
+                    pieces.append(("wire", path))
+                layer = [name for name in via["layers"] if name != layer][0]
+                path = [(last, None)] if layer == "li1" else []
+            index += 1
+        if layer == "li1":
+            pieces.append(("wire", path))
+    return [piece for piece in pieces if piece[0] != "wire" or len({point for point, _ in piece[1]}) > 1]
+
+
+def wire_rects(path, half):
+    # a wire reaches past each end by half its width unless the point gives its own extension
+    rects = []
+    for first, second in zip(path, path[1:]):
+        (low, low_ext), (high, high_ext) = sorted([first, second], key=lambda item: item[0])
+        low_ext = half if low_ext is None else low_ext
+        high_ext = half if high_ext is None else high_ext
+        if low[1] == high[1]:
+            rects.append((low[0] - low_ext, low[1] - half, high[0] + high_ext, low[1] + half))
+        elif low[0] == high[0]:
+            rects.append((low[0] - half, low[1] - low_ext, low[0] + half, high[1] + high_ext))
+        else:
+            raise Failure(f"li1 wire from {first[0]} to {second[0]} is not straight")
+    return rects
+
+
+def check_li1(design, shapes):
+    """each li1 piece of a signal net, as pin access or li1 routing"""
+    scale = design["scale"]
+    vias = {name: {"layers": [layer for layer in via["layers"] if layer in shapes["routing"]], "li1": via["li1"]}
+            for name, via in shapes["vias"].items()}
+    for name, via in design["vias"].items():
+        vias.setdefault(name, {"layers": [layer for layer in via["layers"] if layer in shapes["routing"]], "li1": None})
+    li1_vias = [name for name, via in vias.items() if "li1" in via["layers"]]
+    half = round(shapes["widths"].get("li1", 0.0) * scale / 2)
+    cache = {}
+    access = {"contact": 0, "wire": 0, "patch": 0}
+    routing = {}
+    for name, net in sorted(design["nets"].items()):
+        if not net["routes"]:
+            continue
+        pieces = li1_pieces(net["routes"], vias, li1_vias)
+        if not pieces:
+            continue
+        pins = [(instance, rects) for instance, pin in net["connections"] if instance != "PIN"
+                for rects in [pin_rects(design, shapes, instance, pin, cache)] if rects]
+        contacts = {piece[1] for piece in pieces if piece[0] == "contact"}
+        reached = set()
+        # wires first, so that a contact at the end of a wire from a pin counts with the wire
+        for piece in sorted(pieces, key=lambda item: item[0] != "wire"):
+            kind = piece[0]
+            if kind == "contact":
+                if piece[1] in reached:
+                    access[kind] += 1
+                    continue
+                box = vias[piece[2]]["li1"]
+                if not box:
+                    raise Failure(f"via {piece[2]} has no li1 shape in the LEFs given")
+                x, y = piece[1]
+                rects = [(x + round(a * scale), y + round(b * scale), x + round(c * scale), y + round(d * scale))
+                         for a, b, c, d in box]
+            elif kind == "patch":
+                rects = [piece[2]]
+            else:
+                if not half:
+                    raise Failure("no li1 width in the LEFs given")
+                rects = wire_rects(piece[1], half)
+            pool = [pin for _, pin in pins if kind != "contact" or touches(piece[1], pin)]
+            if any(all(covered(rect, pin) for rect in rects) for pin in pool):
+                access[kind] += 1
+                continue
+            if kind == "wire":
+                ends = [piece[1][0][0], piece[1][-1][0]]
+                owners = [{instance for instance, pin in pins if touches(end, pin)} for end in ends]
+                # from a pin of one cell to a contact of the net that stands on no pin
+                away = [end for owned, end in zip(owners, ends) if not owned and end in contacts]
+                if len(owners[0] | owners[1]) == 1 and away:
+                    access[kind] += 1
+                    reached.update(away)
+                    continue
+            routing.setdefault(name, []).append(kind)
+    return access, routing
 
 
 def read_settings(path):
@@ -368,7 +607,7 @@ def check_macros(design, plan, sizes, report):
     return rects
 
 
-def check_pins(design, plan, settings, rects, report):
+def check_pins(design, plan, settings, rects, lef_paths, report):
     edges = die_edges(design["points"])
     report("die outline as planned", [tuple(p) for p in design["points"]] == [tuple(p) for p in plan["die_polygon"]]
            or sorted(map(tuple, design["points"])) == sorted(map(tuple, plan["die_polygon"])))
@@ -419,7 +658,27 @@ def check_pins(design, plan, settings, rects, report):
     routed = set()
     for net in design["nets"].values():
         routed |= net["layers"]
-    report(f"signal wires only on met1 to met4 ({', '.join(sorted(routed)) or 'none yet'})", routed <= set(layers))
+    label = f"signal wires only on met1 to met4 ({', '.join(sorted(routed)) or 'none yet'})"
+    if not any(net["routes"] for net in design["nets"].values()):
+        report(label, routed <= set(layers))
+        return
+    # the router lands on li1 pins from met1, so li1 passes where it stays on a pin of its own net
+    try:
+        access, routing = check_li1(design, read_shapes(lef_paths))
+    except Failure as error:
+        report(f"{label}: li1 not read, {error}", False)
+        return
+    outside = routed - set(layers) - {"li1"}
+    count = sum(len(kinds) for kinds in routing.values())
+    text = (f"{label}: li1 pin access {sum(access.values())} ({access['contact']} contacts, {access['wire']} wires, "
+            f"{access['patch']} patches), li1 routing {count}")
+    if len(routing) == 1:
+        text += f" on net {next(iter(routing))}"
+    elif routing:
+        first = sorted(routing)[:5]
+        text += f" on {len(routing)} nets ({', '.join(f'{name} {len(routing[name])}' for name in first)}"
+        text += ", ...)" if len(routing) > len(first) else ")"
+    report(text, not outside and not routing)
 
 
 def driven_loads(design, net_name, depth=0, inverted=False):
@@ -549,7 +808,7 @@ def main():
                 report(f"blockage from x {x0:.2f} to {x1:.2f} um reaches MACRO_HALO_X ({flush_x}) beyond its sram",
                        len(covered) == 1 and abs(covered[0][0] - x0 - flush_x) < 0.001 and abs(x1 - covered[0][2] - flush_x) < 0.001)
             check_flush(placed, read_grid(args.placed), plan, rects, halo, report)
-        check_pins(placed, plan, settings, rects, report)
+        check_pins(placed, plan, settings, rects, args.lef, report)
         check_scan(placed, settings, report)
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: {type(error).__name__}: {error}")

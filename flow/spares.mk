@@ -13,7 +13,7 @@ SPARES_FREE_AREA = 2.0077
 SPARES_PLAN_ARGS =
 SPARES_RUN_SCRIPT = $(CURDIR)/flow/spares.tcl
 
-.PHONY: spares-plan spares spares-final spares-picture check-floorplan-spares spares-fit
+.PHONY: spares-plan spares spares-final spares-picture check-floorplan-spares check-floorplan-bad-li1 spares-fit
 
 $(SPARES_PLAN): $(EVENRUN_FINAL_DB) flow/spares_plan.py
 	mkdir -p $(@D)
@@ -64,7 +64,14 @@ spares-picture: $(SPARES_FINAL_DB) flow/picture.tcl
 # the floorplan rules on the spares base's final layout
 check-floorplan-spares: $(SPARES_FINAL_DB)
 	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(SPARES_RESULTS)/6_final.def --utilization 52 --lef $(TECH_LEF) \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+
+# the wire-layer rule on copies of that layout: li1 wires at a pin pass, li1 between two cells and a stray contact fail
+check-floorplan-bad-li1: $(SPARES_FINAL_DB)
+	python3 tests/floorplan/bad_li1.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(SPARES_RESULTS)/6_final.def --utilization 52 \
+	  --folder $(SPARES_DIR)/floorplan_bad_li1 --lef $(TECH_LEF) \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
 
 # a trial of the first candidate's metal-only change on the spares base; nothing of it is released

@@ -1,5 +1,5 @@
 Release 1.2: spare cells
-=======================
+========================
 
 Release 1.2 adds clusters of spare cells to release 1.1's final layout, so that a later release can mend a
 fault in the shared logic by a change of met1 to met4 alone. The stage is the flow variant ``spares``
@@ -188,7 +188,9 @@ figures, and its row is in runs/signoff.csv:
    PASS  frozen       5 of 5 items passed
    PASS  drc          3 of 3 items passed
    PASS  goals        7 of 7 items passed, 0 s
-   SIGNOFF PASS upland_rx_spares: 30 passed; not applicable: rebuilt, levels, faults, record Release 1.2 against release 1.1 (release 1.1 from the release run of its clean checkout):
+   SIGNOFF PASS upland_rx_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.2 against release 1.1 (release 1.1 from the release run of its clean checkout):
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +239,79 @@ The clock tree check of frozen allowed the 123 spare flip-flops as new sinks and
 
 Own checks on the spares base: the scan shift through all 16 chains passed (19,742 scan flip-flops, all on
 the chains), the four-state reset simulation (8 seeds) and the latency check passed on release 1.1's RTL,
-which the spares do not change. The floorplan rules on the final DEF passed 702 of 703 items. The one failed
-item, signal wires only on met1 to met4, counts the router's li1 pieces at pins, which release 1.1's final DEF
-holds as well (366,122 of them), since the rule was written for the placed layout. It stays as a listed miss.
+which the spares do not change. The floorplan rules on the final DEF then passed 702 of 703 items. The failed
+item, signal wires only on met1 to met4, counted the router's li1 pieces at pins, since the rule was written for
+the placed layout. It now tells them apart and passes (next section).
+
+Wire-layer rule
+---------------
+
+The rule took every layer named in a net's routing, so it failed on li1 on the final DEF of every release.
+Sign-off's routing check finds no li1 wire in any of them (``wire_length_li1_um`` in report.json), and every li1
+piece of the final DEFs is a contact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off runs read
+     - li1 wire in sign-off (um)
+     - li1 pieces in the final DEF
+     - pin access
+     - li1 routing
+   * - 1.0
+     - ``upland_rx`` of release 1.1's clean run
+     - 0.0
+     - 365,469
+     - 365,469
+     - 0
+   * - 1.1
+     - ``upland_rx_evenrun`` and ``release_evenrun`` of release 1.1's clean run
+     - 0.0, 0.0
+     - 366,122
+     - 366,122
+     - 0
+   * - 1.2
+     - ``upland_rx_spares`` and ``release_spares``
+     - 0.0, 0.0
+     - 370,820
+     - 370,820
+     - 0
+
+Each piece is an ``L1M1_PR`` contact at a point, whose li1 square of 0.17 um lies inside the li1 shapes of a pin
+of its own net (the cell LEF's pin, placed and turned as the instance is). No li1 wire or patch was found. In
+release 1.2, 369,500 contacts are the router's and 1,320 are those of the spares' output stubs, which step down
+from met1.
+
+On a routed DEF the rule now reads each li1 piece of a signal net. A piece is pin access when its li1 lies within
+the li1 shapes of one pin of its net, or when it is a wire from such a pin to a contact of the net that stands on
+no pin (the contact counts with the wire). Any other li1, such as a wire between pins of two cells or a contact
+away from the net's pins, is li1 routing and fails the item with its count and the first nets. The rule takes
+the via and li1 shapes from the technology LEF, which ``make check-floorplan-spares`` now passes. Without it the
+item fails as not read. A placed DEF is judged as before. On release 1.2's final DEF all 703 items pass:
+
+.. code-block:: text
+
+   pass signal wires only on met1 to met4 (li1, met1, met2, met3, met4): li1 pin access 370820 (370820 contacts, 0 wires, 0 patches), li1 routing 0
+   703 passed, 0 failed
+
+``make check-floorplan-bad-li1`` (tests/floorplan/bad_li1.py) runs the rule on three copies of that DEF. The
+first adds two li1 wires at a pin of net ``_000932_``, one inside the pin and one from the pin to a new contact
+beside it, and must pass. The second adds a li1 wire from pin Y of ``_070277_`` (inv_2) to pin C of its
+neighbour ``_091417_`` (and3_1) in the same row, and the third a contact of ``_000001_`` on none of its pins.
+Both must fail the item with that net alone:
+
+.. code-block:: text
+
+   pass good input: exit 0, pass signal wires only on met1 to met4 (li1, met1, met2, met3, met4): li1 pin access 370820 (370820 contacts, 0 wires, 0 patches), li1 routing 0
+   pass access wires: exit 0, pass signal wires only on met1 to met4 (li1, met1, met2, met3, met4): li1 pin access 370823 (370821 contacts, 2 wires, 0 patches), li1 routing 0
+   pass wire between two cells: exit 1, FAIL signal wires only on met1 to met4 (li1, met1, met2, met3, met4): li1 pin access 370820 (370820 contacts, 0 wires, 0 patches), li1 routing 1 on net _000932_
+   pass contact on no pin: exit 1, FAIL signal wires only on met1 to met4 (li1, met1, met2, met3, met4): li1 pin access 370820 (370820 contacts, 0 wires, 0 patches), li1 routing 1 on net _000001_
+   4 passed, 0 failed
+
+The rule now takes about 22 s on the final DEF, where it took 10 s. The routed DEFs of releases 1.0 and 1.1 were
+classified with the same code but not run through the whole floorplan check. ``make check-floorplan-strip``
+does not pass the technology LEF, so on a routed revision DEF the item would fail as not read.
 
 Releases 1.0 and 1.1 rebuilt
 ----------------------------
@@ -322,5 +394,6 @@ Not done
   (tests/signoff.sh) but were run here only in the working build: the store-full run on the patched copy passed
   (3 captures refused for lack of room, 18 s), and the revision's logic items on its clock-tree layout passed
   in the clean checkout of release 1.1 (runs/evenrun.rst).
-* The spares base's views were written in the working build (``make views-one VIEW_VARIANT=spares
-  HANDOFF_NAME=spares``) and are not described in the integration notes.
+* The spares base's views were written and read back only in the working build (``make views-one
+  VIEW_VARIANT=spares HANDOFF_NAME=spares``), not from a clean checkout. doc/integration.rst describes them in
+  its Release 1.2 section.
