@@ -166,7 +166,7 @@ The stream carries records, each made of a header word, a timestamp word and L p
 
 The second word is the timestamp: the core cycle count, modulo 2\ :sup:`32`, of the cycle that sampled the last converter sample of the quarter-symbol that closed the chosen window. That quarter is quarter q, made of cycles 25q to 25q + 24, so the timestamp is 25q + 24. Payload word j holds the bits received for the chosen phase from bit 32j + 1 to bit 32j + 32 after the last access-address bit, the earliest in bit 0. The bits are as received, still whitened.
 
-The payload length is L = min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32)), where n is the PDU length, the second header byte after dewhitening (payload bits 8 to 15, bit 8 the least significant). The 40 counts the 16 header bits and the 24 CRC bits. Dewhitening uses the Bluetooth LE whitening sequence for the unit's ``CHANNEL``: a 7-bit register with positions 0 to 6, loaded with 1 in position 0 and the channel index in positions 1 to 6 (most significant bit in position 1), stepped once for every bit; at each step the output is position 6, which is exclusive-ORed into the data bit, and the register shifts from position k to k + 1 with position 6 fed back into position 0 and exclusive-ORed into position 4.
+The payload length is L = min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32)), where n is the PDU length, the second header byte after dewhitening (payload bits 8 to 15, bit 8 the least significant). The 40 counts the 16 header bits and the 24 CRC bits. From release 1.3 a capture on the advertising channels is also bounded at 11 words, as described under Release 1.3: capture length on the advertising channels. Dewhitening uses the Bluetooth LE whitening sequence for the unit's ``CHANNEL``: a 7-bit register with positions 0 to 6, loaded with 1 in position 0 and the channel index in positions 1 to 6 (most significant bit in position 1), stepped once for every bit; at each step the output is position 6, which is exclusive-ORed into the data bit, and the register shifts from position k to k + 1 with position 6 fed back into position 0 and exclusive-ORed into position 4.
 
 Register map
 ------------
@@ -335,6 +335,28 @@ Only one capture is open at a time. The outcomes where requests meet are as foll
      - the record commits, ``RECORDS`` counts, ``IRQ_STATUS`` bit 0 set
    * - ``cap_ready`` low while the store fills
      - committed records wait, and further candidates are dropped for lack of room
+
+Release 1.3: capture length on the advertising channels
+-------------------------------------------------------
+
+No PDU on the advertising channels carries more than 37 bytes, which with the header and CRC fill 11 words. In release 1.3 a capture whose unit has ``CHANNEL`` 37, 38 or 39 is therefore never longer than 11 words. The capture's limit, max(``CAP_LEN``, 1), is taken as 11 there when it is larger, and L is the smaller of that limit and ceil((40 + 8 n) / 32). This gives the same L as taking a PDU length above 37 as 37.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit's ``CHANNEL``
+     - Release 1.2
+     - Release 1.3
+   * - 0 to 36
+     - min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32))
+     - the same
+   * - 37 to 39
+     - min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32))
+     - min(max(``CAP_LEN``, 1), 11, ceil((40 + 8 n) / 32))
+
+At ``CAP_LEN`` 11, the reset value, and below, no capture changes. The bound matters when ``CAP_LEN`` is raised for long data PDUs and a length bit is misread on an advertising channel. The slicer can misread such a bit at a carrier offset of +150 kHz, and release 1.2 then captures up to ``CAP_LEN`` words of the packet and what follows it. The busy window still ends two quarter-symbols after the capture's last payload bit, so it now closes after the eleventh word, where release 1.2 dropped every candidate decided during the lengthened capture as busy. The store still needs 2 + max(``CAP_LEN``, 1) free words to open any capture, on every channel.
+
+The bound reads the channel and the limit that the capture took when it opened, and nothing changes them while it is open. A write to ``CAP_LEN`` during a capture applies from the next capture, since a capture takes ``CAP_LEN`` when it opens. A write to ``UNIT_CFG`` of the capture's unit aborts the capture whatever the value written, as in every release, so an open capture never carries a changed ``CHANNEL``. Writes to other units leave the capture and its bound as they are.
 
 APB transfers
 -------------

@@ -1,0 +1,4 @@
+rtl.patch
+model.patch
+model_test.patch
+bench.patch
