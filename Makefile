@@ -299,3 +299,8 @@ include flow/evenrun.mk
 include flow/spares.mk
 
 include flow/candidates.mk
+
+# release 1.3: the capture-length bound as a metal-only change on release 1.2's spares
+include flow/lenbound_logic.mk
+include flow/lenbound.mk
+include flow/masks.mk

@@ -133,8 +133,23 @@ proc picture_draw {highlights} {
         }
     }
 
-    gui::fit
-    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+    # wires of the nets that PICTURE_NETS lists, one name a line
+    if {[info exists ::env(PICTURE_NETS)]} {
+        foreach name [split [string trim [read [open $::env(PICTURE_NETS)]]] \n] {
+            # a DEF name escapes its brackets, which a pattern takes as any character
+            if {[select -type Net -name [string map {\\\[ ?? \\\] ??} $name] -highlight $::colour(aquamarine)] == 0} {
+                error "picture: no net $name"
+            }
+        }
+    }
+
+    # a window of PICTURE_AREA, x0 y0 x1 y1 in um, or the whole die
+    if {[info exists ::env(PICTURE_AREA)]} {
+        save_image -area $::env(PICTURE_AREA) -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+    } else {
+        gui::fit
+        save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+    }
 }
 
 gui::show [list picture_draw $highlights] false
