@@ -16,8 +16,13 @@ STRIP_ORFS = $(ORFS) FLOW_VARIANT=$(STRIP_VARIANT) FLOORPLAN_DIR=$(CURDIR)/$(STR
 
 .PHONY: strip-outline strip-floorplan strip-place strip-cts strip-grt strip-route strip-eco strip-final
 
-# a script run on the revision's floorplan before placement, for a base that needs one (the spares base)
+# a script run on the revision's floorplan before placement, for a base that needs one (the spares base), and
+# the files that it reads besides itself, for the stage's key
 STRIP_FLOORPLAN_AFTER ?=
+STRIP_FLOORPLAN_READS ?=
+
+# the plan of a metal-only change on the base, whose spares the revision places as logic (release 1.3)
+STRIP_CHANGE_PLAN ?=
 
 # the base's layout that the revision starts from: its final repaired layout, or for a trial of a floorplan
 # before the base is closed, an earlier stage of it (STRIP_SOURCE=base/4_cts)
@@ -58,7 +63,7 @@ STRIP_FLOORPLAN_INPUTS = $(STRIP_SOURCE_DB) $(STRIP_OUTLINE) $(RESULTS)/2_floorp
                          flow/pdn_pins.tcl flow/macros.tcl flow/tapcell.tcl $(STRIP_PLAN) $(STRIP_PLAN_DIR)/macros.tcl \
                          $(STRIP_PLAN_DIR)/blockages.tcl $(STRIP_PLAN_DIR)/grid_blockages.tcl $(STRIP_PLAN_DIR)/bus_points.tcl \
                          flow/config.mk flow/layer_rc.tcl \
-                         tools/tools.mk $(STRIP_FLOORPLAN_AFTER)
+                         tools/tools.mk $(STRIP_FLOORPLAN_AFTER) $(STRIP_FLOORPLAN_READS) $(STRIP_CHANGE_PLAN)
 
 $(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key: FORCE $(STRIP_SOURCE_DB) $(STRIP_OUTLINE) $(STRIP_PLAN)
 	$(call write_key,$(STRIP_FLOORPLAN_INPUTS),$(FLOW_THREADS))
@@ -67,7 +72,7 @@ $(STRIP_FLOORPLAN_DB): $(STAMP_DIR)/$(STRIP_VARIANT)_floorplan.key
 	rm -rf $(STRIP_RESULTS) $(STRIP_LOGS) $(STRIP_REPORTS)
 	STRIP_OUTLINE=$(CURDIR)/$(STRIP_OUTLINE) STRIP_SOURCE=$(STRIP_SOURCE) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip.tcl RUN_LOG_NAME_STEM=2_strip \
 	  > $(STRIP_DIR)/floorplan.log 2>&1 || { tail -20 $(STRIP_DIR)/floorplan.log; rm -f $@; exit 1; }
-	$(if $(STRIP_FLOORPLAN_AFTER),$(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(STRIP_FLOORPLAN_AFTER) RUN_LOG_NAME_STEM=2_strip_after \
+	$(if $(STRIP_FLOORPLAN_AFTER),STRIP_CHANGE_PLAN=$(if $(STRIP_CHANGE_PLAN),$(abspath $(STRIP_CHANGE_PLAN))) $(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(STRIP_FLOORPLAN_AFTER) RUN_LOG_NAME_STEM=2_strip_after \
 	  > $(STRIP_DIR)/floorplan_after.log 2>&1 || { tail -20 $(STRIP_DIR)/floorplan_after.log; rm -f $@; exit 1; })
 	$(call write_def,$(STRIP_FLOORPLAN_DB),$(STRIP_RESULTS)/2_floorplan.def)
 
