@@ -280,10 +280,21 @@ include flow/strip.mk
 include flow/pin_access.mk
 
 # full sign-off of both revisions, and the project's own checks of them
-.PHONY: signoff
+.PHONY: signoff release-layouts
 # the revision is built inside, so that a failure of its layout leaves the other checks running
 signoff: $(ECO_FINAL_DB)
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v tests/signoff.sh
+
+# hashes of releases 1.0 to 1.2's final DEFs and netlists, from the checkout of their release runs, which make
+# signoff holds the rebuilt layouts to
+RELEASE_CHECKOUT ?= .
+RELEASE_LAYOUTS = $(foreach variant,eco evenrun spares,$(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.def \
+                    $(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.v)
+
+release-layouts:
+	{ echo "# written by make release-layouts in the checkout of the release runs"; \
+	  cd $(RELEASE_CHECKOUT) && sha256sum $(RELEASE_LAYOUTS); } > runs/release_layouts.sha256.new
+	mv runs/release_layouts.sha256.new runs/release_layouts.sha256
 
 # the repaired layout's picture, as in the README
 picture-final: $(ECO_FINAL_DB) flow/picture.tcl

@@ -343,10 +343,13 @@ def main():
         write_scratch(design, vias, state, args.scratch, args.margin)
         json.dump(state, open(args.state, "w"), indent=1)
     if args.routed:
-        splice(design, vias, macros, state, args.routed, args.output)
+        new_wire = splice(design, vias, macros, state, args.routed, args.output)
     if args.summary:
         summary = {name: {"pieces": len(net["pieces"]), "kept": len(net["kept"]), "removed": net["removed"],
                           "pins": net["pins"]} for name, net in state["nets"].items()}
+        if args.routed:
+            for name, length in new_wire.items():
+                summary[name]["new_wire_um"] = round(length, 2)
         summary["conflicts"] = conflicts
         json.dump(summary, open(args.summary, "w"), indent=1)
     for name, net in sorted(state["nets"].items()):
@@ -653,6 +656,7 @@ def connected(elements, vias, pins):
 def splice(design, vias, macros, state, routed_path, output):
     routed = ld.Design(routed_path)
     new_lines = list(design.lines)
+    new_wire = {}
     replacements = {}
     for name, net in state["nets"].items():
         elements = format_items(net["kept"], vias)
@@ -668,6 +672,8 @@ def splice(design, vias, macros, state, routed_path, output):
                 if not layers <= set(ROUTE_LAYERS) or any(not via.startswith(ROUTE_VIAS) for via in used):
                     raise ld.DefError(f"{name}: new wire outside met1 to met4: {element}")
             elements += added
+            new_wire[name] = sum(abs(item[2][0] - item[3][0]) + abs(item[2][1] - item[3][1])
+                                 for item in ld.Wiring(added, vias).items if item[0] == "segment") / 1000
         pins = [pin_rects(design, macros, inst, pin) for inst, pin in net["connections"] if inst != "PIN"]
         pieces = connected(elements, vias, pins)
         if pieces != 1:
@@ -678,6 +684,7 @@ def splice(design, vias, macros, state, routed_path, output):
         new_lines[first:last + 1] = replacements[name]
     open(output, "w").write("\n".join(new_lines))
     print(f"patched DEF: {len(replacements)} nets rewritten")
+    return new_wire
 
 
 if __name__ == "__main__":

@@ -127,7 +127,11 @@ def main():
         sys.exit(f"the splice failed, see {folder}/splice.log")
     for name in ("plan.json", "state.json", "drc.rpt", "route.log", "map.log"):
         subprocess.call(["cp", os.path.join(here, name), os.path.join(folder, name)])
-    print(f"round {len(record)} spliced into {args.output}")
+    summary = json.load(open(os.path.join(folder, "summary.json")))
+    lengths = sorted((net["new_wire_um"], name) for name, net in summary.items()
+                     if isinstance(net, dict) and "new_wire_um" in net)
+    print(f"round {len(record)} spliced into {args.output}: {len(summary) - 1} nets changed, "
+          f"{sum(length for length, _ in lengths):.1f} um of new wire, longest {lengths[-1][1]} {lengths[-1][0]:.1f} um")
     return 0
 
 
