@@ -68,3 +68,18 @@ lenbound-picture: $(LENBOUND_FINAL_DB) flow/picture.tcl
 	  PICTURE_MARK_MAP="engines_ E capture_ C registers_ R front_end_ F grid_ G" PICTURE_MARK_SIZE=14 \
 	  PICTURE_NETS=$(CURDIR)/$(LENBOUND_STAGE)/nets.txt PICTURE_AREA="1150 1290 1340 1440" \
 	  $(call draw_picture,$(LENBOUND_RESULTS)/6_final.def,$(LENBOUND_DIR)/lenbound.png)
+
+# a trial of the stage's routing with other settings, in a folder of its own, for the record of attempts
+# (make lenbound-trial LENBOUND_TRIAL=build/lenbound/attempt1 LENBOUND_TIES=clean); nothing of it is released
+LENBOUND_TRIAL = $(LENBOUND_DIR)/trial
+
+.PHONY: lenbound-trial
+lenbound-trial: $(SPARES_FINAL_DB)
+	rm -rf $(LENBOUND_TRIAL)
+	mkdir -p $(LENBOUND_TRIAL)
+	python3 flow/lenbound_stage.py --def $(SPARES_RESULTS)/6_final.def $(addprefix --lef ,$(LENBOUND_LEFS)) \
+	  --folder $(LENBOUND_TRIAL) --reach $(LENBOUND_REACH) --clear $(LENBOUND_CLEAR) --margin $(LENBOUND_MARGIN) \
+	  --rounds $(LENBOUND_ROUNDS) --cone $(LENBOUND_CONE) --ties $(LENBOUND_TIES) --output $(LENBOUND_TRIAL)/patched.def \
+	  --router "$(ORFS) FLOW_VARIANT=lenbound_trial run RUN_SCRIPT=$(CURDIR)/flow/lenbound_route.tcl RUN_LOG_NAME_STEM=5_scratch" \
+	  > $(LENBOUND_TRIAL)/stage.log 2>&1 || { tail -20 $(LENBOUND_TRIAL)/stage.log; exit 1; }
+	tail -1 $(LENBOUND_TRIAL)/stage.log

@@ -252,8 +252,8 @@ def main():
 
     # a buf_2 drives each new net longer than the limit, and the cone is mapped again with it
     for _ in range(3):
-        long_nets = [name for name, _, _ in best["gates"] if best["lengths"][name] > args.buffer_over
-                     and not name.endswith("_drive")]
+        long_nets = [name for name, function, _ in best["gates"] if best["lengths"][name] > args.buffer_over
+                     and function != "buf" and not name.endswith("_drive")]
         if not long_nets:
             break
         gates = best["gates"]

@@ -46,8 +46,10 @@ strip_signoff() {
 strip_logic() {
   local name=$1 variant=$2
   local out=$SIGNOFF_DIR/${name}_logic
+  # the verdict is FAIL by the pending rows' own items, so the items below are judged from the report
   signoff run "signoff/$name.toml" -j "$SIGNOFF_THREADS" --only equiv,rtl,frozen \
-    -D layout="$variant/4_cts" --out "$out" || return 1
+    -D layout="$variant/4_cts" --out "$out"
+  [ -s "$out/report.json" ] || { echo "no report in $out"; return 1; }
   python3 - "$out/report.json" <<'PYTHON'
 import json
 import sys
