@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``9e3730c``. It is release 1.1 with spare cells added to its final layout for
+metal-only changes (runs/spares.rst). ``make signoff`` ran on a clean checkout of it, with build/ empty and an
+empty HOME, from 16:25 to 18:38 UTC on 2026-12-24, and ``signoff run signoff/upland_rx_spares.toml --release``
+ran in the same checkout after it, to 19:02. Release 1.2's base is signed off. The same run covered release
+1.1's left-outs: the revision's logic step after commit ``388970f``, release 1.1's views, and the store-full run
+on release 1.1's sources.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx`` (release 1.0's base)
+     - SIGNOFF PASS, 29 passed (23 min)
+   * - ``make signoff``, sign-off of ``upland_rx_evenrun`` (release 1.1's base)
+     - SIGNOFF PASS, 30 passed (27 min)
+   * - ``make signoff``, sign-off of ``upland_rx_spares`` (release 1.2's base)
+     - SIGNOFF PASS, 30 passed (24 min)
+   * - ``make signoff``, own checks
+     - 29 passed, 7 failed: the four steps that need the revisions' routed layouts, both revisions' logic
+       steps, and ``floorplan_spares`` (below)
+   * - ``signoff run signoff/upland_rx_spares.toml --release``
+     - SIGNOFF PASS, 30 passed (lock, rebuilt, levels and faults do not apply)
+
+The last lines of the release run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1435 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS upland_rx_spares: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The steps ``evenrun_strip_logic`` and ``spares_strip_logic`` failed because the step still took sign-off's exit
+code, which the pending rows' own items make FAIL, before it judged the report, so the fix of ``388970f`` never
+ran. Every proof item passed: equiv 6 of 7 and rtl 7 of 8 items, the one left being the pending row's, and
+frozen passed logic with ``pin_order`` open under its ``tool:`` row. The judge of commit ``bc26abe`` reads both
+reports of this checkout and prints ``equiv, rtl and frozen:logic passed`` for each. ``floorplan_spares``
+failed 702 of 703 items on the wire-layer rule, which counted the router's li1 contacts at pins. Commit
+``2c022a0`` reads them as pin access and passes all 703 items on the same DEF (runs/spares.rst, Wire-layer
+rule).
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, four-state reset and latency on each release's base
+     - pass for releases 1.0, 1.1 and 1.2
+   * - release 1.1's views (``views_evenrun``) and release 1.2's (``views_spares``), written and read back
+     - pass, pass
+   * - store-full run on release 1.1's sources (``store_fill_evenrun``)
+     - pass: 3 captures refused for lack of room, 340 records as the model expects, 19 s of simulation
+   * - trial of the first candidate on the spares (``spares_fit``)
+     - as in the working build: 0 router violations, setup at ss down to -0.226 ns into ``state[2]``
+   * - revisions' pins, floorplan rules, scan and equivalence to their bases, abstracts
+     - pass, on their layouts with the clock tree
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's base gave setup +0.315 ns at ss, hold +0.099 ns at ff, 301.02 mW, 5.313 m of wire, 1,126,595 um2
+of cells, 1,503 cells added and 3,924 nets routed again, each as in its working-build release run and the
+README. Releases 1.0 and 1.1 gave the figures of their own release runs, and their final DEFs and netlists
+are byte-identical to those of release 1.1's clean run (runs/release_layouts.sha256, written by
+``make release-layouts`` from this checkout).
+
+Not run
+~~~~~~~
+
+The revisions' routing, views from routed revisions and sign-off, and the release runs of releases 1.0 and
+1.1, which their own clean runs made.
+
+
 Release 1.1
 -----------
 
