@@ -192,3 +192,30 @@ A reading of the plan for spare cells and metal-only changes gave rows R23 to R2
      - medium
      - Goals set from the trial before the full runs: cells added at most 1,523 (1,503 and 20), nets routed again at most 4,900 (the trial's 3,924 and a quarter).
      - sign-off's goals of ``upland_rx_spares`` (passed)
+
+A reading of the plan for the metal-only change of release 1.3 gave rows R27 to R29 (runs/lenbound.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - Destroying a changed net's wire removes the contacts that the change must keep: a spare output's stub and contact, a tied input's contact and the pin access of the limit's loads. The router then draws new li1 pieces and contacts, which a metal-only change and its mask comparison cannot take.
+     - high
+     - A changed net is cut at met1 and above only. Each pin's contact, each spare output's stub and each tied input's contact stay as fixed wiring and move with their pin to its new net, and the new wire ends on their met1.
+     - frozen layers item of ``upland_rx_lenbound`` holding li1 and mcon to release 1.2's shapes (passed on the second trial); ``make masks-lenbound``, the GDS comparison by layer and datatype
+   * - R28
+     - A goal of the trial's count with a margin budgets for the router ripping up neighbours, which take new pin access and may move a clock wire under the +0.099 ns hold at ff, where no buffer can be added.
+     - high
+     - The changed nets are routed in a scratch layout of their region in which every other net is fixed wiring, and only their new wire is spliced into release 1.2's DEF. The goal for nets routed again is the trial's 40 with no margin.
+     - sign-off's frozen figures and goals of ``upland_rx_lenbound`` (40 nets routed again, no cell change); hold at ff in the trial, +0.099 ns
+   * - R29
+     - A bound after the decoded length puts a gate and a trip to a cluster on the length byte's path, where the fit missed by 2.5 ns, and spare loads on released decode nets cost ``state[2]`` 0.226 ns. One gate level a bit fails on polarity, since every spare type but mux2 inverts.
+     - high
+     - The bound goes on the limit, whose every load takes 11 when the held channel is 37 to 39 and the limit is above 11, so the length byte's path gains no load and no level. The mapping counts each spare's polarity and the values of the inputs left on their ties.
+     - setup at ss into ``length[*]`` and ``state[*]`` in both trials (runs/lenbound.rst, Attempts) and in the release 1.3 sign-off; the model's sweep, the scenario ``length_misread`` and the bench on the patched copy

@@ -420,3 +420,41 @@ RTL freeze
 ----------
 
 The RTL in rtl/ is frozen with the content it has had since commit ``aa3e3a6``, on which every run in runs/ was made. From the freeze on, a change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit message. The one change proposed after the freeze, the configuration bus, had the revision's failed route as its reason; its trial missed too, so the RTL is unchanged. Timing, slew, capacitance and antenna misses of the routed layout are repaired by the scripted repair of the routed database and leave the RTL unchanged. Coverage is part of CI from the freeze on.
+
+Metal-only change: the capture-length bound
+-------------------------------------------
+
+Release 1.3 mends the lengthened captures of a misread length bit with release 1.2's spare gates and changes
+wires only. On a unit whose ``CHANNEL`` is 37, 38 or 39, a length field that gives more than 11 words, with
+``CAP_LEN`` above 11, is taken as 11 words, the longest advertising PDU. The RTL, model, bench and interface
+changes are a patch series in eco/length_bound, applied after release 1.1's. Latency, throughput, the
+registers and the record format do not change.
+
+The bound goes on the limit, not on the length. In the capture controller the decoded length is the smaller
+of the field's word count and ``length_limit``, and ``length_limit`` and ``channel`` are loaded once, when
+the capture is accepted. Every load of ``length_limit`` therefore takes 11 instead when the held channel is
+37 to 39 and the limit is above 11. The length byte's path gains no load and no level, and no released cell
+is resized. Before the length is known the bound reads the limit, and fewer than three words are read by
+then, so the read that ends a capture is unchanged. A ``UNIT_CFG`` write to the capture's unit aborts it and
+``CAP_LEN`` is taken at acceptance, so nothing that the select reads changes under an open capture.
+
+The cone is mapped onto spares as a whole. Its gates go to the clusters nearest the capture controller's
+registers that they read and feed, so that the worst path's estimated wire is least. Every spare type but
+mux2 inverts and a cluster holds one mux2, so the mapping counts polarity. A buf_2 spare drives a new net
+longer than about 150 um. No cell is added, removed, moved or resized, and fill stays. A changed net is cut
+at met1 and above only: each pin's li1 piece and contact, the spare outputs' met1 stubs and the contacts of
+the tied inputs stay as fixed wiring of their nets, and the new wires end on their met1. The changed nets are
+routed with every other net held as fixed wiring, so that the nets routed again are exactly the changed nets
+and no clock wire moves under the hold margin at ff. Antenna is met by the router's choice of layers and hold
+without a buffer.
+
+signoff/upland_rx_lenbound.toml takes the patched copy's design and synthesis, and freezes release 1.2's final
+layout: base layers, pins, outline, clock tree, and the li1 and mcon shapes. Its goals, set before the release
+run, allow no cell change and at most the trial's count of changed nets routed again. Release 1.3's GDS is
+compared with release 1.2's as flattened geometry for each layer and datatype, and any layer outside met1 to
+met4 and their vias stops the release. Depth, mapping and routing are the causes that the fit on release 1.2
+showed, and at most three attempts address one each. If setup at ss still misses, release 1.2 stands.
+
+The revision of release 1.3's base is built to its clock tree like release 1.2's. The used spares are logic
+of the capture controller there and are placed with it, and the unused ones keep their places in release
+1.2's revision.

@@ -64,6 +64,15 @@ step evenrun_latency env BUILD_DIR=$CI_DIR/latency_evenrun RTL_DIR=build/evenrun
 step evenrun_four_state env BUILD_DIR=$CI_DIR/xprop_evenrun RTL_DIR=build/evenrun/src/rtl tools/xprop.sh
 step spares_config signoff validate signoff/upland_rx_spares.toml
 
+# release 1.3's rule in the model, its scenarios and own checks on the changed sources; the packet sweep is
+# left to the record, as it takes 13 minutes on four processes
+step lenbound_sources make --no-print-directory lenbound-src
+step lenbound_model_tests bash -c 'cd build/lenbound/src && python3 tests/model/run_tests.py test_bound_is_the_clamp test_scenario_records'
+step lenbound_scenarios bash -c 'cd build/lenbound/src && python3 -m model.check tests/cases/*.scn'
+step lenbound_latency env BUILD_DIR=$CI_DIR/latency_lenbound RTL_DIR=build/lenbound/src/rtl tests/latency/run.sh
+step lenbound_four_state env BUILD_DIR=$CI_DIR/xprop_lenbound RTL_DIR=build/lenbound/src/rtl tools/xprop.sh
+step lenbound_config bash -c 'signoff validate signoff/upland_rx_lenbound.toml && signoff validate signoff/upland_rx_lenbound_strip.toml'
+
 wait $function_pid
 for name in signoff_function signoff_function_evenrun; do
   if verdict_partial $name; then
