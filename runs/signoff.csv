@@ -29,6 +29,21 @@ upland_rx_evenrun,setup_slack_ns,0.316702
 upland_rx_evenrun,synth_cells,85278
 upland_rx_evenrun,timed_endpoints,89422
 upland_rx_evenrun,wire_length_um,5.28034e+06
+upland_rx_lenbound,bench_cycles,472037
+upland_rx_lenbound,bench_samples_per_cycle,4
+upland_rx_lenbound,cell_area_um2,1.1266e+06
+upland_rx_lenbound,core_area_um2,6.60147e+06
+upland_rx_lenbound,die_area_um2,6.80394e+06
+upland_rx_lenbound,excepted_endpoints,7998
+upland_rx_lenbound,exceptions,20
+upland_rx_lenbound,hold_slack_ns,0.09948
+upland_rx_lenbound,max_delays_ns,50
+upland_rx_lenbound,period_ns,10
+upland_rx_lenbound,power_mw,301.024
+upland_rx_lenbound,setup_slack_ns,0.314727
+upland_rx_lenbound,synth_cells,84516
+upland_rx_lenbound,timed_endpoints,89914
+upland_rx_lenbound,wire_length_um,5.31486e+06
 upland_rx_spares,bench_cycles,472037
 upland_rx_spares,bench_samples_per_cycle,4
 upland_rx_spares,cell_area_um2,1.1266e+06
