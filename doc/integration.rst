@@ -344,6 +344,36 @@ Release 1.2 adds 1,503 spare cells to release 1.1's final layout for metal-only 
      - 301.02 mW on the workload against 300.23 mW, with the same estimate for the SRAMs
 
 
+Release 1.3
+-----------
+
+Release 1.3 bounds a capture on the advertising channels at 11 words when ``CAP_LEN`` is above 11, which mends
+the lengthened captures of a misread length bit (interface document, Release 1.3: capture length on the
+advertising channels). It was made on release 1.2's final layout by rewiring 22 of its spare gates into the
+capture controller, with wires and vias of met1 to met4 alone (runs/lenbound.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.2
+   * - function
+     - the capture length on channels 37 to 39, as the interface document states; registers, record format,
+       latency and throughput are unchanged
+   * - masks
+     - met1, via, met2, via2, met3, via3 and met4 (GDS layers 68/20, 68/44, 69/20, 69/44, 70/20, 70/44 and 71/20) differ, and every other layer and datatype is as in release 1.2 (``make masks-lenbound``), so these seven masks are made again
+   * - outline, pins, supply shapes and abstract LEF
+     - none: the same 238 pins, shapes, antenna figures and obstructions
+   * - netlist
+     - the same 103,403 instances and cell types, with spare gates of the capture controller wired into its logic
+   * - timing models
+     - the same pins and arcs. The clock-to-output delay of ``scan_out[7]`` grows by up to 58 ps at ss, 27 ps at
+       tt and 12 ps at ff, since its register, ``length_limit[1]`` at the end of chain 7, now drives the change's
+       new wires. Every other arc changes by at most 1.75 ps.
+   * - SDC
+     - the same constraints; the converter ports' budgets take another reference register with the same delays
+
+
 Second revision
 ---------------
 

@@ -5,7 +5,7 @@ A capture's length comes from the PDU length byte, up to ``CAP_LEN``. When the s
 which it can do at a carrier offset of +150 kHz, a capture on an advertising channel runs on to as many as
 ``CAP_LEN`` words, and candidates decided meanwhile are dropped as busy. Release 1.3 bounds such a capture at
 11 words, the longest advertising PDU, as a metal-only change on release 1.2's spares. This record covers the
-function. rtl/, tb/, model/ and tests/ are unchanged, and the changes are patches in eco/length_bound that
+function, then the stage that changes the wires, its trials and its sign-off. rtl/, tb/, model/ and tests/ are unchanged, and the changes are patches in eco/length_bound that
 ``eco/length_bound/apply.sh DEST`` applies to a copy after release 1.1's series. ``make lenbound-src`` builds
 the copy in build/lenbound/src.
 
@@ -208,9 +208,8 @@ expected at 11 words, and fails if no cycle with a bounded limit was checked.
 Not run
 -------
 
-* Gate-level simulation of release 1.3's final netlist is not recorded here. ``make lenbound-gatesim`` passed
-  on the lenbound variant's 6_final that another run had just written (17:13), whose stage and release this
-  record does not know, and it must run again on the released layout.
+* ``make lenbound-gatesim`` passed first on the first trial's layout. Gate-level simulation of the released
+  layout's final netlist is sign-off's gatesim check, below.
 * The two surviving mutants, both in the read register of ``hist_ram`` (``!select_n`` stuck at 1 and
   ``write_n`` stuck at 1 in ``read_issued``), survive in release 1.2's sign-off run as well, and no better test
   was written for them.
@@ -218,5 +217,109 @@ Not run
 * Equivalence and the own checks of make signoff (scan, four-state reset, latency) on the copy.
 * The capture-path unit bench ran by hand with tools/sim.sh on the copy's files.
   ``tests/unit/run_capture_path.sh`` and tests/ci.sh do not run the copy yet.
-* The synthesis ran with ``SYNTH_THREADS=4``, which is part of its key, so a make at the default setting
-  synthesizes the copy again.
+* The synthesis above ran with ``SYNTH_THREADS=4``. ``make lenbound-synth`` at the default of 8 threads then
+  gave the netlist that the layout's sign-off reads, again with 84,530 cells.
+
+Metal-only stage
+----------------
+
+``make lenbound-final`` builds the flow variant ``lenbound`` from release 1.2's final DEF in three steps, and
+changes wires alone.
+
+1. Mapping (``flow/lenbound_map.py``). The bound is written as a cone of logic functions and mapped as a whole
+   onto the spare gates within 150 um of the limit registers. Each function has the spare forms that give it:
+   a nor2 is also an o21ai with B1 left high or an a21oi with one AND input left high, an inverter is also an
+   xor2 with one input left high or a nand2 or nor2 with both inputs joined, and a bit that is cleared under
+   the bound can be one mux2 with A1 left low. nand2, nor2 and mux2 inputs are tied low and the others high,
+   and the mapped cone is checked against the rule for all 64 channels and 128 limits with each untaken input
+   at its tie. The search starts from the spare nearest each gate's fixed ends and moves and swaps gates while
+   the longest estimated wire from a held register to a load of the limit shortens. A new net longer than
+   150 um gets a buf_2 spare. The limit's loads are traced through its buffers, and the scan inputs and the
+   buffers to ``scan_out[7]`` stay on the register's output.
+2. Cut (``flow/lenbound_edit.py``). Each moved pin takes its own contact, with its li1 piece, to its new
+   net: the limit's loads, the spares' tied inputs, and the spare outputs with their met1 stubs. A contact that
+   touches another pin of its cell is refused, as on the xor2, whose B pin is a met1 bar under A's contact. The
+   old net then loses every piece above li1 that served only the moved pins, and the limit's nets lose their
+   wire within 3 um of a moved contact, where a kept tree can box it in, with the pieces on either side kept.
+   A patch left touching no wire goes, since it would stand alone below the minimum width.
+3. Routing (``flow/lenbound_stage.py``, ``flow/lenbound_route.tcl``). A scratch DEF holds the region 30 um
+   round the changed nets' small pieces: its cells, the supplies and every other net of the region as fixed
+   wiring, routing blockages outside it, and each changed net with one pin for each kept piece. The router
+   joins the pieces on met1 to met4. A violation at new wire sends the spare nearest to it out of the next
+   round's mapping. The new wire of a clean round is spliced into release 1.2's DEF, and each changed net
+   must then be one piece with its pins. ``flow/lenbound.tcl`` reads the patched DEF, checks antennas, which
+   must give none since no diode can be added, and fill, reports and GDS follow as for the other variants.
+
+The router's own violations between fixed shapes of the scratch layout, at its edge and between the pieces of
+one kept net, are not counted, as no new wire touches them. Sign-off's routing and drc checks read the whole
+patched layout.
+
+Attempts
+--------
+
+The fit on release 1.2 showed three causes, depth, mapping and routing. Each trial was timed with sign-off's
+extraction at ss and ff (``signoff run signoff/upland_rx_lenbound.toml --only slack,frozen,routing,antenna``),
+and the paths into ``length[*]``, ``state[*]`` and ``capture_read[*]`` were read from the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cause addressed
+     - Setup at ss into length / state / capture_read (ns)
+     - Hold at ff into length / state (ns)
+     - Longest new net
+     - Antenna
+     - Nets changed
+   * - release 1.2
+     - 
+     - +2.15 / +1.66 / +3.20
+     - 
+     - 
+     - 
+     - 
+   * - 1
+     - routing: the cone stays off the length byte's path, and a tied input leaves its tie only where the tie
+       keeps no wire at its contact and stays in one piece
+     - +1.013 / −0.324 / −0.459
+     - +0.325 / +0.320
+     - 299.9 um, the select's inverse
+     - pass
+     - 43
+   * - 2
+     - mapping: any tied input may be taken, the router joining the tie's pieces again, so that the cone stays
+       in the cluster by the limit registers
+     - +2.140 / +0.550 / +0.418
+     - +0.324 / +0.322
+     - 133.8 um
+     - pass
+     - 40
+
+In the first attempt 80 of 146 spare forms were refused, since the tie wires of a cluster run through the
+contacts of its spares, and the cone took clusters C0, C7 and R1, 528 um of estimated path wire. Its worst path
+ran from ``channel[3]``, whose load grew to 87 fF, through seven levels, among them the select's inverse with
+300 um of wire and 91 fF on six loads, to ``capture_read[0]``. The second attempt refused 9 forms and put 20
+of the 22 spares in C0, with 330 um of estimated path wire and 1,930 um of new wire in all, and met every
+target. Depth was not addressed, and a third attempt was not needed. The first attempt's figures come from its
+sign-off folder, with its longest new net measured in the DEF written from that folder's database. The stage
+had no buffer rule then. ``make lenbound-trial LENBOUND_TRIAL=build/lenbound/attempt1 LENBOUND_TIES=clean``
+with the stage as committed adds buffers to that mapping and gives 44 changed nets and 3,072 um of new wire,
+the longest net 333 um behind a buf_2 (one round). It was not timed.
+
+The cone of the second attempt is 22 spares: 7 nand2, 5 nor2 (2 of them inverters), 4 inv, 3 a21oi (2 as
+nor2), 2 o21ai (1 as nor2) and 1 mux2, against the fit's 40 cells. From the limit register each bit passes two
+spares, one for bit 2 through its mux2, and from the channel registers seven. 20 stand in cluster C0, one in C7
+and one in R1. 67 pins moved and 40 nets changed: the six ``channel`` nets, the seven limit nets and the
+buffered net of bit 1, the tie nets of C0, and the spares' output nets.
+
+li1 and mcon were compared shape for shape with release 1.2 by sign-off's frozen layers item, which holds the
+layers that it names: li1 and mcon passed for both attempts. Note that ``layers`` names the layers held
+unchanged, so the change's configuration lists li1 and mcon, the pin access that the change keeps, and not
+the met1 to met4 that it changes.
+
+Goals
+-----
+
+The goals of ``signoff/upland_rx_lenbound.toml`` were committed at 18:08 UTC, after the second trial and before
+any full run: no cell added, removed, moved or resized, and at most 40 nets routed again, the trial's count
+of changed nets with no margin.
