@@ -323,3 +323,116 @@ Goals
 The goals of ``signoff/upland_rx_lenbound.toml`` were committed at 18:08 UTC, after the second trial and before
 any full run: no cell added, removed, moved or resized, and at most 40 nets routed again, the trial's count
 of changed nets with no margin.
+
+Sign-off
+--------
+
+``signoff run signoff/upland_rx_lenbound.toml --record`` ran in the working build on the second attempt's
+layout (commit ``1cf1379`` records it) and gave SIGNOFF PASS with 30 checks. The design is the patched copy and
+files.synth its synthesis, 84,516 cells at the default of 8 threads.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 325 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=84516 die_area_um2=6.8039e+06 core_area_um2=6.6015e+06 cell_area_um2=1.1266e+06 wire_length_um=5.3149e+06 power_mw=301.02 period_ns=10 setup_slack_ns=0.31473 hold_slack_ns=0.09948 timed_endpoints=89914 exceptions=20 excepted_endpoints=7998 max_delays_ns=50
+   SIGNOFF PASS upland_rx_lenbound: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup at ss, worst (ns)
+     - +0.315
+     - +0.315
+   * - setup at ss into length / state / capture_read (ns)
+     - +2.15 / +1.66 / +3.20
+     - +2.14 / +0.55 / +0.42
+   * - hold at ff (ns)
+     - +0.099
+     - +0.099
+   * - power on the workload (mW)
+     - 301.02
+     - 301.02
+   * - static drop, VDD / VSS
+     - 0.99% / 1.03%
+     - 0.99% / 1.03%
+   * - wire (m)
+     - 5.3135
+     - 5.3149
+   * - cell area (um2)
+     - 1,126,595
+     - 1,126,595
+   * - clock slew (ps) / skew (ns)
+     - 122.6 / 0.336
+     - 122.6 / 0.336
+   * - scan chains, clk / pclk (flip-flops)
+     - 1,301 to 1,329 / 92
+     - the same cells in the same order
+   * - frozen: cells added / removed / moved / resized
+     - 1,503 / 0 / 0 / 0 against release 1.1
+     - 0 / 0 / 0 / 0
+   * - nets routed again
+     - 3,924
+     - 40
+
+The worst setup path at ss is elsewhere in the design and unchanged. The change's paths start at the channel
+and limit registers and meet with 0.42 ns to spare at ``capture_read[0]``, a capture controller register that
+the limit reaches through the final-read compare.
+
+Masks
+-----
+
+``make masks-lenbound`` compared release 1.3's GDS with release 1.2's, 53 layers and datatypes as flattened
+geometry, in 442 s:
+
+.. code-block:: text
+
+   layer    name                    differing um2  tiles               texts moved texts  verdict
+    68/20   met1.drawing                96.885450      2                 0/0           0  allowed
+    68/44   via.drawing                  3.892500      2                 0/0           0  allowed
+    69/20   met2.drawing               101.525500      2         29120/29120           0  allowed
+    69/44   via2.drawing                 4.678000      2                 0/0           0  allowed
+    70/20   met3.drawing               185.979950      2                 0/0           0  allowed
+    70/44   via3.drawing                 0.520000      2                 0/0           0  allowed
+    71/20   met4.drawing                31.096200      2                 0/0           0  allowed
+   PASS 53 layers compared, differences only on allowed layers (442 s)
+
+Every other layer, li1 and mcon and all base layers among them, is identical. The comparison was seen to fail
+on a copy of release 1.2's GDS with one poly box added (``make masks-bad-input``) and on release 1.2 against
+release 1.1, and to pass with met2 alone differing on a copy with one met2 box (``make masks-metal-input``).
+
+Picture
+-------
+
+runs/lenbound.png shows the region from (1150, 1290) to (1340, 1440) um of release 1.3's final layout at
+0.25 um a pixel (``make lenbound-picture``), with the clusters of the spares in use labelled and the changed
+nets drawn in aquamarine. A changed net is drawn whole, its kept wire with the new.
+
+Revision of release 1.3's base
+------------------------------
+
+The revision that cedes the north strip is built from release 1.3's final layout as the flow variant
+``strip_lenbound``, with ``flow/strip_lenbound.tcl`` as its floorplan hook and the stage's plan as
+``STRIP_CHANGE_PLAN`` (tests/signoff.sh gives the whole command). The hook runs release 1.2's revision script
+and then puts every unused spare on the site that release 1.2's revision gave it, because release 1.3's base
+lists its cells in another order and the script alone put 63 of them on other free sites. The 22 spares of
+the change are logic of the capture controller and are left unplaced, to be placed with it. On the layout
+with the clock tree in the working build, all 1,481 unused spares stand where release 1.2's revision has them
+(96 moved below the new edge and 1,385 in place), and 21 used spares stand by ``u_cap_ctrl``. The placement's
+repair took out ``spare_capture_0_inv_2_2`` with the inverter that it drives, an inverter pair on
+``length_limit[0]``. The logic items, the pins and the abstract were checked on the first attempt's layout in
+the working build: equiv and rtl passed every item but the pending row's own (130 of 59,736 points rest on
+random cycles), frozen passed logic with ``pin_order`` under its ``tool:`` row, the pins matched the base's
+(769 shapes, 445 kept, 316 moved with the north edge by 59.840 um, 8 ceded), and the abstract had release
+1.2's revision's 238 pins and 761 shapes. The clean run below repeats them on the released layout. The
+revision stays unrouted.
+
+Not run
+-------
+
+* A third attempt, since the second met every target. Depth was not addressed.
+* An antenna ratio of its own; only sign-off's antenna check and the router's report, both without violation.
+* The sweep of the patched model in CI, which takes 13 minutes on four processes.
