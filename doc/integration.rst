@@ -367,9 +367,10 @@ capture controller, with wires and vias of met1 to met4 alone (runs/lenbound.rst
    * - netlist
      - the same 103,403 instances and cell types, with spare gates of the capture controller wired into its logic
    * - timing models
-     - the same pins and arcs. The clock-to-output delay of ``scan_out[7]`` grows by up to 58 ps at ss, 27 ps at
+     - the same pins and arcs. The clock-to-output delay of ``scan_out[7]`` grows by up to 52 ps at ss, 27 ps at
        tt and 12 ps at ff, since its register, ``length_limit[1]`` at the end of chain 7, now drives the change's
-       new wires. Every other arc changes by at most 1.75 ps.
+       new wires. Every other arc changes by at most 1.85 ps (the Liberty of both releases' views, compared arc by
+       arc)
    * - SDC
      - the same constraints; the converter ports' budgets take another reference register with the same delays
 
