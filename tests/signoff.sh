@@ -156,6 +156,7 @@ fi
 LENBOUND_RESULTS=build/flow/results/sky130hd/upland_rx/lenbound
 
 step lenbound_layout make --no-print-directory lenbound-final
+step lenbound_sources make --no-print-directory lenbound-synth
 step signoff_upland_rx_lenbound signoff_full upland_rx_lenbound
 step scan_lenbound env BUILD_DIR="$LOG_DIR/scan_lenbound" tests/scan/run.sh "$LENBOUND_RESULTS/6_final.v"
 step four_state_lenbound env BUILD_DIR="$LOG_DIR/xprop_lenbound" RTL_DIR=build/lenbound/src/rtl tools/xprop.sh
