@@ -427,8 +427,9 @@ repair took out ``spare_capture_0_inv_2_2`` with the inverter that it drives, an
 the working build: equiv and rtl passed every item but the pending row's own (130 of 59,736 points rest on
 random cycles), frozen passed logic with ``pin_order`` under its ``tool:`` row, the pins matched the base's
 (769 shapes, 445 kept, 316 moved with the north edge by 59.840 um, 8 ceded), and the abstract had release
-1.2's revision's 238 pins and 761 shapes. The clean run below repeats them on the released layout. The
-revision stays unrouted.
+1.2's revision's 238 pins and 761 shapes. The clean run of release 1.3 repeated them on the released layout
+with the same results, and found all 1,481 unused spares on release 1.2's revision sites (runs/release.rst,
+Release 1.3). The revision stays unrouted.
 
 Not run
 -------

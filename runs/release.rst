@@ -1,6 +1,94 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``d3be271``. It is release 1.2 with the capture-length bound made on its spares as a
+change of met1 to met4 alone (runs/lenbound.rst). ``make signoff`` ran on a clean checkout of ``063b8ba``,
+with build/ empty and an empty HOME, from 19:25 UTC on 2026-12-24. Its own step rebuilt releases 1.0 to 1.2
+from synthesis and found their final DEFs and netlists byte-identical to those of their release runs
+(``earlier_layouts``, 486 s), but release 1.3's sign-off failed on every check, since make signoff had not
+built the changed copy and its synthesis that the configuration reads, and the four own checks that read the
+copy failed for the same reason. The run was stopped, ``d3be271`` added the missing step, and ``make signoff``
+ran again in the same checkout after a pull, from 20:27, with the first run's build and HOME still in place.
+Its stages were not redone, as their inputs were unchanged. ``signoff run signoff/upland_rx_lenbound.toml
+--release`` then ran in the same checkout. Release 1.3's base is signed off, and releases 1.0 to 1.2 stand on
+their own clean runs.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` (second), rebuilt releases 1.0 to 1.2 against runs/release_layouts.sha256
+     - pass; the first run had rebuilt them from synthesis and passed too
+   * - ``make signoff`` (second), sign-off of ``upland_rx_lenbound``
+     - SIGNOFF PASS, 30 passed (25 min)
+   * - ``make signoff`` (second), own checks
+     - 16 passed, 0 failed
+   * - ``signoff run signoff/upland_rx_lenbound.toml --release``
+     - SIGNOFF PASS, 30 passed (lock, rebuilt, levels and faults do not apply), 21:17 to 21:43
+
+The last lines of the release run:
+
+.. code-block:: text
+
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=84516 die_area_um2=6.8039e+06 core_area_um2=6.6015e+06 cell_area_um2=1.1266e+06 wire_length_um=5.3149e+06 power_mw=301.02 period_ns=10 setup_slack_ns=0.31473 hold_slack_ns=0.09948 timed_endpoints=89914 exceptions=20 excepted_endpoints=7998 max_delays_ns=50
+   SIGNOFF PASS upland_rx_lenbound: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The last lines of the sign-off in ``make signoff``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=84516 die_area_um2=6.8039e+06 core_area_um2=6.6015e+06 cell_area_um2=1.1266e+06 wire_length_um=5.3149e+06 power_mw=301.02 period_ns=10 setup_slack_ns=0.31473 hold_slack_ns=0.09948 timed_endpoints=89914 exceptions=20 excepted_endpoints=7998 max_delays_ns=50
+   SIGNOFF PASS upland_rx_lenbound: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through the 16 chains of release 1.3's final netlist
+     - pass, 19,742 flip-flops, chains 1,301 to 1,329 (clk) and 92 (pclk) as in release 1.2
+   * - four-state reset simulation and latency on the changed copy's RTL
+     - pass (8 of 8), pass
+   * - store-full run on the changed copy's sources
+     - pass: 3 captures refused for lack of room, 340 records as the model expects, 19 s of simulation
+   * - release 1.3's views, written and read back
+     - pass
+   * - the changed bench on release 1.2's RTL and netlists (``make lenbound-release12-check``)
+     - pass: only the runs with ``length_misread`` fail, in bench and in gate-level simulation of both netlists
+   * - masks against release 1.2 (``make masks-lenbound``)
+     - pass: only met1, via, met2, via2, met3, via3 and met4 differ (450 s)
+   * - revision of release 1.3's base to its clock tree, its logic items, pins and abstract
+     - pass: all 1,481 unused spares on release 1.2's revision sites and 21 used ones placed with the
+       capture controller; equiv, rtl and frozen logic passed (the step's judge); 769 pin shapes, 0 failed;
+       the abstract written (238 pins, 761 shapes)
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of release 1.3 in the README and runs/lenbound.rst was measured again and agrees: setup +0.315 ns
+at ss, hold +0.099 ns at ff, 301.02 mW, 5.3149 m of wire, 1,126,595 um2 of cells, static drop 1.03%, clock slew
+122.6 ps and skew 0.336 ns, no cell added, removed, moved or resized, and 40 nets routed again.
+
+Not run
+~~~~~~~
+
+The revision's routing, views and sign-off, which wait for routing room as in the earlier releases. The full
+sign-off of releases 1.0 to 1.2 in this checkout (``SIGNOFF_RELEASES=all``), which their own clean runs made.
+
+
 Release 1.2
 -----------
 
