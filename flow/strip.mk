@@ -144,11 +144,12 @@ STRIP_CHECK_DEF = $(if $(wildcard $(STRIP_ECO_FINAL_DB)),$(STRIP_ECO_RESULTS)/6_
 
 .PHONY: check-floorplan-strip pin-report strip-equiv strip-scan
 
-# the floorplan and scan rules, with the revision's own outline, pins and utilization
+# the floorplan and scan rules, with the revision's own outline, pins and utilization. The wire-layer rule
+# reads a routed DEF's vias and li1 width from the technology LEF.
 check-floorplan-strip: $(STRIP_CTS_DB)
 	python3 flow/check_floorplan.py --settings $(STRIP_PLAN) --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(STRIP_CHECK_DEF) --utilization $(STRIP_UTILIZATION) \
-	  --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 
 # every pin of the revision against the base's, supply pins included
 PIN_REPORT = $(FLOW_DIR)/pins/compare.txt

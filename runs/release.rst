@@ -369,13 +369,14 @@ Own checks
    * - revision's sign-off
      - fail: no routed layout
 
-Figures against the README
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure of the base in the README's table was measured again and agrees: setup +0.317 ns at ss, hold
-+0.099 ns at ff, 5.26 m of wire, static drop 1.03% (18.46 mV), 300.0 mW on the workload, die 6,803,944 um2,
-4 samples per cycle. The revision's figures in the README were measured on its layout with the clock tree, which this
-checkout rebuilt with the same results: utilization 56.94% by the plan's definition, and the pins above.
+Every figure of the base in the table of targets (runs/status.rst, Release 1.0) was measured again and agrees:
+setup +0.317 ns at ss, hold +0.099 ns at ff, 5.26 m of wire, static drop 1.03% (18.46 mV), 300.0 mW on the
+workload, die 6,803,944 um2, 4 samples per cycle. The revision's figures in that table were measured on its
+layout with the clock tree, which this checkout rebuilt with the same results: utilization 56.94% by the
+plan's definition, and the pins above.
 
 Hand-off
 ~~~~~~~~
