@@ -12,12 +12,15 @@ SPARES_BRIDGE_REACH = 150
 SPARES_FREE_AREA = 2.0077
 SPARES_PLAN_ARGS =
 SPARES_RUN_SCRIPT = $(CURDIR)/flow/spares.tcl
+# the layout that takes the spares, release 1.1's unless a variant names its own
+SPARES_SOURCE ?= evenrun
+SPARES_SOURCE_DB ?= $(EVENRUN_FINAL_DB)
 
 .PHONY: spares-plan spares spares-final spares-picture check-floorplan-spares check-floorplan-bad-li1 spares-fit
 
-$(SPARES_PLAN): $(EVENRUN_FINAL_DB) flow/spares_plan.py
+$(SPARES_PLAN): $(SPARES_SOURCE_DB) flow/spares_plan.py
 	mkdir -p $(@D)
-	python3 flow/spares_plan.py --def $(EVENRUN_RESULTS)/6_final.def $(SPARES_PLAN_ARGS) --tcl $@.new \
+	python3 flow/spares_plan.py --def $(dir $(SPARES_SOURCE_DB))6_final.def $(SPARES_PLAN_ARGS) --tcl $@.new \
 	  --summary $(SPARES_DIR)/plan.json > $(SPARES_DIR)/plan.log 2>&1 || { tail -20 $(SPARES_DIR)/plan.log; exit 1; }
 	mv $@.new $@
 
@@ -27,7 +30,7 @@ spares-plan: $(SPARES_PLAN)
 # leaves, resets and scan, routing of the nets that they add or join, a repair round, stubs, fill and GDS
 SPARES_DB = $(SPARES_RESULTS)/5_route.odb
 SPARES_FINAL_DB = $(SPARES_RESULTS)/6_final.odb
-SPARES_INPUTS = $(EVENRUN_FINAL_DB) $(SPARES_PLAN) $(MACRO_LIBS) $(EXTRACT_LEFS) flow/spares.tcl flow/spares_stubs.tcl \
+SPARES_INPUTS = $(SPARES_SOURCE_DB) $(SPARES_PLAN) $(MACRO_LIBS) $(EXTRACT_LEFS) flow/spares.tcl flow/spares_stubs.tcl \
                 flow/extract.tcl flow/config.mk flow/layer_rc.tcl tools/tools.mk \
                 $(ECO_RC_RULES).max.calibre $(ECO_RC_RULES).min.calibre
 
@@ -38,7 +41,7 @@ $(STAMP_DIR)/spares.key: FORCE $(SPARES_PLAN)
 $(SPARES_DB): $(STAMP_DIR)/spares.key
 	rm -rf $(SPARES_RESULTS) $(SPARES_REPORTS)
 	mkdir -p $(SPARES_RESULTS)
-	SPARES_SOURCE=evenrun SPARES_PLAN=$(CURDIR)/$(SPARES_PLAN) SPARES_MIX="$(SPARES_MIX)" SPARES_FLOPS=$(SPARES_FLOPS) \
+	SPARES_SOURCE=$(SPARES_SOURCE) SPARES_PLAN=$(CURDIR)/$(SPARES_PLAN) SPARES_MIX="$(SPARES_MIX)" SPARES_FLOPS=$(SPARES_FLOPS) \
 	  SPARES_TIE_FANOUT=$(SPARES_TIE_FANOUT) SPARES_BRIDGE_REACH=$(SPARES_BRIDGE_REACH) \
 	  SPARES_FREE_AREA=$(SPARES_FREE_AREA) SPARES_STUB_SCRIPT=$(CURDIR)/flow/spares_stubs.tcl \
 	  SPARES_SLOW_RC_RULES=$(ECO_RC_RULES).max.calibre SPARES_FAST_RC_RULES=$(ECO_RC_RULES).min.calibre \

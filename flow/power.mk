@@ -1,0 +1,42 @@
+# release 1.4: the copy of eco/power laid out again for power on release 1.0's floorplan, in a flow folder of
+# its own, through the stages of release 1.0, its repair and the spares stage of release 1.2
+include tools/power.mk
+
+POWER_SRC ?= build/power/src
+POWER_FLOW_DIR = build/power/flow
+POWER_RESULTS = $(POWER_FLOW_DIR)/results/sky130hd/upland_rx
+
+POWER_FLOW = $(MAKE) --no-print-directory DESIGN_JSON=$(POWER_SRC)/design.json FLOW_DIR=$(POWER_FLOW_DIR) \
+             FLOW_CONFIG=flow/power_config.mk FLOW_VARIANT_INPUTS=flow/power_config.mk FLOORPLAN_FROM=$(FLOORPLAN_DIR) \
+             SYNTH_VARIANT=power SYNTH_VARIANT_INPUTS="tools/synth_power.tcl tools/power.mk" \
+             SPARES_SOURCE=eco SPARES_SOURCE_DB=$(POWER_RESULTS)/eco/6_final.odb SPARES_DIR=build/power/spares
+
+.PHONY: power-synth-flow power-floorplan power-place power-cts power-grt power-route power-final power-eco \
+        power-eco-final power-spares power-spares-final
+
+power-synth-flow power-floorplan: $(POWER_SRC)/design.json $(FLOORPLAN_DB)
+
+power-synth-flow:
+	$(POWER_FLOW) synth
+
+power-floorplan:
+	$(POWER_FLOW) floorplan
+
+power-place power-cts power-grt power-route power-final power-eco power-eco-final power-spares power-spares-final: \
+  $(POWER_SRC)/design.json $(FLOORPLAN_DB)
+	$(POWER_FLOW) $(patsubst power-%,%,$@)
+
+# the power table of release 1.4 against release 1.3's, and the comparison seen to fail on a table with a window
+POWER_TABLE_ARGS = --reference signoff/upland_rx_lenbound.toml --reference-copy build/lenbound/src --candidate-copy $(POWER_SRC)
+
+.PHONY: check-power-table check-power-table-bad
+
+check-power-table:
+	python3 flow/check_power_table.py $(POWER_TABLE_ARGS) --candidate signoff/upland_rx_power.toml
+
+check-power-table-bad:
+	mkdir -p build/power/table_bad
+	sed 's|^workload = "+test=workload |workload = "+test=workload +window_start=100000 |' signoff/upland_rx_power.toml \
+	  > build/power/table_bad/upland_rx_power.toml
+	! grep -q '^workload = "+test=workload +cases' build/power/table_bad/upland_rx_power.toml
+	! python3 flow/check_power_table.py $(POWER_TABLE_ARGS) --candidate build/power/table_bad/upland_rx_power.toml
