@@ -19,6 +19,18 @@ keep = ["pins", "outline"]
 reason = """Every mask is made again, while the chip's floorplan holds the block's outline and pins as at \
 release 1.3. The macro places, rows and grid are held by the project's own comparison with the same DEF."""
 
+# the release's own targets against release 1.3 on the same workload and power settings, which gave release
+# 1.3's final layout 301.02 mW and 134.10 mW in the macros (runs/power.rst, Release 1.3 under these settings):
+# power at least 10% lower, and the power outside the macros at least 10% below its 166.92 mW
+[[goal]]
+figure = "power_mw"
+max = 270.9
+
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 150.23
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["build/power/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
