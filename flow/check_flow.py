@@ -136,8 +136,12 @@ def check_overflow(args, report):
         if not line.startswith(("[", "wrote ")):
             break
         found = pattern.search(line)
+        summary = re.search(r"GRT-9012\].* and ([0-9]+) gcell edges short of free tracks", line)
         if found:
             short = int(found.group(1))
+        elif summary:
+            # the summary of the die repeats the count of the line before it, or gives a larger one
+            short = max(short, int(summary.group(1)))
         elif clear.search(line):
             short = 0
         elif "free tracks" in line:

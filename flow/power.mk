@@ -7,7 +7,7 @@ POWER_FLOW_DIR = build/power/flow
 POWER_RESULTS = $(POWER_FLOW_DIR)/results/sky130hd/upland_rx
 
 POWER_FLOW = $(MAKE) --no-print-directory DESIGN_JSON=$(POWER_SRC)/design.json FLOW_DIR=$(POWER_FLOW_DIR) \
-             FLOW_CONFIG=flow/power_config.mk FLOW_VARIANT_INPUTS=flow/power_config.mk FLOORPLAN_FROM=$(FLOORPLAN_DIR) \
+             FLOW_CONFIG=flow/power_config.mk FLOW_VARIANT_INPUTS="flow/power_config.mk flow/power_cts_post.tcl" FLOORPLAN_FROM=$(FLOORPLAN_DIR) \
              SYNTH_VARIANT=power SYNTH_VARIANT_INPUTS="tools/synth_power.tcl tools/power.mk" \
              SPARES_SOURCE=eco SPARES_SOURCE_DB=$(POWER_RESULTS)/eco/6_final.odb SPARES_DIR=build/power/spares
 
@@ -40,3 +40,19 @@ check-power-table-bad:
 	  > build/power/table_bad/upland_rx_power.toml
 	! grep -q '^workload = "+test=workload +cases' build/power/table_bad/upland_rx_power.toml
 	! python3 flow/check_power_table.py $(POWER_TABLE_ARGS) --candidate build/power/table_bad/upland_rx_power.toml
+
+# sign-off's power of a final layout summed by data-flow group, SRAM pin, unit stage and register group
+BREAKDOWN_SIGNOFF ?= build/signoff/upland_rx_lenbound
+BREAKDOWN_NETLIST ?= $(FLOW_DIR)/results/sky130hd/upland_rx/lenbound/6_final.v
+BREAKDOWN_TITLE ?= Release 1.3
+BREAKDOWN_RST ?= runs/power_release13.rst
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p build/power
+	python3 flow/power_breakdown.py --report $(BREAKDOWN_SIGNOFF)/report.json --instances $(BREAKDOWN_SIGNOFF)/power/instances.tsv \
+	  --activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl --netlist $(BREAKDOWN_NETLIST) \
+	  --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --macro-liberty $(BREAKDOWN_SIGNOFF)/power/macro0.lib \
+	  --macro-liberty $(BREAKDOWN_SIGNOFF)/power/macro1.lib --json build/power/$(notdir $(BREAKDOWN_RST:.rst=.json)) \
+	  --rst $(BREAKDOWN_RST) --title "$(BREAKDOWN_TITLE)"

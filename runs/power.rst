@@ -1,0 +1,83 @@
+Power recovery
+==============
+
+Release 1.4 takes release 1.3's function to lower power as a new tapeout (doc/plan.rst, Power recovery). Its two
+targets are measured against release 1.3 on the same workload and power settings: power at most 270.9 mW by
+sign-off's figure, and power outside the SRAM macros at most 150.23 mW, which is 0.9 times release 1.3's
+166.92 mW. This record gives the breakdown that the measures come from, the saving expected of each before it was
+made, and the attempts.
+
+Release 1.3 under these settings
+--------------------------------
+
+The power table of signoff/upland_rx_power.toml equals release 1.3's but for the path to the copy, which
+``make check-power-table`` compares (and ``make check-power-table-bad`` shows failing on a table with a window).
+Release 1.3's final layout was run under release 1.4's configuration before its goals were written::
+
+    signoff run signoff/upland_rx_power.toml --only power -D design=build/lenbound/src/design.json \
+      -D synth=build/lenbound/synth/upland_rx.v -D final=build/flow/results/sky130hd/upland_rx/lenbound/6_final
+
+It gave ``power_mw=301.02`` and ``macro_power_mw=134.10``, release 1.3's recorded figures, with internal
+171.52 mW, switching 59.32 mW, leakage 0.18 mW, clock 51.73 mW, sequential 90.32 mW and combinational 24.87 mW.
+The goals were then committed.
+
+Breakdown
+---------
+
+``make power-breakdown`` sums sign-off's table of each instance of release 1.3's final layout
+(runs/power_release13.rst, generated). The netlist keeps hierarchical names on registers, clock gates and
+macros only, so every other cell is counted with the first named cells that its outputs reach, by majority.
+0.27 mW reaches none and stays unattributed. The SRAM rows come from the Liberty's energy for each edge of
+``clk0`` and ``clk1`` (9.59 pJ for the 256x32 macro and 13.81 pJ for the 512x32 one, on both edges, whatever
+``csb`` says) times the workload's edges, and sign-off adds 5 mW for each macro on top. They rest on the
+typical-only SRAM model.
+
+The register groups' share of cycles with a new value is bounded from the workload's activity of each bit: at
+least the busiest bit's changes per cycle, and at most the sum over the group's bits (for a unit's groups, over
+one unit). Where the RTL loads a unit's group on a flag, the flag's share of cycles high is given as well.
+
+The table shows four places where power goes without work:
+
+- Port 1 of every SRAM is clocked from ``clk`` and never read: 31.91 mW, half of the 63.83 mW of clock edges
+  in the macros.
+- The clock tree draws 51.26 mW, 31% of the power outside the macros, and feeds every register on every edge.
+- In each channel unit, ``quarter_sum`` and ``held_sum`` (2,560 bits in all) take a new value in at most 0.7% of
+  cycles and load only on ``lane_mark``, high in 4.0% of cycles; ``newer_half``, ``older_half``, ``difference``
+  and ``estimate`` (3,008 bits) change in at most 1.7%. These groups hold 22.05 mW in their flip-flops.
+- The register file's per-unit settings (``unit_center``, ``unit_channel``, ``unit_aa_select``) and the access
+  registers change in no more than 0.1% of cycles and hold 4.2 mW.
+
+The front end (20.57 mW) and the units' input, gate and adder stages load new samples in every cycle and have
+no enable to gate.
+
+Measures and expected savings
+-----------------------------
+
+Each saving was estimated from the breakdown before the measure was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Where the breakdown shows it
+     - Expected saving
+   * - Port 1 of every SRAM tied off, ``clk1`` included
+     - 31.91 mW on ``clk1`` pins
+     - 31.9 mW in the macros (typical-only model)
+   * - Each unit's ``quarter_sum`` and ``held_sum`` on ``lane_mark``, halves on ``quarter_done``, ``difference`` on
+       ``half_done``, ``estimate`` on ``difference_done``, each behind a gate of its own inside the unit's gate
+     - 22.05 mW in the groups' flip-flops, and the tree's leaves that feed their 5,568 clock pins (28% of the
+       core clock's sinks)
+     - about 18 mW in the flip-flops and 10 mW in the tree, less some 3 mW for 128 gates and their own leaves
+   * - Register file, engines and store: groups of 8 bits or more on their write or load enables
+     - 4.2 mW in the register file's settings, about 2 mW in the engines' counters and the store's queue
+     - about 5 mW with the tree's share
+   * - Synthesis priced for power, and downsizing after the tree's repair on paths with slack
+     - 9.45 mW in setup-repair buffers, 24.87 mW combinational
+     - 1 to 3 mW
+   * - Clock tree built for the gated design
+     - 51.26 mW
+     - not estimated; judged at placement
+
+Together these were expected to take release 1.3's 301.02 mW to about 235 mW, and the power outside the macros
+from 166.92 mW to about 135 mW.
