@@ -30,7 +30,11 @@ export DESIGN_TOP FLOW_DIR FLOORPLAN_DIR SYNTH_NETLIST MACRO_LEFS MACRO_LIBS MAC
 
 include tools/tools.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# a flow variant may name a settings file of its own, which includes flow/config.mk
+FLOW_CONFIG ?= flow/config.mk
+FLOW_VARIANT_INPUTS ?=
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
 
 .PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad early equiv picture picture-final ci-flow FORCE ci scan \
@@ -59,15 +63,15 @@ $(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 # synthesis
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/func.sdc \
-               $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF)
+               $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(SYNTH_VARIANT_INPUTS)
 
 $(STAMP_DIR)/synth.key: FORCE $(MACRO_LIBS)
-	$(call write_key,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_THREADS) $(SYNTH_DONT_USE))
+	$(call write_key,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_THREADS) $(SYNTH_DONT_USE)$(SYNTH_VARIANT))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.key
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(synthesize)
+	$(if $(SYNTH_VARIANT),$(synthesize_variant),$(synthesize))
 
 synth: $(SYNTH_NETLIST)
 
@@ -77,15 +81,18 @@ FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
 FLOORPLAN_ARGS ?=
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/stat.txt $(MACRO_LEFS) $(MACRO_LIBS) flow/floorplan.py flow/config.mk \
                    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
-                   constraints/flow.sdc constraints/func.sdc tools/tools.mk
+                   constraints/flow.sdc constraints/func.sdc tools/tools.mk $(FLOW_VARIANT_INPUTS) \
+                   $(if $(FLOORPLAN_FROM),$(sort $(wildcard $(FLOORPLAN_FROM)/*)))
 
 $(STAMP_DIR)/floorplan.key: FORCE $(SYNTH_NETLIST) $(MACRO_LEFS)
-	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS) $(FLOORPLAN_ARGS))
+	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS) $(FLOORPLAN_ARGS)$(if $(FLOORPLAN_FROM), from $(FLOORPLAN_FROM)))
 
+# FLOORPLAN_FROM takes the outline, pins, macro places and blockages of an earlier floorplan as they stand
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.key
 	rm -rf $(FLOORPLAN_DIR)
-	python3 flow/floorplan.py --history-lef $(VIEW_DIR)/$(HISTORY_MACRO).lef --store-lef $(VIEW_DIR)/$(STORE_MACRO).lef \
-	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --pdn flow/pdn.tcl $(FLOORPLAN_ARGS) --output $(FLOORPLAN_DIR)
+	$(if $(FLOORPLAN_FROM),cp -r $(FLOORPLAN_FROM) $(FLOORPLAN_DIR),python3 flow/floorplan.py \
+	  --history-lef $(VIEW_DIR)/$(HISTORY_MACRO).lef --store-lef $(VIEW_DIR)/$(STORE_MACRO).lef \
+	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --pdn flow/pdn.tcl $(FLOORPLAN_ARGS) --output $(FLOORPLAN_DIR))
 	$(ORFS) clean_synth clean_floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(FLOORPLAN_DB),$(RESULTS)/2_floorplan.def)
@@ -94,7 +101,8 @@ floorplan: $(FLOORPLAN_DB)
 
 # placement and scan stitching
 PLACE_DB = $(RESULTS)/3_place.odb
-PLACE_INPUTS = $(FLOORPLAN_DB) flow/layer_rc.tcl flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/layer_rc.tcl flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk \
+               $(FLOW_VARIANT_INPUTS)
 
 $(STAMP_DIR)/place.key: FORCE $(FLOORPLAN_DB)
 	$(call write_key,$(PLACE_INPUTS),$(FLOW_THREADS))
@@ -108,7 +116,7 @@ place: $(PLACE_DB)
 
 # clock tree, with repair behind it against the constraints read again
 CTS_DB = $(RESULTS)/4_cts.odb
-CTS_INPUTS = $(PLACE_DB) flow/cts_post.tcl flow/config.mk constraints/flow.sdc constraints/func.sdc tools/tools.mk
+CTS_INPUTS = $(PLACE_DB) flow/cts_post.tcl flow/config.mk constraints/flow.sdc constraints/func.sdc tools/tools.mk $(FLOW_VARIANT_INPUTS)
 
 $(STAMP_DIR)/cts.key: FORCE $(PLACE_DB)
 	$(call write_key,$(CTS_INPUTS),$(FLOW_THREADS))
@@ -122,7 +130,7 @@ cts: $(CTS_DB)
 
 # global route, judged for overflow before detailed routing starts
 GRT_DB = $(RESULTS)/5_1_grt.odb
-GRT_INPUTS = $(CTS_DB) flow/config.mk tools/tools.mk
+GRT_INPUTS = $(CTS_DB) flow/config.mk tools/tools.mk $(FLOW_VARIANT_INPUTS)
 
 $(STAMP_DIR)/grt.key: FORCE $(CTS_DB)
 	$(call write_key,$(GRT_INPUTS),$(FLOW_THREADS))
@@ -315,3 +323,9 @@ include flow/candidates.mk
 include flow/lenbound_logic.mk
 include flow/lenbound.mk
 include flow/masks.mk
+
+# release 1.4: release 1.3's function at lower power, as a new tapeout
+include flow/power_logic.mk
+include flow/lockstep.mk
+include flow/power.mk
+include flow/power_checks.mk
