@@ -535,7 +535,7 @@ def macro_rect(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_utilization(design, plan, sizes, target, tolerance, report):
+def check_utilization(design, plan, sizes, target, tolerance, report, kept_outline=False):
     cells = 0.0
     macros = 0.0
     for name, component in design["components"].items():
@@ -553,6 +553,11 @@ def check_utilization(design, plan, sizes, target, tolerance, report):
             cells += width * height
     core = polygon_area(plan["core_polygon"])
     utilization = 100 * cells / (core - macros)
+    if kept_outline:
+        # an outline taken as it stands was sized for other cells, so the figure is stated and not judged
+        print(f"note: utilization {utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells and taps over "
+              f"{(core - macros) / 1e6:.4f} mm2), not judged: the outline was kept, sized for {target:g} %")
+        return
     report(f"utilization {utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells and taps over {(core - macros) / 1e6:.4f} mm2)",
            abs(utilization - target) <= tolerance)
 
@@ -777,6 +782,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--kept-outline", action="store_true",
+                        help="the outline and pins were taken from an earlier floorplan: utilization is stated only")
     parser.add_argument("--verbose", action="store_true", help="print the items that pass too")
     args = parser.parse_args()
 
@@ -798,7 +805,7 @@ def main():
         sizes = read_sizes(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        check_utilization(floorplan, plan, sizes, args.utilization, args.tolerance, report)
+        check_utilization(floorplan, plan, sizes, args.utilization, args.tolerance, report, args.kept_outline)
         rects = check_macros(placed, plan, sizes, report)
         halo = float(plan.get("grid_halo_um", 2.0))
         if plan.get("flush_blockages") is not None or plan.get("strap_checked"):

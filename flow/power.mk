@@ -7,7 +7,7 @@ POWER_FLOW_DIR = build/power/flow
 POWER_RESULTS = $(POWER_FLOW_DIR)/results/sky130hd/upland_rx
 
 POWER_FLOW = $(MAKE) --no-print-directory DESIGN_JSON=$(POWER_SRC)/design.json FLOW_DIR=$(POWER_FLOW_DIR) \
-             FLOW_CONFIG=flow/power_config.mk FLOW_VARIANT_INPUTS="flow/power_config.mk flow/power_cts_post.tcl" FLOORPLAN_FROM=$(FLOORPLAN_DIR) \
+             FLOW_CONFIG=flow/power_config.mk FLOW_VARIANT_INPUTS=flow/power_config.mk FLOORPLAN_FROM=$(FLOORPLAN_DIR) \
              SYNTH_VARIANT=power SYNTH_VARIANT_INPUTS="tools/synth_power.tcl tools/power.mk" \
              SPARES_SOURCE=eco SPARES_SOURCE_DB=$(POWER_RESULTS)/eco/6_final.odb SPARES_DIR=build/power/spares
 
@@ -56,3 +56,18 @@ power-breakdown:
 	  --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --macro-liberty $(BREAKDOWN_SIGNOFF)/power/macro0.lib \
 	  --macro-liberty $(BREAKDOWN_SIGNOFF)/power/macro1.lib --json build/power/$(notdir $(BREAKDOWN_RST:.rst=.json)) \
 	  --rst $(BREAKDOWN_RST) --title "$(BREAKDOWN_TITLE)"
+
+# the floorplan rules on the power variant's layout, with release 1.0's floorplan settings that it kept, and the
+# macro places, rows and grid against release 1.3's final DEF
+POWER_CHECK_DEF ?= $(POWER_RESULTS)/base/3_place.def
+
+.PHONY: check-floorplan-power compare-floorplan-power
+
+check-floorplan-power:
+	python3 flow/check_floorplan.py --settings $(POWER_FLOW_DIR)/floorplan/floorplan.json --config flow/config.mk \
+	  --floorplan $(POWER_RESULTS)/base/2_floorplan.def --placed $(POWER_CHECK_DEF) --utilization 52 --kept-outline \
+	  --lef $(TECH_LEF) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+
+compare-floorplan-power:
+	python3 flow/compare_floorplan.py --reference $(FLOW_DIR)/results/sky130hd/upland_rx/lenbound/6_final.def \
+	  --candidate $(POWER_CHECK_DEF)
