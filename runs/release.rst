@@ -4,6 +4,39 @@ Releases
 Release 1.3
 -----------
 
+Clean run
+~~~~~~~~~
+
+A clean checkout of ``d3be271``, with build/ empty and an empty HOME, ran ``make signoff`` from 22:30 UTC on
+2026-12-24 to 00:10 on 2026-12-25, and then ``signoff run signoff/upland_rx_lenbound.toml --release`` to
+00:38. This run names release 1.3. The earlier runs below, whose passing ``make signoff`` was the second in a
+checkout that was no longer empty, stay as they were recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, releases 1.0 to 1.2 rebuilt from synthesis against runs/release_layouts.sha256
+     - pass (``earlier_layouts``, 493 s)
+   * - ``make signoff``, sign-off of ``upland_rx_lenbound``
+     - SIGNOFF PASS, 30 passed (1,537 s)
+   * - ``make signoff``, own checks
+     - 16 passed, 0 failed (scan, four-state, latency, store-full, views, the misread scenario on release 1.2,
+       the mask comparison, the revision's floorplan, layout, logic, pins and abstract)
+   * - ``signoff run signoff/upland_rx_lenbound.toml --release``
+     - SIGNOFF PASS, 30 passed; lock, rebuilt, levels and faults do not apply
+
+The release run's figures equal the earlier ones::
+
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=84516 die_area_um2=6.8039e+06
+   core_area_um2=6.6015e+06 cell_area_um2=1.1266e+06 wire_length_um=5.3149e+06 power_mw=301.02 period_ns=10
+   setup_slack_ns=0.31473 hold_slack_ns=0.09948 timed_endpoints=89914 exceptions=20 excepted_endpoints=7998
+   SIGNOFF PASS upland_rx_lenbound: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+First runs
+~~~~~~~~~~
+
 Release 1.3 is commit ``d3be271``. It is release 1.2 with the capture-length bound made on its spares as a
 change of met1 to met4 alone (runs/lenbound.rst). ``make signoff`` ran on a clean checkout of ``063b8ba``,
 with build/ empty and an empty HOME, from 19:25 UTC on 2026-12-24. Its own step rebuilt releases 1.0 to 1.2
