@@ -293,10 +293,10 @@ include flow/pin_access.mk
 signoff: $(ECO_FINAL_DB)
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v tests/signoff.sh
 
-# hashes of releases 1.0 to 1.2's final DEFs and netlists, from the checkout of their release runs, which make
+# hashes of releases 1.0 to 1.3's final DEFs and netlists, from the checkout of their release runs, which make
 # signoff holds the rebuilt layouts to
 RELEASE_CHECKOUT ?= .
-RELEASE_LAYOUTS = $(foreach variant,eco evenrun spares,$(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.def \
+RELEASE_LAYOUTS = $(foreach variant,eco evenrun spares lenbound,$(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.def \
                     $(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.v)
 
 release-layouts:

@@ -79,7 +79,7 @@ evenrun_strip_signoff() {
 
 # the earlier releases' final DEFs and netlists against the hashes of their release runs
 layouts_identical() {
-  make --no-print-directory evenrun-final spares-final || return 1
+  make --no-print-directory evenrun-final spares-final lenbound-final || return 1
   grep -v '^#' runs/release_layouts.sha256 | sha256sum --check --strict
 }
 
@@ -179,14 +179,35 @@ step lenbound_strip_logic strip_logic upland_rx_lenbound_strip strip_lenbound
 step lenbound_strip_pins make --no-print-directory pin-report "${LENBOUND_STRIP[@]}" PIN_REPORT=build/flow/pins/compare_lenbound.txt
 step lenbound_strip_abstract make --no-print-directory strip-abstract "${LENBOUND_STRIP[@]}"
 
-for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip upland_rx_spares upland_rx_lenbound; do
+# release 1.4: release 1.3's function at lower power, the power variant from synthesis through its repair and
+# the spares stage, judged on the copy of eco/power
+POWER_RESULTS=build/power/flow/results/sky130hd/upland_rx
+
+# the spares stage keeps its own frozen table and goals
+power_spares_goals() {
+  signoff run signoff/upland_rx_power_spares.toml -j "$SIGNOFF_THREADS" --only frozen,goals \
+    --out "$SIGNOFF_DIR/upland_rx_power_spares" || return 1
+  tail -1 "$LOG_DIR/power_spares_goals.log" | grep -q '^SIGNOFF PARTIAL'
+}
+
+step power_layout make --no-print-directory power-spares-final
+step signoff_upland_rx_power signoff_full upland_rx_power
+step power_spares_goals power_spares_goals
+step scan_power env BUILD_DIR="$LOG_DIR/scan_power" tests/scan/run.sh "$POWER_RESULTS/spares/6_final.v"
+step four_state_power env BUILD_DIR="$LOG_DIR/xprop_power" RTL_DIR=build/power/src/rtl tools/xprop.sh
+step latency_power env BUILD_DIR="$LOG_DIR/latency_power" RTL_DIR=build/power/src/rtl tests/latency/run.sh
+step store_fill_power tests/long/store_fill.sh "$LOG_DIR/store_fill_power" build/power/src
+step floorplan_power make --no-print-directory check-floorplan-power POWER_CHECK_DEF=$POWER_RESULTS/spares/6_final.def
+step macros_power make --no-print-directory compare-floorplan-power POWER_CHECK_DEF=$POWER_RESULTS/spares/6_final.def
+step power_table make --no-print-directory check-power-table
+
+for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip upland_rx_spares upland_rx_lenbound upland_rx_power; do
   echo "$name:"
   grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff_$name.log" 2>/dev/null | sed 's/^/    /'
 done
-grep -E '^(PASS|FAIL) ' "$LOG_DIR/strip_pins.log" | sed 's/^/    /'
-grep -E '^(PASS|FAIL) ' "$LOG_DIR/evenrun_strip_pins.log" | sed 's/^/    /'
-grep -E '^(PASS|FAIL) ' "$LOG_DIR/spares_strip_pins.log" | sed 's/^/    /'
-grep -E '^(PASS|FAIL) ' "$LOG_DIR/lenbound_strip_pins.log" | sed 's/^/    /'
+for name in strip_pins evenrun_strip_pins spares_strip_pins lenbound_strip_pins; do
+  [ -f "$LOG_DIR/$name.log" ] && grep -E '^(PASS|FAIL) ' "$LOG_DIR/$name.log" | sed 's/^/    /'
+done
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
