@@ -219,3 +219,41 @@ A reading of the plan for the metal-only change of release 1.3 gave rows R27 to 
      - high
      - The bound goes on the limit, whose every load takes 11 when the held channel is 37 to 39 and the limit is above 11, so the length byte's path gains no load and no level. The mapping counts each spare's polarity and the values of the inputs left on their ties.
      - setup at ss into ``length[*]`` and ``state[*]`` in both trials (runs/lenbound.rst, Attempts) and in the release 1.3 sign-off; the model's sweep, the scenario ``length_misread`` and the bench on the patched copy
+
+A reading of the plan for the power recovery of release 1.4 gave rows R30 to R34 (runs/power.rst). The column
+"Covered by" names the run or check; where it has not passed yet, runs/power.rst says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R30
+     - Sign-off counts each SRAM twice: 5 mW a macro, and the Liberty's energy on every edge of ``clk0`` and ``clk1`` whatever ``csb`` says (9.59 pJ and 13.81 pJ). The wrappers clocked the unused port 1 from ``clk``, 31.9 mW in all, more than the whole cut, so the target could be met by a figure of a typical-only model.
+     - high
+     - Port 1 tied off, its clock included. A second goal bounds the power outside the macros at 0.9 times release 1.3's 166.92 mW. The breakdown gives each SRAM pin a row of its own, marked as an estimate.
+     - both power goals of signoff/upland_rx_power.toml; the breakdown (runs/power_release13.rst)
+   * - R31
+     - Gating every group on the mark would update ``estimate`` twice from one symbol sum and slice a stale ``difference``; the slicer outputs load a second time while the unit is disabled; a rule that gated only where the outputs stay the same would leave the halves and ``difference`` ungated.
+     - high
+     - Each group takes its enable from the RTL: ``quarter_sum`` and ``held_sum`` on ``lane_mark``, the halves on ``quarter_done``, ``difference`` on ``half_done``, ``estimate`` on ``difference_done``. The slicer outputs stay ungated.
+     - the reset-mode equivalence of a channel unit against release 1.3's (make power-equiv); the lockstep simulation (make lockstep); the bench on the copy
+   * - R32
+     - A lockstep simulation alone would carry the claim of equal outputs where register states differ, and with clock gates compared as cells the proof might pair no register at all.
+     - medium
+     - Output equality from reset by the equivalence checker's reset mode for each changed module and at the top, with the registers left without reset and the clock-gate treatment (as enables) stated, and an unfinished proof a failure. The lockstep simulation checks the harness and fails on a planted late ``estimate``.
+     - make power-equiv and power-equiv-bad; make lockstep-self, lockstep-bad and lockstep
+   * - R33
+     - Gating removes the enable multiplexers of the gated bits, so utilization falls below 52%. Deriving the outline from the new cell area would move the pins and fail the frozen table; keeping release 1.0's box fails the floorplan rule at 52 +- 1.
+     - medium
+     - The outline and pins are inputs of the power variant, taken from release 1.0's floorplan folder as it stands. Utilization is stated beside the 52% that sized the outline, and no logic is added to restore it. The variant's floorplan rules state it without judging it.
+     - sign-off's frozen pins and outline against release 1.3's final DEF; make compare-floorplan-power (macros, rows, grid, die) and make compare-floorplan-bad; make check-floorplan-power
+   * - R34
+     - Holding the bench does not hold the activity that sign-off prices. A window after configuration would lower the figure with no change to the design.
+     - medium
+     - The power table of the new configuration equals release 1.3's but for the path to the copy, and release 1.3's final layout gave its recorded 301.02 mW under the new settings before the goals were committed.
+     - make check-power-table and check-power-table-bad in CI; runs/power.rst, Release 1.3 under these settings

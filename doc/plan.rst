@@ -458,3 +458,56 @@ showed, and at most three attempts address one each. If setup at ss still misses
 The revision of release 1.3's base is built to its clock tree like release 1.2's. The used spares are logic
 of the capture controller there and are placed with it, and the unused ones keep their places in release
 1.2's revision.
+
+Power recovery
+--------------
+
+Release 1.4 is release 1.3's function at lower power, as a new tapeout in which every mask is made again. The
+function, pins, outline, macro places and every timing, drop and routing target stay as at release 1.3. Its
+own targets are measured against release 1.3 on the same workload and power settings: sign-off's power at
+most 270.9 mW, 10% below release 1.3's 301.02 mW, and the power outside the macros at most 150.23 mW, 10%
+below release 1.3's 166.92 mW. The second target keeps the typical-only SRAM model from meeting the first
+alone.
+
+Sign-off prices the activity of the bench's workload. The bench, its SRAM models, the case files and the bench
+patches of releases 1.1 and 1.3 are held as they stand at release 1.3, and the power table of
+signoff/upland_rx_power.toml equals release 1.3's but for the path to the copy. Release 1.3's final layout
+gives its recorded figures under the new configuration.
+
+The measures follow the breakdown of release 1.3's power (runs/power.rst), in the order of their expected
+yield:
+
+- Port 1 of every SRAM is tied off, ``clk1`` included. The Liberty charges the same energy on every edge of
+  ``clk1`` whether the port is selected or not, and the wrappers drove it from ``clk``. A store SRAM's
+  ``clk0`` stays ungated, since its clock would then arrive through a gate on the read path.
+- Register groups of at least eight bits that load on an enable go behind a clock gate of their own, the
+  ``clk_gate`` wrapper with ``scan_en`` as its test enable, inside the unit's gate where there is one. In each
+  channel unit ``quarter_sum`` and ``held_sum`` load on ``lane_mark``, ``newer_half`` and ``older_half`` on
+  ``quarter_done``, ``difference`` on ``half_done`` and ``estimate`` on ``difference_done``. The halves then
+  hold the same value as before in every cycle. ``difference`` holds the previous estimate's difference
+  between updates but equals release 1.3's in the cycle when ``difference_done`` reads it. The slicer outputs
+  stay ungated. The register file's settings and access registers, the engines' counters and collectors and
+  the store's queue, pointers and write data are gated on their own write or load enables.
+- Synthesis prices switching and leakage beside area. It infers no clock gates, since the RTL places its own.
+- The clock tree is built by the stock tree builder, which balances the gated branches against the free ones.
+
+The change is the patch series eco/power, applied after release 1.3's to a copy in build/power/src. The new
+RTL is proved equal to release 1.3's at the outputs from reset by the equivalence checker in its reset mode,
+for each changed module and at the top, and a lockstep simulation of both RTLs compares every output on every
+clock edge over the bench's scenarios and random register writes. Latency (13 cycles), throughput (4 samples
+a cycle), registers and record format do not change.
+
+The flow variant ``power`` lays the copy out in build/power/flow on release 1.0's floorplan, whose outline,
+pins, macro places, blockages and grid are copied as they stand rather than derived from the new cell area.
+An own comparison holds the macro places, rows and grid to release 1.3's final DEF. Scan is stitched again on
+16 chains with every flip-flop on a chain, and the gates pass the clock in shift through their test enable.
+Release 1.0's repair of the routed layout follows, then release 1.2's spares stage. Gating removes the enable
+multiplexers of the gated bits, so the cell area falls and utilization by this plan's definition falls below
+the 52% that sized the outline. The outline and pins are the chip's, so they stay, no logic is added to
+restore the figure, and the variant's floorplan checks test the kept outline.
+
+A clock gate's enable is timed against the gate's own clock, which arrives earlier than its registers', so the
+gating checks at ss form a path group of their own in the worst-path table. The ``scan_en`` tree reaches every
+test-enable pin, and its transition and delay are reported. At most three attempts are made, each adding or
+changing a measure with a reason from the breakdown. If a goal still misses after the third, release 1.3
+stands.

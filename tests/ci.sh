@@ -41,10 +41,19 @@ signoff_function_evenrun() {
     --out "$CI_DIR/signoff_function_evenrun" || return 1
 }
 
+# the same checks on release 1.4's copy, built here so that the steps below find it made
+signoff_function_power() {
+  signoff run signoff/upland_rx_power.toml -j 4 --only lock,design,bench,coverage,mutants \
+    --out "$CI_DIR/signoff_function_power" || return 1
+}
+
+make --no-print-directory power-src > "$CI_DIR/power_sources_first.log" 2>&1
+
 # sign-off's function checks run beside the flow, one configuration after the other
 {
   signoff_function > "$CI_DIR/signoff_function.log" 2>&1
   signoff_function_evenrun > "$CI_DIR/signoff_function_evenrun.log" 2>&1
+  signoff_function_power > "$CI_DIR/signoff_function_power.log" 2>&1
 } &
 function_pid=$!
 
@@ -73,8 +82,21 @@ step lenbound_latency env BUILD_DIR=$CI_DIR/latency_lenbound RTL_DIR=build/lenbo
 step lenbound_four_state env BUILD_DIR=$CI_DIR/xprop_lenbound RTL_DIR=build/lenbound/src/rtl tools/xprop.sh
 step lenbound_config bash -c 'signoff validate signoff/upland_rx_lenbound.toml && signoff validate signoff/upland_rx_lenbound_strip.toml'
 
+# release 1.4's copy: its model and scenarios, latency and four-state checks, the lockstep simulation against
+# release 1.3's RTL, the power table against release 1.3's, and its configurations
+step power_sources make --no-print-directory power-src
+step power_model_tests bash -c 'cd build/power/src && python3 tests/model/run_tests.py test_bound_is_the_clamp test_scenario_records'
+step power_scenarios bash -c 'cd build/power/src && python3 -m model.check tests/cases/*.scn'
+step power_latency env BUILD_DIR=$CI_DIR/latency_power RTL_DIR=build/power/src/rtl tests/latency/run.sh
+step power_four_state env BUILD_DIR=$CI_DIR/xprop_power RTL_DIR=build/power/src/rtl tools/xprop.sh
+step lockstep_self make --no-print-directory lockstep-self
+step lockstep_bad make --no-print-directory lockstep-bad
+step lockstep make --no-print-directory lockstep
+step power_table make --no-print-directory check-power-table check-power-table-bad
+step power_config bash -c 'for config in signoff/upland_rx_power*.toml; do signoff validate $config || exit 1; done'
+
 wait $function_pid
-for name in signoff_function signoff_function_evenrun; do
+for name in signoff_function signoff_function_evenrun signoff_function_power; do
   if verdict_partial $name; then
     passed=$((passed + 1))
     echo "PASS $name (lock, design, bench, coverage, mutants)"
