@@ -81,3 +81,75 @@ Each saving was estimated from the breakdown before the measure was made.
 
 Together these were expected to take release 1.3's 301.02 mW to about 235 mW, and the power outside the macros
 from 166.92 mW to about 135 mW.
+
+Attempts
+--------
+
+Attempt 1 made every measure of the table above at once: port 1 tied off, the 255 new clock gates of
+eco/power, synthesis priced for power, and the stock tree builder. Each layout was judged at the clock tree
+with ``make power-estimate``, which prices the placed layout with estimated wires under release 1.3's activity
+of the ports and registers. The estimate reads release 1.0's base after its tree at 343.07 mW (209.06 mW
+outside the macros) and release 1.3's final layout 14.5% above sign-off, nearly all of it in the combinational
+logic, so it ranks layouts and gives no sign-off figure.
+
+Before routing, the layout of attempt 1 was changed for routability alone, with the measures held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clock buffers
+     - Tree skew (ps)
+     - Global route: gcell edges short
+     - Setup at global route (ns)
+     - Outcome
+   * - release 1.0's settings, power recovery after the tree
+     - 3,535
+     - 234
+     - 35
+     - +0.108
+     - detailed routing left 54 violations, 48 of them shorts at the notch's inner corner and the lower left
+       corner of ``u_hist1``; the repair's route left 45
+   * - power recovery dropped, clock nets on the default rule
+     - 3,535
+     - 234
+     - 45
+     - +0.102
+     - detailed routing stopped by hand after 30 minutes at 50 to 70 violations in the same place
+   * - as above, with a density cap of 40% at the notch's inner corner during global placement
+     - not recorded
+     - not recorded
+     - 165
+     - -2.428
+     - not routed
+   * - clock skew bounded at 0.3 ns, clock nets on the default rule
+     - 3,011
+     - 199
+     - 16
+     - +0.077
+     - routed (below)
+
+Power recovery after the tree (``repair_timing -recover_power``) was dropped because the repair at global
+route sized the cells up again. The stock recovery after global route stops on ``report_power`` with two
+scenes loaded. The tree builder balances every gated branch to the least skew, and behind the small gates of
+the register file and the store it added chains of up to 20 buffers, so the gated design's tree grew from
+release 1.3's 1,946 buffers to 3,535. A skew bound of 0.3 ns brought it to 3,011.
+
+.. list-table:: Estimates after the clock tree (mW)
+   :header-rows: 1
+
+   * - Layout
+     - Total
+     - Outside the macros
+     - Clock tree
+     - Macros
+   * - release 1.0's base
+     - 343.07
+     - 209.06
+     - 54.46
+     - 134.01
+   * - attempt 1, skew bounded
+     - 269.03
+     - 165.34
+     - 42.15
+     - 103.69
