@@ -71,3 +71,22 @@ check-floorplan-power:
 compare-floorplan-power:
 	python3 flow/compare_floorplan.py --reference $(FLOW_DIR)/results/sky130hd/upland_rx/lenbound/6_final.def \
 	  --candidate $(POWER_CHECK_DEF)
+
+# path groups with the clock-gating checks apart, at ss on sign-off's layout and parasitics, the scan_en tree
+# under the flow's constraints, and the registers behind each clock gate
+POWER_REPORT_SIGNOFF ?= build/signoff/upland_rx_power
+POWER_REPORT_OUT ?= build/power/report
+POWER_REPORT_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)
+
+.PHONY: power-report
+
+power-report: $(MACRO_LIBS)
+	test -s $(POWER_REPORT_SIGNOFF)/layout/final.odb && test -s $(POWER_REPORT_SIGNOFF)/parasitics/ss_100C_1v60.spef
+	mkdir -p $(POWER_REPORT_OUT)
+	for mode in func flow; do \
+	  POWER_REPORT_DIR=$(POWER_REPORT_OUT)/$$mode POWER_REPORT_LIBS="$(POWER_REPORT_LIBS)" \
+	  POWER_REPORT_ODB=$(POWER_REPORT_SIGNOFF)/layout/final.odb POWER_REPORT_SPEF=$(POWER_REPORT_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	  POWER_REPORT_SDC=constraints/$$mode.sdc openroad -threads 4 -exit flow/power_report.tcl > $(POWER_REPORT_OUT)/$$mode.log 2>&1 \
+	  || { tail -5 $(POWER_REPORT_OUT)/$$mode.log; exit 1; }; \
+	done
+	cat $(POWER_REPORT_OUT)/func/paths.tsv $(POWER_REPORT_OUT)/flow/scan_en.tsv
