@@ -90,3 +90,9 @@ power-report: $(MACRO_LIBS)
 	  || { tail -5 $(POWER_REPORT_OUT)/$$mode.log; exit 1; }; \
 	done
 	cat $(POWER_REPORT_OUT)/func/paths.tsv $(POWER_REPORT_OUT)/flow/scan_en.tsv
+
+# release 1.4's hand-off views, written and read back, in build/power/flow/handoff/power
+.PHONY: power-views
+
+power-views:
+	$(POWER_FLOW) views-one VIEW_VARIANT=spares HANDOFF_NAME=power

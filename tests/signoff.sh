@@ -200,6 +200,7 @@ step store_fill_power tests/long/store_fill.sh "$LOG_DIR/store_fill_power" build
 step floorplan_power make --no-print-directory check-floorplan-power POWER_CHECK_DEF=$POWER_RESULTS/spares/6_final.def
 step macros_power make --no-print-directory compare-floorplan-power POWER_CHECK_DEF=$POWER_RESULTS/spares/6_final.def
 step power_table make --no-print-directory check-power-table
+step views_power make --no-print-directory power-views
 
 for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip upland_rx_spares upland_rx_lenbound upland_rx_power; do
   echo "$name:"
