@@ -47,20 +47,26 @@ for lib in $macro_libs; do
     liberty="$liberty, 'in/$(basename "$lib")'"
 done
 
+# modules named in POWER_EQUIV_BOXES stay black boxes in both designs, compared at their pins
+boxes=()
+for box in ${POWER_EQUIV_BOXES:-}; do
+    boxes+=(--blackbox "$box")
+done
+
 # golden: release 1.3's RTL as gatesyn's word-level reference
-gatesyn ref --top "$unit" "${parameters[@]}" "${libraries[@]}" --findings "$work/in/golden.findings" -o "$work/in/golden.v" \
+gatesyn ref --top "$unit" "${parameters[@]}" "${boxes[@]}" "${libraries[@]}" --findings "$work/in/golden.findings" -o "$work/in/golden.v" \
     "${golden_files[@]}" > "$work/golden_ref.log" 2>&1 || fail "no reference of the golden RTL (golden_ref.log)"
 
-# candidate: the new RTL synthesized by gatesyn with the project's register settings, or the given netlist
+# candidate: the new RTL synthesized for the proof by tools/power_equiv_synth.tcl, or the given netlist
 # eqcheck takes no word-level cells in the candidate, so the candidate is always a netlist of library cells
-gatesyn ref --top "$unit" "${parameters[@]}" "${libraries[@]}" -o "$work/in/candidate_ref.v" \
+gatesyn ref --top "$unit" "${parameters[@]}" "${boxes[@]}" "${libraries[@]}" -o "$work/in/candidate_ref.v" \
     "${candidate_files[@]}" > "$work/candidate_ref.log" 2>&1 || fail "no reference of the candidate RTL (candidate_ref.log)"
 hints=()
 if [ "$netlist" = - ]; then
-    candidate_form="the new RTL synthesized for this proof (gatesyn, registers kept, same polarity)"
-    gatesyn --top "$unit" "${parameters[@]}" "${libraries[@]}" --threads "$threads" --same-polarity --registers keep \
-        --dont-use 'sky130_fd_sc_hd__probe_*' --dont-use 'sky130_fd_sc_hd__lpflow_*' \
-        --stages "$work/in/stages" -o "$work/in/candidate.v" "${candidate_files[@]}" > "$work/candidate_synth.log" 2>&1 \
+    candidate_form="the new RTL synthesized for this proof (gatesyn, tools/power_equiv_synth.tcl: every register kept, constant and equal ones too, same polarity, -provable, effort low)"
+    SYNTH_SLOW_LIB=$slow_lib SYNTH_MACRO_LIBS=$macro_libs \
+        gatesyn "$(dirname "$0")/power_equiv_synth.tcl" "$unit" "$work/in" "$threads" "$*" "${POWER_EQUIV_BOXES:-}" \
+        "${candidate_files[@]}" > "$work/candidate_synth.log" 2>&1 \
         || fail "no synthesis of the candidate RTL (candidate_synth.log)"
     hints=("'in/stages'")
 else
@@ -245,6 +251,7 @@ verdict=$(grep -h "Verdict" eqcheck.out | tail -1 | sed 's/.*Verdict: //')
     echo "time: $seconds s of a $wall s budget, $threads threads"
     echo "golden: gatesyn's reference of $golden_design"
     echo "candidate: $candidate_form, from $candidate_design"
+    [ -n "${POWER_EQUIV_BOXES:-}" ] && echo "black boxes in both designs, compared at their pins: $POWER_EQUIV_BOXES"
     echo "settings:"
     sed -n '/^mode\|^reset\|^unset_registers\|^race\|^clock\|^control_rule\|^constants\|^golden_x\|^coarse_cells/p' in/job.yaml | sed 's/^/  /'
     [ -f golden_ports.txt ] && cat golden_ports.txt
