@@ -89,6 +89,8 @@ step power_model_tests bash -c 'cd build/power/src && python3 tests/model/run_te
 step power_scenarios bash -c 'cd build/power/src && python3 -m model.check tests/cases/*.scn'
 step power_latency env BUILD_DIR=$CI_DIR/latency_power RTL_DIR=build/power/src/rtl tests/latency/run.sh
 step power_four_state env BUILD_DIR=$CI_DIR/xprop_power RTL_DIR=build/power/src/rtl tools/xprop.sh
+step power_equiv make --no-print-directory power-equiv
+step power_equiv_bad make --no-print-directory power-equiv-bad
 step lockstep_self make --no-print-directory lockstep-self
 step lockstep_bad make --no-print-directory lockstep-bad
 step lockstep make --no-print-directory lockstep
