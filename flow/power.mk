@@ -9,7 +9,7 @@ POWER_RESULTS = $(POWER_FLOW_DIR)/results/sky130hd/upland_rx
 POWER_FLOW = $(MAKE) --no-print-directory DESIGN_JSON=$(POWER_SRC)/design.json FLOW_DIR=$(POWER_FLOW_DIR) \
              FLOW_CONFIG=flow/power_config.mk FLOW_VARIANT_INPUTS=flow/power_config.mk FLOORPLAN_FROM=$(FLOORPLAN_DIR) \
              SYNTH_VARIANT=power SYNTH_VARIANT_INPUTS="tools/synth_power.tcl tools/power.mk" \
-             SPARES_SOURCE=eco SPARES_SOURCE_DB=$(POWER_RESULTS)/eco/6_final.odb SPARES_DIR=build/power/spares
+             ECO_RUN_SCRIPT=$(CURDIR)/flow/power_eco.tcl ECO_VARIANT_INPUTS=flow/power_eco.tcl SPARES_SOURCE=eco SPARES_SOURCE_DB=$(POWER_RESULTS)/eco/6_final.odb SPARES_DIR=build/power/spares
 
 .PHONY: power-synth-flow power-floorplan power-place power-cts power-grt power-route power-final power-eco \
         power-eco-final power-spares power-spares-final
@@ -96,3 +96,20 @@ power-report: $(MACRO_LIBS)
 
 power-views:
 	$(POWER_FLOW) views-one VIEW_VARIANT=spares HANDOFF_NAME=power
+
+# the revision of release 1.4's base, built to its clock tree in the power variant's folder
+# Its strip is sized from release 1.0's floorplan, since release 1.4 keeps that outline and its pins. That gives
+# the 22 rows of the earlier revisions, 56.42% of release 1.4's cells, where the row count nearest 57% for
+# those cells is 24 and leaves 57.44 um above the north srams, under the 60 um channel.
+POWER_STRIP = STRIP_VARIANT=strip_power STRIP_SOURCE=spares/6_final STRIP_FLOORPLAN_AFTER=flow/strip_spares.tcl \
+              STRIP_OUTLINE_FLOORPLAN=$(RESULTS)/2_floorplan.def STRIP_PLACE_KEEP_LOGIC=1
+
+.PHONY: power-strip-floorplan power-strip-cts power-strip-pins power-strip-abstract
+
+power-strip-floorplan power-strip-cts power-strip-pins power-strip-abstract: $(POWER_SRC)/design.json $(FLOORPLAN_DB)
+
+power-strip-floorplan power-strip-cts power-strip-abstract:
+	$(POWER_FLOW) $(POWER_STRIP) $(patsubst power-%,%,$@)
+
+power-strip-pins:
+	$(POWER_FLOW) $(POWER_STRIP) pin-report
