@@ -12,7 +12,17 @@ CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # repairs of the revision size and buffer only
 STRIP_ORFS = $(ORFS) FLOW_VARIANT=$(STRIP_VARIANT) FLOORPLAN_DIR=$(CURDIR)/$(STRIP_PLAN_DIR) SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 POST_GLOBAL_PLACE_TCL= \
-             PRE_CTS_TCL=$(CURDIR)/flow/strip_logic.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/strip_logic.tcl
+             PRE_CTS_TCL=$(CURDIR)/flow/strip_logic.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/strip_logic.tcl$(if $(STRIP_PLACE_HOOK), PRE_DETAIL_PLACE_TCL=$(CURDIR)/$(STRIP_PLACE_HOOK))
+
+# The placement stages drop SKIP_PIN_SWAP, so their setup repair rebuilds logic where the placed revision misses
+# setup (release 1.4's by 2.3 ns, where it rebuilt 1,451 cones). STRIP_PLACE_KEEP_LOGIC runs that repair after
+# the revision's own rule.
+STRIP_PLACE_KEEP_LOGIC ?=
+STRIP_PLACE_HOOK = $(if $(STRIP_PLACE_KEEP_LOGIC),$(STRIP_DIR)/place_repair.tcl)
+
+$(STRIP_DIR)/place_repair.tcl: flow/strip_logic.tcl flow/place_repair.tcl
+	mkdir -p $(@D)
+	cat $^ > $@
 
 .PHONY: strip-outline strip-floorplan strip-place strip-cts strip-grt strip-route strip-eco strip-final
 
@@ -33,8 +43,11 @@ STRIP_SOURCE_DEF = $(FLOW_DIR)/results/sky130hd/upland_rx/$(STRIP_SOURCE).def
 # outline: whole rows off the north edge, for the utilization asked of the revision
 STRIP_OUTLINE = $(STRIP_DIR)/outline.tcl
 
+# the floorplan whose cells size the strip, the base's own unless it kept an earlier base's outline and pins
+STRIP_OUTLINE_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
+
 $(STRIP_OUTLINE): $(STRIP_SOURCE_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/check_floorplan.py
-	python3 flow/strip_outline.py --plan $(FLOORPLAN_DIR)/floorplan.json --floorplan $(RESULTS)/2_floorplan.def \
+	python3 flow/strip_outline.py --plan $(FLOORPLAN_DIR)/floorplan.json --floorplan $(STRIP_OUTLINE_FLOORPLAN) \
 	  --final $(STRIP_SOURCE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --utilization $(STRIP_UTILIZATION) --output $(STRIP_DIR)
 
@@ -82,7 +95,7 @@ strip-floorplan: $(STRIP_FLOORPLAN_DB)
 # which keep the base's order
 STRIP_PLACE_DB = $(STRIP_RESULTS)/3_place.odb
 
-$(STRIP_PLACE_DB): $(STRIP_FLOORPLAN_DB) flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl
+$(STRIP_PLACE_DB): $(STRIP_FLOORPLAN_DB) flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl $(STRIP_PLACE_HOOK)
 	$(STRIP_ORFS) do-place
 	$(call write_def,$(STRIP_PLACE_DB),$(STRIP_RESULTS)/3_place.def)
 

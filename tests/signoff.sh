@@ -202,6 +202,13 @@ step macros_power make --no-print-directory compare-floorplan-power POWER_CHECK_
 step power_table make --no-print-directory check-power-table
 step views_power make --no-print-directory power-views
 
+# its revision, from release 1.4's final layout in the power variant's folder, with the spares of the ceded rows
+# moved by script
+step power_strip_layout make --no-print-directory power-strip-cts
+step power_strip_logic strip_logic upland_rx_power_strip strip_power
+step power_strip_pins make --no-print-directory power-strip-pins
+step power_strip_abstract make --no-print-directory power-strip-abstract
+
 for name in upland_rx upland_rx_strip upland_rx_evenrun upland_rx_evenrun_strip upland_rx_spares upland_rx_lenbound upland_rx_power; do
   echo "$name:"
   grep -E '^(PASS|FAIL) ' "$LOG_DIR/signoff_$name.log" 2>/dev/null | sed 's/^/    /'
