@@ -127,7 +127,7 @@ Before routing, the layout of attempt 1 was changed for routability alone, with 
      - 199
      - 16
      - +0.077
-     - routed (below)
+     - detailed routing closed with no violation (below)
 
 Power recovery after the tree (``repair_timing -recover_power``) was dropped because the repair at global
 route sized the cells up again. The stock recovery after global route stops on ``report_power`` with two
@@ -153,3 +153,125 @@ release 1.3's 1,946 buffers to 3,535. A skew bound of 0.3 ns brought it to 3,011
      - 165.34
      - 42.15
      - 103.69
+
+Attempt 1 after routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout before its repair was signed off in part, ``signoff run signoff/upland_rx_power.toml --only
+power,slack,electrical,antenna,clocks -D final=build/power/flow/results/sky130hd/upland_rx/base/6_final``
+(build/power/so_a1_base), and its power summed as for release 1.3 (runs/power_attempt1.rst, generated)::
+
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   7 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 156.4 ps (at most 150), u_regfile.gate_limit[4]$_DFF_PP0_/CLK; 3 of 19618 pins over
+    PASS  power        4 of 4 items passed
+    figures: power_mw=225.75 period_ns=10 setup_slack_ns=0.18578 hold_slack_ns=0.09727
+
+.. list-table:: Release 1.4, attempt 1, routed before its repair, beside release 1.3 (mW, ns)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Attempt 1
+     - Expected
+   * - power
+     - 301.02
+     - 225.75
+     - about 235
+   * - macro power
+     - 134.10
+     - 102.20
+     - 102.2
+   * - power outside the macros
+     - 166.92
+     - 123.55
+     - about 135
+   * - internal, switching, leakage
+     - 171.52, 59.32, 0.18
+     - 107.04, 48.53, 0.18
+     -
+   * - clock, sequential, combinational
+     - 51.73, 90.32, 24.87
+     - 40.42, 57.66, 25.47
+     -
+   * - SRAM clock pins, ``clk0`` and ``clk1``
+     - 31.91 and 31.91
+     - 31.91 and 0.00
+     - 31.9 saved
+   * - channel units (eight groups)
+     - 59.56
+     - 39.56
+     - about 25 saved with their share of the tree
+   * - clock tree
+     - 51.26
+     - 39.14
+     -
+   * - register file and bridge
+     - 6.08
+     - 0.80
+     - about 5 saved with the engines and store
+   * - engines; capture controller and store
+     - 16.60; 4.73
+     - 13.10; 3.19
+     -
+   * - setup at ss; hold at ff
+     - +0.315; +0.099
+     - +0.186; +0.097
+     -
+   * - clock slew at tt; skew; latency at ss
+     - 122.6 ps; 0.336; 3.476
+     - 156.4 ps; 0.527; 3.993
+     -
+
+Both goals would be met by this layout, 45.2 mW under the first and 26.7 mW under the second, but it is not
+signed off: its repair, spares stage and full sign-off are still open. Release 1.3's figures are from its
+release run; the attempt's come from a partial run on the routed layout before repair, which sign-off reports
+as SIGNOFF FAIL for electrical and clocks.
+
+The 128 new gates in the channel units and the 127 in the engines, store and register file hold 5,568 and
+about 2,900 register bits. The gating checks at ss and the ``scan_en`` tree are reported by ``make
+power-report`` from a sign-off run's layout; on release 1.3's final layout they read +3.099 ns over its 32
+unit gates, and 19,774 test-enable pins with a worst slew of 0.959 ns and 1.00 to 10.37 ns from the port at ss.
+The same report of release 1.4 waits for its full sign-off run.
+
+Repair of the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's repair (flow/eco.tcl) stopped with 3 shorts, two at the lower left corner of ``u_hist1`` and one
+at the lower right corner of ``u_hist5``, after it placed antenna diodes beside the SRAM inputs; the routed
+layout had passed sign-off's antenna check without them. The power variant repairs with flow/power_eco.tcl:
+slew, capacitance, setup and hold on sign-off's extraction, clock drivers of slow leaves one size up (5 of
+them), and the 513 touched nets routed again first. Detailed routing closed with no violation. The partial
+sign-off of the repaired layout (build/power/so_a1_eco) then failed setup::
+
+    fail setup/func/ss_100C_1v60: -1.7283 ns (at least 0), u_corr1.capture_return_sram[1]$_DFFE_PP_/Q to u_cap_ctrl.read_word[20]$_DFFE_PP_/D; 6 of 40789 endpoints miss
+    fail output_setup/func/ss_100C_1v60: -0.39193 ns (at least 0), g_unit[17].u_unit.input_freq[0][10]$_DFF_P_/Q to scan_out[12]
+
+These paths met before the repair, so the repair's rerouted nets were led round SRAM blocks, which release
+1.0's repair avoids by routing detoured nets again over several rounds; the power variant's stage has no such
+round yet. Its slew violators at ss fell from 71 to 46 in the flow's count.
+
+Open in attempt 1
+~~~~~~~~~~~~~~~~~
+
+- The repair's setup misses above, and the slew and capacitance that remain.
+- The spares stage stopped on the repaired layout: its search of the ``pclk`` tree met an output without a net
+  (flow/spares.tcl, ``clock_leaves``).
+- Sign-off's rtl check cannot read the copy's RTL: its reader leaves a multi-port memory (``$mem_v2``) where
+  an array's elements are now written under clock gates of their own (the per-unit settings of the register
+  file, the engines' counters and collectors, the store's queue and address registers), and its second reader
+  stops on the package's ``unit_group`` function. The RTL then needs those arrays as separate registers, with
+  the proofs and the lockstep simulation run again.
+- The full sign-off of release 1.4, its own checks, views and the revision of its base wait for these.
+
+Utilization
+~~~~~~~~~~~
+
+By the plan's definition (cells and taps over the free core area), the power variant's floorplan reads 51.28%
+(``make check-floorplan-power``), against the 52% that sized the outline and release 1.0's 51.74%. The gated bits
+lose their enable multiplexers, but synthesis priced for power used larger cells elsewhere, so the standard-cell
+area fell by 11,000 um2 where synthesis of the same RTL with the base's settings gives 23,400 um2 less
+(858,208 against 881,622 um2). The outline and pins are release 1.0's, and no logic is added to restore the
+figure.
