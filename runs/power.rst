@@ -272,6 +272,6 @@ Utilization
 By the plan's definition (cells and taps over the free core area), the power variant's floorplan reads 51.28%
 (``make check-floorplan-power``), against the 52% that sized the outline and release 1.0's 51.74%. The gated bits
 lose their enable multiplexers, but synthesis priced for power used larger cells elsewhere, so the standard-cell
-area fell by 11,000 um2 where synthesis of the same RTL with the base's settings gives 23,400 um2 less
-(858,208 against 881,622 um2). The outline and pins are release 1.0's, and no logic is added to restore the
+area fell by 5,200 um2 from release 1.3's synthesis (876,438 against 881,622 um2), where synthesis of the
+same RTL with the base's settings gives 23,400 um2 less (858,208 um2). The outline and pins are release 1.0's, and no logic is added to restore the
 figure.
