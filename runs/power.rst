@@ -275,3 +275,22 @@ lose their enable multiplexers, but synthesis priced for power used larger cells
 area fell by 5,200 um2 from release 1.3's synthesis (876,438 against 881,622 um2), where synthesis of the
 same RTL with the base's settings gives 23,400 um2 less (858,208 um2). The outline and pins are release 1.0's, and no logic is added to restore the
 figure.
+
+Function checks of the copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI on a clean clone of ``d382027`` (34 passed, 0 failed, 28 minutes) ran the copy's model tests and scenarios,
+latency (13 cycles) and four-state checks, ``make power-equiv`` (36 s) and ``power-equiv-bad`` (352 s), the
+lockstep simulation (``lockstep-self``, ``lockstep-bad`` and ``lockstep``, 20 to 25 s each), the power table's
+comparison and sign-off's lock, design, bench, coverage and mutant checks of upland_rx_power. The bench on the
+copy gave 472,037 cycles at 4 samples a cycle, as release 1.3's. Sign-off's mutant check caught 27 of 30 and
+18 of 20 and tried no survivor for equivalence, since its reader leaves the same ``$mem_v2`` cell as the rtl
+check. The survivors, each a listed miss until a test catches it:
+
+- ``fe_atan.sv`` line 57, bit 3 of ``z[stage]`` stuck at 0 in ``u_fe_atan2``'s first stage;
+- ``hist_ram.sv`` line 30, ``read_issued`` of ``u_hist6`` and ``u_hist2`` (a survivor of every release, which
+  reaches no output);
+- ``corr_engine.sv`` line 693, ``u_corr1.run_open`` never reset;
+- ``pkt_store.sv`` line 166, ``ram_select_n[1]`` stuck at 0.
+
+Gate-level simulation of the copy's netlists waits for its final layout.
