@@ -143,7 +143,7 @@
    end
  
    // read data returns in the second cycle after the request
-@@ -181,15 +232,22 @@
+@@ -181,19 +232,29 @@
      push_last = words_left == 9'd1;
    end
  
@@ -173,7 +173,14 @@
    end
  
    // output queue
-@@ -229,16 +287,36 @@
++  // the entries are read through a copy of the whole array, since a reader would otherwise take an
++  // array that is written under several clocks and read by index for a memory with a write port on each
+   logic [32:0] queue [QUEUE_DEPTH];
++  logic [32:0] queue_read [QUEUE_DEPTH];
+   logic [QUEUE_INDEX_WIDTH-1:0] queue_head;
+   logic [QUEUE_INDEX_WIDTH-1:0] queue_tail;
+   logic pop;
+@@ -229,18 +290,40 @@
      end
    end
  
@@ -197,6 +204,8 @@
    end
  
 -  always_ff @(posedge clk or negedge rst_n) begin
++  assign queue_read = queue;
++
 +  logic pop_clk;
 +
 +  clk_gate u_pop_gate (
@@ -211,7 +220,11 @@
        cap_last <= 1'b0;
        cap_data <= 32'd0;
 -    end else if (pop) begin
+-      cap_last <= queue[queue_head][32];
+-      cap_data <= queue[queue_head][31:0];
 +    end else begin
-       cap_last <= queue[queue_head][32];
-       cap_data <= queue[queue_head][31:0];
++      cap_last <= queue_read[queue_head][32];
++      cap_data <= queue_read[queue_head][31:0];
      end
+   end
+ 
