@@ -259,11 +259,14 @@ Open in attempt 1
 - The repair's setup misses above, and the slew and capacitance that remain.
 - The spares stage stopped on the repaired layout: its search of the ``pclk`` tree met an output without a net
   (flow/spares.tcl, ``clock_leaves``).
-- Sign-off's rtl check cannot read the copy's RTL: its reader leaves a multi-port memory (``$mem_v2``) where
-  an array's elements are now written under clock gates of their own (the per-unit settings of the register
-  file, the engines' counters and collectors, the store's queue and address registers), and its second reader
-  stops on the package's ``unit_group`` function. The RTL then needs those arrays as separate registers, with
-  the proofs and the lockstep simulation run again.
+- Sign-off's rtl check could not read the copy's RTL: its reader left a multi-clock memory (``$mem_v2``) for
+  the store's queue, whose entries are written under clock gates of their own. The patch now reads the queue
+  into the output registers through a whole-array copy, and the reader maps every register to a flip-flop
+  (reproduced with the reader's own passes: one memory before, none after, none in release 1.3). The proofs,
+  their planted-fault failure, the lockstep simulation and the copy's bench, latency and four-state checks
+  passed again on it. Attempt 1's layout is of the RTL before this change, so the next layout starts from
+  synthesis. Sign-off's second reader still stops on the package's ``unit_group`` function and on the import
+  in ``cap_ctrl``'s header; release 1.3's RTL has the same lines, and its first reader served.
 - The full sign-off of release 1.4, its own checks, views and the revision of its base wait for these.
 
 Utilization
@@ -284,8 +287,8 @@ latency (13 cycles) and four-state checks, ``make power-equiv`` (36 s) and ``pow
 lockstep simulation (``lockstep-self``, ``lockstep-bad`` and ``lockstep``, 20 to 25 s each), the power table's
 comparison and sign-off's lock, design, bench, coverage and mutant checks of upland_rx_power. The bench on the
 copy gave 472,037 cycles at 4 samples a cycle, as release 1.3's. Sign-off's mutant check caught 27 of 30 and
-18 of 20 and tried no survivor for equivalence, since its reader leaves the same ``$mem_v2`` cell as the rtl
-check. The survivors, each a listed miss until a test catches it:
+18 of 20 and tried no survivor for equivalence, since its reader left the same ``$mem_v2`` cell as the rtl
+check on that RTL, before the store's queue was changed. The survivors, each a listed miss until a test catches it:
 
 - ``fe_atan.sv`` line 57, bit 3 of ``z[stage]`` stuck at 0 in ``u_fe_atan2``'s first stage;
 - ``hist_ram.sv`` line 30, ``read_issued`` of ``u_hist6`` and ``u_hist2`` (a survivor of every release, which
