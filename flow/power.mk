@@ -113,3 +113,12 @@ power-strip-floorplan power-strip-cts power-strip-abstract:
 
 power-strip-pins:
 	$(POWER_FLOW) $(POWER_STRIP) pin-report
+
+# a picture of a power variant layout, by default the routed one before its repair
+POWER_PICTURE_DEF ?= $(POWER_RESULTS)/base/6_final.def
+
+.PHONY: power-picture
+
+power-picture: PICTURE_RESOLUTION = 5
+power-picture: flow/picture.tcl
+	$(call draw_picture,$(POWER_PICTURE_DEF),build/power/power.png)

@@ -236,6 +236,12 @@ power-report`` from a sign-off run's layout; on release 1.3's final layout they 
 unit gates, and 19,774 test-enable pins with a worst slew of 0.959 ns and 1.00 to 10.37 ns from the port at ss.
 The same report of release 1.4 waits for its full sign-off run.
 
+.. image:: power.png
+   :width: 480
+
+Attempt 1's routed layout before its repair (``make power-picture``), with the wires hidden and each group of
+the data flow in its colour as in the README's picture of release 1.0; the macro places are release 1.0's.
+
 Repair of the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
