@@ -263,8 +263,9 @@ Open in attempt 1
 ~~~~~~~~~~~~~~~~~
 
 - The repair's setup misses above, and the slew and capacitance that remain.
-- The spares stage stopped on the repaired layout: its search of the ``pclk`` tree met an output without a net
-  (flow/spares.tcl, ``clock_leaves``).
+- The spares stage stopped on the repaired layout in its search of the ``pclk`` tree (flow/spares.tcl,
+  ``clock_leaves pclk``, "invalid command name NULL"). The same search of the repaired DEF in OpenROAD found
+  every buffer of that tree with its output net, so the cause is not yet known.
 - Sign-off's rtl check could not read the copy's RTL: its reader left a multi-clock memory (``$mem_v2``) for
   the store's queue, whose entries are written under clock gates of their own. The patch now reads the queue
   into the output registers through a whole-array copy, and the reader maps every register to a flip-flop
