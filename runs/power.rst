@@ -289,18 +289,19 @@ figure.
 Function checks of the copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-CI on a clean clone of ``d382027`` (34 passed, 0 failed, 28 minutes) ran the copy's model tests and scenarios,
-latency (13 cycles) and four-state checks, ``make power-equiv`` (36 s) and ``power-equiv-bad`` (352 s), the
-lockstep simulation (``lockstep-self``, ``lockstep-bad`` and ``lockstep``, 20 to 25 s each), the power table's
-comparison and sign-off's lock, design, bench, coverage and mutant checks of upland_rx_power. The bench on the
-copy gave 472,037 cycles at 4 samples a cycle, as release 1.3's. Sign-off's mutant check caught 27 of 30 and
-18 of 20 and tried no survivor for equivalence, since its reader left the same ``$mem_v2`` cell as the rtl
-check on that RTL, before the store's queue was changed. The survivors, each a listed miss until a test catches it:
+CI on a clean clone of ``3f78ae7``, the RTL with the store's queue mended (34 passed, 0 failed, 32 minutes),
+ran the copy's model tests and scenarios, latency (13 cycles) and four-state checks, ``make power-equiv`` and
+``power-equiv-bad``, the lockstep simulation (``lockstep-self``, ``lockstep-bad`` and ``lockstep``, about 25 s
+each), the power table's comparison and sign-off's lock, design, bench, coverage and mutant checks of
+upland_rx_power. The bench on the copy gave 472,037 cycles at 4 samples a cycle, as release 1.3's. Sign-off's
+mutant check caught 28 of 30 (one more proved equivalent) and 19 of 20 (one set aside by its rule). The
+survivors, each a listed miss until a test catches it:
 
-- ``fe_atan.sv`` line 57, bit 3 of ``z[stage]`` stuck at 0 in ``u_fe_atan2``'s first stage;
-- ``hist_ram.sv`` line 30, ``read_issued`` of ``u_hist6`` and ``u_hist2`` (a survivor of every release, which
-  reaches no output);
-- ``corr_engine.sv`` line 693, ``u_corr1.run_open`` never reset;
-- ``pkt_store.sv`` line 166, ``ram_select_n[1]`` stuck at 0.
+- ``hist_ram.sv`` line 30, ``read_issued`` of ``u_hist6`` and ``u_hist2``, a survivor of every release, which
+  reaches no output;
+- ``corr_engine.sv`` line 693, ``u_corr1.run_open`` never reset.
+
+CI on the RTL before the change (``d382027``, 34 passed) had caught 27 of 30 and 18 of 20, with no survivor
+tried for equivalence, since the reader then left the store's queue as a memory.
 
 Gate-level simulation of the copy's netlists waits for its final layout.
