@@ -137,7 +137,7 @@ The pipeline never stalls. A cycle with ``adc_valid`` low still counts for quart
 Capture stream
 --------------
 
-The stream carries records, each made of a header word, a timestamp word and L payload words. A word moves on a rising edge of ``clk`` at which ``cap_valid`` and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high, with ``cap_data`` and ``cap_last`` unchanged, until the word moves. ``cap_ready`` reaches only the enables of the output register and of the small queue behind it, so it has no combinational path to an output. The store's reads are issued against the queue's free space, which the queue holds in a register. The sink may drop ``cap_ready`` at any time. With ``cap_ready`` held high, committed records leave at one word a cycle. Only committed records leave the block, in the order in which they were committed.
+The stream carries records, each made of a header word, a timestamp word and L payload words. A word moves on a rising edge of ``clk`` at which ``cap_valid`` and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high, with ``cap_data`` and ``cap_last`` unchanged, until the word moves. ``cap_ready`` reaches only the enables of the output register and of the small queue behind it, so it has no combinational path to an output. The store's reads are issued against the queue's free space, which the queue holds in a register. The sink may drop ``cap_ready`` at any time. With ``cap_ready`` held high, committed records leave at one word a cycle, and one cycle is lost each time a capture writes the store SRAM that the drain reads. Only committed records leave the block, in the order in which they were committed.
 
 .. list-table:: Record header word
    :header-rows: 1
@@ -171,7 +171,7 @@ The payload length is L = min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32)), where
 Register map
 ------------
 
-Registers are 32 bits wide and lie in the core clock domain. Unused bits read as zero and ignore writes. An access to an address that is not listed completes with ``pslverr`` high, reads zero and changes nothing. Writes to read-only registers are ignored and complete without error.
+Registers are 32 bits wide and lie in the core clock domain. The register file serves an access in two core cycles. A read returns the values of the first, ``TIME`` included, and a write is applied in the second. Unused bits read as zero and ignore writes. An access to an address that is not listed completes with ``pslverr`` high, reads zero and changes nothing. Writes to read-only registers are ignored and complete without error.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,9 @@ Registers are 32 bits wide and lie in the core clock domain. Unused bits read as
      - ``STATUS``
      - RO
      - 0
-     - 0 capture open, 1 committed words waiting, 13:8 unit of the open capture
+     - * 0 capture open
+       * 1 committed words waiting, in the store, its output queue or the output register
+       * 13:8 unit of the open capture, or of the last one when none is open (0 after a core reset)
    * - 0x008
      - ``THRESHOLD``
      - RW
@@ -260,14 +262,14 @@ Registers are 32 bits wide and lie in the core clock domain. Unused bits read as
      - ``STORE_USED``
      - RO
      - 0
-     - 11:0 words held in the store, committed or not
+     - 11:0 words in the store SRAMs: committed words not yet read out towards the stream, and the open capture's header word and the words it has written
    * - 0x100 + 4u
      - ``UNIT_CFG[u]``
      - RW
      - 0
      - 0 ``ENABLE``, 2:1 ``AA_SEL``, 13:8 ``CHANNEL``, 31:16 ``CENTER`` (signed), for u from 0 to N - 1
 
-The four counters wrap at 2\ :sup:`16` and are cleared only by a core reset. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable. An event and a write of 1 to its ``IRQ_STATUS`` bit in the same cycle leave the bit set.
+The four counters wrap at 2\ :sup:`16` and are cleared only by a core reset. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable, and follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` within 4 ``pclk`` periods. An event and a write of 1 to its ``IRQ_STATUS`` bit in the same cycle leave the bit set.
 
 Frequency units
 ---------------
@@ -279,7 +281,7 @@ Units and their configuration
 
 A unit follows one channel. A write to ``UNIT_CFG[u]``, whatever its value, restarts unit u. The restart happens at the first quarter-symbol q with q mod 4 = 0 and 25q + 32 >= w, where w is the core cycle in which the register file applied the write. From then on the unit produces one bit for each phase in every symbol, starting with symbol 0 at quarter q + 4. The unit compares its history with the access address only once 40 symbols have been written, so the first window that can match closes at symbol 39. A disabled unit produces no bits and never matches.
 
-``AA_SEL`` chooses which of ``AA0`` to ``AA3`` the unit searches for. Between a write to ``UNIT_CFG[u]`` and the unit's first 40 symbols after its restart, the unit offers no candidate, and a candidate it had open is dropped without being counted. ``CHANNEL`` is the channel index that goes into the record header and seeds the dewhitening. ``CENTER`` is the channel's center frequency in frequency units. Global registers (``THRESHOLD``, ``GATE``, ``CAP_LEN``, ``DC_CTRL``, ``IQ_COEF`` and ``AA0`` to ``AA3``) take effect in the cycle after the register file applies the write, without a restart. A capture takes ``CAP_LEN`` when it opens.
+``AA_SEL`` chooses which of ``AA0`` to ``AA3`` the unit searches for. Between a write to ``UNIT_CFG[u]`` and the unit's first 40 symbols after its restart, the unit offers no candidate, and a candidate it had open is dropped without being counted. ``CHANNEL`` is the channel index that goes into the record header and seeds the dewhitening. ``CHANNEL`` 40 to 63 are used as written, in the header and in the dewhitening, and are not advertising channels. ``CENTER`` is the channel's center frequency in frequency units. Global registers (``THRESHOLD``, ``GATE``, ``CAP_LEN``, ``DC_CTRL``, ``IQ_COEF`` and ``AA0`` to ``AA3``) take effect in the cycle after the register file applies the write, without a restart. A capture takes ``CAP_LEN`` when it opens.
 
 Matching and capture
 --------------------
@@ -325,7 +327,7 @@ Only one capture is open at a time. The outcomes where requests meet are as foll
      - the lowest unit number opens the capture, or counts in ``DROP_FULL`` if the store lacks room, and each of the others counts once in ``DROP_BUSY``
    * - A candidate is decided while a capture is open, or within the two quarter-symbols after the one that received the capture's last payload bit
      - dropped, counted in ``DROP_BUSY``, ``IRQ_STATUS`` bit 1 set
-   * - The store has fewer than 2 + max(``CAP_LEN``, 1) free words when a candidate would open a capture
+   * - The store has fewer than 2 + max(``CAP_LEN``, 1) free words (3,072 less ``STORE_USED``) when a candidate would open a capture
      - dropped, counted in ``DROP_FULL``, ``IRQ_STATUS`` bit 2 set
    * - A write to ``UNIT_CFG`` of the unit whose capture is open
      - the capture is aborted, its words are released, ``ABORTS`` counts, ``IRQ_STATUS`` bit 3 set
@@ -335,6 +337,8 @@ Only one capture is open at a time. The outcomes where requests meet are as foll
      - the record commits, ``RECORDS`` counts, ``IRQ_STATUS`` bit 0 set
    * - ``cap_ready`` low while the store fills
      - committed records wait, and further candidates are dropped for lack of room
+
+An aborted capture has no busy window after it. The decisions of a quarter-symbol, and the commit of a capture whose last payload bit it received, take effect with their counters, ``IRQ_STATUS`` bits and ``STATUS`` within 75 core cycles after the quarter-symbol's last cycle.
 
 Release 1.3: capture length on the advertising channels
 -------------------------------------------------------
@@ -361,7 +365,7 @@ The bound reads the channel and the limit that the capture took when it opened, 
 APB transfers
 -------------
 
-The block is an APB slave with wait states. A transfer starts when ``psel`` and ``penable`` are both high, whether or not the setup phase was seen. ``pready`` rises for one ``pclk`` cycle to end the transfer, with ``prdata`` and ``pslverr``. Each transfer crosses into the core domain and back, and takes several ``pclk`` cycles. One transfer is served at a time.
+The block is an APB slave with wait states. A transfer starts when ``psel`` and ``penable`` are both high, whether or not the setup phase was seen. ``pready`` rises for one ``pclk`` cycle to end the transfer, with ``prdata`` and ``pslverr``. Each transfer crosses into the core domain and back, and ``pready`` rises within 10 ``pclk`` cycles of the access phase's start, or of ``presetn`` rising if that comes later. One transfer is served at a time. ``pclk`` may stop while no transfer is in progress, and ``irq`` follows again once it runs.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +377,7 @@ The block is an APB slave with wait states. A transfer starts when ``psel`` and 
    * - Transfer that starts within 3 ``pclk`` cycles after ``rst_n`` rises
      - completes either as above or normally
    * - ``presetn`` low
-     - ``pready`` and ``irq`` low, no transfer is taken, the core domain goes on working
+     - ``pready`` and ``irq`` low, no transfer is taken, and the core domain goes on working. A transfer in progress ends without ``pready``, and its write is applied whole or not at all.
    * - ``psel`` and ``penable`` high in the first cycles after ``presetn`` rises
      - ``pready`` stays low until the bridge leaves reset, then the transfer is served
    * - ``rst_n`` low alone

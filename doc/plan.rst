@@ -181,7 +181,7 @@ Front end arithmetic
 
 All values are two's complement integers, and ``>>>`` is an arithmetic right shift (division rounded toward minus infinity). Let x\ :sub:`I`\ [m] and x\ :sub:`Q`\ [m] be the 10-bit samples with index m, and v[m] the valid flag of their cycle.
 
-DC estimate. For each of I and Q, a lane sum s[c] of the four samples of cycle c feeds a loop register a. After cycle c, a becomes a + s[c] - (a >>> k) when v of cycle c is 1 and DC removal is enabled, stays unchanged when v is 0, and is 0 while DC removal is disabled. k is ``DC_CTRL`` bits 3:0. The estimate used for the samples of cycle c is d = a\ :sub:`c-3` >>> (k + 2), where a\ :sub:`c-3` is the loop value after cycle c - 3 (0 before cycle 0). The loop register is 28 bits wide. In hardware the loop holds one adder and one subtractor, fed by a registered lane sum, and the estimate is a register of its own.
+DC estimate. For each of I and Q, a lane sum s[c] of the four samples of cycle c feeds a loop register a. After cycle c, a becomes a + s[c] - (a >>> k) when v of cycle c is 1 and DC removal is enabled, stays unchanged when v is 0, and is 0 while DC removal is disabled. k is ``DC_CTRL`` bits 3:0. The estimate used for the samples of cycle c is d = a\ :sub:`c-3` >>> (k + 2), where a\ :sub:`c-3` is the loop value after cycle c - 3 (0 before cycle 0). With w the core cycle in which the register file applies a write to ``DC_CTRL``, a new k acts in the loop from its update after cycle w, and in the estimate from the samples of cycle w + 2. The loop register is 28 bits wide. In hardware the loop holds one adder and one subtractor, fed by a registered lane sum, and the estimate is a register of its own.
 
 Correction. With g and h the 10-bit signed coefficients of ``IQ_COEF``:
 
