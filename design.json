@@ -58,9 +58,11 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_word_positions",
+      "+test=length_misread",
       "+test=r7_alignments",
       "+test=r6_two_addresses",
       "+test=r3_abort",
+      "+test=exact_mark",
       "+test=store_full",
       "+test=invalid_cycles",
       "+test=store_ring",

@@ -4,6 +4,8 @@ CONVERTER_CENTER_MHZ = 2441
 SAMPLE_RATE_HZ = 400_000_000
 ADVERTISING_CHANNELS = (37, 38, 39)
 ADVERTISING_CRC_INIT = 0x555555
+# no PDU on the advertising channels carries more than 37 bytes after its header
+ADVERTISING_LONGEST_PDU = 37
 INTERFRAME_SPACE_US = 150
 SCAN_REQUEST = 0x3
 SCAN_RESPONSE = 0x4
@@ -129,3 +131,15 @@ def interframe_samples():
 
 def payload_words(pdu_length):
     return -(-(40 + 8 * pdu_length) // 32)
+
+
+# a capture on an advertising channel never runs longer than the longest advertising PDU, so a misread length
+# field there cannot lengthen it, while a data channel keeps the whole of CAP_LEN
+ADVERTISING_WORDS = payload_words(ADVERTISING_LONGEST_PDU)
+
+
+def capture_limit(capture_length, channel):
+    limit = max(capture_length, 1)
+    if channel in ADVERTISING_CHANNELS:
+        limit = min(limit, ADVERTISING_WORDS)
+    return limit

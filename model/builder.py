@@ -56,13 +56,13 @@ class ScenarioBuilder:
         self.unit_ready = {}
         self.unit_config = {}
 
-    def write(self, cycle, address, data):
+    def write(self, cycle, address, data, group=None):
         for other in self.write_cycles:
             if abs(other - cycle) < WRITE_SPACING:
                 raise ValueError('%s: write at %d is within %d cycles of %d'
                                  % (self.scenario.name, cycle, WRITE_SPACING, other))
         self.write_cycles.append(cycle)
-        self.scenario.writes.append(Write(cycle, address, data & 0xFFFFFFFF))
+        self.scenario.writes.append(Write(cycle, address, data & 0xFFFFFFFF, group))
 
     def set_global(self, address, data):
         self.write(self.next_global, address, data)
@@ -195,6 +195,7 @@ class ScenarioBuilder:
         if result.issues:
             raise ValueError('%s: %s' % (self.scenario.name, '; '.join(result.issues)))
         self.scenario.records = result.records
+        self.scenario.groups = result.groups
         self.scenario.counters = result.counters
         return result
 

@@ -21,6 +21,8 @@ def compare(path, units=UNIT_COUNT):
     for index, (expected, computed) in enumerate(zip(scenario.records, result.records)):
         if expected != computed:
             faults.append('%s: record %d differs from the model' % (path, index))
+    if scenario.groups != result.groups:
+        faults.append('%s: probe groups of the records differ from the model' % path)
     history_path = os.path.splitext(path)[0] + '.hist'
     try:
         with open(history_path) as handle:

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 import numpy
 
 from model import registers
-from model.ble import payload_words, whitening_sequence
+from model.ble import capture_limit, payload_words, whitening_sequence
 from model.correlate import PHASES, choose_position, window_distances
 from model.frontend import LANES, FrontEnd
 from model.signal import scenario_samples
@@ -82,11 +82,13 @@ class Capture:
     record: list
     last_quarter: int
     length: int = None
+    group: int = None
 
 
 @dataclass
 class Result:
     records: list = field(default_factory=list)
+    groups: list = field(default_factory=list)
     counters: tuple = (0, 0, 0, 0)
     issues: list = field(default_factory=list)
     candidates: list = field(default_factory=list)
@@ -216,10 +218,10 @@ class Receiver:
         self.result.candidates = candidates
         return candidates
 
-    def payload_bit(self, candidate, position):
+    def payload_bit(self, candidate, position, sure=True):
         segment = candidate.segment
         index = candidate.chosen + PHASES * (position + 1)
-        if index >= len(segment.bits) or not segment.certain(index):
+        if index >= len(segment.bits) or (sure and not segment.certain(index)):
             return None
         return int(segment.bits[index])
 
@@ -230,7 +232,8 @@ class Receiver:
             return capture
         mask = whitening_sequence(candidate.segment.config.channel, 16)
         pdu_length = sum((header_bits[8 + position] ^ mask[8 + position]) << position for position in range(8))
-        capture.length = min(max(settings.capture_length, 1), payload_words(pdu_length))
+        capture.length = min(capture_limit(settings.capture_length, candidate.segment.config.channel),
+                             payload_words(pdu_length))
         capture.last_quarter = candidate.chosen_quarter + PHASES * 32 * capture.length
         return capture
 
@@ -243,7 +246,8 @@ class Receiver:
         for word_index in range(capture.length):
             value = 0
             for position in range(32):
-                bit = self.payload_bit(candidate, 32 * word_index + position)
+                # a probe's capture commits only if its bits were written before the write landed
+                bit = self.payload_bit(candidate, 32 * word_index + position, capture.group is None)
                 if bit is None:
                     self.issue('unit %d capture at quarter %d runs past the end or a reconfiguration'
                                % (candidate.unit, candidate.decision))
@@ -273,7 +277,7 @@ class Receiver:
                 events.append((write.cycle, 0, None, write))
         events.sort(key=lambda event: (event[0], event[1]))
 
-        state = {'open': None, 'busy_until': -1, 'unsettled': None, 'closed': None}
+        state = {'open': None, 'busy_until': -1, 'unsettled': None, 'closed': None, 'optional_words': 0}
 
         def commit(capture):
             state['open'] = None
@@ -281,20 +285,60 @@ class Receiver:
             if not self.complete_capture(capture):
                 return
             self.result.records.append(capture.record)
+            self.result.groups.append(capture.group)
+            outcomes.append(('record', capture.candidate, capture.record))
+            if capture.group is not None:
+                state['optional_words'] += len(capture.record)
+                return
             counts['records'] += 1
             store.commit(quarter_end(capture.last_quarter),
                          quarter_end(capture.last_quarter + 3) + DECISION_DELAY, len(capture.record))
-            outcomes.append(('record', capture.candidate, capture.record))
+
+        # A probe write (one with a group) may land on either side of the end of its capture's abort
+        # window. The record is then optional and counted in neither RECORDS nor ABORTS, and the
+        # testbench requires the captures of a group to share one outcome.
+        def make_optional(capture, write):
+            if capture.group is not None:
+                self.issue('unit %d capture at quarter %d meets two probe writes'
+                           % (capture.candidate.unit, capture.candidate.decision))
+            capture.group = write.group
+            state['unsettled'] = (write.cycle // CYCLES_PER_QUARTER - PHASES,
+                                  (write.cycle + APPLY_DELAY + DECISION_DELAY) // CYCLES_PER_QUARTER + 1)
+            outcomes.append(('probe', capture.candidate, write.cycle))
 
         for time, kind, decision, item in events:
             capture = state['open']
             if capture is not None and time > quarter_end(capture.last_quarter + 2):
+                if (kind == 0 and item.group is not None and self.unit_of(item.address) == capture.candidate.unit
+                        and item.cycle <= quarter_end(capture.last_quarter + 3) + DECISION_DELAY):
+                    make_optional(capture, item)
+                    commit(capture)
+                    continue
                 commit(capture)
                 capture = None
 
             if kind == 0:
                 unit = self.unit_of(item.address)
                 closed = state['closed']
+                if item.group is not None:
+                    # a probe aborts for sure only when it lands before the quarter of the last payload bit
+                    if capture is not None and unit == capture.candidate.unit:
+                        if (item.cycle >= CYCLES_PER_QUARTER * (capture.candidate.decision + ABORT_MARGIN)
+                                and item.cycle + APPLY_DELAY <= CYCLES_PER_QUARTER * capture.last_quarter):
+                            counts['aborts'] += 1
+                            outcomes.append(('abort', capture.candidate, item.cycle))
+                            state['open'] = None
+                            state['busy_until'] = -1
+                            state['unsettled'] = (item.cycle // CYCLES_PER_QUARTER - PHASES,
+                                                  (item.cycle + APPLY_DELAY + DECISION_DELAY) // CYCLES_PER_QUARTER + 1)
+                        elif item.cycle >= CYCLES_PER_QUARTER * (capture.candidate.decision + ABORT_MARGIN):
+                            make_optional(capture, item)
+                        else:
+                            self.issue('probe write at %d is too close to the start of its capture' % item.cycle)
+                    elif (closed is not None and unit == closed.candidate.unit
+                          and item.cycle <= quarter_end(closed.last_quarter + 3) + DECISION_DELAY):
+                        self.issue('probe write at %d comes after an earlier event closed its capture' % item.cycle)
+                    continue
                 if (capture is None and closed is not None and unit == closed.candidate.unit
                         and item.cycle <= quarter_end(closed.last_quarter + 3) + DECISION_DELAY):
                     self.issue('write at %d to unit %d may meet its capture before the commit' % (item.cycle, unit))
@@ -319,6 +363,11 @@ class Receiver:
             if unsettled is not None and unsettled[0] <= decision <= unsettled[1]:
                 self.issue('candidates at quarter %d are too close to an abort' % decision)
 
+            closed = state['closed']
+            optional = capture if capture is not None else closed
+            if optional is not None and optional.group is not None and decision <= state['busy_until']:
+                self.issue('candidates at quarter %d meet a capture that a probe may abort' % decision)
+
             if capture is not None or decision <= state['busy_until']:
                 for candidate in group:
                     counts['busy'] += 1
@@ -338,6 +387,8 @@ class Receiver:
                 counts['full'] += 1
                 outcomes.append(('full', winner, decision))
                 continue
+            if least_free - state['optional_words'] < reserve <= least_free:
+                self.issue('room for the capture at quarter %d depends on optional records' % decision)
             if least_free < reserve:
                 self.issue('room for the capture at quarter %d depends on the drain (free %d to %d)'
                            % (decision, least_free, most_free))

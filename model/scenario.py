@@ -20,6 +20,7 @@ class Write:
     cycle: int
     address: int
     data: int
+    group: int = None
 
 
 @dataclass
@@ -31,21 +32,30 @@ class Scenario:
     invalid: list = field(default_factory=list)
     ready: list = field(default_factory=list)
     records: list = field(default_factory=list)
+    groups: list = field(default_factory=list)
     counters: tuple = None
 
 
 def format_scenario(scenario):
     lines = ['T %s' % scenario.name]
     for write in sorted(scenario.writes, key=lambda item: item.cycle):
-        lines.append('G %d %03X %08X' % (write.cycle, write.address, write.data & 0xFFFFFFFF))
+        if write.group is None:
+            lines.append('G %d %03X %08X' % (write.cycle, write.address, write.data & 0xFFFFFFFF))
+        else:
+            lines.append('W %d %03X %08X %d' % (write.cycle, write.address, write.data & 0xFFFFFFFF, write.group))
     for cycle, count in sorted(scenario.invalid):
         lines.append('V %d %d' % (cycle, count))
     for cycle, pattern in sorted(scenario.ready):
         lines.append('S %d %08X' % (cycle, pattern & 0xFFFFFFFF))
     for packet in sorted(scenario.packets, key=lambda item: item.start):
         lines.append('P %d %d %d %s' % (packet.start, packet.increment, len(packet.bits), packet.hex_bits()))
-    for record in scenario.records:
-        lines.append('R %d %s' % (len(record), ' '.join('%08X' % word for word in record)))
+    groups = scenario.groups or [None] * len(scenario.records)
+    for record, group in zip(scenario.records, groups):
+        words = ' '.join('%08X' % word for word in record)
+        if group is None:
+            lines.append('R %d %s' % (len(record), words))
+        else:
+            lines.append('Q %d %d %s' % (group, len(record), words))
     if scenario.counters is not None:
         lines.append('C %d %d %d %d' % tuple(scenario.counters))
     lines.append('X %d' % scenario.end)
@@ -69,6 +79,8 @@ def parse_scenario(text):
                 raise ValueError('no title line')
             if kind == 'G' and len(tokens) == 4:
                 scenario.writes.append(Write(int(tokens[1]), int(tokens[2], 16), int(tokens[3], 16)))
+            elif kind == 'W' and len(tokens) == 5:
+                scenario.writes.append(Write(int(tokens[1]), int(tokens[2], 16), int(tokens[3], 16), int(tokens[4])))
             elif kind == 'P' and len(tokens) == 5:
                 count = int(tokens[3])
                 if len(tokens[4]) != (count + 3) // 4:
@@ -87,6 +99,13 @@ def parse_scenario(text):
                 if len(tokens) != count + 2:
                     raise ValueError('record word count')
                 scenario.records.append([int(token, 16) for token in tokens[2:]])
+                scenario.groups.append(None)
+            elif kind == 'Q' and len(tokens) >= 3:
+                count = int(tokens[2])
+                if len(tokens) != count + 3:
+                    raise ValueError('record word count')
+                scenario.records.append([int(token, 16) for token in tokens[3:]])
+                scenario.groups.append(int(tokens[1]))
             elif kind == 'C' and len(tokens) == 5:
                 scenario.counters = tuple(int(token) for token in tokens[1:])
             elif kind == 'X' and len(tokens) == 2:

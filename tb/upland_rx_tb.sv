@@ -14,6 +14,9 @@ module upland_rx_tb;
   localparam int MAX_WORDS = 131072;
   localparam int MAX_RECORD_WORDS = 260;
   localparam int APB_WAIT_LIMIT = 64;
+  localparam int OUTCOME_OPEN = 0;
+  localparam int OUTCOME_COMMITTED = 1;
+  localparam int OUTCOME_ABORTED = 2;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -91,6 +94,8 @@ module upland_rx_tb;
 
   // run settings
   string test_name = "";
+  string next_test = "";
+  string cases_folder = "tests/cases/";
   int seed = 1;
   real clk_period = 10.0;
   real pclk_period = 40.0;
@@ -138,7 +143,7 @@ module upland_rx_tb;
     end
     errors = errors + 1;
     $display("[%0.3f ns] error: %s", $realtime, message);
-    if (errors >= 20) begin
+    if (errors >= 50) begin
       $display("too many errors");
       finish_run();
     end
@@ -306,13 +311,13 @@ module upland_rx_tb;
 
   task automatic load_tables();
     longint sum;
-    if (!read_table("tests/cases/sincos.hex", 1024, 6)) begin
+    if (!read_table({cases_folder, "sincos.hex"}, 1024, 6)) begin
       finish_run();
     end
     for (int index = 0; index < 1024; index++) begin
       sincos[index] = table_values[index][23:0];
     end
-    if (!read_table("tests/cases/pulse.hex", PULSE_SAMPLES, 8)) begin
+    if (!read_table({cases_folder, "pulse.hex"}, PULSE_SAMPLES, 8)) begin
       finish_run();
     end
     for (int index = 0; index < PULSE_SAMPLES; index++) begin
@@ -427,6 +432,8 @@ module upland_rx_tb;
   logic [31:0] ready_pattern = '1;
   int expect_length [MAX_RECORDS];
   int expect_base [MAX_RECORDS];
+  int expect_group [MAX_RECORDS];
+  int expect_outcome [MAX_RECORDS];
   logic [31:0] expect_words [MAX_WORDS];
   int expect_count = 0;
   int expect_word_count = 0;
@@ -495,7 +502,7 @@ module upland_rx_tb;
     end
   endfunction
 
-  task automatic read_scenario(input string path);
+  task automatic read_scenario(input string path, input string scenario_name);
     int file;
     string token;
     string name;
@@ -519,15 +526,20 @@ module upland_rx_tb;
         if (!first || !read_token(file, name)) begin
           fail("scenario: misplaced T line");
           parse_failed = 1'b1;
-        end else if (name != test_name) begin
-          fail($sformatf("scenario names test %s, not %s", name, test_name));
+        end else if (name != scenario_name) begin
+          fail($sformatf("scenario names test %s, not %s", name, scenario_name));
           parse_failed = 1'b1;
         end
-      end else if (token == "G") begin
+      end else if (token == "G" || token == "W") begin
         write_cycle[write_count] = field_decimal(file, "write cycle");
         address = field_hex(file, "write address");
         write_address[write_count] = address[11:0];
         write_data[write_count] = field_hex(file, "write data");
+
+        // the probe group of a W line is carried by its capture's Q record
+        if (token == "W") begin
+          void'(field_decimal(file, "probe group"));
+        end
         if (write_count > 0 && write_cycle[write_count] < write_cycle[write_count - 1]) begin
           fail("scenario: writes out of order");
           parse_failed = 1'b1;
@@ -566,7 +578,9 @@ module upland_rx_tb;
           parse_failed = 1'b1;
         end
         ready_count++;
-      end else if (token == "R") begin
+      end else if (token == "R" || token == "Q") begin
+        expect_group[expect_count] = token == "Q" ? int'(field_decimal(file, "probe group")) : -1;
+        expect_outcome[expect_count] = OUTCOME_OPEN;
         words = field_decimal(file, "record length");
         if (words < 3 || words > MAX_RECORD_WORDS || expect_word_count + words > MAX_WORDS) begin
           fail($sformatf("scenario: record of %0d words", words));
@@ -753,9 +767,51 @@ module upland_rx_tb;
     end
   endfunction
 
+  // a probe's record is the one from its unit within a symbol of the expected timestamp
+  function automatic longint probe_distance(input int index);
+    return longint'(record_words[1]) - longint'(expect_words[expect_base[index] + 1]);
+  endfunction
+
+  function automatic bit probe_record(input int index);
+    return record_words[0][27:22] == expect_words[expect_base[index]][27:22]
+           && probe_distance(index) >= -100 && probe_distance(index) <= 100;
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    return outcome == OUTCOME_COMMITTED ? "committed" : "aborted";
+  endfunction
+
+  // both captures of a probe group must end alike
+  function automatic void settle_probe(input int index, input int outcome);
+    expect_outcome[index] = outcome;
+    for (int other = 0; other < index; other++) begin
+      if (expect_group[other] == expect_group[index]) begin
+        if (expect_outcome[other] != outcome) begin
+          fail($sformatf("probe group %0d: record %0d was %s and record %0d %s by a UNIT_CFG write as far after their last payload quarter",
+                         expect_group[index], other, outcome_name(expect_outcome[other]), index, outcome_name(outcome)));
+        end
+      end
+    end
+  endfunction
+
   function automatic void compare_record();
     int base;
     bit same;
+
+    // an optional record that the stream passed over was aborted by its probe write
+    while (expect_next < expect_count && expect_group[expect_next] >= 0 && !probe_record(expect_next)
+           && probe_distance(expect_next) > 100) begin
+      settle_probe(expect_next, OUTCOME_ABORTED);
+      expect_next++;
+    end
+    if (expect_next < expect_count && expect_group[expect_next] >= 0) begin
+      if (!probe_record(expect_next)) begin
+        fail($sformatf("record %0d is not expected before probe group %0d: header %08x timestamp %08x", records_received - 1,
+                       expect_group[expect_next], record_words[0], record_words[1]));
+        return;
+      end
+      settle_probe(expect_next, OUTCOME_COMMITTED);
+    end
     if (expect_next >= expect_count) begin
       fail($sformatf("record %0d is not expected: header %08x timestamp %08x", records_received, record_words[0], record_words[1]));
       return;
@@ -768,7 +824,8 @@ module upland_rx_tb;
       end
     end
     if (!same) begin
-      fail($sformatf("record %0d differs from the model", expect_next));
+      fail($sformatf("record %0d differs from the model%s", expect_next,
+                     expect_group[expect_next] >= 0 ? $sformatf(" (probe group %0d)", expect_group[expect_next]) : ""));
       for (int index = 0; index < record_fill || index < expect_length[expect_next]; index++) begin
         if (index < 8 || index == record_fill - 1) begin
           note($sformatf("  word %0d: got %08x expected %08x", index, index < record_fill ? record_words[index] : 32'h0,
@@ -1317,26 +1374,82 @@ module upland_rx_tb;
     end
   endtask
 
-  task automatic run_scenario();
+  // the probe captures' outcomes add to the counters that the scenario gives
+  task automatic probe_checks(inout logic [15:0] counters [4]);
+    int committed;
+    int aborted;
+    committed = 0;
+    aborted = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      if (expect_group[index] >= 0 && expect_outcome[index] == OUTCOME_OPEN) begin
+        settle_probe(index, OUTCOME_ABORTED);
+      end
+      if (expect_group[index] >= 0 && expect_outcome[index] == OUTCOME_COMMITTED) begin
+        committed++;
+      end else if (expect_group[index] >= 0) begin
+        aborted++;
+      end
+    end
+    if (committed + aborted > 0) begin
+      note($sformatf("probe writes: %0d captures committed, %0d aborted", committed, aborted));
+      if (committed == 0 || aborted == 0) begin
+        fail("the probe writes do not straddle the end of the abort window");
+      end
+    end
+    counters[0] = counters[0] + 16'(committed);
+    counters[3] = counters[3] + 16'(aborted);
+  endtask
+
+  // a watchdog for the scenarios of a run, whose limit each scenario moves on
+  realtime scenario_deadline = 0.0;
+
+  task automatic scenario_watchdog();
+    while ($realtime < scenario_deadline) begin
+      #(scenario_deadline - $realtime);
+    end
+    fail($sformatf("watchdog: scenario still going at %0.0f ns", $realtime));
+    finish_run();
+  endtask
+
+  // the bench state of a scenario, cleared before the next one of the run
+  function automatic void clear_scenario();
+    generator_on = 1'b0;
+    packet_count = 0;
+    bit_count = 0;
+    packet_next = 0;
+    packet_running = 1'b0;
+    write_count = 0;
+    span_count = 0;
+    span_next = 0;
+    ready_count = 0;
+    ready_next = 0;
+    ready_pattern = '1;
+    expect_count = 0;
+    expect_word_count = 0;
+    expect_next = 0;
+    counters_given = 1'b0;
+    end_cycle = -1;
+    parse_failed = 1'b0;
+    irq_status_written = 1'b0;
+  endfunction
+
+  task automatic play_scenario(input string name);
     string path;
     int history_file;
     logic [31:0] unused;
     bit error;
-    scenario_mode = 1'b1;
-    load_tables();
-    path = {"tests/cases/", test_name, ".scn"};
-    read_scenario(path);
+    logic [15:0] counters [4];
+    path = {cases_folder, name, ".scn"};
+    read_scenario(path, name);
 
     // the history SRAM models compare their writes with this file, and skip the check without it
-    history_file = $fopen({"tests/cases/", test_name, ".hist"}, "r");
+    history_file = $fopen({cases_folder, name, ".hist"}, "r");
     if (history_file == 0) begin
-      fail($sformatf("cannot open tests/cases/%s.hist", test_name));
+      fail($sformatf("cannot open %s%s.hist", cases_folder, name));
       finish_run();
     end
     $fclose(history_file);
-    fork
-      watchdog(real'(end_cycle + 4000) * clk_period + 20.0 * reset_hold);
-    join_none
+    scenario_deadline = $realtime + real'(end_cycle + 4000) * clk_period + 20.0 * reset_hold;
     power_on_reset();
     for (int index = 0; index < packet_count; index++) begin
       packet_start[index] = packet_start[index] + 4 * core_base;
@@ -1364,12 +1477,35 @@ module upland_rx_tb;
     if (record_fill != 0) begin
       fail($sformatf("a record is still on the stream at the end (%0d words)", record_fill));
     end
+    while (expect_next < expect_count && expect_group[expect_next] >= 0) begin
+      expect_next++;
+    end
     if (expect_next != expect_count) begin
       fail($sformatf("%0d of %0d expected records arrived", expect_next, expect_count));
     end
-    final_checks(expect_counter, !irq_status_written);
-    if (test_name == "workload") begin
+    counters = expect_counter;
+    probe_checks(counters);
+    final_checks(counters, !irq_status_written);
+    if (name == "workload") begin
       samples_per_cycle_figure();
+    end
+  endtask
+
+  // a run may play a second scenario after the first, from both resets
+  task automatic run_scenario();
+    scenario_mode = 1'b1;
+    load_tables();
+
+    // each scenario sets its own limit before time moves on
+    scenario_deadline = $realtime + 1.0e6;
+    fork
+      scenario_watchdog();
+    join_none
+    play_scenario(test_name);
+    if (next_test != "") begin
+      note($sformatf("scenario %s follows", next_test));
+      clear_scenario();
+      play_scenario(next_test);
     end
     finish_run();
   endtask
@@ -1989,6 +2125,15 @@ module upland_rx_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
     end
+    if (!$value$plusargs("then=%s", next_test)) begin
+      next_test = "";
+    end
+    if ($value$plusargs("cases=%s", text)) begin
+      cases_folder = text;
+    end
+    if (cases_folder.len() > 0 && cases_folder.getc(cases_folder.len() - 1) != "/") begin
+      cases_folder = {cases_folder, "/"};
+    end
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = random_state ^ {32'h0, 32'(seed)} ^ ({32'(seed), 32'h0} * 64'd3);
     end
@@ -2008,7 +2153,7 @@ module upland_rx_tb;
       reset_hold = 4.0 * pclk_period;
     end
     repeat (16) void'(random32());
-    note($sformatf("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period));
+    note($sformatf("test %s seed %0d clk %0.3f ns pclk %0.3f ns cases %s", test_name, seed, clk_period, pclk_period, cases_folder));
     for (int unit = 0; unit < MAX_UNITS; unit++) begin
       restart_bound[unit] = 64'h7FFF_FFFF_FFFF;
     end

@@ -11,11 +11,11 @@ os.environ.setdefault('OMP_NUM_THREADS', '1')
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model import ble, registers
+from model import ble, correlate, receiver, registers
 from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors
 from model.correlate import PHASES
 from model.history import history_lines
-from model.receiver import DECISION_DELAY, quarter_end
+from model.receiver import DECISION_DELAY, quarter_end, run
 from model.scenario import format_scenario
 from model.tables import SAMPLES_PER_SYMBOL, pulse_lines, sincos_lines
 from model.unit import CYCLES_PER_QUARTER, SAMPLES_PER_QUARTER
@@ -52,6 +52,35 @@ LONGEST_ADVERTISING_WORDS = 11
 # records of three words carry the store's write pointer past its first
 # SRAM, which holds words 0 to 511
 RING_WORDS = 560
+
+# below the channel's center these offsets give a run of two best positions
+# for a symbol boundary on a quarter mark
+MARK_OFFSETS = (-150_000, -50_000)
+
+# probe writes from 40 cycles before the end of the last payload quarter to
+# the latest commit that the model allows, closer than a quarter apart
+PROBE_FIRST = -40
+PROBE_STEP = 20
+PROBE_GROUPS = 11
+
+# a length field of 3 gives two payload words, the shortest capture
+SHORT_PDU = 3
+SHORT_WORDS = 2
+
+# 10 samples after a mark the best position stands alone in the same quarter
+PROBE_REFERENCE = 10
+
+# a SCAN_RSP of 21 bytes whose length field the slicer reads as 53 on channel 38 at +150 kHz, at this
+# alignment, which the model's sweep of the length bound found
+MISREAD_PDU = bytes.fromhex('c415916ea0240347313191a0495988b1b03d27147b6c6e')
+MISREAD_CHANNEL = 38
+MISREAD_OFFSET = 150_000
+MISREAD_ALIGNMENT = 35
+MISREAD_WORDS = 15
+
+# CAP_LEN for the longest data PDU, so that only the length field or the bound ends a capture
+LONGEST_DATA_WORDS = 65
+LONGEST_CHANNEL = 37
 
 
 class CaseError(Exception):
@@ -500,6 +529,233 @@ def store_ring(budget, options):
     return builder, result, ['%d records, %d words' % (records, words)]
 
 
+def best_run(candidate):
+    best = candidate.distance
+    start = candidate.distances.index(best)
+    length = 1
+    while start + length < len(candidate.distances) and candidate.distances[start + length] == best:
+        length += 1
+    return length
+
+
+def release_rule(scenario, units):
+    # the same scenario under release 1.0's choice of an even run
+    saved = correlate.EVEN_RUN
+    correlate.EVEN_RUN = 'earlier'
+    try:
+        return run(scenario, units=units)
+    finally:
+        correlate.EVEN_RUN = saved
+
+
+def short_header_bits(builder, channel):
+    # a header and one byte, whitened from payload bit 0, whose length field gives a two-word capture
+    header = [0x02, SHORT_PDU, builder.random.getrandbits(8)]
+    return ble.whiten(ble.bytes_to_bits(bytes(header)), channel)
+
+
+def probe_packet(builder, unit, channel):
+    # a short packet whose run is odd at the reference alignment and two long on the mark,
+    # both chosen in the same quarter, tried alone on a fresh unit
+    for attempt in range(100):
+        pdu = builder.limited_pdu(True, SHORT_PDU, channel, ADVERTISING, ble.ADVERTISING_CRC_INIT)
+        trial = ScenarioBuilder('probe_trial', attempt, 10 ** 6, builder.units)
+        trial.configure(unit, channel)
+        sent = [trial.send(channel, ADVERTISING, pdu, offset_hz=MARK_OFFSETS[0], alignment=alignment, unit=unit)
+                for alignment in (PROBE_REFERENCE, 0)]
+        trial.scenario.end = trial.activity_end()
+        result = run(trial.scenario, units=builder.units)
+        found = {item.access_end: candidate for item, record, candidate in match_records(result, trial.sent)
+                 if item is not None}
+        if result.issues or len(found) != 2:
+            continue
+        odd, even = found[sent[0].access_end], found[sent[1].access_end]
+        offsets = [candidate.chosen_quarter - item.access_end // SAMPLES_PER_QUARTER
+                   for item, candidate in zip(sent, (odd, even))]
+        if best_run(odd) % 2 == 1 and best_run(even) == 2 and offsets[0] == offsets[1]:
+            return pdu
+    raise CaseError('exact_mark: no probe packet for unit %d' % unit)
+
+
+def exact_mark(budget, options):
+    builder = ScenarioBuilder('exact_mark', 111, budget, options.units)
+    mark_units = [(0, 8), (1, 21)]
+    busy_unit, busy_channel = 2, 30
+    probe_units = [(3, 5), (4, 13), (5, 22), (6, 31)]
+    for unit, channel in mark_units + [(busy_unit, busy_channel)] + probe_units:
+        builder.configure(unit, channel)
+    ready = max(builder.unit_ready.values())
+    earliest = SAMPLES_PER_QUARTER * (ready + PHASES) - ACCESS_ADDRESS_END
+
+    # the boundary on each of the four quarter marks of a symbol, below the channel's center
+    marks = []
+    for (unit, channel), offset in zip(mark_units, MARK_OFFSETS):
+        for alignment in (0, 100, 200, 300):
+            pdu = builder.limited_pdu(True, 9, channel, ADVERTISING, ble.ADVERTISING_CRC_INIT)
+            marks.append(builder.send(channel, ADVERTISING, pdu, offset_hz=offset, alignment=alignment,
+                                      earliest=earliest, unit=unit))
+
+    # three patterns 64 bits apart on one unit: the second is decided in the last quarter of the
+    # first capture's busy window, which release 1.0 ends a quarter earlier
+    pattern = ble.search_pattern(ADVERTISING)
+    bits = []
+    for _ in range(3):
+        bits += pattern + short_header_bits(builder, busy_channel)
+    bits += ble.whiten([builder.random.getrandbits(1) for _ in range(44)], busy_channel)
+    start = builder.place(max(builder.air_free, builder.capture_free - ACCESS_ADDRESS_END), 0)
+    busy_stream = builder.send_bits(start, busy_channel, bits, SHORT_WORDS, offset_hz=MARK_OFFSETS[0])
+    busy_stream.access_address = ADVERTISING
+
+    # probe groups: an odd run and an even run on one unit, each disabled at the same cycle after the end of
+    # its last payload quarter, then enabled again. A packet sent again at the same alignment has its chosen
+    # window as far from its access address end. The groups of a round go to different units, so that one
+    # unit's restart overlaps the others' packets.
+    groups = {}
+    pdus = {}
+    chosen = {}
+    for first in range(0, PROBE_GROUPS, len(probe_units)):
+        members = list(range(first, min(PROBE_GROUPS, first + len(probe_units))))
+        for alignment in (PROBE_REFERENCE, 0):
+            for group, (unit, channel) in zip(members, probe_units):
+                if unit not in pdus:
+                    pdus[unit] = probe_packet(builder, unit, channel)
+                sent = builder.send(channel, ADVERTISING, pdus[unit], offset_hz=MARK_OFFSETS[0], alignment=alignment,
+                                    unit=unit)
+                if (unit, alignment) not in chosen:
+                    chosen[unit, alignment] = (builder.candidate(sent).chosen_quarter
+                                               - sent.access_end // SAMPLES_PER_QUARTER)
+                last = sent.access_end // SAMPLES_PER_QUARTER + chosen[unit, alignment] + PHASES * 32 * SHORT_WORDS
+                cycle = quarter_end(last) + PROBE_FIRST + PROBE_STEP * group
+                builder.write(cycle, registers.unit_address(unit),
+                              registers.UnitConfig(False, 0, channel, ble.channel_center(channel)).encode(), group)
+                builder.configure(unit, channel, quarter=last + PHASES + (DECISION_DELAY + 200) // CYCLES_PER_QUARTER)
+                groups.setdefault(group, []).append((sent, alignment))
+                check(builder.fits(), 'exact_mark: probe group %d does not fit' % group)
+
+    result = builder.finish()
+    earlier = release_rule(builder.scenario, options.units)
+    notes = []
+
+    # every mark packet reads exactly, from the later of two positions that release 1.0 does not choose
+    pairs = {sent.access_end: (record, candidate) for sent, record, candidate in match_records(result, builder.sent)
+             if sent is not None}
+    earlier_pairs = {sent.access_end: candidate for sent, record, candidate in match_records(earlier, builder.sent)
+                     if sent is not None}
+    phases = set()
+    for sent in marks:
+        check(sent.access_end in pairs, 'exact_mark: no record of the packet at %d' % sent.packet.start)
+        record, candidate = pairs[sent.access_end]
+        check(best_run(candidate) == 2, 'exact_mark: distances %s are not an even run' % candidate.distances)
+        check(payload_errors(sent, record) == 0, 'exact_mark: the packet at %d reads wrong' % sent.packet.start)
+        check(earlier_pairs[sent.access_end].chosen == candidate.chosen - 1,
+              'exact_mark: release 1.0 does not choose the earlier position at %d' % sent.packet.start)
+        phases.add(candidate.chosen_quarter % PHASES)
+        notes.append('mark unit %d phase %d distances %s' % (candidate.unit, candidate.chosen_quarter % PHASES,
+                                                            candidate.distances))
+    check(phases == set(range(PHASES)), 'exact_mark: chosen phases %s' % sorted(phases))
+
+    # the second pattern is dropped in the last quarter of the busy window, release 1.0 opens a capture on it
+    def busy_outcomes(outcomes):
+        return [(kind, candidate.decision) for kind, candidate, detail in outcomes
+                if candidate.unit == busy_unit and kind in ('open', 'busy')]
+    later_kinds = busy_outcomes(result.outcomes)
+    earlier_kinds = busy_outcomes(earlier.outcomes)
+    first_capture = next(candidate for kind, candidate, detail in result.outcomes
+                         if kind == 'open' and candidate.unit == busy_unit)
+    window_end = first_capture.chosen_quarter + PHASES * 32 * SHORT_WORDS + 2
+    check([kind for kind, decision in later_kinds] == ['open', 'busy', 'open'] and later_kinds[1][1] == window_end,
+          'exact_mark: busy window outcomes %s, window end %d' % (later_kinds, window_end))
+    check([kind for kind, decision in earlier_kinds] == ['open', 'open', 'open'],
+          'exact_mark: release 1.0 outcomes of the busy window %s' % earlier_kinds)
+    notes.append('busy window ends at quarter %d, outcomes %s' % (window_end, later_kinds))
+
+    # each group's two captures end their last payload quarter at the same phase, the first from an
+    # odd run that both rules choose alike, the second from an even run
+    candidates = {sent.access_end: candidate for sent, record, candidate in match_records(result, builder.sent)
+                  if sent is not None}
+    for group, pair in sorted(groups.items()):
+        check(all(sent.access_end in candidates for sent, alignment in pair), 'exact_mark: group %d lacks a record' % group)
+        for sent, alignment in pair:
+            candidate = candidates[sent.access_end]
+            expected = sent.access_end // SAMPLES_PER_QUARTER + chosen[candidate.unit, alignment]
+            check(candidate.chosen_quarter == expected, 'exact_mark: group %d chose quarter %d, not %d'
+                  % (group, candidate.chosen_quarter, expected))
+        (reference, _), (sent, _) = pair
+        odd = candidates[reference.access_end]
+        even = candidates[sent.access_end]
+        check(best_run(odd) % 2 == 1 and best_run(even) == 2,
+              'exact_mark: group %d distances %s and %s' % (group, odd.distances, even.distances))
+        check(odd.chosen_quarter % PHASES == even.chosen_quarter % PHASES,
+              'exact_mark: group %d ends at phases %d and %d' % (group, odd.chosen_quarter % PHASES,
+                                                                even.chosen_quarter % PHASES))
+        check(earlier_pairs[reference.access_end].chosen == odd.chosen
+              and earlier_pairs[sent.access_end].chosen == even.chosen - 1,
+              'exact_mark: group %d does not tell the rules apart' % group)
+    optional = [group for group in result.groups if group is not None]
+    check(sorted(optional) == sorted(list(range(PROBE_GROUPS)) * 2) and result.counters[3] == 0,
+          'exact_mark: probe groups %s, aborts %d' % (optional, result.counters[3]))
+    notes.append('%d probe groups, writes %d to %d cycles after the last payload quarter'
+                 % (PROBE_GROUPS, PROBE_FIRST, PROBE_FIRST + PROBE_STEP * (PROBE_GROUPS - 1)))
+    return builder, result, notes
+
+
+def release_limit(scenario, units):
+    # the same scenario under release 1.2, whose capture ends at the length field or CAP_LEN alone
+    saved = receiver.capture_limit
+    receiver.capture_limit = lambda capture_length, channel: max(capture_length, 1)
+    try:
+        return run(scenario, units=units)
+    finally:
+        receiver.capture_limit = saved
+
+
+def length_misread(budget, options):
+    builder = ScenarioBuilder('length_misread', 113, budget, options.units)
+    builder.set_global(registers.THRESHOLD, 4)
+    builder.set_global(registers.AA0 + 4, ADVERTISING)
+    builder.set_global(registers.CAP_LEN, LONGEST_DATA_WORDS)
+    misread_unit, longest_unit = 0, 1
+    builder.configure(misread_unit, MISREAD_CHANNEL)
+    builder.configure(longest_unit, LONGEST_CHANNEL)
+
+    # the misread packet as early as its unit allows, as in the sweep
+    ready = SAMPLES_PER_QUARTER * (builder.unit_ready[misread_unit] + PHASES) - ACCESS_ADDRESS_END
+    start = builder.place(ready, MISREAD_ALIGNMENT)
+    misread = builder.send_at(start, MISREAD_CHANNEL, ADVERTISING, MISREAD_PDU, offset_hz=MISREAD_OFFSET)
+
+    # the longest advertising PDU on another unit, decided after the bounded capture's busy window and inside
+    # the capture that release 1.2 reads
+    builder.capture_free = misread.access_end + SAMPLES_PER_SYMBOL * (32 * ble.ADVERTISING_WORDS + 2)
+    pdu = builder.limited_pdu(True, ble.ADVERTISING_LONGEST_PDU, LONGEST_CHANNEL, ADVERTISING,
+                              ble.ADVERTISING_CRC_INIT)
+    longest = builder.send(LONGEST_CHANNEL, ADVERTISING, pdu, alignment=ALIGNED, unit=longest_unit)
+    check(longest.access_end < misread.access_end + SAMPLES_PER_SYMBOL * 32 * MISREAD_WORDS,
+          'length_misread: the second packet comes after the lengthened capture')
+    check(builder.fits(), 'length_misread: the scenario does not fit')
+
+    result = builder.finish()
+    earlier = release_limit(builder.scenario, options.units)
+    check(not earlier.issues, 'length_misread: %s' % '; '.join(earlier.issues))
+
+    def lengths(outcome):
+        return {sent.access_end: record[0] & 0xFF for sent, record, candidate in match_records(outcome, builder.sent)
+                if sent is not None}
+
+    bounded = lengths(result)
+    unbounded = lengths(earlier)
+    check(bounded == {misread.access_end: ble.ADVERTISING_WORDS, longest.access_end: ble.ADVERTISING_WORDS}
+          and result.counters == (2, 0, 0, 0),
+          'length_misread: lengths %s and counters %s under the bound' % (sorted(bounded.values()), result.counters))
+    check(unbounded == {misread.access_end: MISREAD_WORDS} and earlier.counters == (1, 1, 0, 0),
+          'length_misread: lengths %s and counters %s under release 1.2'
+          % (sorted(unbounded.values()), earlier.counters))
+    record = next(record for sent, record, candidate in match_records(result, builder.sent) if sent is longest)
+    check(payload_errors(longest, record) == 0, 'length_misread: the longest PDU reads wrong')
+    return builder, result, ['misread capture of %d words, %d under release 1.2; the longest PDU %d symbols later'
+                             % (ble.ADVERTISING_WORDS, MISREAD_WORDS,
+                                (longest.access_end - misread.access_end) // SAMPLES_PER_SYMBOL)]
+
+
 BUILDERS = {
     'workload': workload,
     'r1_word_positions': word_positions,
@@ -509,13 +765,15 @@ BUILDERS = {
     'store_full': store_full,
     'invalid_cycles': invalid_cycles,
     'store_ring': store_ring,
+    'exact_mark': exact_mark,
+    'length_misread': length_misread,
 }
 
 
 def build(task):
     name, options = task
     started = time.time()
-    budget = options.workload_cycles if name == 'workload' else options.cycles
+    budget = {'workload': options.workload_cycles, 'exact_mark': options.mark_cycles}.get(name, options.cycles)
     try:
         builder, result, notes = BUILDERS[name](budget, options)
     except (CaseError, ValueError) as error:
@@ -535,6 +793,7 @@ def main():
     parser.add_argument('--cycles', type=int, default=150_000, help='largest core cycle count of a scenario')
     parser.add_argument('--workload-cycles', type=int, default=500_000, help='the same for the workload run')
     parser.add_argument('--ring-cycles', type=int, default=800_000, help='the same for the store_ring run')
+    parser.add_argument('--mark-cycles', type=int, default=400_000, help='the same for the exact_mark run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')
     parser.add_argument('--fill-cycles', type=int, default=12_000_000)

@@ -1,6 +1,6 @@
 import numpy
 
-from model import ble
+from model import ble, correlate
 from model.correlate import FIRST_WINDOW, NO_WINDOW, choose_position, window_distances
 from model.registers import ADVERTISING_ACCESS_ADDRESS
 
@@ -36,22 +36,69 @@ def test_first_window_is_bit_39():
     assert distances[FIRST_WINDOW:].tolist() == [0, 0, 0, 0]
 
 
+CHOICES = [
+    ([0, 0, 0, 0], 4, (1, 0)),
+    ([1, 0, 0, 5], 4, (1, 0)),
+    ([0, 0, 1, 15], 4, (1, 0)),
+    ([0, 0, 0, 16], 4, (1, 0)),
+    ([0, 1, 0, 0], 4, (0, 0)),
+    ([3, 2, 2, 2], 4, (2, 2)),
+    ([5, 5, 1, 5], 4, (2, 1)),
+    ([2, 3, 3, 2], 4, (0, 2)),
+    ([4, 3, 3, 3], 3, (2, 3)),
+    ([1, 1, 9, 1], 4, (0, 1)),
+    ([3, 4, 1, 1], 4, (2, 1)),
+    ([2, 1, 1, 0], 4, (3, 0)),
+    ([5, 5, 5, 5], 4, None),
+]
+
+
 def test_candidate_choice():
-    cases = [
-        ([0, 0, 0, 0], 4, (1, 0)),
-        ([1, 0, 0, 5], 4, (1, 0)),
-        ([0, 0, 1, 15], 4, (0, 0)),
-        ([0, 0, 0, 16], 4, (1, 0)),
-        ([0, 1, 0, 0], 4, (0, 0)),
-        ([3, 2, 2, 2], 4, (2, 2)),
-        ([5, 5, 1, 5], 4, (2, 1)),
-        ([2, 3, 3, 2], 4, (0, 2)),
-        ([4, 3, 3, 3], 3, (2, 3)),
-        ([1, 1, 9, 1], 4, (0, 1)),
-        ([5, 5, 5, 5], 4, None),
-    ]
-    for distances, threshold, expected in cases:
+    assert correlate.EVEN_RUN == 'pair_match'
+    for distances, threshold, expected in CHOICES:
         assert choose_position(distances, threshold) == expected, distances
+
+
+def choose_under(rule, distances, threshold):
+    saved = correlate.EVEN_RUN
+    correlate.EVEN_RUN = rule
+    try:
+        return choose_position(distances, threshold)
+    finally:
+        correlate.EVEN_RUN = saved
+
+
+def test_release_1_0_candidate_choice():
+    # release 1.0 took the earlier middle of every even run
+    changed = {(0, 0, 1, 15): (0, 0)}
+    for distances, threshold, expected in CHOICES:
+        expected = changed.get(tuple(distances), expected)
+        assert choose_under('earlier', distances, threshold) == expected, distances
+
+
+def test_even_run_rules():
+    # positions taken by later, outside, start_pair and pair_match
+    cases = [
+        ([0, 0, 1, 15], 4, (1, 1, 1, 1)),
+        ([1, 0, 0, 5], 4, (2, 1, 1, 1)),
+        ([4, 0, 0, 3], 4, (2, 2, 1, 1)),
+        ([3, 0, 0, 3], 4, (2, 1, 1, 1)),
+        ([1, 2, 0, 0], 4, (3, 2, 2, 2)),
+        ([0, 0, 0, 0], 4, (2, 1, 1, 1)),
+        ([1, 1, 9, 1], 4, (1, 1, 1, 0)),
+        ([2, 1, 1, 1], 4, (2, 2, 2, 2)),
+        ([0, 0, 4, 9], 4, (1, 1, 1, 1)),
+        ([0, 0, 5, 1], 4, (1, 1, 1, 0)),
+    ]
+    for distances, threshold, positions in cases:
+        taken = tuple(choose_under(rule, distances, threshold)[0]
+                      for rule in ('later', 'outside', 'start_pair', 'pair_match'))
+        assert taken == positions, distances
+    try:
+        choose_under('middle', [0, 0, 1, 15], 4)
+    except ValueError:
+        return
+    raise AssertionError('an unknown rule was accepted')
 
 
 def test_whitening():

@@ -1,12 +1,13 @@
 module capture_path_tb;
 
   localparam int N_UNITS = 40;
-  localparam int QUARTERS = 7800;
+  localparam int QUARTERS = 10000;
   localparam int PACKETS = 32;
   localparam int CYCLES = 25 * QUARTERS + 100;
   localparam int THRESHOLD = 4;
   localparam logic [31:0] ADDRESS0 = 32'h8E89_BED6;
   localparam logic [31:0] ADDRESS1 = 32'h1234_5679;
+  localparam int ADVERTISING_WORDS = 11;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -189,6 +190,8 @@ module capture_path_tb;
     limit = cap_len_register(decide_cycle);
     if (limit == 0)
       limit = 1;
+    if (channel[unit] >= 6'd37 && channel[unit] <= 6'd39 && limit > ADVERTISING_WORDS)
+      limit = ADVERTISING_WORDS;
     if (decide_cycle >= full_first_cycle && decide_cycle <= full_last_cycle) begin
       expected_full++;
       return;
@@ -387,6 +390,12 @@ module capture_path_tb;
     place_packet(25, first_quarter_for(7300), 3, 0);
     place_packet(27, first_quarter_for(7300), 3, 0);
     place_packet(29, first_quarter_for(7400), 3, 0);
+
+    // a length of 53 on advertising channel 37 at a CAP_LEN of 65, bounded to 11 words
+    cap_len_cycle[2] = 25 * 7700;
+    cap_len_value[2] = 65;
+    cap_len_changes = 3;
+    place_packet(22, first_quarter_for(7900), 53, 0);
   endtask
 
   // design under test
@@ -648,6 +657,29 @@ module capture_path_tb;
     end
   end
 
+  // final read before the length is known
+  // Until the length field is decoded the last read compares with the limit. The bound must leave that read
+  // where the unbounded limit puts it, since fewer than three words are read by then.
+  int bounded_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !u_cap_ctrl.length_known) begin
+      if (u_cap_ctrl.reads_done > 8'd2) begin
+        $display("FAIL %0d words read before the length is known, cycle %0d", u_cap_ctrl.reads_done, cycle);
+        errors++;
+      end
+      if (u_cap_ctrl.final_read
+          != (u_cap_ctrl.offset != 5'd0 && u_cap_ctrl.reads_done == 8'(u_cap_ctrl.length_limit))) begin
+        $display("FAIL final read %b before the length is known differs from the unbounded limit %0d, cycle %0d",
+                 u_cap_ctrl.final_read, u_cap_ctrl.length_limit, cycle);
+        errors++;
+      end
+      if (u_cap_ctrl.state != 0 && u_cap_ctrl.channel >= 6'd37 && u_cap_ctrl.channel <= 6'd39
+          && u_cap_ctrl.length_limit > 7'(ADVERTISING_WORDS))
+        bounded_reads++;
+    end
+  end
+
   // every candidate of both engines, the lower unit first
   always @(posedge clk) begin
     if (rst_n) begin
@@ -743,11 +775,13 @@ module capture_path_tb;
                busy_count, expected_busy, full_count, expected_full, abort_count, expected_aborts);
       errors++;
     end
-    if (positions != 32 || !covered_offset_zero || !covered_final_partial || expected_records < 10) begin
+    if (positions != 32 || !covered_offset_zero || !covered_final_partial || expected_records < 10
+        || bounded_reads == 0) begin
       $display("FAIL scenario does not cover its cases");
       errors++;
     end
-    $display("candidates %0d records %0d", candidates_seen, records);
+    $display("candidates %0d records %0d, %0d cycles before a bounded length was known", candidates_seen, records,
+             bounded_reads);
     if (errors == 0)
       $display("UNIT PASS capture_path");
     else
