@@ -70,7 +70,7 @@ The plan was reviewed against the requirements before design work. Each finding 
    * - S2
      - Slicing at zero misreads every lone bit of a transmitter 150 kHz off its channel center, which Bluetooth LE allows, because the Gaussian filter leaves a symbol mean of about 144 kHz.
      - high
-     - Each unit slices against a carrier offset estimate that follows the mean of its symbol sums with a time constant of eight symbols.
+     - Each unit slices at the midpoint of the upper and lower envelopes of its symbol sums, which follow the carrier offset (row R35).
      - bench run ``r6_two_addresses`` at +150 kHz and -150 kHz
    * - S3
      - An asynchronous reset of one domain clears the crossing address, data or read data while the other domain samples it, so a wrong value is written or a corrupt read completes.
@@ -257,3 +257,30 @@ A reading of the plan for the power recovery of release 1.4 gave rows R30 to R34
      - medium
      - The power table of the new configuration equals release 1.3's but for the path to the copy, and release 1.3's final layout gave its recorded 301.02 mW under the new settings before the goals were committed.
      - make check-power-table and check-power-table-bad in CI; runs/power.rst, Release 1.3 under these settings
+
+Clean packets read with isolated payload bits inverted gave rows R35 to R37 (runs/slicer.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R35
+     - A threshold at the mean of all symbol sums, with a time constant of eight symbols, follows the data. After a run of equal bits it lies far toward that run's level, and a short bit of the run's sign after an opposite bit falls on the wrong side: a clean packet on channel 12 read bits 23, 27 and 108 of its payload inverted.
+     - high
+     - The slicer compares twice the coarse symbol sum with the sum of its upper and lower envelopes, each of which moves a quarter of the way to a sum beyond it and decays with a time constant of 64 symbols.
+     - bench runs ``clean_packet`` and ``clean_random``; the model's sweep of clean packets; ``tests/slicer/release13_check.sh``, in which both runs fail on release 1.3's slicer
+   * - R36
+     - Means of the sums decided 1 and decided 0 do not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it. A packet at -150 kHz 150 us after one at +150 kHz on the same unit was read all 0 until its access address had passed, and got no record.
+     - high
+     - The envelopes decay towards the sums inside them, so after the interframe space an earlier packet's envelope has moved nine tenths of the way back.
+     - bench run ``clean_random``, with packets at other offsets following each other on one unit; the model's sweep of such sequences
+   * - R37
+     - CI judged setup alone on the routed stage, so a landing that broke hold on the routed base would pass it with no pending row.
+     - medium
+     - The routed stage's gate judges hold too. ``make check-flow-hold-bad`` shows the gate failing on a copy of the stage's summary with hold at -0.020 ns.
+     - ``make ci-flow``

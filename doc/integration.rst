@@ -347,8 +347,8 @@ Release 1.2 adds 1,503 spare cells to release 1.1's final layout for metal-only 
 Release 1.3
 -----------
 
-Release 1.3 bounds a capture on the advertising channels at 11 words when ``CAP_LEN`` is above 11, which mends
-the lengthened captures of a misread length bit (interface document, Release 1.3: capture length on the
+Release 1.3 bounds a capture on the advertising channels at 11 words when ``CAP_LEN`` is above 11, so that a
+length field above 37 bytes on those channels, as in a corrupted packet, no longer lengthens a capture (interface document, Release 1.3: capture length on the
 advertising channels). It was made on release 1.2's final layout by rewiring 22 of its spare gates into the
 capture controller, with wires and vias of met1 to met4 alone (runs/lenbound.rst).
 

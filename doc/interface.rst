@@ -290,7 +290,7 @@ A window is the newest 40 bits of one unit and phase. It matches when its Hammin
 
 A match opens a candidate window of four positions for that unit: the matching quarter-symbol and the next three, one for each phase. After the fourth position the candidate is decided. Among the positions that match, those with the smallest distance are taken, and of these the first run of consecutive positions. The chosen position is the middle of that run, and the earlier of the two middle positions when the run is even, with one exception in release 1.1: a run of two positions that begins at the window's first position takes its later position when the window's third position matches too. The candidate then offers its unit, phase, distance, timestamp and payload start.
 
-The exception covers a symbol boundary that lies exactly on a quarter-symbol mark. The first two positions then match equally, and the earlier of them samples a quarter symbol early and misreads payload bits. The third position's match shows that the signal lies on the later side, since the position before the window did not match. Release 1.0 takes the earlier middle position of every even run, this case included. The rule of each release is given below.
+The exception covers a symbol boundary that lies exactly on a quarter-symbol mark. The first two positions then match equally, and the earlier of them samples a quarter symbol early. The third position's match shows that the signal lies on the later side, since the position before the window did not match. Release 1.0 takes the earlier middle position of every even run, this case included. The rule of each release is given below.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ No PDU on the advertising channels carries more than 37 bytes, which with the he
      - min(max(``CAP_LEN``, 1), ceil((40 + 8 n) / 32))
      - min(max(``CAP_LEN``, 1), 11, ceil((40 + 8 n) / 32))
 
-At ``CAP_LEN`` 11, the reset value, and below, no capture changes. The bound matters when ``CAP_LEN`` is raised for long data PDUs and a length bit is misread on an advertising channel. The slicer can misread such a bit at a carrier offset of +150 kHz, and release 1.2 then captures up to ``CAP_LEN`` words of the packet and what follows it. The busy window still ends two quarter-symbols after the capture's last payload bit, so it now closes after the eleventh word, where release 1.2 dropped every candidate decided during the lengthened capture as busy. The store still needs 2 + max(``CAP_LEN``, 1) free words to open any capture, on every channel.
+At ``CAP_LEN`` 11, the reset value, and below, no capture changes. The bound matters when ``CAP_LEN`` is raised for long data PDUs and the length field on an advertising channel reads above 37, as in a corrupted packet, where release 1.2 captures up to ``CAP_LEN`` words of the packet and what follows it. The busy window still ends two quarter-symbols after the capture's last payload bit, so it now closes after the eleventh word, where release 1.2 dropped every candidate decided during the lengthened capture as busy. The store still needs 2 + max(``CAP_LEN``, 1) free words to open any capture, on every channel.
 
 The bound reads the channel and the limit that the capture took when it opened, and nothing changes them while it is open. A write to ``CAP_LEN`` during a capture applies from the next capture, since a capture takes ``CAP_LEN`` when it opens. A write to ``UNIT_CFG`` of the capture's unit aborts the capture whatever the value written, as in every release, so an open capture never carries a changed ``CHANNEL``. Writes to other units leave the capture and its bound as they are.
 

@@ -250,15 +250,15 @@ Each unit holds its own input register and works on all four lanes every cycle. 
    * - accumulator
      - t = acc + b. At a mark, the quarter sum Q = t is dumped and acc returns to 0, otherwise acc = t
    * - symbol sum
-     - S = Q[q] + Q[q - 1] + Q[q - 2] + Q[q - 3], two adder stages
+     - S = Q[q] + Q[q - 1] + Q[q - 2] + Q[q - 3], one adder of four operands, and s = S >>> 3
    * - slicer
-     - bit = 1 if 32 S >= E, else 0. Then E = E + ((32 S - E) >>> 5)
+     - bit = 1 if 2 s >= U + L, else 0. Then U = U + ((s - U) >>> 2) if s >= U, else U + ((s - U) >>> 8), and L = L + ((s - L) >>> 2) if s < L, else L + ((s - L) >>> 8)
 
-The accumulator is a one-cycle loop of one adder and the dump select. The pair and lane sums are pipelined ahead of it. Q needs 20 bits, S 22 bits and E 28 bits.
+The accumulator is a one-cycle loop of one adder and the dump select. The pair and lane sums are pipelined ahead of it. Q needs 20 bits, S 22 bits, and s, U and L 19 bits. The slicer registers s - U and s - L one cycle after S, and their sum is 2 s - U - L, so each cycle holds one adder.
 
-E is the carrier offset estimate, scaled by 32. It follows the mean of the symbol sums with a time constant of 32 quarter-symbols (8 symbols), so it settles within the preamble and moves only part way during a run of equal bits. A transmitter 150 kHz off its channel center, which Bluetooth LE allows, shifts every symbol sum (400 samples) by about 9,830, more than the 9,440 that the Gaussian filter leaves for a lone bit between two opposite ones. Slicing at zero would then misread such bits, so the slicer compares against E.
+U and L are the upper and lower envelopes of the symbol sums. Each moves a quarter of the way to a sum beyond it in the quarter-symbol that brings it, and decays towards the sums inside it with a time constant of 256 quarter-symbols (64 symbols). The threshold is their midpoint, so it follows the carrier offset and not the data. A transmitter 150 kHz off its channel center, which Bluetooth LE allows, shifts every symbol sum (400 samples) by about 9,830, more than the 9,440 that the Gaussian filter leaves for a lone bit between two opposite ones, so slicing at zero would misread such bits. A running mean of all symbol sums would follow the data as well: after a run of equal bits it lies far toward that run's level, and a short bit of the run's sign that follows an opposite bit then falls on the wrong side. Means of the sums decided 1 and decided 0 would not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it, so a packet at another offset after it is read on one side only. An envelope reaches a level beyond it within two symbols of the preamble. One that an earlier packet left beyond the new levels has decayed to a tenth of its distance after the 150 us interframe space (600 quarter-symbols), which leaves the threshold between the new levels for offsets within 150 kHz. A run of 11 equal bits (44 quarter-symbols) moves the far envelope by less than a fifth of the way to the run.
 
-The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and E and the three held quarter sums are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
+The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and U, L and the three held quarter sums are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
 
 History and correlator engines
 ------------------------------
@@ -424,8 +424,8 @@ The RTL in rtl/ is frozen with the content it has had since commit ``aa3e3a6``, 
 Metal-only change: the capture-length bound
 -------------------------------------------
 
-Release 1.3 mends the lengthened captures of a misread length bit with release 1.2's spare gates and changes
-wires only. On a unit whose ``CHANNEL`` is 37, 38 or 39, a length field that gives more than 11 words, with
+Release 1.3 bounds the captures of a length field above 37 bytes on the advertising channels with release 1.2's
+spare gates and changes wires only. On a unit whose ``CHANNEL`` is 37, 38 or 39, a length field that gives more than 11 words, with
 ``CAP_LEN`` above 11, is taken as 11 words, the longest advertising PDU. The RTL, model, bench and interface
 changes are a patch series in eco/length_bound, applied after release 1.1's. Latency, throughput, the
 registers and the record format do not change.

@@ -155,8 +155,8 @@ class ScenarioBuilder:
                             longest_run)
 
     def limited(self, make, channel, access_address, crc_initial, longest_run=LONGEST_RUN, attempts=1000):
-        # the slicer's offset estimate can misread a lone bit after 10 or more
-        # equal bits, so packets meant to come through exactly avoid such runs
+        # packets meant to come through exactly keep their runs of equal bits short,
+        # as the scenarios were drawn that way
         for _ in range(attempts):
             pdu = make()
             bits = ble.air_bits(access_address, pdu, channel, crc_initial)

@@ -1,10 +1,11 @@
 import numpy
 
-from model.frontend import wrap
-
 SAMPLES_PER_QUARTER = 100
 CYCLES_PER_QUARTER = 25
-OFFSET_BITS = 28
+# the slicer works on the symbol sum without its low bits
+LEVEL_DROP = 3
+ATTACK_SHIFT = 2
+DECAY_SHIFT = 8
 CHUNK_QUARTERS = 8192
 
 
@@ -24,21 +25,24 @@ def quarter_sums(frequency, sample_valid, center, gate, first_quarter, stop_quar
 
 
 def slice_quarters(sums):
+    # the threshold lies midway between the upper and lower envelopes of the
+    # symbol sums, so it follows the carrier offset and not the data
     held = [0, 0, 0]
-    estimate = 0
+    upper = 0
+    lower = 0
     bits = []
     for quarter_sum in sums:
-        symbol_sum = quarter_sum + held[0] + held[1] + held[2]
-        scaled = 32 * symbol_sum
-        bits.append(1 if scaled >= estimate else 0)
-        estimate = wrap(estimate + ((scaled - estimate) >> 5), OFFSET_BITS)
+        symbol_sum = (quarter_sum + held[0] + held[1] + held[2]) >> LEVEL_DROP
+        bits.append(1 if 2 * symbol_sum >= upper + lower else 0)
+        upper += (symbol_sum - upper) >> (ATTACK_SHIFT if symbol_sum >= upper else DECAY_SHIFT)
+        lower += (symbol_sum - lower) >> (ATTACK_SHIFT if symbol_sum < lower else DECAY_SHIFT)
         held = [quarter_sum, held[0], held[1]]
     return bits
 
 
 def unit_bits(frequency, sample_valid, center, gate, restart_quarter, stop_quarter):
     # the restart dump is discarded and the next three dumps only move the
-    # offset estimate, so stored bits start at restart_quarter + 4
+    # slicer's envelopes, so stored bits start at restart_quarter + 4
     if stop_quarter <= restart_quarter + 4:
         return numpy.zeros(0, dtype=numpy.uint8)
     sums = quarter_sums(frequency, sample_valid, center, gate, restart_quarter + 1, stop_quarter)

@@ -20,8 +20,10 @@ module chan_unit
   localparam int GATED_WIDTH = GATE_WIDTH + 1;
   localparam int PAIR_WIDTH = GATED_WIDTH + 1;
   localparam int LANE_SUM_WIDTH = PAIR_WIDTH + 1;
-  localparam int HALF_SUM_WIDTH = QUARTER_SUM_WIDTH + 1;
-  localparam int DIFFERENCE_WIDTH = ESTIMATE_WIDTH + 1;
+  localparam int SYMBOL_SUM_WIDTH = QUARTER_SUM_WIDTH + 2;
+  localparam int LEVEL_WIDTH = SYMBOL_SUM_WIDTH - LEVEL_DROP;
+  localparam int STEP_WIDTH = LEVEL_WIDTH + 1;
+  localparam int MARGIN_WIDTH = LEVEL_WIDTH + 2;
   localparam int WRITE_DELAY = RESTART_LEAD - 1;
   localparam int FIRST_BIT_AGE = 4;
   localparam int RUNNING_AGE = 5;
@@ -188,25 +190,37 @@ module chan_unit
     end
   end
 
-  // symbol sum and slicer difference
-  logic signed [HALF_SUM_WIDTH-1:0] newer_half;
-  logic signed [HALF_SUM_WIDTH-1:0] older_half;
-  logic signed [DIFFERENCE_WIDTH-1:0] difference;
-  logic signed [ESTIMATE_WIDTH-1:0] estimate;
+  // symbol sum against the two envelopes
+  logic signed [SYMBOL_SUM_WIDTH-1:0] symbol_sum;
+  logic signed [LEVEL_WIDTH-1:0] symbol_coarse;
+  logic signed [LEVEL_WIDTH-1:0] upper_level;
+  logic signed [LEVEL_WIDTH-1:0] lower_level;
+  logic signed [STEP_WIDTH-1:0] upper_step;
+  logic signed [STEP_WIDTH-1:0] lower_step;
+
+  assign symbol_coarse = LEVEL_WIDTH'(symbol_sum >>> LEVEL_DROP);
 
   always_ff @(posedge unit_clk) begin
-    newer_half <= HALF_SUM_WIDTH'(quarter_sum) + HALF_SUM_WIDTH'(held_sum[0]);
-    older_half <= HALF_SUM_WIDTH'(held_sum[1]) + HALF_SUM_WIDTH'(held_sum[2]);
-    difference <= ((DIFFERENCE_WIDTH'(newer_half) + DIFFERENCE_WIDTH'(older_half)) <<< 5) - DIFFERENCE_WIDTH'(estimate);
+    symbol_sum <= SYMBOL_SUM_WIDTH'(quarter_sum) + SYMBOL_SUM_WIDTH'(held_sum[0]) + SYMBOL_SUM_WIDTH'(held_sum[1]) + SYMBOL_SUM_WIDTH'(held_sum[2]);
+    upper_step <= STEP_WIDTH'(symbol_coarse) - STEP_WIDTH'(upper_level);
+    lower_step <= STEP_WIDTH'(symbol_coarse) - STEP_WIDTH'(lower_level);
   end
+
+  // the threshold is the midpoint of the envelopes, so the two steps add up
+  // to twice the sum's distance above it
+  logic signed [MARGIN_WIDTH-1:0] margin;
+  logic symbol_high;
+
+  assign margin = MARGIN_WIDTH'(upper_step) + MARGIN_WIDTH'(lower_step);
+  assign symbol_high = margin >= 0;
 
   // slicer
   logic quarter_done;
   logic quarter_restart;
   logic half_done;
   logic half_restart;
-  logic difference_done;
-  logic difference_restart;
+  logic slice_done;
+  logic slice_restart;
   logic bit_valid;
   logic bit_start;
   logic sliced_bit;
@@ -222,24 +236,35 @@ module chan_unit
       quarter_restart <= 1'b0;
       half_done <= 1'b0;
       half_restart <= 1'b0;
-      difference_done <= 1'b0;
-      difference_restart <= 1'b0;
+      slice_done <= 1'b0;
+      slice_restart <= 1'b0;
     end else begin
       quarter_done <= lane_mark;
       quarter_restart <= restart;
       half_done <= quarter_done;
       half_restart <= quarter_restart;
-      difference_done <= half_done;
-      difference_restart <= half_restart;
+      slice_done <= half_done;
+      slice_restart <= half_restart;
     end
   end
 
+  // envelopes
+  // each moves a quarter of the way to a symbol sum beyond it, and decays
+  // slowly towards the sums inside it
+  logic signed [LEVEL_WIDTH-1:0] upper_move;
+  logic signed [LEVEL_WIDTH-1:0] lower_move;
+
+  assign upper_move = LEVEL_WIDTH'(upper_step[STEP_WIDTH-1] ? upper_step >>> DECAY_SHIFT : upper_step >>> ATTACK_SHIFT);
+  assign lower_move = LEVEL_WIDTH'(lower_step[STEP_WIDTH-1] ? lower_step >>> ATTACK_SHIFT : lower_step >>> DECAY_SHIFT);
+
   always_ff @(posedge unit_clk) begin
-    if (difference_done) begin
-      if (difference_restart) begin
-        estimate <= '0;
+    if (slice_done) begin
+      if (slice_restart) begin
+        upper_level <= '0;
+        lower_level <= '0;
       end else begin
-        estimate <= estimate + ESTIMATE_WIDTH'(difference >>> 5);
+        upper_level <= upper_level + upper_move;
+        lower_level <= lower_level + lower_move;
       end
     end
   end
@@ -253,8 +278,8 @@ module chan_unit
       sliced_bit <= 1'b0;
       sliced_valid <= 1'b0;
       sliced_start <= 1'b0;
-    end else if (difference_done) begin
-      sliced_bit <= bit_valid && difference >= 0;
+    end else if (slice_done) begin
+      sliced_bit <= bit_valid && symbol_high;
       sliced_valid <= bit_valid;
       sliced_start <= bit_start;
     end

@@ -17,7 +17,9 @@ package upland_rx_pkg;
   localparam int GATE_WIDTH = 12;
   localparam int OFFSET_WIDTH = 17;
   localparam int QUARTER_SUM_WIDTH = 20;
-  localparam int ESTIMATE_WIDTH = 28;
+  localparam int LEVEL_DROP = 3;
+  localparam int ATTACK_SHIFT = 2;
+  localparam int DECAY_SHIFT = 8;
 
   // quarter-symbol timing in core cycles
   localparam int QUARTER_CYCLES = 25;

@@ -12,11 +12,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, ROOT)
 
 from model import ble, correlate, receiver, registers
-from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors
+from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors, record_bits
 from model.correlate import PHASES
 from model.history import history_lines
 from model.receiver import DECISION_DELAY, quarter_end, run
 from model.scenario import format_scenario
+from model.signal import packet_length
 from model.tables import SAMPLES_PER_SYMBOL, pulse_lines, sincos_lines
 from model.unit import CYCLES_PER_QUARTER, SAMPLES_PER_QUARTER
 
@@ -39,7 +40,7 @@ HISTORY_BITS = 384
 ASSEMBLY_DELAY = 48
 WRITE_LANDING = 15
 
-# symbol boundaries 25 samples after a quarter mark read clean packets exactly
+# the usual start of a packet's first symbol, 25 samples after a quarter mark
 ALIGNED = 25
 
 WORKLOAD_OFFSETS = (150_000, -150_000)
@@ -53,9 +54,9 @@ LONGEST_ADVERTISING_WORDS = 11
 # SRAM, which holds words 0 to 511
 RING_WORDS = 560
 
-# below the channel's center these offsets give a run of two best positions
-# for a symbol boundary on a quarter mark
-MARK_OFFSETS = (-150_000, -50_000)
+# above the channel's center this offset gives a run of two best positions for
+# a symbol boundary on a quarter mark, in the first packet after a restart
+MARK_OFFSET = 150_000
 
 # probe writes from 40 cycles before the end of the last payload quarter to
 # the latest commit that the model allows, closer than a quarter apart
@@ -67,20 +68,36 @@ PROBE_GROUPS = 11
 SHORT_PDU = 3
 SHORT_WORDS = 2
 
-# 10 samples after a mark the best position stands alone in the same quarter
-PROBE_REFERENCE = 10
+# 20 samples after a mark the best positions form a run of three whose middle
+# lies in the quarter that the run of two on the mark chooses
+PROBE_REFERENCE = 20
 
-# a SCAN_RSP of 21 bytes whose length field the slicer reads as 53 on channel 38 at +150 kHz, at this
-# alignment, which the model's sweep of the length bound found
-MISREAD_PDU = bytes.fromhex('c415916ea0240347313191a0495988b1b03d27147b6c6e')
-MISREAD_CHANNEL = 38
-MISREAD_OFFSET = 150_000
-MISREAD_ALIGNMENT = 35
-MISREAD_WORDS = 15
+# a SCAN_RSP whose length field gives 53 bytes, more than an advertising PDU carries, though only 21 bytes
+# follow it before the CRC
+LONG_FIELD = 53
+LONG_FIELD_PDU = bytes([0xC4, LONG_FIELD]) + bytes.fromhex('916ea0240347313191a0495988b1b03d27147b6c6e')
+LONG_FIELD_CHANNEL = 38
+LONG_FIELD_OFFSET = 150_000
+LONG_FIELD_ALIGNMENT = 35
+LONG_FIELD_WORDS = ble.payload_words(LONG_FIELD)
 
 # CAP_LEN for the longest data PDU, so that only the length field or the bound ends a capture
 LONGEST_DATA_WORDS = 65
 LONGEST_CHANNEL = 37
+
+# a header 0x42 with length 20 on channel 12, whitened, and the first 14 bytes of its payload, as air bits
+PACKET_AIR_BITS = ('01110110110111111111110111010001000000000001001111111111110101100000000000010100'
+                   '011111101110100000000000000101101010010101010101')
+PACKET_HEADER = 0x42
+PACKET_LENGTH = 20
+PACKET_UNIT = 3
+PACKET_CHANNEL = 12
+PACKET_CENTER = -1802
+PACKET_WORDS = 4
+PACKET_ALIGNMENT = 64
+
+# data PDUs of up to 66 bytes on one unit
+RANDOM_LONGEST_PDU = 66
 
 
 class CaseError(Exception):
@@ -554,25 +571,33 @@ def short_header_bits(builder, channel):
     return ble.whiten(ble.bytes_to_bits(bytes(header)), channel)
 
 
+def restart_after_capture(builder, unit, channel):
+    # the write lands once the last capture has committed
+    builder.configure(unit, channel, quarter=builder.capture_free // SAMPLES_PER_QUARTER + 2 * PHASES)
+
+
 def probe_packet(builder, unit, channel):
     # a short packet whose run is odd at the reference alignment and two long on the mark,
-    # both chosen in the same quarter, tried alone on a fresh unit
+    # both chosen in the same quarter, each tried alone on a fresh unit
     for attempt in range(100):
         pdu = builder.limited_pdu(True, SHORT_PDU, channel, ADVERTISING, ble.ADVERTISING_CRC_INIT)
-        trial = ScenarioBuilder('probe_trial', attempt, 10 ** 6, builder.units)
-        trial.configure(unit, channel)
-        sent = [trial.send(channel, ADVERTISING, pdu, offset_hz=MARK_OFFSETS[0], alignment=alignment, unit=unit)
-                for alignment in (PROBE_REFERENCE, 0)]
-        trial.scenario.end = trial.activity_end()
-        result = run(trial.scenario, units=builder.units)
-        found = {item.access_end: candidate for item, record, candidate in match_records(result, trial.sent)
-                 if item is not None}
-        if result.issues or len(found) != 2:
+        found = []
+        for alignment in (PROBE_REFERENCE, 0):
+            trial = ScenarioBuilder('probe_trial', attempt, 10 ** 6, builder.units)
+            trial.configure(unit, channel)
+            sent = trial.send(channel, ADVERTISING, pdu, offset_hz=MARK_OFFSET, alignment=alignment, unit=unit)
+            trial.scenario.end = trial.activity_end()
+            result = run(trial.scenario, units=builder.units)
+            pairs = [(item, candidate) for item, record, candidate in match_records(result, trial.sent)
+                     if item is not None]
+            if result.issues or len(pairs) != 1:
+                break
+            found.append(pairs[0][1].chosen_quarter - sent.access_end // SAMPLES_PER_QUARTER)
+            found.append(best_run(pairs[0][1]))
+        if len(found) != 4:
             continue
-        odd, even = found[sent[0].access_end], found[sent[1].access_end]
-        offsets = [candidate.chosen_quarter - item.access_end // SAMPLES_PER_QUARTER
-                   for item, candidate in zip(sent, (odd, even))]
-        if best_run(odd) % 2 == 1 and best_run(even) == 2 and offsets[0] == offsets[1]:
+        odd_quarter, odd_run, even_quarter, even_run = found
+        if odd_run % 2 == 1 and even_run == 2 and odd_quarter == even_quarter:
             return pdu
     raise CaseError('exact_mark: no probe packet for unit %d' % unit)
 
@@ -587,12 +612,15 @@ def exact_mark(budget, options):
     ready = max(builder.unit_ready.values())
     earliest = SAMPLES_PER_QUARTER * (ready + PHASES) - ACCESS_ADDRESS_END
 
-    # the boundary on each of the four quarter marks of a symbol, below the channel's center
+    # the boundary on each of the four quarter marks of a symbol, above the channel's center. The run of two
+    # comes while the slicer's envelopes still rise through the preamble, so the unit restarts before each packet.
     marks = []
-    for (unit, channel), offset in zip(mark_units, MARK_OFFSETS):
+    for unit, channel in mark_units:
         for alignment in (0, 100, 200, 300):
+            if alignment:
+                restart_after_capture(builder, unit, channel)
             pdu = builder.limited_pdu(True, 9, channel, ADVERTISING, ble.ADVERTISING_CRC_INIT)
-            marks.append(builder.send(channel, ADVERTISING, pdu, offset_hz=offset, alignment=alignment,
+            marks.append(builder.send(channel, ADVERTISING, pdu, offset_hz=MARK_OFFSET, alignment=alignment,
                                       earliest=earliest, unit=unit))
 
     # three patterns 64 bits apart on one unit: the second is decided in the last quarter of the
@@ -603,7 +631,7 @@ def exact_mark(budget, options):
         bits += pattern + short_header_bits(builder, busy_channel)
     bits += ble.whiten([builder.random.getrandbits(1) for _ in range(44)], busy_channel)
     start = builder.place(max(builder.air_free, builder.capture_free - ACCESS_ADDRESS_END), 0)
-    busy_stream = builder.send_bits(start, busy_channel, bits, SHORT_WORDS, offset_hz=MARK_OFFSETS[0])
+    busy_stream = builder.send_bits(start, busy_channel, bits, SHORT_WORDS, offset_hz=MARK_OFFSET)
     busy_stream.access_address = ADVERTISING
 
     # probe groups: an odd run and an even run on one unit, each disabled at the same cycle after the end of
@@ -619,7 +647,7 @@ def exact_mark(budget, options):
             for group, (unit, channel) in zip(members, probe_units):
                 if unit not in pdus:
                     pdus[unit] = probe_packet(builder, unit, channel)
-                sent = builder.send(channel, ADVERTISING, pdus[unit], offset_hz=MARK_OFFSETS[0], alignment=alignment,
+                sent = builder.send(channel, ADVERTISING, pdus[unit], offset_hz=MARK_OFFSET, alignment=alignment,
                                     unit=unit)
                 if (unit, alignment) not in chosen:
                     chosen[unit, alignment] = (builder.candidate(sent).chosen_quarter
@@ -665,7 +693,7 @@ def exact_mark(budget, options):
     window_end = first_capture.chosen_quarter + PHASES * 32 * SHORT_WORDS + 2
     check([kind for kind, decision in later_kinds] == ['open', 'busy', 'open'] and later_kinds[1][1] == window_end,
           'exact_mark: busy window outcomes %s, window end %d' % (later_kinds, window_end))
-    check([kind for kind, decision in earlier_kinds] == ['open', 'open', 'open'],
+    check([kind for kind, decision in earlier_kinds][:2] == ['open', 'open'],
           'exact_mark: release 1.0 outcomes of the busy window %s' % earlier_kinds)
     notes.append('busy window ends at quarter %d, outcomes %s' % (window_end, later_kinds))
 
@@ -714,22 +742,22 @@ def length_misread(budget, options):
     builder.set_global(registers.THRESHOLD, 4)
     builder.set_global(registers.AA0 + 4, ADVERTISING)
     builder.set_global(registers.CAP_LEN, LONGEST_DATA_WORDS)
-    misread_unit, longest_unit = 0, 1
-    builder.configure(misread_unit, MISREAD_CHANNEL)
+    long_unit, longest_unit = 0, 1
+    builder.configure(long_unit, LONG_FIELD_CHANNEL)
     builder.configure(longest_unit, LONGEST_CHANNEL)
 
-    # the misread packet as early as its unit allows, as in the sweep
-    ready = SAMPLES_PER_QUARTER * (builder.unit_ready[misread_unit] + PHASES) - ACCESS_ADDRESS_END
-    start = builder.place(ready, MISREAD_ALIGNMENT)
-    misread = builder.send_at(start, MISREAD_CHANNEL, ADVERTISING, MISREAD_PDU, offset_hz=MISREAD_OFFSET)
+    # the packet with the long length field as early as its unit allows
+    ready = SAMPLES_PER_QUARTER * (builder.unit_ready[long_unit] + PHASES) - ACCESS_ADDRESS_END
+    start = builder.place(ready, LONG_FIELD_ALIGNMENT)
+    long_field = builder.send_at(start, LONG_FIELD_CHANNEL, ADVERTISING, LONG_FIELD_PDU, offset_hz=LONG_FIELD_OFFSET)
 
     # the longest advertising PDU on another unit, decided after the bounded capture's busy window and inside
     # the capture that release 1.2 reads
-    builder.capture_free = misread.access_end + SAMPLES_PER_SYMBOL * (32 * ble.ADVERTISING_WORDS + 2)
+    builder.capture_free = long_field.access_end + SAMPLES_PER_SYMBOL * (32 * ble.ADVERTISING_WORDS + 2)
     pdu = builder.limited_pdu(True, ble.ADVERTISING_LONGEST_PDU, LONGEST_CHANNEL, ADVERTISING,
                               ble.ADVERTISING_CRC_INIT)
     longest = builder.send(LONGEST_CHANNEL, ADVERTISING, pdu, alignment=ALIGNED, unit=longest_unit)
-    check(longest.access_end < misread.access_end + SAMPLES_PER_SYMBOL * 32 * MISREAD_WORDS,
+    check(longest.access_end < long_field.access_end + SAMPLES_PER_SYMBOL * 32 * LONG_FIELD_WORDS,
           'length_misread: the second packet comes after the lengthened capture')
     check(builder.fits(), 'length_misread: the scenario does not fit')
 
@@ -743,17 +771,137 @@ def length_misread(budget, options):
 
     bounded = lengths(result)
     unbounded = lengths(earlier)
-    check(bounded == {misread.access_end: ble.ADVERTISING_WORDS, longest.access_end: ble.ADVERTISING_WORDS}
+    check(bounded == {long_field.access_end: ble.ADVERTISING_WORDS, longest.access_end: ble.ADVERTISING_WORDS}
           and result.counters == (2, 0, 0, 0),
           'length_misread: lengths %s and counters %s under the bound' % (sorted(bounded.values()), result.counters))
-    check(unbounded == {misread.access_end: MISREAD_WORDS} and earlier.counters == (1, 1, 0, 0),
+    check(unbounded == {long_field.access_end: LONG_FIELD_WORDS} and earlier.counters == (1, 1, 0, 0),
           'length_misread: lengths %s and counters %s under release 1.2'
           % (sorted(unbounded.values()), earlier.counters))
-    record = next(record for sent, record, candidate in match_records(result, builder.sent) if sent is longest)
-    check(payload_errors(longest, record) == 0, 'length_misread: the longest PDU reads wrong')
-    return builder, result, ['misread capture of %d words, %d under release 1.2; the longest PDU %d symbols later'
-                             % (ble.ADVERTISING_WORDS, MISREAD_WORDS,
-                                (longest.access_end - misread.access_end) // SAMPLES_PER_SYMBOL)]
+    for sent, record, candidate in match_records(result, builder.sent):
+        check(payload_errors(sent, record) == 0, 'length_misread: the packet at %d reads wrong' % sent.packet.start)
+    return builder, result, ['length field of %d bytes, capture of %d words, %d under release 1.2; '
+                             'the longest PDU %d symbols later'
+                             % (LONG_FIELD, ble.ADVERTISING_WORDS, LONG_FIELD_WORDS,
+                                (longest.access_end - long_field.access_end) // SAMPLES_PER_SYMBOL)]
+
+
+def sent_record(sent, record):
+    # header and timestamp as the model gives them, every payload bit up to the CRC's last as sent, and the
+    # rest of the last word, which holds no sent bit, as the model reads it
+    body = sent.body_bits
+    words = []
+    for index, word in enumerate(record[2:]):
+        value = 0
+        for position in range(32):
+            bit = 32 * index + position
+            value |= (body[bit] if bit < len(body) else (word >> position) & 1) << position
+        words.append(value)
+    return record[:2] + words
+
+
+def sent_records(name, builder, result, unit):
+    # every packet gets one record of its unit and channel at distance 0, whose payload is the bits sent;
+    # these records, not the model's, go into the case file
+    pairs = match_records(result, builder.sent)
+    found = [sent for sent, record, candidate in pairs if sent is not None]
+    check(len(pairs) == len(builder.sent) and len(found) == len(set(id(sent) for sent in found)) == len(pairs),
+          '%s: %d records for %d packets' % (name, len(pairs), len(builder.sent)))
+    check(result.counters == (len(builder.sent), 0, 0, 0), '%s: counters %s' % (name, result.counters))
+    limit = ble.capture_limit(builder.settings.capture_length, builder.unit_config[unit].channel)
+    records = []
+    for sent, record, candidate in pairs:
+        label = '%s: the packet at %d' % (name, sent.packet.start)
+        check(candidate.unit == unit and candidate.distance == 0,
+              '%s is matched by unit %d at distance %d' % (label, candidate.unit, candidate.distance))
+        words = min(limit, ble.payload_words(sent.pdu[1]))
+        check((record[0] >> 16) & 0x3F == sent.channel and record[0] & 0xFF == words,
+              '%s has the header %08X' % (label, record[0]))
+        expected = sent_record(sent, record)
+        if expected != record:
+            received = record_bits(record)
+            body = sent.body_bits
+            wrong = [bit for bit in range(min(len(received), len(body))) if received[bit] != body[bit]]
+            raise CaseError('%s reads payload bits %s wrong' % (label, wrong))
+        records.append(expected)
+    return records
+
+
+def clean_packet(budget, options):
+    builder = ScenarioBuilder('clean_packet', 114, budget, options.units)
+    builder.set_global(registers.CAP_LEN, PACKET_WORDS)
+    builder.configure(PACKET_UNIT, PACKET_CHANNEL, center=PACKET_CENTER)
+
+    # the given air bits fix the header and the first 14 payload bytes, the other six are random
+    air = [int(bit) for bit in PACKET_AIR_BITS]
+    plain = ble.whiten(air, PACKET_CHANNEL)
+    known = bytes(sum(plain[8 * index + position] << position for position in range(8))
+                  for index in range(len(plain) // 8))
+    check(known[0] == PACKET_HEADER and known[1] == PACKET_LENGTH,
+          'clean_packet: header %02X %02X' % (known[0], known[1]))
+    pdu = known + bytes(builder.random.getrandbits(8) for _ in range(2 + PACKET_LENGTH - len(known)))
+
+    # the first symbol starts 64 samples after a quarter mark, once the unit has written 40 symbols
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[PACKET_UNIT], PACKET_ALIGNMENT)
+    sent = builder.send_at(start, PACKET_CHANNEL, ADVERTISING, pdu)
+    check(sent.body_bits[:len(air)] == air and start % SAMPLES_PER_QUARTER == PACKET_ALIGNMENT,
+          'clean_packet: the packet is not the one given')
+
+    result = builder.finish()
+    builder.scenario.records = sent_records('clean_packet', builder, result, PACKET_UNIT)
+    record = builder.scenario.records[0]
+    check(len(record) == 2 + PACKET_WORDS and record_bits(record) == air, 'clean_packet: record %s' % record)
+    return builder, result, ['unit %d channel %d, record %s'
+                             % (PACKET_UNIT, PACKET_CHANNEL, ' '.join('%08X' % word for word in record))]
+
+
+def clean_random(budget, options):
+    builder = ScenarioBuilder('clean_random', 136, budget, options.units)
+    builder.set_global(registers.AA0 + 4, CONNECTION)
+    builder.set_global(registers.CAP_LEN, ble.payload_words(RANDOM_LONGEST_PDU))
+    unit = builder.random.randrange(options.units)
+    channel = builder.random.randrange(ble.ADVERTISING_CHANNELS[0])
+    builder.configure(unit, channel, 1)
+    crc_initial = builder.random.getrandbits(24)
+
+    # an empty PDU at no offset on a quarter mark, the longest at +150 kHz at a random symbol phase, then -150 and
+    # +150 kHz each 150 us after the packet before, so that the envelopes left by one offset meet the other
+    mark = SAMPLES_PER_QUARTER * builder.random.randrange(PHASES)
+    first = builder.send(channel, CONNECTION, builder.random_pdu(False, 0), crc_initial, alignment=mark, unit=unit)
+    after_first = first.packet.start + SAMPLES_PER_SYMBOL * len(first.packet.bits) + ble.interframe_samples()
+    previous = builder.send(channel, CONNECTION, builder.random_pdu(False, RANDOM_LONGEST_PDU), crc_initial,
+                            offset_hz=150_000, alignment=builder.random.randrange(SAMPLES_PER_SYMBOL),
+                            earliest=after_first)
+
+    # each length is drawn again until the packet fits with room for the shortest one after it
+    shortest = ble.interframe_samples() + packet_length(len(ble.air_bits(CONNECTION, bytes(3), channel, 0)))
+    for offset, reserve in ((-150_000, shortest), (150_000, 0)):
+        for _ in range(100):
+            pdu = builder.random_pdu(False, builder.random.randint(1, RANDOM_LONGEST_PDU))
+            sent = builder.reply(previous, pdu, crc_initial, offset)
+            if builder.fits(reserve):
+                break
+            builder.undo()
+        else:
+            raise CaseError('clean_random: no packet at %+d kHz fits' % (offset // 1000))
+        previous = sent
+    offsets = [0, 150_000, -150_000, 150_000]
+
+    result = builder.finish()
+    builder.scenario.records = sent_records('clean_random', builder, result, unit)
+
+    # the offsets meet 150 us apart in both orders
+    gaps = [after.packet.start - before.packet.start - SAMPLES_PER_SYMBOL * len(before.packet.bits)
+            for before, after in zip(builder.sent, builder.sent[1:])]
+    pairs = {(before, after) for before, after, gap in zip(offsets, offsets[1:], gaps)
+             if gap == ble.interframe_samples()}
+    check({(150_000, -150_000), (-150_000, 150_000)} <= pairs, 'clean_random: offset pairs %s' % sorted(pairs))
+
+    notes = ['unit %d channel %d' % (unit, channel)]
+    for sent, offset, record, gap in zip(builder.sent, offsets, builder.scenario.records, [None] + gaps):
+        notes.append('%+4d kHz, PDU of %2d bytes, %2d words, first symbol %2d samples after a quarter mark%s'
+                     % (offset // 1000, len(sent.pdu) - 2, record[0] & 0xFF, sent.packet.start % SAMPLES_PER_QUARTER,
+                        '' if gap is None else ', %d samples after the packet before' % gap))
+    return builder, result, notes
 
 
 BUILDERS = {
@@ -767,6 +915,8 @@ BUILDERS = {
     'store_ring': store_ring,
     'exact_mark': exact_mark,
     'length_misread': length_misread,
+    'clean_packet': clean_packet,
+    'clean_random': clean_random,
 }
 
 

@@ -12,7 +12,16 @@ sys.path.insert(0, HERE)
 
 
 def main():
-    selected = sys.argv[1:]
+    # words select tests by label, and a word after --skip leaves out every test whose label holds it
+    selected = []
+    skipped = []
+    arguments = sys.argv[1:]
+    while arguments:
+        word = arguments.pop(0)
+        if word == '--skip' and arguments:
+            skipped.append(arguments.pop(0))
+        else:
+            selected.append(word)
     passed = 0
     failed = 0
     for name in sorted(os.listdir(HERE)):
@@ -24,6 +33,8 @@ def main():
                 continue
             label = '%s::%s' % (name, function_name)
             if selected and not any(word in label for word in selected):
+                continue
+            if any(word in label for word in skipped):
                 continue
             started = time.time()
             try:

@@ -26,7 +26,7 @@ OFFSETS = (0, 50_000, -50_000, 150_000, -150_000)
 GROUPS = (('mark', range(0, 1)), ('1-49', range(1, 50)), ('50', range(50, 51)), ('51-99', range(51, 100)))
 SWEEP_RUN = 7
 ALIGNMENT_BLOCK = 25
-PROCESSES = 8
+PROCESSES = 4
 
 
 # shared receive path
@@ -116,8 +116,7 @@ def scenario_addresses():
 
 def sweep_body():
     # a lone bit after every run of two to seven equal bits, of either
-    # polarity; after eight equal bits the slicer misreads the lone bit at
-    # -150 khz even on the exact mark, under every rule
+    # polarity
     bits = []
     for first in (1, 0):
         bit = first
@@ -137,8 +136,9 @@ def sweep_task(task):
         builder.set_global(registers.THRESHOLD, threshold)
         builder.set_global(registers.AA0 + 4, address)
 
-        # whatever length field is read, the capture stops at the body's own
-        # words, so a misread cannot run it past the end of the scenario
+        # the body's first bits give a length field of no meaning, and the
+        # capture stops at the body's own words at the latest, so that it
+        # never runs past the end of the scenario
         builder.set_global(registers.CAP_LEN, words)
         builder.configure(0, channel, 1)
         ready = SAMPLES_PER_QUARTER * (builder.unit_ready[0] + PHASES) - ACCESS_ADDRESS_END
@@ -356,10 +356,14 @@ def compare_scenario(path):
             lines.append('%s: no record under %s, and no capture in its way' % (label, missing))
             faults.append('%s is dropped without a cause' % label)
             continue
+        # the capture in the way may itself be one that the other rule keeps out, which its own line explains
         cause_start, cause_length = run_span(cause.distances, settings.threshold)
-        lines.append('%s: no record under %s, behind unit %d decision %d run %d at %d'
-                     % (label, missing, cause.unit, cause.decision, cause_length, cause_start))
-        if not moved(candidate) and not moved(cause):
+        other_records = old_records if missing == NEW_RULE else new_records
+        cause_differs = (cause.decision, cause.unit) not in other_records
+        lines.append('%s: no record under %s, behind unit %d decision %d run %d at %d%s'
+                     % (label, missing, cause.unit, cause.decision, cause_length, cause_start,
+                        ', itself kept out under the other rule' if cause_differs else ''))
+        if not moved(candidate) and not moved(cause) and not cause_differs:
             faults.append('%s is dropped, but %s moved neither it nor the capture in its way' % (label, NEW_RULE))
     return lines, faults, agrees, differing
 

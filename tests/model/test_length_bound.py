@@ -32,7 +32,7 @@ PROCESSES = 4
 # CAP_LEN as a capture of the longest data PDU (255 bytes) needs it, so that only the length field ends a capture
 CAPTURE_WORDS = ble.payload_words(255)
 
-# scenarios whose records the bound must change, each for a misread length field on an advertising channel
+# scenarios whose records the bound must change, each for a length field above 37 on an advertising channel
 CHANGED_SCENARIOS = ('length_misread',)
 
 
@@ -110,10 +110,10 @@ def sweep_pairs():
 # lengths of the legacy advertising PDU types, ADV_IND to ADV_SCAN_IND
 ADVERTISING_LENGTHS = ((6, 37), (12, 12), (6, 37), (12, 12), (6, 37), (34, 34), (6, 37))
 
-# the slicer misreads a lone bit after a run of equal bits, so the stress sweep takes the headers whose length
-# field holds a lone bit after at least this many equal bits, at most so many of them for each address
-STRESS_RUN = 4
-STRESS_HEADERS = 200
+# headers whose length field lies above 37 bytes, the longest advertising PDU, each followed by only a few bytes
+# and the CRC; on the advertising channels the bound must cut their captures, on the data channels not
+LONG_FIELD_PACKETS = 50
+LONG_FIELD_BODY = 12
 CRC_INITIAL = 0x654321
 
 
@@ -136,28 +136,15 @@ def random_pdu(address, channel, alignment):
     return bytes([first, length]) + bytes(generator.getrandbits(8) for _ in range(length))
 
 
-def lone_after_run(bits, start):
-    # positions of the length field whose bit differs from both neighbours, after a run of equal bits
-    found = []
-    for position in range(start + 8, start + 16):
-        run = 0
-        while bits[position - 1 - run] == bits[position - 1]:
-            run += 1
-        if bits[position] != bits[position - 1] and bits[position + 1] != bits[position] and run >= STRESS_RUN:
-            found.append(position - start)
-    return found
-
-
-def stress_pdus(address, channel):
-    generator = random.Random('stress:%08X:%d' % (address, channel))
+def long_field_pdus(address, channel):
+    generator = random.Random('long:%08X:%d' % (address, channel))
     pdus = []
-    for first, length in headers(address):
-        pdu = bytes([first, length]) + bytes(generator.getrandbits(8) for _ in range(length))
-        bits = ble.air_bits(address, pdu, channel, crc_initial(address))
-        if lone_after_run(bits, len(ble.search_pattern(address))):
-            pdus.append(pdu)
-    step = max(1, -(-len(pdus) // STRESS_HEADERS))
-    return pdus[::step]
+    for _ in range(LONG_FIELD_PACKETS):
+        first = generator.choice(headers(address))[0]
+        length = generator.randint(ble.ADVERTISING_LONGEST_PDU + 1, 255)
+        body = generator.randint(0, LONG_FIELD_BODY)
+        pdus.append(bytes([first, length]) + bytes(generator.getrandbits(8) for _ in range(body)))
+    return pdus
 
 
 def sweep_task(task):
@@ -173,8 +160,9 @@ def sweep_task(task):
         start = builder.place(ready, alignment)
         sent = builder.send_at(start, channel, address, pdu, crc_initial(address), offset)
 
-        # the scenario lasts as long as a capture of CAP_LEN words, so that a misread length stays inside it
-        builder.capture_free = sent.access_end + SAMPLES_PER_QUARTER * PHASES * (32 * CAPTURE_WORDS + 2)
+        # the scenario lasts as long as the capture that the length field gives without the bound
+        full = min(CAPTURE_WORDS, ble.payload_words(pdu[1]))
+        builder.capture_free = sent.access_end + SAMPLES_PER_QUARTER * PHASES * (32 * full + 2)
         builder.scenario.end = builder.activity_end()
 
         results = receive(builder.scenario)
@@ -186,25 +174,25 @@ def sweep_task(task):
             issues += ['%s: %s' % (rule, issue) for issue in result.issues]
         rows.append({'kind': kind, 'address': address, 'channel': channel, 'offset': offset, 'alignment': alignment,
                      'header': pdu[0], 'pdu_length': pdu[1],
-                     'expected': min(CAPTURE_WORDS, ble.payload_words(pdu[1])), 'lengths': lengths,
+                     'expected': clamped_words(CAPTURE_WORDS, channel, pdu[1]), 'lengths': lengths,
                      'issues': issues})
     return rows
 
 
 def sweep():
-    # random headers at every alignment, and the stress headers each at one alignment, in turn
+    # random headers at every alignment, and the long length fields each at one alignment, in turn
     tasks = []
     for address, threshold, channel in sweep_pairs():
-        stress = stress_pdus(address, channel)
+        long_fields = long_field_pdus(address, channel)
         for offset in OFFSETS:
             for first in range(0, len(ALIGNMENTS), ALIGNMENT_BLOCK):
                 placements = [(alignment, random_pdu(address, channel, alignment))
                               for alignment in ALIGNMENTS[first:first + ALIGNMENT_BLOCK]]
                 tasks.append(('random', address, threshold, channel, offset, placements))
-            for first in range(0, len(stress), ALIGNMENT_BLOCK):
-                placements = [(ALIGNMENTS[index % len(ALIGNMENTS)], stress[index])
-                              for index in range(first, min(len(stress), first + ALIGNMENT_BLOCK))]
-                tasks.append(('stress', address, threshold, channel, offset, placements))
+            for first in range(0, len(long_fields), ALIGNMENT_BLOCK):
+                placements = [(ALIGNMENTS[(7 * index) % len(ALIGNMENTS)], long_fields[index])
+                              for index in range(first, min(len(long_fields), first + ALIGNMENT_BLOCK))]
+                tasks.append(('long field', address, threshold, channel, offset, placements))
     with multiprocessing.Pool(min(len(tasks), PROCESSES)) as pool:
         blocks = pool.map(sweep_task, tasks, chunksize=1)
     return [row for block in blocks for row in block]
@@ -224,8 +212,8 @@ def outcome(row, rule):
 def sweep_table(rows):
     groups = [(kind, name, lambda row, kind=kind, advertising=advertising: row['kind'] == kind
                and (row['channel'] in ble.ADVERTISING_CHANNELS) == advertising)
-              for kind in ('random', 'stress') for name, advertising in (('advertising', True), ('data', False))]
-    lines = ['packets whose capture is longer/shorter than the PDU length gives, under %s' % ', '.join(RULES),
+              for kind in ('random', 'long field') for name, advertising in (('advertising', True), ('data', False))]
+    lines = ['packets whose capture is longer/shorter than the bounded length field gives, under %s' % ', '.join(RULES),
              '%-20s' % 'headers' + ''.join('%+11d kHz' % (offset // 1000) for offset in OFFSETS) + '%10s' % 'packets']
     for kind, name, select in groups:
         cells = []
@@ -242,38 +230,35 @@ def sweep_table(rows):
 def wrong_lines(rows):
     lines = []
     for row in rows:
-        if all(outcome(row, rule) == 'right' for rule in RULES):
+        if outcome(row, BOUND) == 'right':
             continue
-        lines.append('%s %08X channel %2d %+4d kHz alignment %2d: header %02X, PDU length %2d, %d words expected, read %s'
-                     % (row['kind'], row['address'], row['channel'], row['offset'] // 1000, row['alignment'],
-                        row['header'], row['pdu_length'], row['expected'],
-                        ', '.join('%s %s' % (rule, row['lengths'][rule]) for rule in RULES)))
+        lines.append('%s %08X channel %2d %+4d kHz alignment %2d: header %02X, PDU length %3d, %d words expected, '
+                     'read %s' % (row['kind'], row['address'], row['channel'], row['offset'] // 1000,
+                                  row['alignment'], row['header'], row['pdu_length'], row['expected'],
+                                  ', '.join('%s %s' % (rule, row['lengths'][rule]) for rule in RULES)))
     return lines
 
 
 def judge(rows, rule):
-    # a rule must leave every capture that release 1.2 reads right as it is, read none shorter than release 1.2
-    # or the PDU length, hold every advertising capture to the longest advertising PDU, and cut some misread one
+    # a rule must record every packet, read every capture at the bounded length of its length field, hold every
+    # advertising capture to the longest advertising PDU, and cut some capture that release 1.2 reads longer
     faults = []
     cut = 0
     for row in rows:
-        label = '%08X channel %d %+d kHz alignment %d' % (row['address'], row['channel'], row['offset'] // 1000,
-                                                          row['alignment'])
+        label = '%08X channel %d %+d kHz alignment %d length field %d' % (
+            row['address'], row['channel'], row['offset'] // 1000, row['alignment'], row['pdu_length'])
         old = row['lengths'][RELEASE]
         new = row['lengths'][rule]
-        if (old is None) != (new is None):
+        if old is None or new is None:
             faults.append('record, %s: %s under %s, %s under %s' % (label, old, RELEASE, new, rule))
             continue
-        if old is None:
-            continue
-        if new < min(old, row['expected']) or (old == row['expected'] and new != old):
-            faults.append('worse, %s: %s reads %d words, %s %d, %d expected'
-                          % (label, rule, new, RELEASE, old, row['expected']))
-        if row['channel'] in ble.ADVERTISING_CHANNELS and new > max(ble.ADVERTISING_WORDS, row['expected']):
+        if new != row['expected']:
+            faults.append('length, %s: %s reads %d words, %d expected' % (label, rule, new, row['expected']))
+        if row['channel'] in ble.ADVERTISING_CHANNELS and new > ble.ADVERTISING_WORDS:
             faults.append('unbounded, %s: %s reads %d words' % (label, rule, new))
-        cut += row['expected'] <= new < old
+        cut += new < old
     if not cut:
-        faults.append('%s shortens no capture that %s reads too long' % (rule, RELEASE))
+        faults.append('%s shortens no capture that %s reads' % (rule, RELEASE))
     return faults
 
 

@@ -28,8 +28,7 @@ def every_channel_scenario(offset_hz=0, budget=2_500_000):
     return builder
 
 
-def test_clean_packets_are_received_exactly():
-    builder = every_channel_scenario()
+def check_exact(builder):
     result = run(builder.scenario, units=registers.MOST_UNITS)
     assert result.issues == []
     pairs = match_records(result, builder.sent)
@@ -45,19 +44,13 @@ def test_clean_packets_are_received_exactly():
     assert result.counters == (40, 0, 0, 0)
 
 
-def test_offset_carriers_are_received():
-    builder = every_channel_scenario(offset_hz=150_000)
-    result = run(builder.scenario, units=registers.MOST_UNITS)
-    pairs = match_records(result, builder.sent)
+def test_clean_packets_are_received_exactly():
+    check_exact(every_channel_scenario())
 
-    # a misread length bit lengthens a capture, and the next packets then
-    # meet a busy capture
-    records, busy, full, aborts = result.counters
-    assert records + busy == 40 and records >= 36
-    assert all(sent is not None and candidate.distance <= 2 for sent, record, candidate in pairs)
-    errors = sum(payload_errors(sent, record) for sent, record, candidate in pairs)
-    bits = sum(len(sent.body_bits) for sent, record, candidate in pairs)
-    assert errors * 200 < bits
+
+def test_offset_carriers_are_received_exactly():
+    # every other transmitter 150 kHz above its channel's center, the others 150 kHz below
+    check_exact(every_channel_scenario(offset_hz=150_000))
 
 
 def test_chunks_do_not_change_records():
@@ -79,7 +72,7 @@ def test_chunks_do_not_change_records():
     assert pieces.records == whole.records and pieces.counters == whole.counters
 
 
-def run_length_errors(run_length):
+def run_length_errors(run_length, offset_hz=0):
     builder = ScenarioBuilder('runs', 5, 400_000)
     channels = [8, 37, 20, 3]
     for unit, channel in enumerate(channels):
@@ -89,7 +82,7 @@ def run_length_errors(run_length):
     for unit, channel in enumerate(channels):
         ready = 100 * (builder.unit_ready[unit] + 4) - ACCESS_ADDRESS_END
         start = builder.place(max(builder.air_free, builder.capture_free - ACCESS_ADDRESS_END, ready), 25)
-        packet = Packet(start, ble.carrier_increment(channel), bits)
+        packet = Packet(start, ble.carrier_increment(channel, offset_hz), bits)
         builder.scenario.packets.append(packet)
         builder.sent.append(Sent(packet, channel, bytes(2), registers.ADVERTISING_ACCESS_ADDRESS, 2))
         builder.air_free = start + 400 * (len(bits) + 4)
@@ -101,8 +94,9 @@ def run_length_errors(run_length):
 
 
 def test_lone_bit_after_a_run():
-    assert run_length_errors(9) == [0, 0, 0, 0]
-    assert any(errors > 0 for errors in run_length_errors(11))
+    for offset in (0, 150_000, -150_000):
+        for run_length in (9, 11, 16, 24):
+            assert run_length_errors(run_length, offset) == [0, 0, 0, 0], (run_length, offset)
 
 
 def test_unit_count_bounds_the_unit_registers():

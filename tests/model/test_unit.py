@@ -1,3 +1,5 @@
+import math
+
 import numpy
 
 from model.unit import quarter_sums, slice_quarters, unit_bits
@@ -22,18 +24,47 @@ def test_gate_uses_seventeen_bits():
     assert quarter_sums(frequency, valid, 32767, 4095, 0, 1).tolist() == [0]
 
 
-def test_slicer_offset_estimate():
-    sums = [1000, -200, 300, 4000, -9000]
+def test_slicer_envelopes():
+    # the plan's rule restated with floor division: bit = 1 if 2 s >= U + L, and each envelope moves a quarter
+    # of the way to a sum beyond it and 1/256 of the way to one inside it
+    sums = [1000, -200, 300, 4000, -9000, -9000, 2500, 7000, 7000, -3000, 150, -6000, 9000, 9000, 9000, -40]
     bits = slice_quarters(sums)
-    estimate = 0
+    upper = 0
+    lower = 0
     held = [0, 0, 0]
     expected = []
+    moves = set()
     for value in sums:
-        total = 32 * (value + sum(held))
-        expected.append(int(total >= estimate))
-        estimate += (total - estimate) // 32
+        level = math.floor((value + sum(held)) / 8)
+        expected.append(int(2 * level >= upper + lower))
+        upper_fraction = 4 if level >= upper else 256
+        lower_fraction = 4 if level < lower else 256
+        moves.add((upper_fraction, lower_fraction))
+        upper += math.floor((level - upper) / upper_fraction)
+        lower += math.floor((level - lower) / lower_fraction)
         held = [value] + held[:2]
     assert bits == expected
+    assert moves == {(4, 256), (256, 4), (256, 256)}
+
+
+def symbol_sums(pattern, offset, full=2200, lone=1200):
+    # four equal quarter sums a symbol, a bit unlike both neighbours kept short as the Gaussian filter leaves it
+    sums = []
+    for index, bit in enumerate(pattern):
+        before = pattern[index - 1] if index else bit
+        after = pattern[index + 1] if index + 1 < len(pattern) else bit
+        size = lone if before != bit and after != bit else full
+        sums.extend([offset + (size if bit else -size)] * 4)
+    return sums
+
+
+def test_slicer_reads_a_short_bit_after_a_run():
+    # a run of eleven or thirteen equal bits, a lone opposite bit and then short bits, at no offset and at
+    # offsets beyond the lone bit's size
+    pattern = [1, 0] * 12 + [1] * 11 + [0, 1, 0, 1, 1, 1, 0, 1, 0, 0, 0] + [0] * 13 + [1, 0, 1, 0, 1, 1, 0]
+    for offset in (0, 1400, -1400):
+        bits = slice_quarters(symbol_sums(pattern, offset))
+        assert bits[3::4] == pattern, offset
 
 
 def test_slicer_follows_an_offset():

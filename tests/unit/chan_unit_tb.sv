@@ -1,12 +1,29 @@
 module chan_unit_tb;
   import upland_rx_pkg::*;
 
-  localparam int QUARTERS = 116;
+  localparam int QUARTERS = 400;
   localparam int LAST_CYCLE = 25 * QUARTERS + 20;
   localparam int CENTER = 100;
   localparam int GATE = 200;
   localparam int BUS_DELAY = 11;
   localparam int WRITES = 7;
+
+  // a carrier offset and an irregular bit pattern, so that the envelopes set the threshold
+  localparam int CARRIER = 25;
+  localparam logic [31:0] PATTERN = 32'hB38F_0E4D;
+
+  // the deviation drops in the last stream, which the envelopes follow only by their slow decay
+  localparam int FIRST_DEVIATION = 80;
+  localparam int DEVIATION = 41;
+  localparam int FAINT_QUARTER = 200;
+
+  // decisions this close to the threshold must be among those checked
+  localparam int NEAR_MARGIN = 256;
+
+  // the slicer's shifts as specified, not taken from the package
+  localparam int SUM_SHIFT = 3;
+  localparam int RISE_SHIFT = 2;
+  localparam int FALL_SHIFT = 8;
 
   // w, enable: restarts at 4, 24, 40 (stopped), 64, 88 (stopped), 92
   localparam int WRITE_CYCLE [WRITES] = '{132, 533, 1010, 1533, 1560, 2150, 2332};
@@ -53,15 +70,20 @@ module chan_unit_tb;
 
   longint quarter_sum [QUARTERS];
   bit expected_bit [QUARTERS];
+  longint expected_margin [QUARTERS];
   int errors = 0;
   int checked_bits = 0;
   int ones = 0;
+  int near_bits = 0;
 
   // reference from the slicer rules
   task automatic reference_stream(input int restart_quarter);
-    longint estimate;
+    longint upper;
+    longint lower;
     longint symbol_sum;
-    estimate = 0;
+    longint level;
+    upper = 0;
+    lower = 0;
     for (int quarter = restart_quarter + 1; quarter < QUARTERS; quarter++) begin
       symbol_sum = 0;
       for (int back = 0; back < 4; back++) begin
@@ -69,10 +91,21 @@ module chan_unit_tb;
           symbol_sum += quarter_sum[quarter - back];
         end
       end
+      level = symbol_sum >>> SUM_SHIFT;
       if (quarter >= restart_quarter + 4) begin
-        expected_bit[quarter] = 32 * symbol_sum >= estimate;
+        expected_bit[quarter] = 2 * level >= upper + lower;
+        expected_margin[quarter] = 2 * level - upper - lower;
       end
-      estimate = estimate + ((32 * symbol_sum - estimate) >>> 5);
+      if (level >= upper) begin
+        upper = upper + ((level - upper) >>> RISE_SHIFT);
+      end else begin
+        upper = upper + ((level - upper) >>> FALL_SHIFT);
+      end
+      if (level < lower) begin
+        lower = lower + ((level - lower) >>> RISE_SHIFT);
+      end else begin
+        lower = lower + ((level - lower) >>> FALL_SHIFT);
+      end
     end
   endtask
 
@@ -90,11 +123,13 @@ module chan_unit_tb;
     int sample;
     int value;
     int offset;
+    int deviation;
     sample = t - BUS_DELAY;
+    deviation = sample / 25 < FAINT_QUARTER ? FIRST_DEVIATION : DEVIATION;
     bus_mark = sample >= 0 && sample % 25 == 24;
     bus_mark_phase = sample >= 0 ? 2'((sample / 25) % 4) : 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      value = CENTER + $urandom_range(0, 500) - 250 + ((sample / 400) % 2 == 0 ? 41 : -41);
+      value = CENTER + CARRIER + $urandom_range(0, 500) - 250 + (PATTERN[(sample / 400) % 32] ? deviation : -deviation);
       bus_freq[lane*FREQ_WIDTH +: FREQ_WIDTH] = 16'(value);
       bus_valid[lane] = sample >= 0 && $urandom_range(0, 19) != 0;
       offset = value - CENTER;
@@ -123,6 +158,7 @@ module chan_unit_tb;
     for (int quarter = 0; quarter < QUARTERS; quarter++) begin
       quarter_sum[quarter] = 0;
       expected_bit[quarter] = 1'b0;
+      expected_margin[quarter] = 0;
     end
     repeat (3) @(posedge clk);
     #2 rst_n = 1'b1;
@@ -157,6 +193,7 @@ module chan_unit_tb;
         if (stream >= 0) begin
           checked_bits++;
           ones += int'(sym_bit);
+          near_bits += int'(expected_margin[quarter] > -NEAR_MARGIN && expected_margin[quarter] < NEAR_MARGIN);
           if (sym_bit !== expected_bit[quarter]) begin
             $display("ERROR quarter %0d: sym_bit %b, expected %b", quarter, sym_bit, expected_bit[quarter]);
             errors++;
@@ -178,11 +215,13 @@ module chan_unit_tb;
         end
       end
     end
-    if (checked_bits < 60 || ones == 0 || ones == checked_bits) begin
-      $display("ERROR too few or uniform bits checked: %0d bits, %0d ones", checked_bits, ones);
+    if (checked_bits < 60 || ones == 0 || ones == checked_bits || near_bits == 0) begin
+      $display("ERROR too few or uniform bits checked: %0d bits, %0d ones, %0d near the threshold", checked_bits, ones,
+               near_bits);
       errors++;
     end
-    $display("chan_unit_tb: %0d bits checked, %0d ones, %0d errors", checked_bits, ones, errors);
+    $display("chan_unit_tb: %0d bits checked, %0d ones, %0d near the threshold, %0d errors", checked_bits, ones,
+             near_bits, errors);
     if (errors == 0) begin
       $display("PASS chan_unit_tb");
     end else begin

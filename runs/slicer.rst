@@ -1,0 +1,75 @@
+Slicer mend and release 2.0
+===========================
+
+Cause
+-----
+
+Release 1.3 sliced each symbol sum against E, the mean of all symbol sums with a time constant of eight symbols. E follows the data as well as the carrier offset. After a run of equal bits it lies far toward that run's level, and a bit of the run's sign that the Gaussian filter leaves short, because it follows an opposite bit, falls on the wrong side. The reference model computed the same arithmetic, so the bench agreed with the RTL and no scenario saw the fault. The packet of the scenario ``clean_packet`` (channel 12, header 0x42 with length 20, first symbol 64 samples into a quarter-symbol, no offset) came out of release 1.3's model with payload bits 23, 27, 76 and 108 inverted (bit b of word j counted as 32 j + b).
+
+Rule
+----
+
+The mend slices at the midpoint of an upper and a lower envelope of the symbol sums (doc/plan.rst, Channel unit). Each envelope moves a quarter of the way to a sum beyond it and decays towards the sums inside it with a time constant of 64 symbols, and both work on the symbol sum without its low 3 bits.
+
+The first form tried kept the means of the sums decided 1 and decided 0, and read every bit of clean packets that each followed a restart. With packets one after another on the same unit it lost a packet at -150 kHz that came 150 us after one at +150 kHz: the silence between them is decided 0, so the mean of the sums decided 1 stayed at the first packet's level, and the second packet's preamble and access address were read all 0. On the scenarios of the bench it lost 2 of the 34 packets of ``workload`` and 3 of the 11 of ``r6_two_addresses``, each the second of a pair at opposite offsets. The envelopes decay in such a gap, so that no level is left where an earlier packet put it.
+
+A sweep of the reference model outside the repository compared the rules on clean packets of 0 to 66 bytes with random symbol phase, half of them with the symbol boundary on a quarter-symbol mark:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Single packets after a restart (0, +-75, +-100, +-150 kHz)
+     - Six packets a unit, offsets from 0, +-100 and +-150 kHz, gaps of 150 or 400 symbols
+   * - release 1.3, mean of all sums
+     - 174 bits wrong in 900 packets at 0 and +-150 kHz
+     - 392 bits wrong and 2 packets lost in 2,400
+   * - means of the sums decided 1 and 0
+     - 0 bits wrong in 7,500 packets at 0, +-100 and +-150 kHz
+     - 46 packets lost in 240
+   * - envelopes (the mend)
+     - 0 bits wrong in 10,500 packets
+     - 0 bits wrong and 0 packets lost in 2,400
+
+With 5 low bits dropped the envelopes read 1 bit wrong at +150 kHz in 600 packets, and with 3 or none dropped none. Offsets of +-200 kHz and more lie outside what the gate passes at ``GATE`` 96 and were not judged. The committed checks of the rule are the bench runs ``clean_packet`` and ``clean_random`` and the model tests of tests/model (runs below).
+
+Area and the layout
+-------------------
+
+Each form was synthesized for the base flow, which keeps release 1.0's outline, pins and macro places (the outline is sized by the cell area of release 1.0's first synthesis), and taken to global route. The gate before detailed routing is 20 gcell edges short of free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Area with macros (um2)
+     - Global route, edges short
+   * - release 1.0 (for reference, this machine)
+     - 85,395
+     - 4,120,273
+     - 10
+   * - means of decided sums, full width
+     - 95,367
+     - 4,202,591
+     - 226 (failed)
+   * - means of decided sums, 5 low bits dropped
+     - 89,339
+     - 4,140,647
+     - 53; detailed routing left 1,499 violations after its first call, at the bus root
+   * - envelopes, update in one cycle
+     - 97,334
+     - 4,193,324
+     - 35
+   * - envelopes, steps registered
+     - 92,561
+     - 4,176,720
+     - not routed
+   * - envelopes, one adder of four operands for S (the mend)
+     - 88,822
+     - 4,148,721
+     - 26; detailed routing still left 178 to 374 violations after three calls, at the bus root
+
+In the one-cycle form the subtraction, the choice of shift and the addition sat in series, and synthesis met the clock with 0.02 ns by building fast adders. Registering the two steps s - U and s - L leaves one adder in each cycle, and their sum is twice the distance above the threshold, so the comparison needs no adder of its own. Forming S in one adder of four operands in place of the two halves removes 20 registers from each unit. The mend adds 3,427 cells and 28,448 um2 to release 1.0's synthesis.
+
+The detailed route's remaining violations lay north-east of the bus root, where its wires to the regional registers and the converter's wires meet at the notch corner, under "more nets than tracks". A screen of 40% placement density round the root (60 um west, 40 um south, 90 um east and north of it) took global route from 26 to 15 edges short.

@@ -1,0 +1,225 @@
+import collections
+import multiprocessing
+import time
+
+from model import ble, registers
+from model.builder import ScenarioBuilder, match_records, record_bits
+from model.correlate import PHASES
+from model.receiver import run
+from model.tables import SAMPLES_PER_SYMBOL
+from model.unit import SAMPLES_PER_QUARTER
+
+CONNECTION = 0x71764129
+
+# a header 0x42 with length 20 on channel 12, whitened, and the first 14 bytes of its payload, as air bits
+PACKET_AIR_BITS = ('01110110110111111111110111010001000000000001001111111111110101100000000000010100'
+                   '011111101110100000000000000101101010010101010101')
+PACKET_UNIT = 3
+PACKET_CHANNEL = 12
+PACKET_CENTER = -1802
+PACKET_WORDS = 4
+PACKET_ALIGNMENT = 64
+
+OFFSETS = (0, 150_000, -150_000)
+LONGEST_PDU = 66
+CAPTURE_WORDS = ble.payload_words(LONGEST_PDU)
+PROCESSES = 4
+
+# single packets, each after a restart of its unit
+SINGLE_TASKS = 30
+SINGLES_PER_TASK = 20
+
+# sequences of packets on one unit, each at another offset than the one before
+SEQUENCE_TASKS = 25
+SEQUENCES_PER_TASK = 4
+SEQUENCE_LENGTH = 6
+LONG_GAP_SYMBOLS = 400
+
+
+def check_records(builder, result, unit):
+    # one record for every packet, matched at distance 0, its payload the bits sent up to the CRC's last
+    faults = []
+    if result.issues:
+        faults += result.issues
+    pairs = match_records(result, builder.sent)
+    recorded = {id(sent) for sent, record, candidate in pairs if sent is not None}
+    faults += ['no record of the packet at %d' % sent.packet.start for sent in builder.sent if id(sent) not in recorded]
+    rows = []
+    for sent, record, candidate in pairs:
+        if sent is None:
+            faults.append('a record at %d matches no packet' % record[1])
+            continue
+        words = min(builder.settings.capture_length, ble.payload_words(sent.pdu[1]))
+        received = record_bits(record)
+        body = sent.body_bits[:32 * words]
+        wrong = [bit for bit in range(len(body)) if bit >= len(received) or received[bit] != body[bit]]
+        if candidate.unit != unit or candidate.distance != 0 or record[0] & 0xFF != words:
+            faults.append('packet at %d: unit %d, distance %d, %d words' % (sent.packet.start, candidate.unit,
+                                                                             candidate.distance, record[0] & 0xFF))
+        if wrong:
+            faults.append('packet at %d reads payload bits %s wrong' % (sent.packet.start, wrong))
+        rows.append((sent, len(body), len(wrong)))
+    if result.counters != (len(builder.sent), 0, 0, 0):
+        faults.append('counters %s for %d packets' % (result.counters, len(builder.sent)))
+    return rows, faults
+
+
+# one packet with long runs and lone bits, on channel 12
+def packet_pdu(generator):
+    plain = ble.whiten([int(bit) for bit in PACKET_AIR_BITS], PACKET_CHANNEL)
+    known = bytes(sum(plain[8 * index + position] << position for position in range(8))
+                  for index in range(len(plain) // 8))
+    assert known[:2] == bytes([0x42, 20])
+    return known + bytes(generator.getrandbits(8) for _ in range(2 + known[1] - len(known)))
+
+
+def packet_record(offset_hz, alignment):
+    builder = ScenarioBuilder('channel_12_packet', 1, 10 ** 6)
+    builder.set_global(registers.CAP_LEN, PACKET_WORDS)
+    builder.configure(PACKET_UNIT, PACKET_CHANNEL, center=PACKET_CENTER)
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[PACKET_UNIT], alignment)
+    sent = builder.send_at(start, PACKET_CHANNEL, registers.ADVERTISING_ACCESS_ADDRESS, packet_pdu(builder.random),
+                           offset_hz=offset_hz)
+    assert sent.body_bits[:128] == [int(bit) for bit in PACKET_AIR_BITS]
+    result = builder.finish()
+    rows, faults = check_records(builder, result, PACKET_UNIT)
+    assert not faults, faults
+    record = result.records[0]
+    assert (record[0] >> 16) & 0x3F == PACKET_CHANNEL and len(record) == 2 + PACKET_WORDS
+    return record
+
+
+def test_channel_12_packet():
+    record = packet_record(0, PACKET_ALIGNMENT)
+    assert ''.join(str(bit) for bit in record_bits(record)) == PACKET_AIR_BITS
+
+
+def test_channel_12_packet_at_offsets():
+    # the same packet on each quarter mark and at the largest offsets
+    for offset in OFFSETS:
+        for alignment in (PACKET_ALIGNMENT, 0, 100, 200, 300):
+            record = packet_record(offset, alignment)
+            assert ''.join(str(bit) for bit in record_bits(record)) == PACKET_AIR_BITS, (offset, alignment)
+
+
+# sweep
+def sweep_builder(name, seed):
+    builder = ScenarioBuilder(name, seed, 1 << 40)
+    builder.set_global(registers.AA0 + 4, CONNECTION)
+    builder.set_global(registers.CAP_LEN, CAPTURE_WORDS)
+    generator = builder.random
+    channel = generator.randrange(ble.ADVERTISING_CHANNELS[0])
+    select = generator.randrange(2)
+    address = builder.settings.access_addresses[select]
+    builder.configure(0, channel, select)
+    return builder, channel, address, generator.getrandbits(24)
+
+
+def alignment_of(generator):
+    # a quarter of the packets start exactly on a quarter mark
+    if generator.randrange(4) == 0:
+        return SAMPLES_PER_QUARTER * generator.randrange(PHASES)
+    return generator.randrange(SAMPLES_PER_SYMBOL)
+
+
+def restart(builder, channel, select):
+    builder.configure(0, channel, select, quarter=builder.capture_free // SAMPLES_PER_QUARTER + 2 * PHASES)
+
+
+def single_task(seed):
+    builder, channel, address, initial = sweep_builder('clean_single', seed)
+    select = builder.unit_config[0].access_select
+    generator = builder.random
+    offsets = {}
+    for index in range(SINGLES_PER_TASK):
+        if index:
+            restart(builder, channel, select)
+        offset = OFFSETS[(seed + index) % len(OFFSETS)]
+        alignment = alignment_of(generator)
+        pdu = builder.random_pdu(False, generator.randint(0, LONGEST_PDU))
+        sent = builder.send(channel, address, pdu, initial, offset_hz=offset, alignment=alignment, unit=0)
+        offsets[id(sent)] = ('single', offset, None, alignment % SAMPLES_PER_QUARTER == 0)
+    result = builder.finish()
+    rows, faults = check_records(builder, result, 0)
+    return [(offsets[id(sent)], bits, wrong) for sent, bits, wrong in rows], ['seed %d: %s' % (seed, fault)
+                                                                             for fault in faults]
+
+
+def sequence_task(seed):
+    builder, channel, address, initial = sweep_builder('clean_sequence', seed)
+    select = builder.unit_config[0].access_select
+    generator = builder.random
+    labels = {}
+    for number in range(SEQUENCES_PER_TASK):
+        if number:
+            restart(builder, channel, select)
+        previous = None
+        offset = None
+        for _ in range(SEQUENCE_LENGTH):
+            before = offset
+            offset = generator.choice([value for value in OFFSETS if value != before])
+            pdu = builder.random_pdu(False, generator.randint(0, LONGEST_PDU))
+            if previous is None:
+                alignment = alignment_of(generator)
+                sent = builder.send(channel, address, pdu, initial, offset_hz=offset, alignment=alignment, unit=0)
+                gap = None
+            elif generator.randrange(2):
+                # the interframe space from the end of the last bit, which keeps the symbol phase
+                sent = builder.reply(previous, pdu, initial, offset)
+                gap = '150 us'
+            else:
+                earliest = previous.packet.start + SAMPLES_PER_SYMBOL * (len(previous.packet.bits) + LONG_GAP_SYMBOLS)
+                sent = builder.send(channel, address, pdu, initial, offset_hz=offset, alignment=alignment_of(generator),
+                                    earliest=earliest)
+                gap = '%d symbols' % LONG_GAP_SYMBOLS
+            labels[id(sent)] = ('sequence', offset, None if gap is None else (before, gap),
+                                sent.packet.start % SAMPLES_PER_QUARTER == 0)
+            previous = sent
+    result = builder.finish()
+    rows, faults = check_records(builder, result, 0)
+    return [(labels[id(sent)], bits, wrong) for sent, bits, wrong in rows], ['seed %d: %s' % (seed, fault)
+                                                                            for fault in faults]
+
+
+def sweep_lines(rows):
+    lines = ['records, payload bits and bits wrong, by offset']
+    groups = collections.OrderedDict()
+    for (kind, offset, change, mark), bits, wrong in rows:
+        for key in ((kind, '%+d kHz' % (offset // 1000)), (kind, 'on a quarter mark' if mark else 'off the marks')):
+            groups.setdefault(key, [0, 0, 0])
+            groups[key][0] += 1
+            groups[key][1] += bits
+            groups[key][2] += wrong
+        if change is not None:
+            key = (kind, '%+d then %+d kHz, %s' % (change[0] // 1000, offset // 1000, change[1]))
+            groups.setdefault(key, [0, 0, 0])
+            groups[key][0] += 1
+            groups[key][1] += bits
+            groups[key][2] += wrong
+    for (kind, name), (records, bits, wrong) in sorted(groups.items()):
+        lines.append('  %-9s %-30s %5d records %7d bits %3d wrong' % (kind, name, records, bits, wrong))
+    return lines
+
+
+def test_clean_sweep():
+    started = time.time()
+    tasks = [(single_task, 1000 + seed) for seed in range(SINGLE_TASKS)]
+    tasks += [(sequence_task, 2000 + seed) for seed in range(SEQUENCE_TASKS)]
+    with multiprocessing.Pool(PROCESSES) as pool:
+        outcomes = pool.map(run_task, tasks, chunksize=1)
+    rows = [row for task_rows, faults in outcomes for row in task_rows]
+    faults = [fault for task_rows, faults in outcomes for fault in faults]
+    for line in sweep_lines(rows):
+        print(line)
+    print('summary: %d records, %d payload bits, %d wrong; %.1f s'
+          % (len(rows), sum(bits for label, bits, wrong in rows), sum(wrong for label, bits, wrong in rows),
+             time.time() - started))
+    for fault in faults[:12]:
+        print('  ' + fault)
+    assert not faults, '%d faults, the first: %s' % (len(faults), faults[0])
+    assert len(rows) == SINGLE_TASKS * SINGLES_PER_TASK + SEQUENCE_TASKS * SEQUENCES_PER_TASK * SEQUENCE_LENGTH
+
+
+def run_task(task):
+    function, seed = task
+    return function(seed)
