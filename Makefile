@@ -37,7 +37,7 @@ FLOW_VARIANT_INPUTS ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(FLOW_DIR) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad early equiv picture picture-final ci-flow FORCE ci scan \
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad check-flow-hold-bad early equiv picture picture-final ci-flow FORCE ci scan \
         fit-layer-rc
 
 # a stage runs again when the content of its inputs changes
@@ -79,20 +79,24 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
 # the floorplan candidate (flow/floorplan.py --candidate), release 1.0's north band unless set
 FLOORPLAN_ARGS ?=
+# the outline is sized by the cell area of release 1.0's first synthesis, the RTL freeze at which the chip's
+# floorplan took the block's outline and pins, so later RTL keeps them
+FLOORPLAN_CELL_AREA = 1010013.7
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/stat.txt $(MACRO_LEFS) $(MACRO_LIBS) flow/floorplan.py flow/config.mk \
                    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
                    constraints/flow.sdc constraints/func.sdc tools/tools.mk $(FLOW_VARIANT_INPUTS) \
                    $(if $(FLOORPLAN_FROM),$(sort $(wildcard $(FLOORPLAN_FROM)/*)))
 
 $(STAMP_DIR)/floorplan.key: FORCE $(SYNTH_NETLIST) $(MACRO_LEFS)
-	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS) $(FLOORPLAN_ARGS)$(if $(FLOORPLAN_FROM), from $(FLOORPLAN_FROM)))
+	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOW_THREADS) $(FLOORPLAN_CELL_AREA) $(FLOORPLAN_ARGS)$(if $(FLOORPLAN_FROM), from $(FLOORPLAN_FROM)))
 
 # FLOORPLAN_FROM takes the outline, pins, macro places and blockages of an earlier floorplan as they stand
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.key
 	rm -rf $(FLOORPLAN_DIR)
 	$(if $(FLOORPLAN_FROM),cp -r $(FLOORPLAN_FROM) $(FLOORPLAN_DIR),python3 flow/floorplan.py \
 	  --history-lef $(VIEW_DIR)/$(HISTORY_MACRO).lef --store-lef $(VIEW_DIR)/$(STORE_MACRO).lef \
-	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --pdn flow/pdn.tcl $(FLOORPLAN_ARGS) --output $(FLOORPLAN_DIR))
+	  --stat $(SYNTH_DIR)/stat.txt --liberty $(SLOW_LIB) --cell-area $(FLOORPLAN_CELL_AREA) --pdn flow/pdn.tcl \
+	  $(FLOORPLAN_ARGS) --output $(FLOORPLAN_DIR))
 	$(ORFS) clean_synth clean_floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(FLOORPLAN_DB),$(RESULTS)/2_floorplan.def)
@@ -252,16 +256,29 @@ picture: $(PLACE_DB) flow/picture.tcl
 # the flow's gates for CI, through detailed routing
 ROUTE_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base
 
+# hold is judged on the routed stage alone, since the clock is still ideal at placement
 ci-flow: check-floorplan early $(STAGE_DIR)/3_place/summary.tsv $(STAGE_DIR)/5_route/summary.tsv
 	python3 flow/check_flow.py constraints $(FLOW_DIR)/logs/sky130hd/$(DESIGN_TOP)/base/*.log
 	python3 flow/check_flow.py stage $(STAGE_DIR)/3_place --key flow_placed_setup
-	python3 flow/check_flow.py stage $(STAGE_DIR)/5_route --key flow_routed_setup
+	python3 flow/check_flow.py stage $(STAGE_DIR)/5_route --key flow_routed_setup --hold
+	$(MAKE) --no-print-directory check-flow-hold-bad
 	python3 flow/check_flow.py drc $(ROUTE_REPORTS)/5_route_drc.rpt --key flow_router_drc
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route
 
+# the routed stage's gate seen to fail on a copy of its reports whose hold slack is made negative
+check-flow-hold-bad: $(STAGE_DIR)/5_route/summary.tsv
+	rm -rf $(FLOW_DIR)/stage_hold_bad
+	cp -r $(STAGE_DIR)/5_route $(FLOW_DIR)/stage_hold_bad
+	awk -F '\t' -v OFS='\t' '$$1 == "hold" { $$3 = "-0.020"; $$5 = 37 } { print }' $(STAGE_DIR)/5_route/summary.tsv \
+	  > $(FLOW_DIR)/stage_hold_bad/summary.tsv
+	python3 flow/check_flow.py stage $(FLOW_DIR)/stage_hold_bad --key flow_routed_setup --hold \
+	  > $(FLOW_DIR)/stage_hold_bad.log; test $$? -eq 1
+	grep -qx 'FAIL hold slack -0.020 ns' $(FLOW_DIR)/stage_hold_bad.log
+
+# the outline was sized for release 1.0's cells (FLOORPLAN_CELL_AREA), so utilization is stated, not judged
 check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
-	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 --kept-outline \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
 
 # the floorplan check seen to fail on a bad input for each rule of a floorplan without the north band

@@ -19,6 +19,9 @@ HISTORY_CROSS = 60.0
 # the engine sits at the crossing, and its srams' wires run north and south through it
 HISTORY_CROSS_VERTICAL = 90.0
 CROSS_DENSITY = 0.2
+# the screen round the bus root: left, below, right and above it in um, and its density
+ROOT_SCREEN = (60.0, 40.0, 90.0, 90.0)
+ROOT_DENSITY = 0.4
 CORNER_ZONE_DEPTH = 100.0
 CORNER_ZONE_LENGTH = 200.0
 
@@ -765,6 +768,13 @@ def write_outputs(plan, placed, mouths, crossings, bus, out, cell_area, flops):
             file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
                        f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
             file.write(f"$blockage setMaxDensity {CROSS_DENSITY * 100:g}\n")
+        # the bus root's wires to the regional registers and the converter's wires meet at the notch corner,
+        # so the cells round the root are held below the placement density
+        root = bus[0]
+        x0, y0, x1, y1 = root[0] - ROOT_SCREEN[0], root[1] - ROOT_SCREEN[1], root[0] + ROOT_SCREEN[2], root[1] + ROOT_SCREEN[3]
+        file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
+                   f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
+        file.write(f"$blockage setMaxDensity {ROOT_DENSITY * 100:g}\n")
         write_flush(file, plan.flush)
     write_grid_blockages(out, plan.flush)
 
@@ -821,8 +831,9 @@ def main():
     parser = argparse.ArgumentParser(description="Upland-RX floorplan")
     parser.add_argument("--history-lef", required=True)
     parser.add_argument("--store-lef", required=True)
-    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 as placed, taps excluded")
-    parser.add_argument("--stat", help="synthesis cell report, read with --liberty in place of --cell-area")
+    parser.add_argument("--cell-area", type=float,
+                        help="standard-cell area in um2 as placed, taps excluded, that sizes the box in place of --stat's")
+    parser.add_argument("--stat", help="synthesis cell report, read with --liberty for the cell area and flip-flop count")
     parser.add_argument("--liberty", help="cell library whose scan flip-flop areas replace the plain ones")
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--revision-utilization", type=float, default=57.0)
@@ -847,14 +858,14 @@ def main():
         sys.exit(f"floorplan: expected {HISTORY_MASTER} and {STORE_MASTER}, read {history['name']} and {store['name']}")
 
     flops = None
+    if not args.stat and not args.cell_area:
+        sys.exit("floorplan: give --cell-area or --stat")
     if args.stat:
         if not args.liberty:
             sys.exit("floorplan: --stat needs --liberty")
         cell_area, flops = cell_area_from_stat(args.stat, args.liberty, {HISTORY_MASTER, STORE_MASTER})
-    elif args.cell_area:
+    if args.cell_area:
         cell_area = args.cell_area
-    else:
-        sys.exit("floorplan: give --cell-area or --stat")
 
     problems = []
     edges = {}
