@@ -305,21 +305,10 @@ include flow/strip.mk
 include flow/pin_access.mk
 
 # full sign-off of both revisions, and the project's own checks of them
-.PHONY: signoff release-layouts
+.PHONY: signoff
 # the revision is built inside, so that a failure of its layout leaves the other checks running
 signoff: $(ECO_FINAL_DB)
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v tests/signoff.sh
-
-# hashes of releases 1.0 to 1.3's final DEFs and netlists, from the checkout of their release runs, which make
-# signoff holds the rebuilt layouts to
-RELEASE_CHECKOUT ?= .
-RELEASE_LAYOUTS = $(foreach variant,eco evenrun spares lenbound,$(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.def \
-                    $(FLOW_DIR)/results/sky130hd/upland_rx/$(variant)/6_final.v)
-
-release-layouts:
-	{ echo "# written by make release-layouts in the checkout of the release runs"; \
-	  cd $(RELEASE_CHECKOUT) && sha256sum $(RELEASE_LAYOUTS); } > runs/release_layouts.sha256.new
-	mv runs/release_layouts.sha256.new runs/release_layouts.sha256
 
 # the repaired layout's picture, as in the README
 picture-final: $(ECO_FINAL_DB) flow/picture.tcl
@@ -327,22 +316,3 @@ picture-final: $(ECO_FINAL_DB) flow/picture.tcl
 
 # hand-off views
 include flow/views.mk
-
-# the even-run rule of release 1.1, an ECO on release 1.0
-include flow/evenrun.mk
-
-# spare cells of release 1.2, an ECO on release 1.1
-include flow/spares.mk
-
-include flow/candidates.mk
-
-# release 1.3: the capture-length bound as a metal-only change on release 1.2's spares
-include flow/lenbound_logic.mk
-include flow/lenbound.mk
-include flow/masks.mk
-
-# release 1.4: release 1.3's function at lower power, as a new tapeout
-include flow/power_logic.mk
-include flow/lockstep.mk
-include flow/power.mk
-include flow/power_checks.mk

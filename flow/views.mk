@@ -33,14 +33,10 @@ export HANDOFF_DIR HANDOFF_WORK VIEW_DB VIEW_FILES VIEW_SDCS VIEW_CORNERS
 
 .PHONY: views views-one views-check
 
-# the base of release 1.0 from its repaired layout, releases 1.1 and 1.2 from their ECOs, the revision that cedes the
-# north strip from its own, and release 1.4 from the power variant's folder
+# the base from its repaired layout, and the revision that cedes the north strip from its own
 views:
 	$(MAKE) --no-print-directory views-one VIEW_VARIANT=eco HANDOFF_NAME=base
-	$(MAKE) --no-print-directory views-one VIEW_VARIANT=evenrun HANDOFF_NAME=evenrun
-	$(MAKE) --no-print-directory views-one VIEW_VARIANT=spares HANDOFF_NAME=spares
 	$(MAKE) --no-print-directory views-one VIEW_VARIANT=strip_eco HANDOFF_NAME=strip
-	$(MAKE) --no-print-directory power-views
 
 # every view is written again from the final database, and the folder is cleared first,
 # so that no view of an earlier layout is left beside a failed one
