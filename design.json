@@ -66,12 +66,8 @@
       "+test=store_full",
       "+test=invalid_cycles",
       "+test=store_ring",
-      "+test=clean_packet",
-      "+test=clean_random",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2 +pclk_ns=39.7",
-      "+test=registers +seed=1",
-      "+test=registers +seed=2 +pclk_ns=39.7"
+      "+test=clean_packets",
+      "+test=resets +then=registers +seed=1 +second_seed=2 +second_pclk_ns=39.7"
     ]
   },
   "spec": "doc/plan.rst",

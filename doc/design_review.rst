@@ -270,15 +270,15 @@ Clean packets read with isolated payload bits inverted gave rows R35 to R37 (run
      - Fix, or reason for none
      - Covered by
    * - R35
-     - A threshold at the mean of all symbol sums, with a time constant of eight symbols, follows the data. After a run of equal bits it lies far toward that run's level, and a short bit of the run's sign after an opposite bit falls on the wrong side: a clean packet on channel 12 read bits 23, 27 and 108 of its payload inverted.
+     - A threshold at the mean of all symbol sums, with a time constant of eight symbols, follows the data. After a run of equal bits it lies far toward that run's level, and a short bit of the run's sign after an opposite bit falls on the wrong side: a clean packet on channel 12 read bits 23, 27, 76 and 108 of its payload inverted.
      - high
      - The slicer compares twice the coarse symbol sum with the sum of its upper and lower envelopes, each of which moves a quarter of the way to a sum beyond it and decays with a time constant of 64 symbols.
-     - bench runs ``clean_packet`` and ``clean_random``; the model's sweep of clean packets; ``tests/slicer/release13_check.sh``, in which both runs fail on release 1.3's slicer
+     - bench run ``clean_packets``; the model's sweep of clean packets; ``tests/slicer/release13_check.sh``, in which the run fails on release 1.3's slicer
    * - R36
      - Means of the sums decided 1 and decided 0 do not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it. A packet at -150 kHz 150 us after one at +150 kHz on the same unit was read all 0 until its access address had passed, and got no record.
      - high
      - The envelopes decay towards the sums inside them, so after the interframe space an earlier packet's envelope has moved nine tenths of the way back.
-     - bench run ``clean_random``, with packets at other offsets following each other on one unit; the model's sweep of such sequences
+     - bench run ``clean_packets``, with packets at other offsets following each other on one unit; the model's sweep of such sequences
    * - R37
      - CI judged setup alone on the routed stage, so a landing that broke hold on the routed base would pass it with no pending row.
      - medium

@@ -41,6 +41,7 @@ module upland_rx_tb;
 
   localparam logic [23:0] ID_FIXED = 24'h5552_01;
   localparam logic [31:0] ADVERTISING_ADDRESS = 32'h8E89_BED6;
+  localparam logic [63:0] RANDOM_START = 64'h2545_F491_4F6C_DD1D;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -97,8 +98,12 @@ module upland_rx_tb;
   string next_test = "";
   string cases_folder = "tests/cases/";
   int seed = 1;
+  bit seed_given = 1'b0;
+  int second_seed = 0;
+  bit second_given = 1'b0;
   real clk_period = 10.0;
   real pclk_period = 40.0;
+  real second_pclk_period = 40.0;
   real pclk_phase = 3.217;
   real clk_drive = 2.0;
   real pclk_drive = 4.0;
@@ -116,7 +121,7 @@ module upland_rx_tb;
   realtime core_release_time = 0.0;
   bit finished = 1'b0;
   bit monitors_on = 1'b0;
-  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+  logic [63:0] random_state = RANDOM_START;
 
   function automatic void finish_run();
     if (finished) begin
@@ -178,6 +183,23 @@ module upland_rx_tb;
 
   function automatic int random_range(input int low, input int high);
     return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void start_random();
+    random_state = RANDOM_START;
+    if (seed_given) begin
+      random_state = random_state ^ {32'h0, 32'(seed)} ^ ({32'(seed), 32'h0} * 64'd3);
+    end
+    repeat (16) void'(random32());
+  endfunction
+
+  function automatic void set_drive_times();
+    clk_drive = 0.2 * clk_period;
+    pclk_drive = 0.1 * pclk_period;
+    reset_hold = 160.0;
+    if (4.0 * pclk_period > reset_hold) begin
+      reset_hold = 4.0 * pclk_period;
+    end
   endfunction
 
 
@@ -1139,9 +1161,14 @@ module upland_rx_tb;
     end
   end
 
-  task automatic watchdog(input real limit);
-    #(limit);
-    fail($sformatf("watchdog: run still going after %0.0f ns", limit));
+  // a watchdog for the tests of a run, whose limit each test moves on
+  realtime deadline = 0.0;
+
+  task automatic watchdog();
+    while ($realtime < deadline) begin
+      #(deadline - $realtime);
+    end
+    fail($sformatf("watchdog: test still going at %0.0f ns", $realtime));
     finish_run();
   endtask
 
@@ -1400,17 +1427,6 @@ module upland_rx_tb;
     counters[3] = counters[3] + 16'(aborted);
   endtask
 
-  // a watchdog for the scenarios of a run, whose limit each scenario moves on
-  realtime scenario_deadline = 0.0;
-
-  task automatic scenario_watchdog();
-    while ($realtime < scenario_deadline) begin
-      #(scenario_deadline - $realtime);
-    end
-    fail($sformatf("watchdog: scenario still going at %0.0f ns", $realtime));
-    finish_run();
-  endtask
-
   // the bench state of a scenario, cleared before the next one of the run
   function automatic void clear_scenario();
     generator_on = 1'b0;
@@ -1449,7 +1465,7 @@ module upland_rx_tb;
       finish_run();
     end
     $fclose(history_file);
-    scenario_deadline = $realtime + real'(end_cycle + 4000) * clk_period + 20.0 * reset_hold;
+    deadline = $realtime + real'(end_cycle + 4000) * clk_period + 20.0 * reset_hold;
     power_on_reset();
     for (int index = 0; index < packet_count; index++) begin
       packet_start[index] = packet_start[index] + 4 * core_base;
@@ -1497,9 +1513,9 @@ module upland_rx_tb;
     load_tables();
 
     // each scenario sets its own limit before time moves on
-    scenario_deadline = $realtime + 1.0e6;
+    deadline = $realtime + 1.0e6;
     fork
-      scenario_watchdog();
+      watchdog();
     join_none
     play_scenario(test_name);
     if (next_test != "") begin
@@ -1580,11 +1596,7 @@ module upland_rx_tb;
     int offset;
     int cycles;
 
-    load_tables();
     generator_on = 1'b1;
-    fork
-      watchdog(2.0e6);
-    join_none
 
     // both resets at power on, access in the first cycle after
     #(1.0);
@@ -1839,7 +1851,6 @@ module upland_rx_tb;
     expect_register(REG_THRESHOLD, 32'd4, "THRESHOLD after the scan mode resets");
     expect_register(REG_RECORDS, 32'h0, "RECORDS after the scan mode resets");
     expect_irq(1'b0, 32'h0, "after the scan mode resets");
-    finish_run();
   endtask
 
   // register runs
@@ -1959,11 +1970,7 @@ module upland_rx_tb;
     int packet_b;
     logic [31:0] config_a;
 
-    load_tables();
     generator_on = 1'b1;
-    fork
-      watchdog(2.0e6);
-    join_none
     global_address = '{REG_ID, REG_STATUS, REG_THRESHOLD, REG_GATE, REG_CAP_LEN, REG_DC_CTRL, REG_IQ_COEF, REG_AA0, REG_AA1,
                        REG_AA2, REG_AA3, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_RECORDS, REG_DROP_BUSY, REG_DROP_FULL,
                        REG_ABORTS, REG_TIME, REG_STORE_USED};
@@ -2116,6 +2123,68 @@ module upland_rx_tb;
     if (records_received != 1) begin
       fail($sformatf("%0d records, expected 1", records_received));
     end
+  endtask
+
+  // own test sequence
+  function automatic void clear_own_test();
+    clear_scenario();
+    own_count = 0;
+    records_received = 0;
+    record_fill = 0;
+    ready_mode = 0;
+    ready_budget = -1;
+    irq_quiet = 1'b0;
+  endfunction
+
+  // the resets test ends in scan mode, which is left while both resets are asserted
+  task automatic hold_resets();
+    apb_sync();
+    presetn = 1'b0;
+    assert_core_reset();
+    #(reset_hold);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic play_own_test(input string name);
+    deadline = $realtime + 2.0e6;
+
+    // each test draws its seed's sequence from the start, as in a run of its own
+    start_random();
+    note($sformatf("%s test, seed %0d, pclk %0.3f ns", name, seed, pclk_period));
+    if (name == "resets") begin
+      run_resets();
+    end else if (name == "registers") begin
+      run_registers();
+    end else begin
+      fail($sformatf("%s cannot follow a resets or registers test", name));
+    end
+  endtask
+
+  // a run may repeat its tests at a second seed and pclk period, each test from both resets
+  task automatic run_own_tests();
+    string names [$];
+    load_tables();
+    deadline = $realtime + 2.0e6;
+    fork
+      watchdog();
+    join_none
+    names.push_back(test_name);
+    if (next_test != "") begin
+      names.push_back(next_test);
+    end
+    for (int step = 0; step < (second_given ? 2 : 1) * names.size(); step++) begin
+      if (step > 0) begin
+        hold_resets();
+        clear_own_test();
+      end
+      if (step == names.size()) begin
+        seed = second_seed;
+        seed_given = 1'b1;
+        pclk_period = second_pclk_period;
+        set_drive_times();
+      end
+      play_own_test(names[step % names.size()]);
+    end
     finish_run();
   endtask
 
@@ -2134,25 +2203,24 @@ module upland_rx_tb;
     if (cases_folder.len() > 0 && cases_folder.getc(cases_folder.len() - 1) != "/") begin
       cases_folder = {cases_folder, "/"};
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = random_state ^ {32'h0, 32'(seed)} ^ ({32'(seed), 32'h0} * 64'd3);
-    end
+    seed_given = $value$plusargs("seed=%d", seed);
+    second_given = $value$plusargs("second_seed=%d", second_seed);
     if ($value$plusargs("period_ns=%s", text)) begin
       clk_period = text.atoreal();
     end
     if ($value$plusargs("pclk_ns=%s", text)) begin
       pclk_period = text.atoreal();
     end
-    if (clk_period <= 0.0 || pclk_period <= 0.0) begin
+    second_pclk_period = pclk_period;
+    if ($value$plusargs("second_pclk_ns=%s", text)) begin
+      second_pclk_period = text.atoreal();
+    end
+    if (clk_period <= 0.0 || pclk_period <= 0.0 || second_pclk_period <= 0.0) begin
       fail("clock period not positive");
       finish_run();
     end
-    clk_drive = 0.2 * clk_period;
-    pclk_drive = 0.1 * pclk_period;
-    if (4.0 * pclk_period > reset_hold) begin
-      reset_hold = 4.0 * pclk_period;
-    end
-    repeat (16) void'(random32());
+    set_drive_times();
+    start_random();
     note($sformatf("test %s seed %0d clk %0.3f ns pclk %0.3f ns cases %s", test_name, seed, clk_period, pclk_period, cases_folder));
     for (int unit = 0; unit < MAX_UNITS; unit++) begin
       restart_bound[unit] = 64'h7FFF_FFFF_FFFF;
@@ -2177,10 +2245,8 @@ module upland_rx_tb;
       clock_side();
     join_none
 
-    if (test_name == "resets") begin
-      run_resets();
-    end else if (test_name == "registers") begin
-      run_registers();
+    if (test_name == "resets" || test_name == "registers") begin
+      run_own_tests();
     end else if (test_name != "") begin
       run_scenario();
     end else begin

@@ -93,7 +93,6 @@ PACKET_LENGTH = 20
 PACKET_UNIT = 3
 PACKET_CHANNEL = 12
 PACKET_CENTER = -1802
-PACKET_WORDS = 4
 PACKET_ALIGNMENT = 64
 
 # data PDUs of up to 66 bytes on one unit
@@ -799,21 +798,22 @@ def sent_record(sent, record):
     return record[:2] + words
 
 
-def sent_records(name, builder, result, unit):
-    # every packet gets one record of its unit and channel at distance 0, whose payload is the bits sent;
-    # these records, not the model's, go into the case file
+def sent_records(name, builder, result, owners):
+    # every packet gets one record of its unit (owners, in the order sent) and channel at distance 0, whose
+    # payload is the bits sent; these records, not the model's, go into the case file
     pairs = match_records(result, builder.sent)
     found = [sent for sent, record, candidate in pairs if sent is not None]
     check(len(pairs) == len(builder.sent) and len(found) == len(set(id(sent) for sent in found)) == len(pairs),
           '%s: %d records for %d packets' % (name, len(pairs), len(builder.sent)))
     check(result.counters == (len(builder.sent), 0, 0, 0), '%s: counters %s' % (name, result.counters))
-    limit = ble.capture_limit(builder.settings.capture_length, builder.unit_config[unit].channel)
+    unit_of = {id(sent): unit for sent, unit in zip(builder.sent, owners)}
     records = []
     for sent, record, candidate in pairs:
         label = '%s: the packet at %d' % (name, sent.packet.start)
+        unit = unit_of[id(sent)]
         check(candidate.unit == unit and candidate.distance == 0,
               '%s is matched by unit %d at distance %d' % (label, candidate.unit, candidate.distance))
-        words = min(limit, ble.payload_words(sent.pdu[1]))
+        words = ble.capture_limit(sent.length, sent.channel)
         check((record[0] >> 16) & 0x3F == sent.channel and record[0] & 0xFF == words,
               '%s has the header %08X' % (label, record[0]))
         expected = sent_record(sent, record)
@@ -826,9 +826,13 @@ def sent_records(name, builder, result, unit):
     return records
 
 
-def clean_packet(budget, options):
-    builder = ScenarioBuilder('clean_packet', 114, budget, options.units)
-    builder.set_global(registers.CAP_LEN, PACKET_WORDS)
+def clean_packets(budget, options):
+    builder = ScenarioBuilder('clean_packets', 114, budget, options.units)
+
+    # the model takes global writes only before the first restart, so CAP_LEN holds the longest random PDU
+    # for the given packet too, whose record then carries every bit up to its CRC
+    builder.set_global(registers.AA0 + 4, CONNECTION)
+    builder.set_global(registers.CAP_LEN, ble.payload_words(RANDOM_LONGEST_PDU))
     builder.configure(PACKET_UNIT, PACKET_CHANNEL, center=PACKET_CENTER)
 
     # the given air bits fix the header and the first 14 payload bytes, the other six are random
@@ -837,31 +841,20 @@ def clean_packet(budget, options):
     known = bytes(sum(plain[8 * index + position] << position for position in range(8))
                   for index in range(len(plain) // 8))
     check(known[0] == PACKET_HEADER and known[1] == PACKET_LENGTH,
-          'clean_packet: header %02X %02X' % (known[0], known[1]))
+          'clean_packets: header %02X %02X' % (known[0], known[1]))
     pdu = known + bytes(builder.random.getrandbits(8) for _ in range(2 + PACKET_LENGTH - len(known)))
 
-    # the first symbol starts 64 samples after a quarter mark, once the unit has written 40 symbols
-    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[PACKET_UNIT], PACKET_ALIGNMENT)
-    sent = builder.send_at(start, PACKET_CHANNEL, ADVERTISING, pdu)
-    check(sent.body_bits[:len(air)] == air and start % SAMPLES_PER_QUARTER == PACKET_ALIGNMENT,
-          'clean_packet: the packet is not the one given')
-
-    result = builder.finish()
-    builder.scenario.records = sent_records('clean_packet', builder, result, PACKET_UNIT)
-    record = builder.scenario.records[0]
-    check(len(record) == 2 + PACKET_WORDS and record_bits(record) == air, 'clean_packet: record %s' % record)
-    return builder, result, ['unit %d channel %d, record %s'
-                             % (PACKET_UNIT, PACKET_CHANNEL, ' '.join('%08X' % word for word in record))]
-
-
-def clean_random(budget, options):
-    builder = ScenarioBuilder('clean_random', 136, budget, options.units)
-    builder.set_global(registers.AA0 + 4, CONNECTION)
-    builder.set_global(registers.CAP_LEN, ble.payload_words(RANDOM_LONGEST_PDU))
-    unit = builder.random.randrange(options.units)
+    # the random packets' unit is another one, on a data channel and the second access address
+    unit = builder.random.choice([other for other in range(options.units) if other != PACKET_UNIT])
     channel = builder.random.randrange(ble.ADVERTISING_CHANNELS[0])
     builder.configure(unit, channel, 1)
     crc_initial = builder.random.getrandbits(24)
+
+    # the first symbol starts 64 samples after a quarter mark, once the unit has written 40 symbols
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[PACKET_UNIT], PACKET_ALIGNMENT)
+    reported = builder.send_at(start, PACKET_CHANNEL, ADVERTISING, pdu)
+    check(reported.body_bits[:len(air)] == air and start % SAMPLES_PER_QUARTER == PACKET_ALIGNMENT,
+          'clean_packets: the first packet is not the one given')
 
     # an empty PDU at no offset on a quarter mark, the longest at +150 kHz at a random symbol phase, then -150 and
     # +150 kHz each 150 us after the packet before, so that the envelopes left by one offset meet the other
@@ -882,22 +875,28 @@ def clean_random(budget, options):
                 break
             builder.undo()
         else:
-            raise CaseError('clean_random: no packet at %+d kHz fits' % (offset // 1000))
+            raise CaseError('clean_packets: no packet at %+d kHz fits' % (offset // 1000))
         previous = sent
     offsets = [0, 150_000, -150_000, 150_000]
 
     result = builder.finish()
-    builder.scenario.records = sent_records('clean_random', builder, result, unit)
+    owners = [PACKET_UNIT] + [unit] * len(offsets)
+    builder.scenario.records = sent_records('clean_packets', builder, result, owners)
+    record = builder.scenario.records[0]
+    check(len(record) == 2 + ble.payload_words(PACKET_LENGTH) and record_bits(record)[:len(air)] == air,
+          'clean_packets: record %s' % record)
 
     # the offsets meet 150 us apart in both orders
+    random_sent = builder.sent[1:]
     gaps = [after.packet.start - before.packet.start - SAMPLES_PER_SYMBOL * len(before.packet.bits)
-            for before, after in zip(builder.sent, builder.sent[1:])]
+            for before, after in zip(random_sent, random_sent[1:])]
     pairs = {(before, after) for before, after, gap in zip(offsets, offsets[1:], gaps)
              if gap == ble.interframe_samples()}
-    check({(150_000, -150_000), (-150_000, 150_000)} <= pairs, 'clean_random: offset pairs %s' % sorted(pairs))
+    check({(150_000, -150_000), (-150_000, 150_000)} <= pairs, 'clean_packets: offset pairs %s' % sorted(pairs))
 
-    notes = ['unit %d channel %d' % (unit, channel)]
-    for sent, offset, record, gap in zip(builder.sent, offsets, builder.scenario.records, [None] + gaps):
+    notes = ['unit %d channel %d, record %s' % (PACKET_UNIT, PACKET_CHANNEL, ' '.join('%08X' % word for word in record)),
+             'then unit %d channel %d' % (unit, channel)]
+    for sent, offset, record, gap in zip(random_sent, offsets, builder.scenario.records[1:], [None] + gaps):
         notes.append('%+4d kHz, PDU of %2d bytes, %2d words, first symbol %2d samples after a quarter mark%s'
                      % (offset // 1000, len(sent.pdu) - 2, record[0] & 0xFF, sent.packet.start % SAMPLES_PER_QUARTER,
                         '' if gap is None else ', %d samples after the packet before' % gap))
@@ -915,15 +914,15 @@ BUILDERS = {
     'store_ring': store_ring,
     'exact_mark': exact_mark,
     'length_misread': length_misread,
-    'clean_packet': clean_packet,
-    'clean_random': clean_random,
+    'clean_packets': clean_packets,
 }
 
 
 def build(task):
     name, options = task
     started = time.time()
-    budget = {'workload': options.workload_cycles, 'exact_mark': options.mark_cycles}.get(name, options.cycles)
+    budget = {'workload': options.workload_cycles, 'exact_mark': options.mark_cycles,
+              'clean_packets': options.clean_cycles}.get(name, options.cycles)
     try:
         builder, result, notes = BUILDERS[name](budget, options)
     except (CaseError, ValueError) as error:
@@ -944,6 +943,7 @@ def main():
     parser.add_argument('--workload-cycles', type=int, default=500_000, help='the same for the workload run')
     parser.add_argument('--ring-cycles', type=int, default=800_000, help='the same for the store_ring run')
     parser.add_argument('--mark-cycles', type=int, default=400_000, help='the same for the exact_mark run')
+    parser.add_argument('--clean-cycles', type=int, default=170_000, help='the same for the clean_packets run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')
     parser.add_argument('--fill-cycles', type=int, default=12_000_000)

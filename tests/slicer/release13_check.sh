@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 BUILD_DIR=${1:-${BUILD_DIR:-build/slicer/release13}}
 THREADS=4
 TIMEOUT=300
-TESTS=(clean_packet clean_random)
+TESTS=(clean_packets)
 
 stop() {
   echo "FAIL release13_check: $1"
