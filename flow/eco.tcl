@@ -97,40 +97,73 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # routes the given nets again, ahead of the others, which give way
 # with their wires left in place, the router led repaired nets in the full cross channels round whole SRAM blocks
+# a route left with violations goes on from its wires, and where that leaves some, their nets are routed again
+# first, with guides of their own round the crowded place
 proc reroute {nets} {
-    set names {}
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend names [$net getName]
-    }
-    puts "nets routed again: [llength $names]"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    set first {}
-    if {[llength $names] > 0} {
-        set first [list -first_nets $names]
-    }
-
-    # antenna margin against the other reading of wire areas at sign-off
-    repair_antennas -ratio_margin 10
-    check_placement -verbose
-    detailed_route {*}$::route_args {*}$first
-
-    # rerouted long nets can break the antenna rules again, and a route left with violations goes on from its wires
     set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-    set tries 0
-    while {([check_antennas] > 0 || [file size $drc_report] > 0) && $tries < 3} {
+    set rounds 0
+    while {1} {
+        set names {}
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend names [$net getName]
+        }
+        puts "nets routed again: [llength $names]"
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+        set first {}
+        if {[llength $names] > 0} {
+            set first [list -first_nets $names]
+        }
+
+        # antenna margin against the other reading of wire areas at sign-off
         repair_antennas -ratio_margin 10
+        check_placement -verbose
         detailed_route {*}$::route_args {*}$first
-        incr tries
-    }
-    if {[file size $drc_report] > 0} {
-        error "the router left violations, listed in $drc_report"
+
+        # rerouted long nets can break the antenna rules again
+        set tries 0
+        while {([check_antennas] > 0 || [file size $drc_report] > 0) && $tries < 2} {
+            repair_antennas -ratio_margin 10
+            detailed_route {*}$::route_args {*}$first
+            incr tries
+        }
+        if {[file size $drc_report] == 0} {
+            break
+        }
+        incr rounds
+        if {$rounds > 3} {
+            error "the router left violations, listed in $drc_report"
+        }
+        global_route -start_incremental
+        set nets [violation_nets $drc_report]
     }
     if {![design_is_routed -verbose]} {
         error "the repaired design has unrouted nets"
     }
+}
+
+# nets in a violation that the detailed route left, by name in its report
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "$report names net $name, which the design lacks"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set nets $name $net
+        }
+    }
+    return [dict values $nets]
 }
 
 # one round of repair on extracted wires, with the changed nets routed again
@@ -312,8 +345,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# detoured nets go first, so that the repair sees the wires they can have
-reroute [concat $diode_nets [detoured_nets]]
+# the route's violations lie where more nets cross than there are tracks, so their nets go first with the
+# detoured nets, and the repair sees the wires they can have
+set route_violations [violation_nets $::env(REPORTS_DIR)/../$::env(ECO_SOURCE)/5_route_drc.rpt]
+puts "nets in the route's violations: [llength $route_violations]"
+reroute [concat $diode_nets $route_violations [detoured_nets]]
 read_extraction
 
 # rounds of repair, each followed by routing again the nets that the router led round a channel
