@@ -4,7 +4,7 @@ Slicer mend and release 2.0
 Cause
 -----
 
-Release 1.3 sliced each symbol sum against E, the mean of all symbol sums with a time constant of eight symbols. E follows the data as well as the carrier offset. After a run of equal bits it lies far toward that run's level, and a bit of the run's sign that the Gaussian filter leaves short, because it follows an opposite bit, falls on the wrong side. The reference model computed the same arithmetic, so the bench agreed with the RTL and no scenario saw the fault. The packet of the scenario ``clean_packet`` (channel 12, header 0x42 with length 20, first symbol 64 samples into a quarter-symbol, no offset) came out of release 1.3's model with payload bits 23, 27, 76 and 108 inverted (bit b of word j counted as 32 j + b).
+Release 1.3 sliced each symbol sum against E, the mean of all symbol sums with a time constant of eight symbols. E follows the data as well as the carrier offset. After a run of equal bits it lies far toward that run's level, and a bit of the run's sign that the Gaussian filter leaves short, because it follows an opposite bit, falls on the wrong side. The reference model computed the same arithmetic, so the bench agreed with the RTL and no scenario saw the fault. The first packet of the scenario ``clean_packets`` (channel 12, header 0x42 with length 20, first symbol 64 samples into a quarter-symbol, no offset) came out of release 1.3's model with payload bits 23, 27, 76 and 108 inverted (bit b of word j counted as 32 j + b).
 
 Rule
 ----
@@ -31,7 +31,7 @@ A sweep of the reference model outside the repository compared the rules on clea
      - 0 bits wrong in 10,500 packets
      - 0 bits wrong and 0 packets lost in 2,400
 
-With 5 low bits dropped the envelopes read 1 bit wrong at +150 kHz in 600 packets, and with 3 or none dropped none. Offsets of +-200 kHz and more lie outside what the gate passes at ``GATE`` 96 and were not judged. The committed checks of the rule are the bench runs ``clean_packet`` and ``clean_random`` and the model tests of tests/model (runs below).
+With 5 low bits dropped the envelopes read 1 bit wrong at +150 kHz in 600 packets, and with 3 or none dropped none. Offsets of +-200 kHz and more lie outside what the gate passes at ``GATE`` 96 and were not judged. The committed checks of the rule are the bench run ``clean_packets`` and the model tests of tests/model (below).
 
 Area and the layout
 -------------------
@@ -68,8 +68,51 @@ Each form was synthesized for the base flow, which keeps release 1.0's outline, 
    * - envelopes, one adder of four operands for S (the mend)
      - 88,822
      - 4,148,721
-     - 26; detailed routing still left 178 to 374 violations after three calls, at the bus root
+     - 26; detailed routing still left 178 to 374 violations after three calls, at the bus root, and was stopped
+   * - the mend, with the screen round the bus root
+     - 88,822
+     - 4,148,721
+     - 15; detailed routing left 29 violations after six calls
 
 In the one-cycle form the subtraction, the choice of shift and the addition sat in series, and synthesis met the clock with 0.02 ns by building fast adders. Registering the two steps s - U and s - L leaves one adder in each cycle, and their sum is twice the distance above the threshold, so the comparison needs no adder of its own. Forming S in one adder of four operands in place of the two halves removes 20 registers from each unit. The mend adds 3,427 cells and 28,448 um2 to release 1.0's synthesis.
 
 The detailed route's remaining violations lay north-east of the bus root, where its wires to the regional registers and the converter's wires meet at the notch corner, under "more nets than tracks". A screen of 40% placement density round the root (60 um west, 40 um south, 90 um east and north of it) took global route from 26 to 15 edges short.
+
+That layout (``make route`` at commit ``b4680b6``, 8 threads) met setup at ss with +0.178 ns and hold at ff with +0.079 ns on sign-off's extraction before repair, with 82 slew and 17 capacitance violators at ss left to the repair. Its 29 router violations lie at the notch corner among the converter pins and at the lower left corner of ``u_hist1``, as the router's last summary gives:
+
+::
+
+    Violations left: 12 Short on met2, 9 Short on met3, 5 Short on met1, 3 Short on met4.
+      9 at ( 1297.82 1048.66 ) - ( 1305.32 1052.54 ): more nets than tracks
+      7 at ( 1357.00 1125.03 ) - ( 1360.14 1127.17 ): more nets than tracks
+      6 at ( 1360.38 1126.87 ) - ( 1362.36 1128.40 ): more nets than tracks
+
+The repair stage (``make eco``) routed the nets of those violations again first, with the diode and detoured nets (437 in all), and then, while violations stayed, only the nets of the violations with new guides (66, then 59, then 70 nets). No round closed the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed again
+     - Violations after each of its three router calls
+   * - first
+     - 437
+     - 49, 40, 40
+   * - second
+     - 66
+     - 84, 39, 39
+   * - third
+     - 59
+     - 55, 57, 55
+
+The fourth round was stopped. Most of what stays lies at the notch corner, reported as "an obstruction takes the tracks", and at ``u_hist1``'s corner:
+
+::
+
+      16 at ( 1297.36 1046.90 ) - ( 1305.03 1056.46 ): an obstruction takes the tracks
+      14 at ( 1350.85 1120.11 ) - ( 1360.06 1128.70 ): more nets than tracks
+
+Release 2.0 is therefore not made. A stronger density screen (20%, reaching 180 um east of the root) gave 52 edges short at global route and was not routed. Not tried yet: a global-route capacity reduction over the notch corner, so that the guides of the through nets keep clear of it, and a bus root further from the corner, which changes the bus tree.
+
+Not run on release 2.0: the repaired and final layout, the full sign-off, the views, the scan, store-full and gate-level runs on a final netlist, and the revision. Run on its sources: sign-off's lock, design, bench (12 runs, 36 s), coverage and mutants checks; the model tests, scenarios, unit benches, latency and four-state checks; and the slicer check on release 1.3's slicer.
+

@@ -1,7 +1,12 @@
 Release status
 ==============
 
-Release 1.0 is the signed-off base, and every later release is a change on the final layout of the one before it, signed off under a configuration of its own in signoff/. The README gives each release's verdict and main figures. This record keeps what each release changed and how, and the base and the second revision against the targets of doc/plan.rst. The runs themselves, with the lines of their reports, are in runs/release.rst.
+Release 1.0 is the signed-off base, and releases 1.1 to 1.3 are each a change on the final layout of the one before it, signed off under a configuration of its own in signoff/. Release 2.0 is laid out anew by the base flow and is not made yet. The README gives each release's verdict and main figures. This record keeps what each release changed and how, and the base and the second revision against the targets of doc/plan.rst. The runs themselves, with the lines of their reports, are in runs/release.rst.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function with the slicer mended (runs/slicer.rst), and the base flow now builds it under ``upland_rx.toml``. Its RTL, model, case files and bench are in the tree in place of release 1.0's with the patch series, and the stages of releases 1.1 to 1.3 and release 1.4's variant run at commit ``f2049d8``. Its layout keeps release 1.0's floorplan scripts for outline, pins, macros and grid. The routed layout met setup and hold before repair, and the router leaves 29 violations after the detailed route and 39 to 57 after each call of the repair stage, at the notch corner and at ``u_hist1``'s lower left corner, so no final layout exists and nothing of it is signed off. Release 1.3 stands.
 
 Release 1.0
 -----------
