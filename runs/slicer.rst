@@ -112,7 +112,12 @@ The fourth round was stopped. Most of what stays lies at the notch corner, repor
       16 at ( 1297.36 1046.90 ) - ( 1305.03 1056.46 ): an obstruction takes the tracks
       14 at ( 1350.85 1120.11 ) - ( 1360.06 1128.70 ): more nets than tracks
 
-Release 2.0 is therefore not made. A stronger density screen (20%, reaching 180 um east of the root) gave 52 edges short at global route and was not routed. Not tried yet: a global-route capacity reduction over the notch corner, so that the guides of the through nets keep clear of it, and a bus root further from the corner, which changes the bus tree.
+Release 2.0 is therefore not made. Two trials outside the tree followed, from the same placement:
+
+- A stronger density screen (20%, reaching 180 um east of the root) gave 52 edges short at global route and was not routed.
+- Half the global route's capacity on met1 to met4 withheld over the notch corner and ``u_hist1``'s corner (1280 to 1380, 1030 to 1140 um, by ``set_global_routing_region_adjustment`` before global route) gave 12 edges short, and the first detailed-route call ended with 635 violations at the same places, against 639 without it; it was stopped.
+
+The notch corner holds the pins of ``clk``, ``rst_n`` and ``adc_valid`` on the notch's side within 16 um of the corner and the converter pins on both of its edges, whose nets all leave through it. Not tried yet: a bus root further from the corner, which changes the bus tree, and pins of the corner moved along the notch edges, which the chip's floorplan would have to take.
 
 Not run on release 2.0: the repaired and final layout, the full sign-off, the views, the scan, store-full and gate-level runs on a final netlist, and the revision. Run on its sources: sign-off's lock, design, bench (12 runs, 36 s), coverage and mutants checks; the model tests, scenarios, unit benches, latency and four-state checks; and the slicer check on release 1.3's slicer.
 
