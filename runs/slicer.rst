@@ -119,5 +119,17 @@ Release 2.0 is therefore not made. Two trials outside the tree followed, from th
 
 The notch corner holds the pins of ``clk``, ``rst_n`` and ``adc_valid`` on the notch's side within 16 um of the corner and the converter pins on both of its edges, whose nets all leave through it. Not tried yet: a bus root further from the corner, which changes the bus tree, and pins of the corner moved along the notch edges, which the chip's floorplan would have to take.
 
-Not run on release 2.0: the repaired and final layout, the full sign-off, the views, the scan, store-full and gate-level runs on a final netlist, and the revision. Run on its sources: sign-off's lock, design, bench (12 runs, 36 s), coverage and mutants checks; the model tests, scenarios, unit benches, latency and four-state checks; and the slicer check on release 1.3's slicer.
+Not run on release 2.0: the repaired and final layout, the full sign-off, the views, the scan, store-full and gate-level runs on a final netlist, and the revision.
+
+CI on a clean clone of ``b4680b6`` with an empty HOME (``.ci/run``, 53 minutes) passed every step: the flow through detailed routing in 2,775 s (global route 15 edges short; placed setup +0.235 ns; routed setup +0.178 ns and hold +0.079 ns; 29 router violations against the 29 listed; the routed netlist proved equal to the RTL in 20 s), the model tests but the length sweep (89 s), scenarios, unit benches, latency, four-state, the slicer check on release 1.3's slicer, and sign-off's lock, design, bench (12 runs, 42 s in all), coverage and mutants:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 961 s
+            note: survivor 7 (all): rtl/hist_ram.sv:30: '!select_n' stuck at 1, in the logic of u_hist6.read_issued
+            note: survivor 19 (all): rtl/corr_engine.sv:604: u_corr0.stage8_index[1] stuck at 1 in 'run_start[stage8_index]', in the logic of u_corr0.collect_start
+            note: survivor 26 (all): g_unit[18].u_unit.offset[52] stuck at 0 in 'memwr_v2', in the logic of g_unit[18].u_unit.gated
+    9 passed, 0 failed
+
+Survivors 19 and 26 have no test that catches them yet. In 26, bit 1 of one lane's gated sample is held at 0, an error of 2 in one sample of 400 in a symbol sum, which the slicer's sum without its low 3 bits rarely shows.
 
