@@ -105,7 +105,7 @@ floorplan: $(FLOORPLAN_DB)
 
 # placement and scan stitching
 PLACE_DB = $(RESULTS)/3_place.odb
-PLACE_INPUTS = $(FLOORPLAN_DB) flow/layer_rc.tcl flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk \
+PLACE_INPUTS = $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/bus_points.tcl flow/layer_rc.tcl flow/bus_registers.tcl flow/bus_release.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk \
                $(FLOW_VARIANT_INPUTS)
 
 $(STAMP_DIR)/place.key: FORCE $(FLOORPLAN_DB)
