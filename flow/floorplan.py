@@ -19,9 +19,14 @@ HISTORY_CROSS = 60.0
 # the engine sits at the crossing, and its srams' wires run north and south through it
 HISTORY_CROSS_VERTICAL = 90.0
 CROSS_DENSITY = 0.2
-# the screen round the bus root: left, below, right and above it in um, and its density
-ROOT_SCREEN = (60.0, 40.0, 90.0, 90.0)
-ROOT_DENSITY = 0.4
+# the screen round the notch corner: left, below, right and above the point one bus grid step inside the core's
+# corner, in um, and its density
+CORNER_SCREEN = (60.0, 40.0, 90.0, 90.0)
+CORNER_DENSITY = 0.4
+# the bus root east of the notch corner, under the lower left history sram of the east block: every net between
+# the block's west and south parts passes the gap from the core's corner to that sram's corner, where the root's
+# registers took the tracks
+ROOT_SHIFT = (120.0, 10.0)
 CORNER_ZONE_DEPTH = 100.0
 CORNER_ZONE_LENGTH = 200.0
 
@@ -503,7 +508,7 @@ def bus_points(plan):
     column_channel_x = (rect["u_store4"][2] + rect["u_store0"][0]) / 2
     column_x = (rect["u_store1"][0] + rect["u_store1"][2]) / 2
 
-    root = (plan.corner_x + BUS_GRID, plan.corner_y + BUS_GRID)
+    root = (plan.corner_x + ROOT_SHIFT[0], plan.corner_y + ROOT_SHIFT[1])
     groups = [
         (bay_x, plan.core_bottom + 0.25 * (plan.corner_y - plan.core_bottom)),
         (column_channel_x, (rect["u_store4"][3] + rect["u_store5"][1]) / 2),
@@ -768,13 +773,14 @@ def write_outputs(plan, placed, mouths, crossings, bus, out, cell_area, flops):
             file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
                        f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
             file.write(f"$blockage setMaxDensity {CROSS_DENSITY * 100:g}\n")
-        # the bus root's wires to the regional registers and the converter's wires meet at the notch corner,
-        # so the cells round the root are held below the placement density
-        root = bus[0]
-        x0, y0, x1, y1 = root[0] - ROOT_SCREEN[0], root[1] - ROOT_SCREEN[1], root[0] + ROOT_SCREEN[2], root[1] + ROOT_SCREEN[3]
+        # the bus's wires to the regional registers and the converter's wires meet at the notch corner,
+        # so the cells round it are held below the placement density
+        point = (plan.corner_x + BUS_GRID, plan.corner_y + BUS_GRID)
+        x0, y0 = point[0] - CORNER_SCREEN[0], point[1] - CORNER_SCREEN[1]
+        x1, y1 = point[0] + CORNER_SCREEN[2], point[1] + CORNER_SCREEN[3]
         file.write(f"set blockage [odb::dbBlockage_create $block [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}]"
                    f" [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]]\n")
-        file.write(f"$blockage setMaxDensity {ROOT_DENSITY * 100:g}\n")
+        file.write(f"$blockage setMaxDensity {CORNER_DENSITY * 100:g}\n")
         write_flush(file, plan.flush)
     write_grid_blockages(out, plan.flush)
 
