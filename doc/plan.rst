@@ -331,7 +331,7 @@ The outline is derived, not chosen. ``flow/floorplan.py`` packs the 14 SRAMs fro
 
 Four store SRAMs stand in two facing pairs flush with the east edge, and two more as a facing pair on the south edge west of them, with the capture, store and drain logic in their channels and the stream pins on the east edge at the channel between the pairs. One history block of four sits above the notch, flush with the west edge, and the other north-east of the notch corner. Each is a 2 by 2 array with a cross channel at its middle, every macro's port-0 corner turned toward the crossing where its engine sits. A band along the north edge, the strip plus 60 um, holds no macro, and the APB bridge and register file sit there under the APB pins. A floorplan without that band, with the north SRAMs at the north edge, was tried for both revisions and not taken, since its revisions did not route either (Second revision). Channels are at least 60 um wide, and every SRAM edge keeps that gap or lies on the core edge, since port 1's tied pins lie on the edges that port 0 does not use. No macro enters a zone of 100 um along both notch inner edges near the corner, where the front end sits beside the converter pins.
 
-The frequency bus runs from its root register at the notch corner to one regional register for each group of four units, and from there to the units' input registers. Its route is an obstacle-avoiding rectilinear tree (the survey of obstacle-avoiding rectilinear Steiner minimum trees, section II, critical-trunk approach): the floorplan script finds shortest rectilinear paths from the root to the eight group points on a grid that leaves out every macro, which serves as the spanning graph of CAD for Physical Design, Tutorial 4, so that every path keeps out of the SRAMs and its repeaters stand in channels. The tree is 7.6 mm long, with paths of 700 to 2430 um to the regional registers. The root and regional registers are placed at those points before global placement, and each group of units gathers round its regional register.
+The frequency bus runs from its root register east of the notch corner to one regional register for each group of four units, and from there to the units' input registers. Its route is an obstacle-avoiding rectilinear tree (the survey of obstacle-avoiding rectilinear Steiner minimum trees, section II, critical-trunk approach): the floorplan script finds shortest rectilinear paths from the root to the eight group points on a grid that leaves out every macro, which serves as the spanning graph of CAD for Physical Design, Tutorial 4, so that every path keeps out of the SRAMs and its repeaters stand in channels. The tree is 7.59 mm long, with paths of 630 to 2330 um to the regional registers. The root stands 120 um east and 10 um north of the core's inner notch corner, out of the gap between that corner and the corner of the nearest history SRAM, through which every net between the block's west and south parts passes. The root and regional registers are placed at those points before global placement, and each group of units gathers round its regional register.
 
 Clocking
 --------
