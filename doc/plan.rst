@@ -382,7 +382,7 @@ Second revision
 
 The second revision cedes a strip along the whole north edge. Its netlist is the base's final netlist, changed only by sizing and buffering. The macros are not frozen, so the revision may place them again inside its outline by the base's floorplan rules. East, south, west and notch pins keep their shapes exactly. North pins, signal and supply, move down by the strip height with the same x, layer and order, and the met4 and met5 straps keep the base's positions below the new edge.
 
-The strip is a whole number of rows. Utilization by the plan's definition (the cells of the synthesized netlist with scan flip-flops, and the taps, over the core less the SRAMs) is 51.74% at the base's floorplan. The strip is the number of rows that brings the same figure nearest 57%, with the taps of the ceded rows left out. ``flow/strip_outline.py`` computes it from the base's floorplan and final layout:
+The strip is a whole number of rows. Utilization by the plan's definition is the cells of the synthesized netlist with scan flip-flops, and the taps, over the core less the SRAMs. The base's outline is sized by the cell area of release 1.0's first synthesis (1.0100 mm2, ``FLOORPLAN_CELL_AREA``), and the strip is computed from the same cell area with the floorplan's taps, so that a base laid out anew in the same outline cedes the same rows: 51.88% at the base. The strip is the number of rows that brings the same figure nearest 57%, with the taps of the ceded rows left out. ``flow/strip_outline.py`` computes it from the base's floorplan and final layout:
 
 .. list-table::
    :header-rows: 1
@@ -390,23 +390,23 @@ The strip is a whole number of rows. Utilization by the plan's definition (the c
    * - Figure
      - Value
    * - cells and taps by the plan's definition
-     - 1.0389 mm2 at the base, 1.0356 mm2 in the revision
+     - 1.0416 mm2 at the base, 1.0383 mm2 in the revision
    * - core width along the north edge
      - 3156.06 um
    * - one row of 2.72 um
-     - 0.267 points at 57%
+     - 0.268 points at 57%
    * - strip
      - 22 rows, 59.84 um
    * - free area
      - 2.0077 mm2 at the base, 1.8188 mm2 in the revision
    * - utilization by the plan's definition
-     - 51.74% at the base, 56.94% in the revision
+     - 51.88% at the base, 57.09% in the revision
    * - every cell of the base's final layout (tree, repair buffers, diodes)
-     - 1.1430 mm2, 56.93% of the base and 62.84% of the revision
+     - 1.1765 mm2, 58.60% of the base and 64.68% of the revision
    * - space above the highest SRAM
      - 122.72 um at the base, 62.88 um in the revision
 
-The earlier 65 um came from the planned cell area of 1.010 mm2. The figure of every final cell is not the plan's definition, because at the base it already reads 56.93% and would give no strip at all.
+The figure of every final cell is not the plan's definition, because at the base it already reads 58.60% and would give no strip at all. Release 2.0's own synthesis holds 1.0686 mm2 of cells and taps (53.22% of the kept outline), since the slicer's mend added cells; counted by that figure the strip would be 16 rows (43.52 um), and the chip to the north plans for the strip of 22 rows.
 
 The revision starts from the base's final database rather than from its netlist, so that every cell, net and chain keeps its name and the base's grid scripts carry over. ``flow/strip_floorplan.py`` places the macros inside the revision's outline and writes their places, the cross-channel caps and the bus points. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline and moves the north pins. Where every macro keeps its place, the base's rows and taps stay below the new edge and the taps of the ceded rows move to the new top row. Where macros move, rows and taps are derived anew around them. The grid is then built again with the base's scripts and checked: every strap line of the base below the new edge must be there, and no supply pin may appear that the base lacks. A macro edge or its halo must not cross a met5 strap, since the grid builder then adds a strap of its own that can reach the block's edge. The base's repair buffers go, and the cells are placed by the base's own placement stages, with the bus registers anchored and the cross channels capped, but without the stitching of the chains, which keep the base's order. The stages after placement are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic): the clock tree, global route, detailed route and the repair of the routed layout.
 

@@ -43,13 +43,16 @@ STRIP_SOURCE_DEF = $(FLOW_DIR)/results/sky130hd/upland_rx/$(STRIP_SOURCE).def
 # outline: whole rows off the north edge, for the utilization asked of the revision
 STRIP_OUTLINE = $(STRIP_DIR)/outline.tcl
 
-# the floorplan whose cells size the strip, the base's own unless it kept an earlier base's outline and pins
+# the floorplan whose taps size the strip, the base's own unless it kept an earlier base's outline and pins,
+# and the cell area of the synthesis that sized the base's outline (FLOORPLAN_CELL_AREA), so that a base
+# laid out anew in the same outline cedes the same rows
 STRIP_OUTLINE_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
+STRIP_CELL_AREA ?= $(FLOORPLAN_CELL_AREA)
 
 $(STRIP_OUTLINE): $(STRIP_SOURCE_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/check_floorplan.py
 	python3 flow/strip_outline.py --plan $(FLOORPLAN_DIR)/floorplan.json --floorplan $(STRIP_OUTLINE_FLOORPLAN) \
 	  --final $(STRIP_SOURCE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
-	  --utilization $(STRIP_UTILIZATION) --output $(STRIP_DIR)
+	  --utilization $(STRIP_UTILIZATION) $(if $(STRIP_CELL_AREA),--cell-area $(STRIP_CELL_AREA)) --output $(STRIP_DIR)
 
 strip-outline: $(STRIP_OUTLINE)
 

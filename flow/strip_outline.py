@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--site", default="unithd")
     parser.add_argument("--utilization", type=float, required=True, help="percent")
+    parser.add_argument("--cell-area", type=float,
+                        help="um2 of the synthesized cells that sized the outline, in place of the floorplan's own")
     parser.add_argument("--output", required=True, help="folder for outline.tcl, plan.json and outline.rst")
     args = parser.parse_args()
 
@@ -72,11 +74,19 @@ def main():
     free = core_area - macros
     final_cells = cell_area(final, sizes)
 
+    # a base that keeps an earlier base's outline cedes the same strip: its cells are counted as the ones that
+    # sized the outline, with the floorplan's own taps
+    offset = 0.0
+    if args.cell_area is not None:
+        unplaced = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values()
+                       if not c["placed"] and not sizes[c["master"]][2].startswith("BLOCK"))
+        offset = args.cell_area - unplaced
+
     # every whole number of rows, with the taps of the ceded rows left out
     choices = []
     for rows in range(0, 80):
         height = rows * row
-        cells = cell_area(floorplan, sizes, below=core_top - height)
+        cells = cell_area(floorplan, sizes, below=core_top - height) + offset
         left = free - height * width
         choices.append((abs(100 * cells / left - args.utilization), rows, height, cells, left))
     _, rows, height, cells, left = min(choices)
@@ -119,12 +129,12 @@ def main():
 
 
     # the derivation, for the plan
-    base_plan = 100 * cell_area(floorplan, sizes) / free
+    base_plan = 100 * (cell_area(floorplan, sizes) + offset) / free
     lines = [
         f"rows ceded: {rows} of {row:.2f} um, {height:.2f} um",
         f"core width along the north edge: {width:.2f} um",
         f"free area of the base: {free / 1e6:.4f} mm2, of the revision: {left / 1e6:.4f} mm2",
-        f"cells and taps by the plan's definition: base {cell_area(floorplan, sizes) / 1e6:.4f} mm2 "
+        f"cells and taps by the plan's definition: base {(cell_area(floorplan, sizes) + offset) / 1e6:.4f} mm2 "
         f"({base_plan:.2f}%), revision {cells / 1e6:.4f} mm2 ({100 * cells / left:.2f}%)",
         f"one row: {100 * cells / left - 100 * cells / (left + row * width):.3f} points",
         f"every cell of the base's final layout: {final_cells / 1e6:.4f} mm2, "
