@@ -1,11 +1,15 @@
 include = "signoff/upland_rx.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "strip_eco/6_final"
+
 # the revision that cedes a strip along the north edge, built from the base's final layout
 # equiv proves its netlist equal to the base's final one, rtl to the design
+# while it is not routed, -D layout=strip/4_cts names its layout with the clock tree
 [files]
 synth = "build/flow/results/sky130hd/upland_rx/eco/6_final.v"
-def = "build/flow/results/sky130hd/upland_rx/strip_eco/6_final.def"
+def = "build/flow/results/sky130hd/upland_rx/$layout.def"
 gds = "build/flow/results/sky130hd/upland_rx/strip_eco/6_final.gds"
 
 [frozen]
