@@ -85,7 +85,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. The grid h
 
 The static drop was analysed with the met5 pins as the only sources. The chip must therefore connect every met5 pin, both on the west or notch edge and on the east edge, since each met5 strap is fed at its two ends. The met4 pins can be connected as well, but the analysis did not count them.
 
-The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in the base sign-off run (runs/signoff_pass.rst) at 300.6 mW on the workload, with each SRAM modelled at 5 mW.
+The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.0's release run (runs/release.rst, Release 2.0) at 301.9 mW on the workload, with each SRAM modelled at 5 mW.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -93,15 +93,15 @@ The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. 
    * - Figure
      - Base
    * - drop in the block, ``VDD``
-     - 17.8 mV, 0.99%
+     - 17.5 mV, 0.97%
    * - drop in the block, ``VSS``
-     - 18.5 mV, 1.03%
+     - 18.1 mV, 1.01%
    * - share left for the chip's grid up to the met5 pins, on the worse rail
-     - 35.5 mV, 1.97%
+     - 35.9 mV, 1.99%
    * - design bound of the block, from the plan
      - 39 mV, which leaves 15 mV for the chip's grid
 
-The SRAM power is an estimate, so the chip's grid should be planned for the 15 mV that the block's design reserves. The 35.5 mV is the share that the measured base actually leaves.
+The SRAM power is an estimate, so the chip's grid should be planned for the 15 mV that the block's design reserves. The 35.9 mV is the share that the measured base actually leaves.
 
 Clocks
 ------
@@ -134,33 +134,33 @@ The port budgets count from the mean clock arrival at the block's registers, whi
      - Base
    * - ``clk`` mean arrival
      - ss_100C_1v60
-     - 3.469 ns
+     - 3.874 ns
    * - ``clk`` mean arrival
      - tt_025C_1v80
-     - 1.950 ns
+     - 2.138 ns
    * - ``clk`` mean arrival
      - ff_n40C_1v95
-     - 1.307 ns
+     - 1.421 ns
    * - ``pclk`` mean arrival
      - ss_100C_1v60
-     - 0.874 ns
+     - 0.681 ns
    * - ``pclk`` mean arrival
      - tt_025C_1v80
-     - 0.497 ns
+     - 0.389 ns
    * - ``pclk`` mean arrival
      - ff_n40C_1v95
-     - 0.338 ns
+     - 0.271 ns
    * - ``clk`` skew over all registers
      - ss_100C_1v60
-     - 0.329 ns
+     - 0.478 ns
    * - port skew, the largest distance of a register on a port path from the mean arrival
      - ss_100C_1v60
-     - 0.183 ns
+     - 0.106 ns
    * - clock slew at the register clock pins
      - tt_025C_1v80
-     - 109 ps
+     - 123 ps
 
-The figures come from the base sign-off run (runs/signoff_pass.rst). The second revision's tree is built again; in the flow's timer after the tree its ``clk`` arrivals span 3.41 to 3.57 ns at ss, and its sign-off figures wait for its routed layout.
+The figures come from release 2.0's release run (runs/release.rst, Release 2.0). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
 
 Port budgets
 ------------
@@ -248,17 +248,17 @@ Every flip-flop is a scan flip-flop on one of 16 chains. Chain i runs from ``sca
    * - Chains
      - Clock
      - Length
-   * - 0 to 6 and 8 to 13
+   * - 0, 2, 5, 7, 10 and 12
      - ``clk``
-     - 1,300
-   * - 7 and 14
+     - 1,309
+   * - 1, 3, 4, 6, 8, 9, 11, 13 and 14
      - ``clk``
-     - 1,299
+     - 1,308
    * - 15
      - ``pclk``
      - 89
 
-The 16 chains hold 19,587 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
+The 16 chains hold 19,715 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
 
 Two modes are timed, ``func`` and ``shift``. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not timed as a mode of its own.
 
@@ -374,6 +374,35 @@ capture controller, with wires and vias of met1 to met4 alone (runs/lenbound.rst
    * - SDC
      - the same constraints; the converter ports' budgets take another reference register with the same delays
 
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function with the slicer mended: each symbol is sliced at the midpoint of the upper and lower envelopes of the symbol sums, so the threshold follows the carrier offset and not the data (design plan, Channel unit). It is a new layout by the base flow, not a change on release 1.3's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.3
+   * - function
+     - the payload of a clean packet is read as sent, where release 1.3 read isolated bits next to runs of equal bits inverted; ports, registers, record format, latency and throughput are unchanged
+   * - masks
+     - every mask, since the layout is new
+   * - outline, pins and supply shapes
+     - none: the same outline and the same 238 pins and 769 shapes (the pin tables below, generated from release 2.0's abstract, are unchanged)
+   * - abstract LEF
+     - the same outline, pins and obstructions; the pins' antenna figures come from the new routing
+   * - netlist
+     - synthesized anew (88,808 cells in synthesis) and proved equal to the RTL; it holds no spare cells, so release 1.2's spares and metal-only changes on them are gone
+   * - scan
+     - 16 chains of 19,715 flip-flops, in the lengths above
+   * - timing models and SDC
+     - written again; the ``clk`` insertion at ss is 3.874 ns, and the port budgets are unchanged
+   * - power and drop
+     - 301.9 mW on the workload, and 0.97% and 1.01% static drop, as above
+   * - second revision
+     - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
 
 Second revision
 ---------------

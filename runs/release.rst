@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+A clean checkout of ``ec53ae0``, with build/ empty and an empty HOME, ran ``make signoff`` from 22:28 UTC on
+2026-12-25 to 23:18, which built the base from synthesis through its repaired final layout, and then
+``signoff run signoff/upland_rx.toml --release`` to 23:48. This run names release 2.0. Its final DEF is
+byte-identical to that of the working build's run in runs/slicer.rst, Sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx``
+     - SIGNOFF PASS, 29 passed (1,771 s); lock, frozen, rebuilt, levels and faults do not apply
+   * - ``make signoff``, own steps
+     - 11 passed, 0 failed (scan, floorplan, four-state, latency, store-full, views, the clean-packet run on
+       release 1.3's slicer, and the revision's layout with the clock tree, logic items, pins and abstract)
+   * - ``signoff run signoff/upland_rx.toml --release``
+     - SIGNOFF PASS, 29 passed (30 minutes); lock, frozen, rebuilt, levels and faults do not apply
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=88808 die_area_um2=6.8039e+06
+   core_area_um2=6.6015e+06 cell_area_um2=1.1449e+06 wire_length_um=5.4536e+06 power_mw=301.93 period_ns=10
+   setup_slack_ns=0.33147 hold_slack_ns=0.10688 timed_endpoints=89807 exceptions=20 excepted_endpoints=7754
+   max_delays_ns=50
+   SIGNOFF PASS upland_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check passed 17 of 17 items against runs/signoff.csv. The mutant check's survivors were those of
+runs/slicer.rst (7 and 19 and 26 of the draw of all mutants, 92 of the control draw).
+
 Release 1.3
 -----------
 
