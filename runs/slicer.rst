@@ -220,6 +220,10 @@ The revision's strip was first sized from release 2.0's own synthesis, 1.0686 mm
 CI
 ~~
 
+CI on a clean clone of ``6299627`` with an empty HOME (``.ci/run``, 12 minutes; 15 minutes on ``5c1e250``) passed every step: the flow through detailed routing in 336 s (global route 2 edges short; placed setup +0.192 ns and hold +0.048 ns; routed setup +0.293 ns and hold +0.070 ns; no router violation, with no pending row; the routed netlist proved equal to the RTL in 17 s), the model tests but the length sweep (82 s), scenarios, unit benches, capture path, latency, four-state, the slicer check on release 1.3's slicer, and sign-off's design, bench, coverage and mutants, whose survivors were 7, 19 and 26 of the draw of all mutants and 92 of the control draw (``u_hist2``'s read-issued flag). Lock does not apply outside the project's own checkout. Both runs routed the base to the same DEF as the working build.
+
+The first layout's CI, as recorded then:
+
 CI on a clean clone of ``b4680b6`` with an empty HOME (``.ci/run``, 53 minutes) passed every step: the flow through detailed routing in 2,775 s (global route 15 edges short; placed setup +0.235 ns; routed setup +0.178 ns and hold +0.079 ns; 29 router violations against the 29 listed; the routed netlist proved equal to the RTL in 20 s), the model tests but the length sweep (89 s), scenarios, unit benches, latency, four-state, the slicer check on release 1.3's slicer, and sign-off's lock, design, bench (12 runs, 42 s in all), coverage and mutants:
 
 ::
