@@ -277,10 +277,15 @@ Clean packets read with isolated payload bits inverted gave rows R35 to R37 (run
    * - R36
      - Means of the sums decided 1 and decided 0 do not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it. A packet at -150 kHz 150 us after one at +150 kHz on the same unit was read all 0 until its access address had passed, and got no record.
      - high
-     - The envelopes decay towards the sums inside them, so after the interframe space an earlier packet's envelope has moved nine tenths of the way back.
+     - The envelopes restart at 0 in the quiet between packets (row R38), so an earlier packet's envelope is gone before the next preamble.
      - bench run ``clean_packets``, with packets at other offsets following each other on one unit; the model's sweep of such sequences
    * - R37
      - CI judged setup alone on the routed stage, so a landing that broke hold on the routed base would pass it with no pending row.
      - medium
      - The routed stage's gate judges hold too. ``make check-flow-hold-bad`` shows the gate failing on a copy of the stage's summary with hold at -0.020 ns.
      - ``make ci-flow``
+   * - R38
+     - An envelope that one packet leaves beyond the levels of the next keeps most of its distance through a short gap and the next packet's preamble. A clean packet at +150 kHz that began 8 to 16 us after one at -150 kHz on the same unit, or the other way round, was often lost, and at 24 and 32 us often matched at distance 3 or 4.
+     - high
+     - Both envelopes restart at 0 at the eighth quiet symbol sum in a row, which only the quiet between packets gives.
+     - bench run ``opposite_pairs``; the model tests test_opposite_offset_pairs and test_quiet_sums_inside_packets; ``tests/slicer/release20_check.sh``, in which the run fails on release 2.0's slicer

@@ -27,6 +27,7 @@ module chan_unit
   localparam int WRITE_DELAY = RESTART_LEAD - 1;
   localparam int FIRST_BIT_AGE = 4;
   localparam int RUNNING_AGE = 5;
+  localparam int QUIET_COUNT_WIDTH = $clog2(QUIET_SUMS);
 
   // clock gate
   // config_write also opens the gate, so a unit whose clock is stopped
@@ -197,6 +198,7 @@ module chan_unit
   logic signed [LEVEL_WIDTH-1:0] lower_level;
   logic signed [STEP_WIDTH-1:0] upper_step;
   logic signed [STEP_WIDTH-1:0] lower_step;
+  logic sum_quiet;
 
   assign symbol_coarse = LEVEL_WIDTH'(symbol_sum >>> LEVEL_DROP);
 
@@ -204,6 +206,7 @@ module chan_unit
     symbol_sum <= SYMBOL_SUM_WIDTH'(quarter_sum) + SYMBOL_SUM_WIDTH'(held_sum[0]) + SYMBOL_SUM_WIDTH'(held_sum[1]) + SYMBOL_SUM_WIDTH'(held_sum[2]);
     upper_step <= STEP_WIDTH'(symbol_coarse) - STEP_WIDTH'(upper_level);
     lower_step <= STEP_WIDTH'(symbol_coarse) - STEP_WIDTH'(lower_level);
+    sum_quiet <= symbol_coarse >= -LEVEL_WIDTH'(QUIET_LEVEL) && symbol_coarse < LEVEL_WIDTH'(QUIET_LEVEL);
   end
 
   // the threshold is the midpoint of the envelopes, so the two steps add up
@@ -248,6 +251,27 @@ module chan_unit
     end
   end
 
+  // quiet between packets
+  // the QUIET_SUMS-th quiet sum in a row and every one after it restart the
+  // envelopes, so that no envelope of one packet stays beyond the levels of
+  // the next; the count holds at QUIET_SUMS - 1
+  logic [QUIET_COUNT_WIDTH-1:0] quiet_count;
+  logic quiet_restart;
+
+  assign quiet_restart = sum_quiet && quiet_count == QUIET_COUNT_WIDTH'(QUIET_SUMS - 1);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (slice_done) begin
+      if (slice_restart || !sum_quiet) begin
+        quiet_count <= '0;
+      end else if (!quiet_restart) begin
+        quiet_count <= quiet_count + 1'b1;
+      end
+    end
+  end
+
   // envelopes
   // each moves a quarter of the way to a symbol sum beyond it, and decays
   // slowly towards the sums inside it
@@ -259,7 +283,7 @@ module chan_unit
 
   always_ff @(posedge unit_clk) begin
     if (slice_done) begin
-      if (slice_restart) begin
+      if (slice_restart || quiet_restart) begin
         upper_level <= '0;
         lower_level <= '0;
       end else begin

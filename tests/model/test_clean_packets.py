@@ -223,3 +223,82 @@ def test_clean_sweep():
 def run_task(task):
     function, seed = task
     return function(seed)
+
+
+# pairs at opposite offsets on one unit, the second a few microseconds after the first
+PAIR_UNIT = 2
+PAIR_CHANNEL = 22
+PAIR_GAPS_US = (5, 8, 12, 16, 24, 32)
+REFERENCE_GAP_US = 150
+CLOSE_GAP_US = 4
+PAIR_TASKS = 4
+PAIRS_PER_TASK = 6
+
+
+def pair_task(task):
+    # the draws do not depend on the gap, so every gap sends the same packets at the same symbol phases
+    seed, first_offset, gap_us = task
+    builder = ScenarioBuilder('opposite_pairs', seed, 1 << 40)
+    builder.configure(PAIR_UNIT, PAIR_CHANNEL)
+    generator = builder.random
+    address = registers.ADVERTISING_ACCESS_ADDRESS
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[PAIR_UNIT] + 40 * SAMPLES_PER_SYMBOL,
+                          generator.randrange(SAMPLES_PER_SYMBOL))
+    pairs = []
+    for _ in range(PAIRS_PER_TASK):
+        first_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        second_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        first = builder.send_at(start, PAIR_CHANNEL, address, first_pdu, offset_hz=first_offset)
+        second_start = first.packet.start + SAMPLES_PER_SYMBOL * (len(first.packet.bits) + gap_us)
+        builder.air_free = second_start
+        second = builder.send_at(second_start, PAIR_CHANNEL, address, second_pdu, offset_hz=-first_offset)
+        pairs.append((first, second))
+        start = second.packet.start + SAMPLES_PER_SYMBOL * (len(second.packet.bits) + 200 + generator.randrange(4))
+    result = builder.finish()
+    read = {}
+    for sent, record, candidate in match_records(result, builder.sent):
+        if sent is None:
+            continue
+        words = ble.capture_limit(sent.length, sent.channel)
+        body = sent.body_bits[:32 * words]
+        received = record_bits(record)
+        wrong = sum(1 for bit in range(len(body)) if bit >= len(received) or received[bit] != body[bit])
+        read[id(sent)] = (candidate.distance, wrong)
+    return [(read.get(id(first)), read.get(id(second))) for first, second in pairs]
+
+
+def test_opposite_offset_pairs():
+    # every packet a record with every payload bit as sent, and the second of each pair at a distance no larger
+    # than after the reference gap
+    gaps = PAIR_GAPS_US + (CLOSE_GAP_US, REFERENCE_GAP_US)
+    tasks = [(3000 + seed, offset, gap) for gap in gaps for offset in (-150_000, 150_000)
+             for seed in range(PAIR_TASKS)]
+    with multiprocessing.Pool(PROCESSES) as pool:
+        outcomes = dict(zip(tasks, pool.map(pair_task, tasks, chunksize=1)))
+    faults = []
+    for gap in gaps:
+        lost = 0
+        farther = 0
+        distances = collections.Counter()
+        for seed in range(PAIR_TASKS):
+            for offset in (-150_000, 150_000):
+                reference = outcomes[(3000 + seed, offset, REFERENCE_GAP_US)]
+                for index, (first, second) in enumerate(outcomes[(3000 + seed, offset, gap)]):
+                    label = 'gap %d us, seed %d, %+d kHz first, pair %d' % (gap, 3000 + seed, offset // 1000, index)
+                    if first is None or first[1]:
+                        faults.append('%s: first packet %s' % (label, first))
+                    if second is None:
+                        lost += 1
+                    else:
+                        distances[second[0]] += 1
+                    if second is None or second[1] or second[0] > reference[index][1][0]:
+                        farther += 1
+                        faults.append('%s: second packet %s, after %d us %s'
+                                      % (label, second, REFERENCE_GAP_US, reference[index][1]))
+        print('  gap %3d us: %d pairs, second packets lost %d, read worse than after %d us %d, distances %s'
+              % (gap, PAIR_TASKS * 2 * PAIRS_PER_TASK, lost, REFERENCE_GAP_US, farther, dict(sorted(distances.items()))))
+    # a gap of 4 us leaves too little quiet for the envelopes to restart, and is measured, not judged
+    faults = [fault for fault in faults if not fault.startswith('gap %d us' % CLOSE_GAP_US)]
+    for fault in faults[:12]:
+        print('  ' + fault)
+    assert not faults, '%d faults, the first: %s' % (len(faults), faults[0])
