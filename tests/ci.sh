@@ -48,6 +48,7 @@ step latency env BUILD_DIR=$CI_DIR/latency tests/latency/run.sh
 step four_state env BUILD_DIR=$CI_DIR/xprop tools/xprop.sh
 
 step slicer_release13 env BUILD_DIR=$CI_DIR/slicer_release13 tests/slicer/release13_check.sh
+step slicer_release20 env BUILD_DIR=$CI_DIR/slicer_release20 tests/slicer/release20_check.sh
 
 wait $function_pid
 for name in signoff_function; do

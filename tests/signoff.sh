@@ -86,6 +86,7 @@ step views_base make --no-print-directory views-one VIEW_VARIANT=eco HANDOFF_NAM
 
 # the slicer's clean-packet scenarios must fail on release 1.3's slicer
 step slicer_release13 env BUILD_DIR="$LOG_DIR/slicer_release13" tests/slicer/release13_check.sh
+step slicer_release20 env BUILD_DIR="$LOG_DIR/slicer_release20" tests/slicer/release20_check.sh
 
 # the revision, from the base's final layout to its clock tree, with its logic items, pins and abstract
 step strip_layout make --no-print-directory strip-cts

@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, ROOT)
 
 from model import ble, correlate, receiver, registers
+from model import unit as channel_unit
 from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors, record_bits
 from model.correlate import PHASES
 from model.history import history_lines
@@ -97,6 +98,13 @@ PACKET_ALIGNMENT = 64
 
 # data PDUs of up to 66 bytes on one unit
 RANDOM_LONGEST_PDU = 66
+
+# pairs of packets at opposite carrier offsets on one unit, the second a few microseconds after the first
+PAIR_UNIT = 2
+PAIR_CHANNEL = 22
+PAIR_OFFSET = 150_000
+PAIR_GAPS = (8, 12, 16, 24, 32)
+PAIR_QUIET = 200
 
 
 class CaseError(Exception):
@@ -798,21 +806,24 @@ def sent_record(sent, record):
     return record[:2] + words
 
 
-def sent_records(name, builder, result, owners):
-    # every packet gets one record of its unit (owners, in the order sent) and channel at distance 0, whose
-    # payload is the bits sent; these records, not the model's, go into the case file
+def sent_records(name, builder, result, owners, largest=None):
+    # every packet gets one record of its unit (owners, in the order sent) and channel, whose payload is the
+    # bits sent, at distance 0 or at most the packet's entry in largest; these records, not the model's, go
+    # into the case file
     pairs = match_records(result, builder.sent)
     found = [sent for sent, record, candidate in pairs if sent is not None]
     check(len(pairs) == len(builder.sent) and len(found) == len(set(id(sent) for sent in found)) == len(pairs),
           '%s: %d records for %d packets' % (name, len(pairs), len(builder.sent)))
     check(result.counters == (len(builder.sent), 0, 0, 0), '%s: counters %s' % (name, result.counters))
     unit_of = {id(sent): unit for sent, unit in zip(builder.sent, owners)}
+    limit_of = {id(sent): limit for sent, limit in zip(builder.sent, largest or [0] * len(builder.sent))}
     records = []
     for sent, record, candidate in pairs:
         label = '%s: the packet at %d' % (name, sent.packet.start)
         unit = unit_of[id(sent)]
-        check(candidate.unit == unit and candidate.distance == 0,
-              '%s is matched by unit %d at distance %d' % (label, candidate.unit, candidate.distance))
+        check(candidate.unit == unit and candidate.distance <= limit_of[id(sent)],
+              '%s is matched by unit %d at distance %d, not by unit %d at %d or less'
+              % (label, candidate.unit, candidate.distance, unit, limit_of[id(sent)]))
         words = ble.capture_limit(sent.length, sent.channel)
         check((record[0] >> 16) & 0x3F == sent.channel and record[0] & 0xFF == words,
               '%s has the header %08X' % (label, record[0]))
@@ -903,6 +914,82 @@ def clean_packets(budget, options):
     return builder, result, notes
 
 
+def last_bit_end(sent):
+    return sent.packet.start + SAMPLES_PER_SYMBOL * len(sent.packet.bits)
+
+
+def record_distances(result, sent):
+    # the distance of each packet's record in the order sent, None for a packet without one
+    found = {id(item): candidate.distance for item, record, candidate in match_records(result, sent)
+             if item is not None}
+    return [found.get(id(item)) for item in sent]
+
+
+def without_quiet_restart(scenario, units):
+    # the same scenario under release 2.0's slicer, whose envelopes restart only at a write
+    saved = channel_unit.QUIET_SUMS
+    channel_unit.QUIET_SUMS = sys.maxsize
+    try:
+        return run(scenario, units=units)
+    finally:
+        channel_unit.QUIET_SUMS = saved
+
+
+def opposite_pairs(budget, options):
+    builder = ScenarioBuilder('opposite_pairs', 115, budget, options.units)
+    builder.configure(PAIR_UNIT, PAIR_CHANNEL)
+
+    # the reference plays the same packets, each second one the interframe space after its first
+    reference = ScenarioBuilder('opposite_pairs_reference', 115, 2 * budget, options.units)
+    reference.configure(PAIR_UNIT, PAIR_CHANNEL)
+
+    # both orders of the offsets at every gap, the pairs apart by PAIR_QUIET us or more
+    pairs = []
+    previous = None
+    reference_previous = None
+    for gap in PAIR_GAPS:
+        for offset in (-PAIR_OFFSET, PAIR_OFFSET):
+            pdus = [builder.random_pdu(True, builder.random.randint(0, ble.ADVERTISING_LONGEST_PDU))
+                    for _ in range(2)]
+            alignment = builder.random.randrange(SAMPLES_PER_SYMBOL)
+            quiet = 0 if previous is None else last_bit_end(previous) + SAMPLES_PER_SYMBOL * PAIR_QUIET
+            first = builder.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset, alignment=alignment,
+                                 earliest=quiet, unit=PAIR_UNIT)
+            previous = builder.send_at(last_bit_end(first) + SAMPLES_PER_SYMBOL * gap, PAIR_CHANNEL, ADVERTISING,
+                                       pdus[1], offset_hz=-offset)
+            check(builder.fits(), 'opposite_pairs: the pair at %d us does not fit' % gap)
+            pairs.append((gap, offset))
+
+            quiet = 0 if reference_previous is None else last_bit_end(reference_previous) + ble.interframe_samples()
+            reference_first = reference.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset,
+                                             alignment=alignment, earliest=quiet, unit=PAIR_UNIT)
+            reference_previous = reference.reply(reference_first, pdus[1], ble.ADVERTISING_CRC_INIT, -offset)
+
+    result = builder.finish()
+    reference_result = reference.finish()
+    largest = record_distances(reference_result, reference.sent)
+    check(None not in largest, 'opposite_pairs: the reference reads %d of %d packets'
+          % (len(largest) - largest.count(None), len(largest)))
+    builder.scenario.records = sent_records('opposite_pairs', builder, result, [PAIR_UNIT] * len(builder.sent),
+                                            largest)
+
+    # release 2.0's slicer loses a second packet or reads it at a larger distance
+    distances = record_distances(result, builder.sent)
+    earlier = record_distances(without_quiet_restart(builder.scenario, options.units), builder.sent)
+    check(any(before is None or before > after for before, after in zip(earlier[1::2], distances[1::2])),
+          'opposite_pairs: release 2.0 reads every second packet as well')
+
+    notes = []
+    for index, (gap, offset) in enumerate(pairs):
+        first, second = builder.sent[2 * index:2 * index + 2]
+        notes.append('%2d us, %+d then %+d kHz, PDUs of %2d and %2d bytes, first symbol %2d samples after a quarter '
+                     'mark, distances %d and %d, reference %d and %d, release 2.0 %s and %s'
+                     % (gap, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1],
+                        first.packet.start % SAMPLES_PER_QUARTER, distances[2 * index], distances[2 * index + 1],
+                        largest[2 * index], largest[2 * index + 1], earlier[2 * index], earlier[2 * index + 1]))
+    return builder, result, notes
+
+
 BUILDERS = {
     'workload': workload,
     'r1_word_positions': word_positions,
@@ -915,6 +1002,7 @@ BUILDERS = {
     'exact_mark': exact_mark,
     'length_misread': length_misread,
     'clean_packets': clean_packets,
+    'opposite_pairs': opposite_pairs,
 }
 
 
@@ -922,7 +1010,7 @@ def build(task):
     name, options = task
     started = time.time()
     budget = {'workload': options.workload_cycles, 'exact_mark': options.mark_cycles,
-              'clean_packets': options.clean_cycles}.get(name, options.cycles)
+              'clean_packets': options.clean_cycles, 'opposite_pairs': options.pairs_cycles}.get(name, options.cycles)
     try:
         builder, result, notes = BUILDERS[name](budget, options)
     except (CaseError, ValueError) as error:
@@ -944,6 +1032,7 @@ def main():
     parser.add_argument('--ring-cycles', type=int, default=800_000, help='the same for the store_ring run')
     parser.add_argument('--mark-cycles', type=int, default=400_000, help='the same for the exact_mark run')
     parser.add_argument('--clean-cycles', type=int, default=170_000, help='the same for the clean_packets run')
+    parser.add_argument('--pairs-cycles', type=int, default=620_000, help='the same for the opposite_pairs run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')
     parser.add_argument('--fill-cycles', type=int, default=12_000_000)

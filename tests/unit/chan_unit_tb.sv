@@ -1,7 +1,7 @@
 module chan_unit_tb;
   import upland_rx_pkg::*;
 
-  localparam int QUARTERS = 400;
+  localparam int QUARTERS = 825;
   localparam int LAST_CYCLE = 25 * QUARTERS + 20;
   localparam int CENTER = 100;
   localparam int GATE = 200;
@@ -17,6 +17,21 @@ module chan_unit_tb;
   localparam int DEVIATION = 41;
   localparam int FAINT_QUARTER = 200;
 
+  // from SECTION_FIRST on, short packets at alternating offsets of +-CARRIER with little noise, each ended by a
+  // gap of quiet or nearly quiet quarters; one sample of each gap quarter carries the gap's quarter sum and
+  // the others lie outside the gate
+  localparam int SECTION_FIRST = 400;
+  localparam int SECTION_NOISE_DIVIDER = 12;
+  localparam int OUTSIDE = 1000;
+  localparam int GAPS = 8;
+  localparam int GAP_FIRST [GAPS] = '{440, 490, 541, 551, 601, 657, 713, 769};
+  localparam int GAP_QUARTERS [GAPS] = '{10, 11, 9, 10, 16, 16, 16, 16};
+  localparam int GAP_SUM [GAPS] = '{0, 0, 0, 0, -128, 127, 128, -130};
+
+  // quiet sums in a row at each gap's last quarter: 7, then 8 with a restart, 6 and 7 around a one-quarter
+  // packet, 13 at s = -64 and at s = 63, none at s = 64 and at s = -65
+  localparam int GAP_RUN [GAPS] = '{7, 8, 6, 7, 13, 13, 0, 0};
+
   // decisions this close to the threshold must be among those checked
   localparam int NEAR_MARGIN = 256;
 
@@ -24,6 +39,8 @@ module chan_unit_tb;
   localparam int SUM_SHIFT = 3;
   localparam int RISE_SHIFT = 2;
   localparam int FALL_SHIFT = 8;
+  localparam int QUIET_BOUND = 64;
+  localparam int QUIET_RESTART = 8;
 
   // w, enable: restarts at 4, 24, 40 (stopped), 64, 88 (stopped), 92
   localparam int WRITE_CYCLE [WRITES] = '{132, 533, 1010, 1533, 1560, 2150, 2332};
@@ -71,19 +88,30 @@ module chan_unit_tb;
   longint quarter_sum [QUARTERS];
   bit expected_bit [QUARTERS];
   longint expected_margin [QUARTERS];
+  int quiet_run [QUARTERS];
+  bit other_bit [QUARTERS];
   int errors = 0;
   int checked_bits = 0;
   int ones = 0;
   int near_bits = 0;
+  int early_changes = 0;
+  int never_changes = 0;
 
   // reference from the slicer rules
-  task automatic reference_stream(input int restart_quarter);
+  // a sum with -64 <= s < 64 is quiet, and from the eighth quiet sum in a row on, each quiet sum sets both
+  // envelopes to 0 in place of their update. A call with another restart_run (0 for none) writes other_bit
+  // alone, to show that the stimulus tells the runs apart.
+  task automatic reference_stream(input int restart_quarter, input int restart_run = QUIET_RESTART);
     longint upper;
     longint lower;
     longint symbol_sum;
     longint level;
+    int run;
+    bit kept;
+    kept = restart_run == QUIET_RESTART;
     upper = 0;
     lower = 0;
+    run = 0;
     for (int quarter = restart_quarter + 1; quarter < QUARTERS; quarter++) begin
       symbol_sum = 0;
       for (int back = 0; back < 4; back++) begin
@@ -92,22 +120,60 @@ module chan_unit_tb;
         end
       end
       level = symbol_sum >>> SUM_SHIFT;
-      if (quarter >= restart_quarter + 4) begin
+      if (!kept) begin
+        other_bit[quarter] = 2 * level >= upper + lower;
+      end else if (quarter >= restart_quarter + 4) begin
         expected_bit[quarter] = 2 * level >= upper + lower;
         expected_margin[quarter] = 2 * level - upper - lower;
       end
-      if (level >= upper) begin
-        upper = upper + ((level - upper) >>> RISE_SHIFT);
+
+      if (level >= -QUIET_BOUND && level < QUIET_BOUND) begin
+        run++;
       end else begin
-        upper = upper + ((level - upper) >>> FALL_SHIFT);
+        run = 0;
       end
-      if (level < lower) begin
-        lower = lower + ((level - lower) >>> RISE_SHIFT);
+      if (kept) begin
+        quiet_run[quarter] = run;
+      end
+
+      if (restart_run > 0 && run >= restart_run) begin
+        upper = 0;
+        lower = 0;
       end else begin
-        lower = lower + ((level - lower) >>> FALL_SHIFT);
+        if (level >= upper) begin
+          upper = upper + ((level - upper) >>> RISE_SHIFT);
+        end else begin
+          upper = upper + ((level - upper) >>> FALL_SHIFT);
+        end
+        if (level < lower) begin
+          lower = lower + ((level - lower) >>> RISE_SHIFT);
+        end else begin
+          lower = lower + ((level - lower) >>> FALL_SHIFT);
+        end
       end
     end
   endtask
+
+  function automatic int gap_of(input int quarter);
+    for (int gap = 0; gap < GAPS; gap++) begin
+      if (quarter >= GAP_FIRST[gap] && quarter < GAP_FIRST[gap] + GAP_QUARTERS[gap]) begin
+        return gap;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the offset changes sign after every gap
+  function automatic int carrier_of(input int quarter);
+    int sign;
+    sign = 1;
+    for (int gap = 0; gap < GAPS; gap++) begin
+      if (quarter >= GAP_FIRST[gap] + GAP_QUARTERS[gap]) begin
+        sign = -sign;
+      end
+    end
+    return sign * CARRIER;
+  endfunction
 
   function automatic int stream_of(input int quarter);
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -121,20 +187,37 @@ module chan_unit_tb;
   // stimulus, one cycle of bus values for sample cycle t - BUS_DELAY
   task automatic drive_bus(input int t);
     int sample;
+    int quarter;
+    int gap;
+    int noise;
     int value;
     int offset;
     int deviation;
+    bit high;
     sample = t - BUS_DELAY;
-    deviation = sample / 25 < FAINT_QUARTER ? FIRST_DEVIATION : DEVIATION;
+    quarter = sample / 25;
+    gap = sample >= 0 ? gap_of(quarter) : -1;
+    deviation = quarter < FAINT_QUARTER ? FIRST_DEVIATION : DEVIATION;
+    high = quarter < SECTION_FIRST ? PATTERN[(sample / 400) % 32] : PATTERN[(sample / 100) % 32];
     bus_mark = sample >= 0 && sample % 25 == 24;
-    bus_mark_phase = sample >= 0 ? 2'((sample / 25) % 4) : 2'd0;
+    bus_mark_phase = sample >= 0 ? 2'(quarter % 4) : 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      value = CENTER + CARRIER + $urandom_range(0, 500) - 250 + (PATTERN[(sample / 400) % 32] ? deviation : -deviation);
-      bus_freq[lane*FREQ_WIDTH +: FREQ_WIDTH] = 16'(value);
+      noise = $urandom_range(0, 500) - 250;
+      if (quarter >= SECTION_FIRST) begin
+        noise = noise / SECTION_NOISE_DIVIDER;
+      end
+      value = CENTER + carrier_of(quarter) + noise + (high ? deviation : -deviation);
       bus_valid[lane] = sample >= 0 && $urandom_range(0, 19) != 0;
+      if (gap >= 0 && lane == 0 && sample % 25 == 0) begin
+        value = CENTER + GAP_SUM[gap];
+        bus_valid[lane] = 1'b1;
+      end else if (gap >= 0) begin
+        value = CENTER + OUTSIDE;
+      end
+      bus_freq[lane*FREQ_WIDTH +: FREQ_WIDTH] = 16'(value);
       offset = value - CENTER;
-      if (bus_valid[lane] && offset >= -GATE && offset <= GATE && sample / 25 < QUARTERS) begin
-        quarter_sum[sample / 25] += longint'(offset);
+      if (bus_valid[lane] && offset >= -GATE && offset <= GATE && quarter < QUARTERS) begin
+        quarter_sum[quarter] += longint'(offset);
       end
     end
   endtask
@@ -215,13 +298,40 @@ module chan_unit_tb;
         end
       end
     end
+
+    // each gap ends with its run of quiet sums, and the sum after it is not quiet
+    for (int gap = 0; gap < GAPS; gap++) begin
+      int last;
+      last = GAP_FIRST[gap] + GAP_QUARTERS[gap] - 1;
+      if (quiet_run[last] != GAP_RUN[gap] || quiet_run[last + 1] != 0) begin
+        $display("ERROR gap %0d: %0d quiet sums in a row, then %0d, expected %0d, then 0", gap, quiet_run[last],
+                 quiet_run[last + 1], GAP_RUN[gap]);
+        errors++;
+      end
+    end
+
+    // a restart at the seventh quiet sum, or none at all, would change bits that were checked
+    reference_stream(STREAM_RESTART[STREAMS - 1], QUIET_RESTART - 1);
+    for (int quarter = SECTION_FIRST; quarter < QUARTERS; quarter++) begin
+      early_changes += int'(other_bit[quarter] != expected_bit[quarter]);
+    end
+    reference_stream(STREAM_RESTART[STREAMS - 1], 0);
+    for (int quarter = SECTION_FIRST; quarter < QUARTERS; quarter++) begin
+      never_changes += int'(other_bit[quarter] != expected_bit[quarter]);
+    end
+    if (early_changes == 0 || never_changes == 0) begin
+      $display("ERROR the gaps do not tell the quiet runs apart: %0d bits change with a restart at the seventh quiet sum, %0d with none",
+               early_changes, never_changes);
+      errors++;
+    end
+
     if (checked_bits < 60 || ones == 0 || ones == checked_bits || near_bits == 0) begin
       $display("ERROR too few or uniform bits checked: %0d bits, %0d ones, %0d near the threshold", checked_bits, ones,
                near_bits);
       errors++;
     end
-    $display("chan_unit_tb: %0d bits checked, %0d ones, %0d near the threshold, %0d errors", checked_bits, ones,
-             near_bits, errors);
+    $display("chan_unit_tb: %0d bits checked, %0d ones, %0d near the threshold, %0d and %0d changed by other quiet runs, %0d errors",
+             checked_bits, ones, near_bits, early_changes, never_changes, errors);
     if (errors == 0) begin
       $display("PASS chan_unit_tb");
     end else begin
