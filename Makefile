@@ -257,7 +257,7 @@ picture: $(PLACE_DB) flow/picture.tcl
 ROUTE_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(DESIGN_TOP)/base
 
 # hold is judged on the routed stage alone, since the clock is still ideal at placement
-ci-flow: check-floorplan early $(STAGE_DIR)/3_place/summary.tsv $(STAGE_DIR)/5_route/summary.tsv
+ci-flow: check-floorplan check-utilization-strip early $(STAGE_DIR)/3_place/summary.tsv $(STAGE_DIR)/5_route/summary.tsv
 	python3 flow/check_flow.py constraints $(FLOW_DIR)/logs/sky130hd/$(DESIGN_TOP)/base/*.log
 	python3 flow/check_flow.py stage $(STAGE_DIR)/3_place --key flow_placed_setup
 	python3 flow/check_flow.py stage $(STAGE_DIR)/5_route --key flow_routed_setup --hold
@@ -275,16 +275,26 @@ check-flow-hold-bad: $(STAGE_DIR)/5_route/summary.tsv
 	  > $(FLOW_DIR)/stage_hold_bad.log; test $$? -eq 1
 	grep -qx 'FAIL hold slack -0.020 ns' $(FLOW_DIR)/stage_hold_bad.log
 
-# the outline was sized for release 1.0's cells (FLOORPLAN_CELL_AREA), so utilization is stated, not judged
+# the outline was sized for release 1.0's cells (FLOORPLAN_CELL_AREA), so a utilization beyond the tolerance
+# passes only up to the figure of the pending row flow_base_utilization
 check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
-	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 --kept-outline \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 --key flow_base_utilization \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+	$(MAKE) --no-print-directory check-utilization-bad
 
 # the floorplan check seen to fail on a bad input for each rule of a floorplan without the north band
 check-floorplan-bad: $(PLACE_DB)
 	python3 tests/floorplan/bad_floorplan.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def --utilization 52 --folder $(FLOW_DIR)/floorplan_bad \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+
+# the utilization gate seen to fail on copies of the pending list whose row flow_base_utilization is 0.01 point
+# below the figure, taken out, or left without a figure
+.PHONY: check-utilization-bad
+check-utilization-bad: $(PLACE_DB)
+	python3 tests/floorplan/bad_utilization.py --settings $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --utilization 52 --key flow_base_utilization --folder $(FLOW_DIR)/utilization_bad \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
 
 # the test command of CI

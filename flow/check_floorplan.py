@@ -5,6 +5,8 @@ import json
 import re
 import sys
 
+import check_flow
+
 CHANNEL_MIN = 60.0
 # an sram's top edge lies 0.8 um above a multiple of 6.9 um
 SRAM_GRID = 6.9
@@ -535,7 +537,7 @@ def macro_rect(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_utilization(design, plan, sizes, target, tolerance, report, kept_outline=False):
+def check_utilization(design, plan, sizes, target, tolerance, report, pending, key):
     cells = 0.0
     macros = 0.0
     for name, component in design["components"].items():
@@ -553,13 +555,27 @@ def check_utilization(design, plan, sizes, target, tolerance, report, kept_outli
             cells += width * height
     core = polygon_area(plan["core_polygon"])
     utilization = 100 * cells / (core - macros)
-    if kept_outline:
-        # an outline taken as it stands was sized for other cells, so the figure is stated and not judged
-        print(f"note: utilization {utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells and taps over "
-              f"{(core - macros) / 1e6:.4f} mm2), not judged: the outline was kept, sized for {target:g} %")
+    text = (f"utilization {utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells and taps over {(core - macros) / 1e6:.4f} mm2)"
+            f" against {target:g} +- {tolerance:g} %")
+    if abs(utilization - target) <= tolerance:
+        report(text, True, shown=True)
         return
-    report(f"utilization {utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells and taps over {(core - macros) / 1e6:.4f} mm2)",
-           abs(utilization - target) <= tolerance)
+
+    # a miss passes up to the figure of its pending row, on the same side of the target
+    if key is None:
+        report(text, False)
+        return
+    try:
+        listed = check_flow.pending_figure(pending, key)
+    except check_flow.Failure as error:
+        report(f"{text}: {error}", False)
+        return
+    if listed is None:
+        report(f"{text}, and {pending} has no row {key}", False)
+        return
+    measured = round(utilization, 2)
+    report(f"{text}, or {'up' if listed > target else 'down'} to {listed:g} % by the row {key} of {pending}",
+           min(target, listed) <= measured <= max(target, listed), shown=True)
 
 
 def check_macros(design, plan, sizes, report):
@@ -778,22 +794,22 @@ def main():
     parser.add_argument("--settings", required=True, help="floorplan.json from the floorplan script")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan, for utilization")
-    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--placed", help="DEF after placement; without it only utilization is judged")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--tolerance", type=float, default=1.0)
-    parser.add_argument("--kept-outline", action="store_true",
-                        help="the outline and pins were taken from an earlier floorplan: utilization is stated only")
+    parser.add_argument("--utilization", type=float, required=True, help="percent")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of --utilization")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key", help="row of the pending list that may hold a utilization beyond the tolerance")
     parser.add_argument("--verbose", action="store_true", help="print the items that pass too")
     args = parser.parse_args()
 
     failures = []
     passes = [0]
 
-    def report(text, ok):
+    def report(text, ok, shown=False):
         if ok:
             passes[0] += 1
-            if args.verbose:
+            if args.verbose or shown:
                 print(f"pass {text}")
         else:
             failures.append(text)
@@ -804,8 +820,11 @@ def main():
         settings = read_settings(args.config)
         sizes = read_sizes(args.lef)
         floorplan = read_def(args.floorplan)
+        check_utilization(floorplan, plan, sizes, args.utilization, args.tolerance, report, args.pending, args.key)
+        if args.placed is None:
+            print(f"{passes[0]} passed, {len(failures)} failed")
+            sys.exit(1 if failures else 0)
         placed = read_def(args.placed)
-        check_utilization(floorplan, plan, sizes, args.utilization, args.tolerance, report, args.kept_outline)
         rects = check_macros(placed, plan, sizes, report)
         halo = float(plan.get("grid_halo_um", 2.0))
         if plan.get("flush_blockages") is not None or plan.get("strap_checked"):

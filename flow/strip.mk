@@ -56,6 +56,18 @@ $(STRIP_OUTLINE): $(STRIP_SOURCE_DB) $(FLOORPLAN_DB) flow/strip_outline.py flow/
 
 strip-outline: $(STRIP_OUTLINE)
 
+# the revision's utilization from the base's placed layout alone, without the revision's flow, for CI
+STRIP_UTILIZATION_DIR = $(FLOW_DIR)/strip_utilization
+
+.PHONY: check-utilization-strip
+check-utilization-strip: $(PLACE_DB)
+	python3 flow/strip_outline.py --plan $(FLOORPLAN_DIR)/floorplan.json --floorplan $(RESULTS)/2_floorplan.def \
+	  --final $(RESULTS)/3_place.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --utilization $(STRIP_UTILIZATION) $(if $(STRIP_CELL_AREA),--cell-area $(STRIP_CELL_AREA)) --output $(STRIP_UTILIZATION_DIR)
+	python3 flow/check_floorplan.py --settings $(STRIP_UTILIZATION_DIR)/plan.json --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --utilization $(STRIP_UTILIZATION) --key flow_strip_utilization \
+	  --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+
 # macro places, cross-channel caps and bus points of the revision inside its outline
 STRIP_PLAN_DIR = $(STRIP_DIR)/floorplan
 STRIP_PLAN = $(STRIP_PLAN_DIR)/plan.json
@@ -161,11 +173,16 @@ STRIP_CHECK_DEF = $(if $(wildcard $(STRIP_ECO_FINAL_DB)),$(STRIP_ECO_RESULTS)/6_
 .PHONY: check-floorplan-strip pin-report strip-equiv strip-scan
 
 # the floorplan and scan rules, with the revision's own outline, pins and utilization. The wire-layer rule
-# reads a routed DEF's vias and li1 width from the technology LEF.
+# reads a routed DEF's vias and li1 width from the technology LEF. The base's cells in the revision's outline
+# miss 57%, so their utilization passes only up to the figure of the pending row flow_strip_utilization, and
+# the gate is seen to fail on copies of the pending list.
 check-floorplan-strip: $(STRIP_CTS_DB)
 	python3 flow/check_floorplan.py --settings $(STRIP_PLAN) --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(STRIP_CHECK_DEF) --utilization $(STRIP_UTILIZATION) \
-	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+	  --key flow_strip_utilization --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+	python3 tests/floorplan/bad_utilization.py --settings $(STRIP_PLAN) --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --utilization $(STRIP_UTILIZATION) --key flow_strip_utilization \
+	  --folder $(STRIP_DIR)/utilization_bad --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 
 # every pin of the revision against the base's, supply pins included
 PIN_REPORT = $(FLOW_DIR)/pins/compare.txt
