@@ -67,7 +67,6 @@
       "+test=invalid_cycles",
       "+test=store_ring",
       "+test=clean_packets",
-      "+test=opposite_pairs",
       "+test=resets +then=registers +seed=1 +second_seed=2 +second_pclk_ns=39.7"
     ]
   },

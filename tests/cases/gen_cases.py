@@ -838,7 +838,7 @@ def sent_records(name, builder, result, owners, largest=None):
 
 
 def clean_packets(budget, options):
-    builder = ScenarioBuilder('clean_packets', 114, budget, options.units)
+    builder = ScenarioBuilder('clean_packets', 114, options.clean_cycles, options.units)
 
     # the model takes global writes only before the first restart, so CAP_LEN holds the longest random PDU
     # for the given packet too, whose record then carries every bit up to its CRC
@@ -889,16 +889,25 @@ def clean_packets(budget, options):
             raise CaseError('clean_packets: no packet at %+d kHz fits' % (offset // 1000))
         previous = sent
     offsets = [0, 150_000, -150_000, 150_000]
+    clean_count = len(builder.sent)
+
+    # then the pairs at opposite offsets, in the same run, since the sign-off bench takes twelve runs at most
+    builder.budget = budget
+    pair_list, reference = send_opposite_pairs(builder)
 
     result = builder.finish()
-    owners = [PACKET_UNIT] + [unit] * len(offsets)
-    builder.scenario.records = sent_records('clean_packets', builder, result, owners)
+    reference_result = reference.finish()
+    largest = record_distances(reference_result, reference.sent)
+    check(None not in largest, 'clean_packets: the reference reads %d of %d pair packets'
+          % (len(largest) - largest.count(None), len(largest)))
+    owners = [PACKET_UNIT] + [unit] * len(offsets) + [PAIR_UNIT] * (len(builder.sent) - clean_count)
+    builder.scenario.records = sent_records('clean_packets', builder, result, owners, [0] * clean_count + largest)
     record = builder.scenario.records[0]
     check(len(record) == 2 + ble.payload_words(PACKET_LENGTH) and record_bits(record)[:len(air)] == air,
           'clean_packets: record %s' % record)
 
     # the offsets meet 150 us apart in both orders
-    random_sent = builder.sent[1:]
+    random_sent = builder.sent[1:clean_count]
     gaps = [after.packet.start - before.packet.start - SAMPLES_PER_SYMBOL * len(before.packet.bits)
             for before, after in zip(random_sent, random_sent[1:])]
     pairs = {(before, after) for before, after, gap in zip(offsets, offsets[1:], gaps)
@@ -911,6 +920,20 @@ def clean_packets(budget, options):
         notes.append('%+4d kHz, PDU of %2d bytes, %2d words, first symbol %2d samples after a quarter mark%s'
                      % (offset // 1000, len(sent.pdu) - 2, record[0] & 0xFF, sent.packet.start % SAMPLES_PER_QUARTER,
                         '' if gap is None else ', %d samples after the packet before' % gap))
+
+    # release 2.0's slicer loses a second packet of a pair or reads it at a larger distance
+    distances = record_distances(result, builder.sent)[clean_count:]
+    earlier = record_distances(without_quiet_restart(builder.scenario, options.units), builder.sent)[clean_count:]
+    check(any(before is None or before > after for before, after in zip(earlier[1::2], distances[1::2])),
+          'clean_packets: release 2.0 reads every second packet of a pair as well')
+    notes.append('then unit %d channel %d' % (PAIR_UNIT, PAIR_CHANNEL))
+    for index, (gap, offset) in enumerate(pair_list):
+        first, second = builder.sent[clean_count + 2 * index:clean_count + 2 * index + 2]
+        notes.append('%2d us, %+d then %+d kHz, PDUs of %2d and %2d bytes, first symbol %2d samples after a quarter '
+                     'mark, distances %d and %d, reference %d and %d, release 2.0 %s and %s'
+                     % (gap, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1],
+                        first.packet.start % SAMPLES_PER_QUARTER, distances[2 * index], distances[2 * index + 1],
+                        largest[2 * index], largest[2 * index + 1], earlier[2 * index], earlier[2 * index + 1]))
     return builder, result, notes
 
 
@@ -935,12 +958,11 @@ def without_quiet_restart(scenario, units):
         channel_unit.QUIET_SUMS = saved
 
 
-def opposite_pairs(budget, options):
-    builder = ScenarioBuilder('opposite_pairs', 115, budget, options.units)
+def send_opposite_pairs(builder):
+    # pairs on their own unit after the builder's packets, and a reference that plays the same packets with
+    # each second one the interframe space after its first
     builder.configure(PAIR_UNIT, PAIR_CHANNEL)
-
-    # the reference plays the same packets, each second one the interframe space after its first
-    reference = ScenarioBuilder('opposite_pairs_reference', 115, 2 * budget, options.units)
+    reference = ScenarioBuilder(builder.scenario.name + '_reference', 115, 2 * builder.budget, builder.units)
     reference.configure(PAIR_UNIT, PAIR_CHANNEL)
 
     # both orders of the offsets at every gap, the pairs apart by PAIR_QUIET us or more
@@ -957,37 +979,14 @@ def opposite_pairs(budget, options):
                                  earliest=quiet, unit=PAIR_UNIT)
             previous = builder.send_at(last_bit_end(first) + SAMPLES_PER_SYMBOL * gap, PAIR_CHANNEL, ADVERTISING,
                                        pdus[1], offset_hz=-offset)
-            check(builder.fits(), 'opposite_pairs: the pair at %d us does not fit' % gap)
+            check(builder.fits(), '%s: the pair at %d us does not fit' % (builder.scenario.name, gap))
             pairs.append((gap, offset))
 
             quiet = 0 if reference_previous is None else last_bit_end(reference_previous) + ble.interframe_samples()
             reference_first = reference.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset,
                                              alignment=alignment, earliest=quiet, unit=PAIR_UNIT)
             reference_previous = reference.reply(reference_first, pdus[1], ble.ADVERTISING_CRC_INIT, -offset)
-
-    result = builder.finish()
-    reference_result = reference.finish()
-    largest = record_distances(reference_result, reference.sent)
-    check(None not in largest, 'opposite_pairs: the reference reads %d of %d packets'
-          % (len(largest) - largest.count(None), len(largest)))
-    builder.scenario.records = sent_records('opposite_pairs', builder, result, [PAIR_UNIT] * len(builder.sent),
-                                            largest)
-
-    # release 2.0's slicer loses a second packet or reads it at a larger distance
-    distances = record_distances(result, builder.sent)
-    earlier = record_distances(without_quiet_restart(builder.scenario, options.units), builder.sent)
-    check(any(before is None or before > after for before, after in zip(earlier[1::2], distances[1::2])),
-          'opposite_pairs: release 2.0 reads every second packet as well')
-
-    notes = []
-    for index, (gap, offset) in enumerate(pairs):
-        first, second = builder.sent[2 * index:2 * index + 2]
-        notes.append('%2d us, %+d then %+d kHz, PDUs of %2d and %2d bytes, first symbol %2d samples after a quarter '
-                     'mark, distances %d and %d, reference %d and %d, release 2.0 %s and %s'
-                     % (gap, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1],
-                        first.packet.start % SAMPLES_PER_QUARTER, distances[2 * index], distances[2 * index + 1],
-                        largest[2 * index], largest[2 * index + 1], earlier[2 * index], earlier[2 * index + 1]))
-    return builder, result, notes
+    return pairs, reference
 
 
 BUILDERS = {
@@ -1002,7 +1001,6 @@ BUILDERS = {
     'exact_mark': exact_mark,
     'length_misread': length_misread,
     'clean_packets': clean_packets,
-    'opposite_pairs': opposite_pairs,
 }
 
 
@@ -1010,7 +1008,7 @@ def build(task):
     name, options = task
     started = time.time()
     budget = {'workload': options.workload_cycles, 'exact_mark': options.mark_cycles,
-              'clean_packets': options.clean_cycles, 'opposite_pairs': options.pairs_cycles}.get(name, options.cycles)
+              'clean_packets': options.clean_cycles + options.pairs_cycles}.get(name, options.cycles)
     try:
         builder, result, notes = BUILDERS[name](budget, options)
     except (CaseError, ValueError) as error:
@@ -1032,7 +1030,7 @@ def main():
     parser.add_argument('--ring-cycles', type=int, default=800_000, help='the same for the store_ring run')
     parser.add_argument('--mark-cycles', type=int, default=400_000, help='the same for the exact_mark run')
     parser.add_argument('--clean-cycles', type=int, default=170_000, help='the same for the clean_packets run')
-    parser.add_argument('--pairs-cycles', type=int, default=620_000, help='the same for the opposite_pairs run')
+    parser.add_argument('--pairs-cycles', type=int, default=660_000, help='cycles that the pairs at opposite offsets add to the clean_packets run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')
     parser.add_argument('--fill-cycles', type=int, default=12_000_000)

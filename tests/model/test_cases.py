@@ -11,7 +11,7 @@ from model.scenario import format_scenario, parse_scenario, read_scenario
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, 'tests', 'cases')
 NAMES = ('workload', 'r1_word_positions', 'r7_alignments', 'r6_two_addresses', 'r3_abort', 'store_full',
-         'invalid_cycles', 'store_ring', 'exact_mark', 'length_misread', 'clean_packets', 'opposite_pairs')
+         'invalid_cycles', 'store_ring', 'exact_mark', 'length_misread', 'clean_packets')
 
 
 def case_paths():

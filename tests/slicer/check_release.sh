@@ -71,15 +71,26 @@ for test in "${TESTS[@]}"; do
     echo "PASS $test on release $RELEASE's slicer ($seconds s), see $log"
     continue
   fi
-  # the history words after a packet differ between releases too, so only a record that differs counts
-  if ! grep -q "error: record" "$log"; then
-    echo "PASS $test on release $RELEASE's slicer in its records, with other errors ($seconds s), see $log"
+  # the bits after a packet's last CRC bit differ between releases too, in the history words and in the last
+  # word of each record, so only a record that differs in an earlier word counts
+  wrong=$(awk '
+    function close_record() { if (count > 1) for (word in differs) if (word + 0 < last) { print name; break } }
+    / error: record [0-9]+ differs/ { close_record(); name = $0; count = 0; last = -1; delete differs; next }
+    /^\[[0-9.]* ns\]   word [0-9]+: got / {
+      word = $4; sub(":", "", word); word += 0; count++; if (word > last) last = word
+      if ($6 != $8) differs[word] = 1; next
+    }
+    { close_record(); count = 0; delete differs }
+    END { close_record() }
+  ' "$log")
+  if [ -z "$wrong" ]; then
+    echo "PASS $test on release $RELEASE's slicer before each record's last word ($seconds s), see $log"
     grep -m 3 -e "error: " -e "^ERROR" "$log" | sed 's/^/    /'
     continue
   fi
   echo "FAIL $test on release $RELEASE's slicer, as it must ($seconds s):"
-  grep -m 6 "error: record" "$log" | sed 's/^/    /'
-  echo "    $(grep -c "error: record" "$log") record errors and $(grep -c -e "^ERROR" -e "^FATAL" "$log") ERROR or FATAL lines, see $log"
+  echo "$wrong" | head -6 | sed 's/^/    /'
+  echo "    $(echo "$wrong" | wc -l) records differ before their last word, see $log"
   failing=$((failing + 1))
 done
 
