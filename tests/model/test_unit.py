@@ -66,11 +66,13 @@ def test_slicer_envelopes():
 
 def test_quiet_sums_inside_packets():
     # inside a packet at offsets up to 225 kHz no more than two symbol sums in a row are quiet, far from the
-    # eight that restart the envelopes; the symbol phase and the packet vary
+    # eight that restart the envelopes; the symbol phase and the packet vary. At 250 kHz a run of equal bits
+    # sums to nearly 0, which is measured and not judged
     generator = random.Random(7)
     settings = Settings()
-    longest = 0
-    for offset in (0, 50_000, 100_000, 130_000, 140_000, 144_000, 150_000, 175_000, 200_000, 225_000):
+    longest = {}
+    for offset in (0, 50_000, 100_000, 130_000, 140_000, 144_000, 150_000, 175_000, 200_000, 225_000, 250_000):
+        longest[offset] = 0
         for sign in (1, -1):
             for _ in range(12):
                 channel = generator.randrange(ble.ADVERTISING_CHANNELS[0])
@@ -90,9 +92,9 @@ def test_quiet_sums_inside_packets():
                 run = 0
                 for level in inside.tolist():
                     run = run + 1 if -64 <= level < 64 else 0
-                    longest = max(longest, run)
-    print('longest run of quiet sums inside a packet: %d' % longest)
-    assert longest <= 2
+                    longest[offset] = max(longest[offset], run)
+    print('longest run of quiet sums inside a packet, by offset: %s' % longest)
+    assert max(value for offset, value in longest.items() if offset <= 225_000) <= 2
 
 def symbol_sums(pattern, offset, full=2200, lone=1200):
     # four equal quarter sums a symbol, a bit unlike both neighbours kept short as the Gaussian filter leaves it
