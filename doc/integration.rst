@@ -85,7 +85,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. The grid h
 
 The static drop was analysed with the met5 pins as the only sources. The chip must therefore connect every met5 pin, both on the west or notch edge and on the east edge, since each met5 strap is fed at its two ends. The met4 pins can be connected as well, but the analysis did not count them.
 
-The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.0's release run (runs/release.rst, Release 2.0) at 301.9 mW on the workload, with each SRAM modelled at 5 mW.
+The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.1's release run (runs/release.rst, Release 2.1) at 300.7 mW on the workload, with each SRAM modelled at 5 mW.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -93,11 +93,11 @@ The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. 
    * - Figure
      - Base
    * - drop in the block, ``VDD``
-     - 17.5 mV, 0.97%
+     - 17.6 mV, 0.98%
    * - drop in the block, ``VSS``
-     - 18.1 mV, 1.01%
+     - 18.2 mV, 1.01%
    * - share left for the chip's grid up to the met5 pins, on the worse rail
-     - 35.9 mV, 1.99%
+     - 35.8 mV, 1.99%
    * - design bound of the block, from the plan
      - 39 mV, which leaves 15 mV for the chip's grid
 
@@ -134,33 +134,33 @@ The port budgets count from the mean clock arrival at the block's registers, whi
      - Base
    * - ``clk`` mean arrival
      - ss_100C_1v60
-     - 3.874 ns
+     - 3.544 ns
    * - ``clk`` mean arrival
      - tt_025C_1v80
-     - 2.138 ns
+     - 1.953 ns
    * - ``clk`` mean arrival
      - ff_n40C_1v95
-     - 1.421 ns
+     - 1.302 ns
    * - ``pclk`` mean arrival
      - ss_100C_1v60
-     - 0.681 ns
+     - 0.548 ns
    * - ``pclk`` mean arrival
      - tt_025C_1v80
-     - 0.389 ns
+     - 0.319 ns
    * - ``pclk`` mean arrival
      - ff_n40C_1v95
-     - 0.271 ns
+     - 0.224 ns
    * - ``clk`` skew over all registers
      - ss_100C_1v60
-     - 0.478 ns
+     - 0.453 ns
    * - port skew, the largest distance of a register on a port path from the mean arrival
      - ss_100C_1v60
-     - 0.106 ns
+     - 0.136 ns
    * - clock slew at the register clock pins
      - tt_025C_1v80
-     - 123 ps
+     - 117 ps
 
-The figures come from release 2.0's release run (runs/release.rst, Release 2.0). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
+The figures come from release 2.1's release run (runs/release.rst, Release 2.1). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
 
 Port budgets
 ------------
@@ -248,17 +248,17 @@ Every flip-flop is a scan flip-flop on one of 16 chains. Chain i runs from ``sca
    * - Chains
      - Clock
      - Length
-   * - 0, 2, 5, 7, 10 and 12
+   * - 0 to 13
      - ``clk``
-     - 1,309
-   * - 1, 3, 4, 6, 8, 9, 11, 13 and 14
+     - 1,317
+   * - 14
      - ``clk``
-     - 1,308
+     - 1,316
    * - 15
      - ``pclk``
      - 89
 
-The 16 chains hold 19,715 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
+The 16 chains hold 19,843 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
 
 Two modes are timed, ``func`` and ``shift``. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not timed as a mode of its own.
 
@@ -396,11 +396,42 @@ Release 2.0 is release 1.3's function with the slicer mended: each symbol is sli
    * - netlist
      - synthesized anew (88,808 cells in synthesis) and proved equal to the RTL; it holds no spare cells, so release 1.2's spares and metal-only changes on them are gone
    * - scan
-     - 16 chains of 19,715 flip-flops, in the lengths above
+     - 16 chains of 19,715 flip-flops, 1,308 or 1,309 on each ``clk`` chain and 89 on the ``pclk`` chain
    * - timing models and SDC
      - written again; the ``clk`` insertion at ss is 3.874 ns, and the port budgets are unchanged
    * - power and drop
-     - 301.9 mW on the workload, and 0.97% and 1.01% static drop, as above
+     - 301.9 mW on the workload, and 0.97% and 1.01% static drop
+   * - second revision
+     - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function with the slicer's envelopes restarted at 0 in the quiet between packets, so that a packet that follows one at the opposite carrier offset within a few tens of microseconds is read as after the interframe space (design plan, Channel unit). It is again a new layout by the base flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 2.0
+   * - function
+     - a clean packet that starts 5 us or more after the end of one at the opposite offset on the same unit is captured with the distance and payload that it gets after 150 us; ports, registers, record format, latency and throughput are unchanged. The bits of a record's last word after the packet's last CRC bit, which hold no sent bit, now read 1 where quiet follows the packet
+   * - masks
+     - every mask, since the layout is new
+   * - outline, pins and supply shapes
+     - none: the same outline, 238 pins and 769 shapes
+   * - abstract LEF
+     - the same outline, pins and obstructions; the pins' antenna figures come from the new routing
+   * - netlist
+     - synthesized anew (89,714 cells in synthesis) and proved equal to the RTL; no spare cells
+   * - scan
+     - 16 chains of 19,843 flip-flops, in the lengths above
+   * - timing models and SDC
+     - written again; the ``clk`` insertion at ss is 3.544 ns, and the port budgets are unchanged
+   * - power and drop
+     - 300.7 mW on the workload, and the static drop above
+   * - utilization
+     - 53.68% at the base and 59.07% in the revision by the design plan's definition, against 52% and 57%
    * - second revision
      - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
 
