@@ -136,6 +136,13 @@ Utilization
 
 The base keeps release 1.0's outline and pins, which chip integration holds, so the cells of both slicer mends raise its utilization to 53.68% against the specification's 52%, and the revision's 22 rows to 59.07% against 57%. Both are misses. CI judges both again (``make check-floorplan`` and ``make check-utilization-strip`` in ``make ci-flow``), each against a row of signoff/pending that holds the measured figure, and fails on any higher one. ``make check-utilization-bad`` shows the gate failing with the row 0.01 point below the figure, without the row and with a row that gives no figure.
 
+Revision
+--------
+
+``make strip-grt`` on release 2.1's base in the working build (8 threads) left 930 gcell edges short of free tracks against the gate of 20, tightest at (1269.6, 1021.2) um near the notch corner at 257% of what detailed routing can fill, where release 2.0's base left 492. The 22 ceded rows now hold 59.07% by the plan's definition, against 58.57% with release 2.0's cells. The router's summary gave 15,523 tracks over 115%, 10% of the die above what detailed routing can fill, and 1,492 nets to cross the edge of the area east of x = 1828.5 um and north of y = 945.3 um over 1,221 tracks.
+
+The revision stays built to its clock tree, with its logic items, pins (769 shapes: 445 kept, 316 moved by 59.84 um, 8 ceded, 0 failed) and abstract passing in ``make signoff``.
+
 Sign-off
 --------
 

@@ -1,6 +1,39 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+A clean checkout of ``7a078bb``, with build/ empty and an empty HOME, ran ``make signoff`` from 03:20 UTC on
+2026-12-26 to 04:25, which built the base from synthesis through its repaired final layout, and then
+``signoff run signoff/upland_rx.toml --release --out build/signoff/release`` to 05:03. This run names release
+2.1. Its final DEF is byte-identical to that of the working build's run in runs/quiet.rst, Sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx``
+     - SIGNOFF PASS, 29 passed (2,127 s); lock, frozen, rebuilt, levels and faults do not apply
+   * - ``make signoff``, own steps
+     - 13 passed, 0 failed (scan, floorplan with the utilization gate, four-state, latency, store-full, views,
+       the clean-packet run on release 1.3's and on release 2.0's slicer, and the revision's layout with the
+       clock tree, logic items, pins and abstract)
+   * - ``signoff run signoff/upland_rx.toml --release``
+     - SIGNOFF PASS, 29 passed (38 minutes); lock, frozen, rebuilt, levels and faults do not apply
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=89714 die_area_um2=6.8039e+06
+   core_area_um2=6.6015e+06 cell_area_um2=1.1465e+06 wire_length_um=5.39e+06 power_mw=300.68 period_ns=10
+   setup_slack_ns=0.30008 hold_slack_ns=0.099145 timed_endpoints=90510 exceptions=20 excepted_endpoints=7944
+   max_delays_ns=50
+   SIGNOFF PASS upland_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check passed 17 of 17 items against runs/signoff.csv. The mutant check's survivors were those of
+runs/quiet.rst (7 and 27 of the draw of all mutants, 92 of the control draw).
+
 Release 2.0
 -----------
 
