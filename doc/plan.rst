@@ -260,7 +260,7 @@ U and L are the upper and lower envelopes of the symbol sums. Each moves a quart
 
 An envelope that an earlier packet left beyond the levels of the next one would keep about 80% of its distance through a gap of 8 us and that packet's preamble, and the threshold would then lie far from the new packet's center. The envelopes therefore restart in the quiet between packets. With no packet on the channel, the front end's frequency is noise or 0, and the gate drops nearly all of it, because no channel center lies within 96 of 0. The symbol sums are then 0 or close to it. A quiet sum lies within 64 of 0 after the drop of 3 bits (512 before it, an average of 1.3 per sample or about 8 kHz). Inside a packet at an offset of up to 225 kHz no more than two sums in a row are quiet, since the symbol sum of a run lies at least 819 from 0 and that of a lone bit passes 0 only briefly. Eight quiet sums in a row (two symbols) set U and L to 0, as a restart does, and so do the quiet sums that follow. The sums of a packet fall quiet about two symbols after its last bit ends, since the Gaussian pulse and the symbol sum each reach a symbol further, so a packet whose first bit starts 5 us or more after the end of the last bit of the one before meets both envelopes at 0, whatever the offset of that packet. A packet closer than that to one at the opposite offset can still be lost or read with a larger distance.
 
-The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and U, L and the three held quarter sums are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
+The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and U, L, the three held quarter sums and the count of quiet sums in a row are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
 
 History and correlator engines
 ------------------------------

@@ -166,3 +166,8 @@ Sign-off
 The static drop is 0.98% on ``VDD`` and 1.01% on ``VSS``, the ``clk`` insertion 3.544 ns at ss (3.874 ns in release 2.0) and its skew 0.453 ns, the port skew 0.136 ns and the clock slew 116.7 ps at tt. The mutant check caught 28 of 30 and 19 of 20 control mutants. Survivor 27 is release 2.0's survivor 26 under a new number, and release 2.0's survivor 19, in the correlator's start collector, is not among them.
 
 The first attempt at this sign-off failed its design check with "bench/runs: 13 runs (at most 12)", since the pairs then had a bench run of their own; it was stopped, and the pairs joined the ``clean_packets`` run.
+
+CI
+--
+
+CI on a clean clone of ``51202b4`` with an empty HOME (``.ci/run``, 979 s) passed all 10 steps: the flow through detailed routing in 479 s, with the base's utilization judged again (53.68% against 52% within 1 point, or up to the 53.68% of ``flow_base_utilization``), the gate seen failing on the three bad pending lists, the revision's utilization (59.07% up to ``flow_strip_utilization``), global route 0 edges short and no router violation; the model tests but the length sweep (163 s); scenarios; unit benches; capture path; latency; four-state; the clean-packet run failing on release 1.3's and on release 2.0's slicer; and sign-off's lock, design, bench, coverage and mutant checks (mutants 977 s).
