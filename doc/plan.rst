@@ -242,25 +242,25 @@ Each unit holds its own input register and works on all four lanes every cycle. 
    * - input register
      - f[4], valid flags, mark and phase from the regional register
    * - gate
-     - o = f - C in 17 bits. The sample is o if it is valid and -G <= o <= G, else 0
+     - o = f - C in 17 bits. The sample is o if it is valid and -G <= o <= G, else 0. A cycle is silent when all four samples are valid and none lies within -G <= o <= G
    * - pair sums
      - lanes 0 + 1 and 2 + 3
    * - lane sum
      - b, the sum of the four gated samples
    * - accumulator
-     - t = acc + b. At a mark, the quarter sum Q = t is dumped and acc returns to 0, otherwise acc = t
+     - t = acc + b. At a mark, the quarter sum Q = t is dumped and acc returns to 0, otherwise acc = t. The quarter is silent when one of the cycles summed into Q is silent
    * - symbol sum
      - S = Q[q] + Q[q - 1] + Q[q - 2] + Q[q - 3], one adder of four operands, and s = S >>> 3
    * - slicer
-     - bit = 1 if 2 s >= U + L, else 0. Then U = U + ((s - U) >>> 2) if s >= U, else U + ((s - U) >>> 8), and L = L + ((s - L) >>> 2) if s < L, else L + ((s - L) >>> 8). A sum with -64 <= s < 64 is quiet, and at the eighth quiet sum in a row and every one after it U and L are set to 0 instead
+     - bit = 1 if 2 s >= U + L, else 0. Then U = U + ((s - U) >>> 2) if s >= U, else U + ((s - U) >>> 8), and L = L + ((s - L) >>> 2) if s < L, else L + ((s - L) >>> 8). When Q[q] is silent, U and L are set to 0 instead
 
 The accumulator is a one-cycle loop of one adder and the dump select. The pair and lane sums are pipelined ahead of it. Q needs 20 bits, S 22 bits, and s, U and L 19 bits. The slicer registers s - U and s - L one cycle after S, and their sum is 2 s - U - L, so each cycle holds one adder.
 
 U and L are the upper and lower envelopes of the symbol sums. Each moves a quarter of the way to a sum beyond it in the quarter-symbol that brings it, and decays towards the sums inside it with a time constant of 256 quarter-symbols (64 symbols). The threshold is their midpoint, so it follows the carrier offset and not the data. A transmitter 150 kHz off its channel center, which Bluetooth LE allows, shifts every symbol sum (400 samples) by about 9,830, more than the 9,440 that the Gaussian filter leaves for a lone bit between two opposite ones, so slicing at zero would misread such bits. A running mean of all symbol sums would follow the data as well: after a run of equal bits it lies far toward that run's level, and a short bit of the run's sign that follows an opposite bit then falls on the wrong side. Means of the sums decided 1 and decided 0 would not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it, so a packet at another offset after it is read on one side only. An envelope reaches a level beyond it within two symbols of the preamble. A run of 11 equal bits (44 quarter-symbols) moves the far envelope by less than a fifth of the way to the run.
 
-An envelope that an earlier packet left beyond the levels of the next one would keep about 80% of its distance through a gap of 8 us and that packet's preamble, and the threshold would then lie far from the new packet's center. The envelopes therefore restart in the quiet between packets. With no packet on the channel, the front end's frequency is noise or 0, and the gate drops nearly all of it, because no channel center lies within 96 of 0. The symbol sums are then 0 or close to it. A quiet sum lies within 64 of 0 after the drop of 3 bits (512 before it, an average of 1.3 per sample or about 8 kHz). Inside a packet at an offset of up to 225 kHz no more than two sums in a row are quiet, since the symbol sum of a run lies at least 819 from 0 and that of a lone bit passes 0 only briefly. Eight quiet sums in a row (two symbols) set U and L to 0, as a restart does, and so do the quiet sums that follow. The sums of a packet fall quiet about two symbols after its last bit ends, since the Gaussian pulse and the symbol sum each reach a symbol further, so a packet whose first bit starts 5 us or more after the end of the last bit of the one before meets both envelopes at 0, whatever the offset of that packet. A packet closer than that to one at the opposite offset can still be lost or read with a larger distance.
+An envelope that an earlier packet left beyond the levels of the next one would keep about 80% of its distance through a gap of 8 us and that packet's preamble, and the threshold would then lie far from the new packet's center. The envelopes therefore restart whenever the channel is silent. With no carrier on the channel, the front end's frequency is noise, 0 or the frequency of another channel, and the gate drops nearly every sample, because no channel center lies within 96 of 0. Inside a packet the gate drops some samples too, up to half of a quarter's at 225 kHz, since the discriminator's noise carries samples at the far side of a run past G. With G at its reset value of 96 it never drops all four samples of one cycle at offsets of up to 250 kHz. A silent quarter sets U and L to 0 at the slice of its symbol sum, as a restart does, and so does every silent quarter after it, so a packet meets both envelopes at 0 whatever the offset of the packet before it, once two cycles (8 samples) without a carrier separate their signals. The symbol sums of the next three quarters still hold the quarter sums before the restart, which are discarded only at a write. Two signals that meet with less silence between them, or overlap, can leave no silent cycle, and the second packet can then be lost or read with a larger distance. A smaller G narrows the margin inside packets: at 80, cycles at offsets of 175 kHz and more are silent, and at 72 cycles at 100 kHz, and each of them restarts the envelopes inside the packet.
 
-The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and U, L, the three held quarter sums and the count of quiet sums in a row are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
+The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and U, L and the three held quarter sums are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
 
 History and correlator engines
 ------------------------------

@@ -1,5 +1,6 @@
 import collections
 import multiprocessing
+import random
 import time
 
 from model import ble, registers
@@ -225,22 +226,27 @@ def run_task(task):
     return function(seed)
 
 
-# pairs at opposite offsets on one unit, the second a few microseconds after the first
+# pairs at opposite offsets on one unit, the second a few microseconds after the first; the gap runs from the end
+# of the first packet's last bit period to the start of the second packet's signal, which begins with the leading
+# part of its first bit's pulse, so from 1 us on the two signals never overlap
 PAIR_UNIT = 2
 PAIR_CHANNEL = 22
-PAIR_GAPS_US = (5, 8, 12, 16, 24, 32)
+PAIR_GAPS_US = (1, 2, 3, 4, 5, 8, 12, 16, 24, 32)
 REFERENCE_GAP_US = 150
-CLOSE_GAP_US = 4
 PAIR_TASKS = 4
 PAIRS_PER_TASK = 6
+# signals that meet with fewer silent samples than two cycles can leave no silent cycle, and are measured apart
+TOUCHING_SAMPLES = 8
 
 
 def pair_task(task):
-    # the draws do not depend on the gap, so every gap sends the same packets at the same symbol phases
-    seed, first_offset, gap_us = task
-    builder = ScenarioBuilder('opposite_pairs', seed, 1 << 40)
+    # the draws do not depend on the gap, so every gap sends the same packets at the same symbol phases; each
+    # second packet starts a further random fraction of a microsecond later, drawn apart from the packets
+    seed, first_offset, gap_us, units, touching = task
+    builder = ScenarioBuilder('opposite_pairs', seed, 1 << 40, units)
     builder.configure(PAIR_UNIT, PAIR_CHANNEL)
     generator = builder.random
+    fractions = random.Random(seed)
     address = registers.ADVERTISING_ACCESS_ADDRESS
     start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[PAIR_UNIT] + 40 * SAMPLES_PER_SYMBOL,
                           generator.randrange(SAMPLES_PER_SYMBOL))
@@ -248,8 +254,10 @@ def pair_task(task):
     for _ in range(PAIRS_PER_TASK):
         first_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
         second_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        fraction = fractions.randrange(TOUCHING_SAMPLES) if touching else fractions.randrange(TOUCHING_SAMPLES, SAMPLES_PER_SYMBOL)
         first = builder.send_at(start, PAIR_CHANNEL, address, first_pdu, offset_hz=first_offset)
-        second_start = first.packet.start + SAMPLES_PER_SYMBOL * (len(first.packet.bits) + gap_us)
+        last_bit_end = first.packet.start + SAMPLES_PER_SYMBOL * (len(first.packet.bits) + 1)
+        second_start = last_bit_end + SAMPLES_PER_SYMBOL * gap_us + (fraction if gap_us < REFERENCE_GAP_US else 0)
         builder.air_free = second_start
         second = builder.send_at(second_start, PAIR_CHANNEL, address, second_pdu, offset_hz=-first_offset)
         pairs.append((first, second))
@@ -267,14 +275,16 @@ def pair_task(task):
     return [(read.get(id(first)), read.get(id(second))) for first, second in pairs]
 
 
-def test_opposite_offset_pairs():
-    # every packet a record with every payload bit as sent, and the second of each pair at a distance no larger
-    # than after the reference gap
-    gaps = PAIR_GAPS_US + (CLOSE_GAP_US, REFERENCE_GAP_US)
-    tasks = [(3000 + seed, offset, gap) for gap in gaps for offset in (-150_000, 150_000)
+def pair_outcomes(gaps, units, touching=False):
+    tasks = [(3000 + seed, offset, gap, units, touching) for gap in gaps for offset in (-150_000, 150_000)
              for seed in range(PAIR_TASKS)]
     with multiprocessing.Pool(PROCESSES) as pool:
-        outcomes = dict(zip(tasks, pool.map(pair_task, tasks, chunksize=1)))
+        return dict(zip(tasks, pool.map(pair_task, tasks, chunksize=1)))
+
+
+def pair_faults(outcomes, references, gaps, units, touching=False):
+    # every packet a record with every payload bit as sent, and the second of each pair at a distance no larger
+    # than after the reference gap
     faults = []
     for gap in gaps:
         lost = 0
@@ -282,9 +292,11 @@ def test_opposite_offset_pairs():
         distances = collections.Counter()
         for seed in range(PAIR_TASKS):
             for offset in (-150_000, 150_000):
-                reference = outcomes[(3000 + seed, offset, REFERENCE_GAP_US)]
-                for index, (first, second) in enumerate(outcomes[(3000 + seed, offset, gap)]):
-                    label = 'gap %d us, seed %d, %+d kHz first, pair %d' % (gap, 3000 + seed, offset // 1000, index)
+                reference = references[(3000 + seed, offset, REFERENCE_GAP_US, units, False)]
+                for index, (first, second) in enumerate(outcomes[(3000 + seed, offset, gap, units, touching)]):
+                    label = 'gap %d us%s, %d units, seed %d, %+d kHz first, pair %d' % (
+                        gap, ' and under %d samples' % TOUCHING_SAMPLES if touching else '', units, 3000 + seed,
+                        offset // 1000, index)
                     if first is None or first[1]:
                         faults.append('%s: first packet %s' % (label, first))
                     if second is None:
@@ -295,10 +307,24 @@ def test_opposite_offset_pairs():
                         farther += 1
                         faults.append('%s: second packet %s, after %d us %s'
                                       % (label, second, REFERENCE_GAP_US, reference[index][1]))
-        print('  gap %3d us: %d pairs, second packets lost %d, read worse than after %d us %d, distances %s'
-              % (gap, PAIR_TASKS * 2 * PAIRS_PER_TASK, lost, REFERENCE_GAP_US, farther, dict(sorted(distances.items()))))
-    # a gap of 4 us leaves too little quiet for the envelopes to restart, and is measured, not judged
-    faults = [fault for fault in faults if not fault.startswith('gap %d us' % CLOSE_GAP_US)]
+        print('  gap %3d us%s, %d units: %d pairs, second packets lost %d, read worse than after %d us %d, '
+              'distances %s' % (gap, ' and under %d samples' % TOUCHING_SAMPLES if touching else '', units,
+                                PAIR_TASKS * 2 * PAIRS_PER_TASK, lost, REFERENCE_GAP_US, farther,
+                                dict(sorted(distances.items()))))
+    return faults
+
+
+def test_opposite_offset_pairs():
+    outcomes = pair_outcomes(PAIR_GAPS_US + (REFERENCE_GAP_US,), registers.UNIT_COUNT)
+    faults = pair_faults(outcomes, outcomes, PAIR_GAPS_US, registers.UNIT_COUNT)
+
+    # the shortest gaps again with the largest unit count
+    wide = pair_outcomes((1, 2, 3, 4, REFERENCE_GAP_US), registers.MOST_UNITS)
+    faults += pair_faults(wide, wide, (1, 2, 3, 4), registers.MOST_UNITS)
+
+    # signals that meet with almost no silence between them are measured, not judged
+    touching = pair_outcomes((1,), registers.UNIT_COUNT, touching=True)
+    pair_faults(touching, outcomes, (1,), registers.UNIT_COUNT, touching=True)
     for fault in faults[:12]:
         print('  ' + fault)
     assert not faults, '%d faults, the first: %s' % (len(faults), faults[0])

@@ -7,7 +7,7 @@ from model import ble
 from model.frontend import front_end
 from model.registers import Settings
 from model.signal import packet_samples
-from model.unit import SAMPLES_PER_QUARTER, quarter_sums, slice_quarters, unit_bits
+from model.unit import SAMPLES_PER_QUARTER, gate_quarters, quarter_sums, slice_quarters, unit_bits
 
 
 def test_gate_limits():
@@ -29,26 +29,47 @@ def test_gate_uses_seventeen_bits():
     assert quarter_sums(frequency, valid, 32767, 4095, 0, 1).tolist() == [0]
 
 
+def test_silent_cycles():
+    # a cycle is silent when all four samples are valid and all four lie outside the gate, and a quarter when
+    # one of its cycles is
+    center = 500
+    gate = 96
+    frequency = numpy.full(100 * 6, center, dtype=numpy.int16)
+    valid = numpy.ones(len(frequency), dtype=bool)
+    frequency[0:4] = center + 97
+    frequency[100 + 96:100 + 100] = [center - 97, center + 300, center - 2000, center + 97]
+    frequency[200:204] = center + 200
+    frequency[203] = center + 96
+    frequency[300:304] = center - 200
+    valid[302] = False
+    frequency[400 + 48:400 + 52] = center + 500
+    frequency[500 + 50:500 + 54] = center + 500
+    sums, silent = gate_quarters(frequency, valid, center, gate, 0, 6)
+    assert silent.tolist() == [True, True, False, False, True, False]
+    assert sums.tolist() == [0, 0, 96, 0, 0, 0]
+
+
 def test_slicer_envelopes():
     # the plan's rule restated with floor division: bit = 1 if 2 s >= U + L, and each envelope moves a quarter
-    # of the way to a sum beyond it and 1/256 of the way to one inside it, or both are set to 0 at the eighth
-    # sum in a row with -64 <= s < 64 and every one after it
+    # of the way to a sum beyond it and 1/256 of the way to one inside it, or both are set to 0 at a silent
+    # quarter, whatever its sum
     loud = [1000, -200, 300, 4000, -9000, -9000, 2500, 7000, 7000, -3000, 150, -6000, 9000, 9000, 9000, -40]
-    # seven quiet sums, a loud symbol, then eleven quiet sums and twelve more within the bound
     sums = loud + [9000] * 3 + [0] * 10 + [-9000] * 4 + [0] * 14 + [200, -511, 511, 0] * 3 + loud
-    bits = slice_quarters(sums)
+    silent = [False] * len(sums)
+    for index in (len(loud) + 1, len(loud) + 5, len(loud) + 6, len(loud) + 20, len(loud) + 21, len(loud) + 22,
+                  len(loud) + 44, len(sums) - 3):
+        silent[index] = True
+    bits = slice_quarters(sums, silent)
     upper = 0
     lower = 0
     held = [0, 0, 0]
-    quiet = 0
     expected = []
     moves = set()
     restarts = []
     for index, value in enumerate(sums):
         level = math.floor((value + sum(held)) / 8)
         expected.append(int(2 * level >= upper + lower))
-        quiet = quiet + 1 if -64 <= level < 64 else 0
-        if quiet >= 8:
+        if silent[index]:
             restarts.append(index)
             upper = 0
             lower = 0
@@ -61,18 +82,21 @@ def test_slicer_envelopes():
         held = [value] + held[:2]
     assert bits == expected
     assert moves == {(4, 256), (256, 4), (256, 256)}
-    assert restarts == list(range(len(loud) + 27, len(loud) + 43))
+    assert restarts == [index for index, flag in enumerate(silent) if flag]
+    # without the flags the envelopes keep moving, and some bits change
+    assert slice_quarters(sums) != bits
 
 
-def test_quiet_sums_inside_packets():
-    # inside a packet at offsets up to 225 kHz no more than two symbol sums in a row are quiet, far from the
-    # eight that restart the envelopes; the symbol phase and the packet vary. At 250 kHz a run of equal bits
-    # sums to nearly 0, which is measured and not judged
+def test_no_silent_cycle_inside_packets():
+    # inside a packet at offsets up to 225 kHz the gate never drops all four samples of a cycle, although it
+    # drops some; the symbol phase and the packet vary, and 250 kHz is measured and not judged
     generator = random.Random(7)
     settings = Settings()
-    longest = {}
-    for offset in (0, 50_000, 100_000, 130_000, 140_000, 144_000, 150_000, 175_000, 200_000, 225_000, 250_000):
-        longest[offset] = 0
+    silent_cycles = {}
+    dropped = {}
+    for offset in (0, 50_000, 100_000, 150_000, 175_000, 200_000, 225_000, 250_000):
+        silent_cycles[offset] = 0
+        dropped[offset] = 0
         for sign in (1, -1):
             for _ in range(12):
                 channel = generator.randrange(ble.ADVERTISING_CHANNELS[0])
@@ -85,16 +109,19 @@ def test_quiet_sums_inside_packets():
                 cut = len(samples_i) // 400 * 400
                 frequency, valid = front_end(samples_i[:cut], samples_q[:cut], numpy.ones(cut // 4, dtype=bool),
                                              settings)
-                quarters = quarter_sums(frequency, valid, ble.channel_center(channel), settings.gate, 0, cut // 100)
-                levels = numpy.convolve(quarters, numpy.ones(4, dtype=numpy.int64))[3:len(quarters)] >> 3
-                # from the first full symbol sum to the last that the packet's last bit reaches
-                inside = levels[4:4 * len(bits)]
-                run = 0
-                for level in inside.tolist():
-                    run = run + 1 if -64 <= level < 64 else 0
-                    longest[offset] = max(longest[offset], run)
-    print('longest run of quiet sums inside a packet, by offset: %s' % longest)
-    assert max(value for offset, value in longest.items() if offset <= 225_000) <= 2
+                center = ble.channel_center(channel)
+                # the whole cycles from the first bit period to the last
+                first = -(-(lead + 400) // 4) * 4
+                stop = first + (lead + 400 * (len(bits) + 1) - first) // SAMPLES_PER_QUARTER * SAMPLES_PER_QUARTER
+                offsets = frequency[first:stop].astype(numpy.int64) - center
+                outside = valid[first:stop] & ((offsets < -settings.gate) | (offsets > settings.gate))
+                silent_cycles[offset] += int(outside.reshape(-1, 4).all(axis=1).sum())
+                dropped[offset] = max(dropped[offset], int(outside.reshape(-1, SAMPLES_PER_QUARTER).sum(axis=1).max()))
+    print('silent cycles inside packets, by offset: %s' % silent_cycles)
+    print('most samples dropped in one quarter inside a packet, by offset: %s' % dropped)
+    assert sum(value for offset, value in silent_cycles.items() if offset <= 225_000) == 0
+    assert max(dropped.values()) > 0
+
 
 def symbol_sums(pattern, offset, full=2200, lone=1200):
     # four equal quarter sums a symbol, a bit unlike both neighbours kept short as the Gaussian filter leaves it
