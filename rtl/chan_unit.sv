@@ -27,7 +27,6 @@ module chan_unit
   localparam int WRITE_DELAY = RESTART_LEAD - 1;
   localparam int FIRST_BIT_AGE = 4;
   localparam int RUNNING_AGE = 5;
-  localparam int QUIET_COUNT_WIDTH = $clog2(QUIET_SUMS);
 
   // clock gate
   // config_write also opens the gate, so a unit whose clock is stopped
@@ -57,10 +56,14 @@ module chan_unit
   end
 
   // gate
+  // a cycle is silent when the gate drops all four samples and all four are
+  // valid: there is then no carrier within the gate of the channel
   logic signed [OFFSET_WIDTH-1:0] offset [LANES];
   logic signed [OFFSET_WIDTH-1:0] limit;
   logic signed [CENTER_WIDTH-1:0] center_value;
+  logic [LANES-1:0] in_gate;
   logic signed [GATED_WIDTH-1:0] gated [LANES];
+  logic gate_silent;
   logic gate_mark;
   logic [1:0] gate_mark_phase;
 
@@ -70,32 +73,38 @@ module chan_unit
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       offset[lane] = OFFSET_WIDTH'(input_freq[lane]) - OFFSET_WIDTH'(center_value);
+      in_gate[lane] = offset[lane] >= -limit && offset[lane] <= limit;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (input_valid[lane] && offset[lane] >= -limit && offset[lane] <= limit) begin
+      if (input_valid[lane] && in_gate[lane]) begin
         gated[lane] <= GATED_WIDTH'(offset[lane]);
       end else begin
         gated[lane] <= '0;
       end
     end
+    gate_silent <= &(input_valid & ~in_gate);
   end
 
   // pair sums and lane sum
   logic signed [PAIR_WIDTH-1:0] pair_low;
   logic signed [PAIR_WIDTH-1:0] pair_high;
+  logic pair_silent;
   logic pair_mark;
   logic [1:0] pair_mark_phase;
   logic signed [LANE_SUM_WIDTH-1:0] lane_sum;
+  logic lane_silent;
   logic lane_mark;
   logic [1:0] lane_mark_phase;
 
   always_ff @(posedge unit_clk) begin
     pair_low <= PAIR_WIDTH'(gated[0]) + PAIR_WIDTH'(gated[1]);
     pair_high <= PAIR_WIDTH'(gated[2]) + PAIR_WIDTH'(gated[3]);
+    pair_silent <= gate_silent;
     lane_sum <= LANE_SUM_WIDTH'(pair_low) + LANE_SUM_WIDTH'(pair_high);
+    lane_silent <= pair_silent;
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -162,18 +171,26 @@ module chan_unit
   end
 
   // accumulator and quarter sums
+  // a quarter is silent when one of the cycles summed into it was silent; the
+  // flag of a restart dump needs no clearing, since that slice restarts anyway
   logic signed [QUARTER_SUM_WIDTH-1:0] accumulator;
   logic signed [QUARTER_SUM_WIDTH-1:0] running_total;
   logic signed [QUARTER_SUM_WIDTH-1:0] quarter_sum;
   logic signed [QUARTER_SUM_WIDTH-1:0] held_sum [3];
+  logic accumulated_silent;
+  logic running_silent;
+  logic quarter_silent;
 
   assign running_total = accumulator + QUARTER_SUM_WIDTH'(lane_sum);
+  assign running_silent = accumulated_silent | lane_silent;
 
   always_ff @(posedge unit_clk) begin
     if (lane_mark) begin
       accumulator <= '0;
+      accumulated_silent <= 1'b0;
     end else begin
       accumulator <= running_total;
+      accumulated_silent <= running_silent;
     end
   end
 
@@ -185,6 +202,7 @@ module chan_unit
       held_sum[2] <= '0;
     end else if (lane_mark) begin
       quarter_sum <= running_total;
+      quarter_silent <= running_silent;
       held_sum[0] <= quarter_sum;
       held_sum[1] <= held_sum[0];
       held_sum[2] <= held_sum[1];
@@ -198,7 +216,6 @@ module chan_unit
   logic signed [LEVEL_WIDTH-1:0] lower_level;
   logic signed [STEP_WIDTH-1:0] upper_step;
   logic signed [STEP_WIDTH-1:0] lower_step;
-  logic sum_quiet;
 
   assign symbol_coarse = LEVEL_WIDTH'(symbol_sum >>> LEVEL_DROP);
 
@@ -206,7 +223,6 @@ module chan_unit
     symbol_sum <= SYMBOL_SUM_WIDTH'(quarter_sum) + SYMBOL_SUM_WIDTH'(held_sum[0]) + SYMBOL_SUM_WIDTH'(held_sum[1]) + SYMBOL_SUM_WIDTH'(held_sum[2]);
     upper_step <= STEP_WIDTH'(symbol_coarse) - STEP_WIDTH'(upper_level);
     lower_step <= STEP_WIDTH'(symbol_coarse) - STEP_WIDTH'(lower_level);
-    sum_quiet <= symbol_coarse >= -LEVEL_WIDTH'(QUIET_LEVEL) && symbol_coarse < LEVEL_WIDTH'(QUIET_LEVEL);
   end
 
   // the threshold is the midpoint of the envelopes, so the two steps add up
@@ -251,30 +267,11 @@ module chan_unit
     end
   end
 
-  // quiet between packets
-  // the QUIET_SUMS-th quiet sum in a row and every one after it restart the
-  // envelopes, so that no envelope of one packet stays beyond the levels of
-  // the next; the count holds at QUIET_SUMS - 1
-  logic [QUIET_COUNT_WIDTH-1:0] quiet_count;
-  logic quiet_restart;
-
-  assign quiet_restart = sum_quiet && quiet_count == QUIET_COUNT_WIDTH'(QUIET_SUMS - 1);
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet_count <= '0;
-    end else if (slice_done) begin
-      if (slice_restart || !sum_quiet) begin
-        quiet_count <= '0;
-      end else if (!quiet_restart) begin
-        quiet_count <= quiet_count + 1'b1;
-      end
-    end
-  end
-
   // envelopes
   // each moves a quarter of the way to a symbol sum beyond it, and decays
-  // slowly towards the sums inside it
+  // slowly towards the sums inside it; the sum of a silent quarter restarts
+  // both, so that no envelope of one packet stays beyond the levels of the
+  // next (quarter_silent holds the flag of the quarter that is sliced)
   logic signed [LEVEL_WIDTH-1:0] upper_move;
   logic signed [LEVEL_WIDTH-1:0] lower_move;
 
@@ -283,7 +280,7 @@ module chan_unit
 
   always_ff @(posedge unit_clk) begin
     if (slice_done) begin
-      if (slice_restart || quiet_restart) begin
+      if (slice_restart || quarter_silent) begin
         upper_level <= '0;
         lower_level <= '0;
       end else begin

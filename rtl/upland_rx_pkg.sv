@@ -20,10 +20,6 @@ package upland_rx_pkg;
   localparam int LEVEL_DROP = 3;
   localparam int ATTACK_SHIFT = 2;
   localparam int DECAY_SHIFT = 8;
-  // a symbol sum within QUIET_LEVEL of zero (without its low LEVEL_DROP bits)
-  // is quiet, and the QUIET_SUMS-th quiet sum in a row restarts the envelopes
-  localparam int QUIET_LEVEL = 64;
-  localparam int QUIET_SUMS = 8;
 
   // quarter-symbol timing in core cycles
   localparam int QUARTER_CYCLES = 25;
