@@ -49,6 +49,7 @@ step four_state env BUILD_DIR=$CI_DIR/xprop tools/xprop.sh
 
 step slicer_release13 env BUILD_DIR=$CI_DIR/slicer_release13 tests/slicer/release13_check.sh
 step slicer_release20 env BUILD_DIR=$CI_DIR/slicer_release20 tests/slicer/release20_check.sh
+step slicer_release21 env BUILD_DIR=$CI_DIR/slicer_release21 tests/slicer/release21_check.sh
 
 wait $function_pid
 for name in signoff_function; do

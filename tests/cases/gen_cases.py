@@ -11,6 +11,8 @@ os.environ.setdefault('OMP_NUM_THREADS', '1')
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
+import numpy
+
 from model import ble, correlate, receiver, registers
 from model import unit as channel_unit
 from model.builder import ACCESS_ADDRESS_END, ScenarioBuilder, match_records, payload_errors, record_bits
@@ -99,12 +101,28 @@ PACKET_ALIGNMENT = 64
 # data PDUs of up to 66 bytes on one unit
 RANDOM_LONGEST_PDU = 66
 
-# pairs of packets at opposite carrier offsets on one unit, the second a few microseconds after the first
+# pairs of packets at opposite carrier offsets on one unit, the second a few microseconds after the first.
+# A packet of n air bits takes n + 2 symbols from its start: a leading symbol with the start of the first bit's
+# pulse, the n bit periods, and a trailing symbol with the end of the last bit's pulse. A gap of PAIR_GAPS runs from
+# the end of the first packet's last bit period to the start of the second packet's first bit period. A gap of
+# CLOSE_GAPS, plus a random fraction of a microsecond for each pair, runs from that end to the start of the second
+# packet's signal, a symbol earlier, so the two signals never overlap and at 1 us plus f are f apart.
 PAIR_UNIT = 2
 PAIR_CHANNEL = 22
 PAIR_OFFSET = 150_000
 PAIR_GAPS = (8, 12, 16, 24, 32)
 PAIR_QUIET = 200
+CLOSE_GAPS = (1, 2, 3, 4)
+CLOSE_REPEATS = 2
+
+# release 2.1's slicer restarts about 4 us after a packet's last bit, so 10 us of quiet after each close pair lets
+# it meet the next pair afresh too
+CLOSE_QUIET = 10
+
+# release 2.1's slicer: a symbol sum within QUIET_LEVEL of zero after the drop of its low bits is quiet, and the
+# QUIET_SUMS-th quiet sum in a row and every one after it restart the envelopes
+QUIET_LEVEL = 64
+QUIET_SUMS = 8
 
 
 class CaseError(Exception):
@@ -921,24 +939,42 @@ def clean_packets(budget, options):
                      % (offset // 1000, len(sent.pdu) - 2, record[0] & 0xFF, sent.packet.start % SAMPLES_PER_QUARTER,
                         '' if gap is None else ', %d samples after the packet before' % gap))
 
-    # release 2.0's slicer loses a second packet of a pair or reads it at a larger distance
+    # release 2.0's slicer loses a second packet of a pair or reads it at a larger distance; release 2.1's
+    # distances are shown and not judged
     distances = record_distances(result, builder.sent)[clean_count:]
-    earlier = record_distances(without_quiet_restart(builder.scenario, options.units), builder.sent)[clean_count:]
-    check(any(before is None or before > after for before, after in zip(earlier[1::2], distances[1::2])),
+    release21 = record_distances(release_run(builder.scenario, options.units, QUIET_SUMS), builder.sent)[clean_count:]
+    release20 = record_distances(release_run(builder.scenario, options.units, None), builder.sent)[clean_count:]
+    check(any(before is None or before > after for before, after in zip(release20[1::2], distances[1::2])),
           'clean_packets: release 2.0 reads every second packet of a pair as well')
     notes.append('then unit %d channel %d' % (PAIR_UNIT, PAIR_CHANNEL))
-    for index, (gap, offset) in enumerate(pair_list):
+    for index, (gap, fraction, offset) in enumerate(pair_list):
         first, second = builder.sent[clean_count + 2 * index:clean_count + 2 * index + 2]
-        notes.append('%2d us, %+d then %+d kHz, PDUs of %2d and %2d bytes, first symbol %2d samples after a quarter '
-                     'mark, distances %d and %d, reference %d and %d, release 2.0 %s and %s'
-                     % (gap, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1],
-                        first.packet.start % SAMPLES_PER_QUARTER, distances[2 * index], distances[2 * index + 1],
-                        largest[2 * index], largest[2 * index + 1], earlier[2 * index], earlier[2 * index + 1]))
+        if fraction is None:
+            timing = '%2d us from bit to bit' % gap
+        else:
+            timing = '%4.2f us to the signal' % (gap + fraction / SAMPLES_PER_SYMBOL)
+        signal_end = first.packet.start + packet_length(len(first.packet.bits))
+        silence = (second.packet.start - signal_end) / SAMPLES_PER_SYMBOL
+        pair = slice(2 * index, 2 * index + 2)
+        notes.append('%s, %+d then %+d kHz, PDUs of %2d and %2d bytes, signals %5.2f us apart, first symbol %3d '
+                     'samples after a quarter mark, distances %s, reference %s, release 2.1 %s, release 2.0 %s'
+                     % (timing, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1], silence,
+                        first.packet.start % SAMPLES_PER_QUARTER, both(distances[pair]), both(largest[pair]),
+                        both(release21[pair]), both(release20[pair])))
     return builder, result, notes
 
 
+def both(distances):
+    return ' and '.join('lost' if distance is None else str(distance) for distance in distances)
+
+
 def last_bit_end(sent):
-    return sent.packet.start + SAMPLES_PER_SYMBOL * len(sent.packet.bits)
+    return sent.packet.start + SAMPLES_PER_SYMBOL * (len(sent.packet.bits) + 1)
+
+
+def first_bit_after(sent, samples):
+    # the start of a packet whose first bit period starts this many samples after the end of sent's last one
+    return last_bit_end(sent) + samples - SAMPLES_PER_SYMBOL
 
 
 def record_distances(result, sent):
@@ -948,44 +984,90 @@ def record_distances(result, sent):
     return [found.get(id(item)) for item in sent]
 
 
-def without_quiet_restart(scenario, units):
-    # the same scenario under release 2.0's slicer, whose envelopes restart only at a write
-    saved = channel_unit.QUIET_SUMS
-    channel_unit.QUIET_SUMS = sys.maxsize
+def release_slicer(quiet_sums):
+    # the unit's bits under release 2.1's slicer, or under release 2.0's with quiet_sums None, whose envelopes
+    # restart only at a write
+    def unit_bits(frequency, sample_valid, center, gate, restart_quarter, stop_quarter):
+        if stop_quarter <= restart_quarter + 4:
+            return numpy.zeros(0, dtype=numpy.uint8)
+        sums = channel_unit.quarter_sums(frequency, sample_valid, center, gate, restart_quarter + 1, stop_quarter)
+        held = [0, 0, 0]
+        upper = 0
+        lower = 0
+        quiet = 0
+        bits = []
+        for quarter_sum in sums.tolist():
+            symbol_sum = (quarter_sum + held[0] + held[1] + held[2]) >> channel_unit.LEVEL_DROP
+            bits.append(1 if 2 * symbol_sum >= upper + lower else 0)
+            quiet = quiet + 1 if -QUIET_LEVEL <= symbol_sum < QUIET_LEVEL else 0
+            if quiet_sums is not None and quiet >= quiet_sums:
+                upper = 0
+                lower = 0
+            else:
+                upper += (symbol_sum - upper) >> (channel_unit.ATTACK_SHIFT if symbol_sum >= upper
+                                                  else channel_unit.DECAY_SHIFT)
+                lower += (symbol_sum - lower) >> (channel_unit.ATTACK_SHIFT if symbol_sum < lower
+                                                  else channel_unit.DECAY_SHIFT)
+            held = [quarter_sum, held[0], held[1]]
+        return numpy.array(bits[3:], dtype=numpy.uint8)
+    return unit_bits
+
+
+def release_run(scenario, units, quiet_sums):
+    saved = receiver.unit_bits
+    receiver.unit_bits = release_slicer(quiet_sums)
     try:
         return run(scenario, units=units)
     finally:
-        channel_unit.QUIET_SUMS = saved
+        receiver.unit_bits = saved
 
 
 def send_opposite_pairs(builder):
     # pairs on their own unit after the builder's packets, and a reference that plays the same packets with
-    # each second one the interframe space after its first
+    # each second one the interframe space after its first, at the same symbol phase
     builder.configure(PAIR_UNIT, PAIR_CHANNEL)
     reference = ScenarioBuilder(builder.scenario.name + '_reference', 115, 2 * builder.budget, builder.units)
     reference.configure(PAIR_UNIT, PAIR_CHANNEL)
-
-    # both orders of the offsets at every gap, the pairs apart by PAIR_QUIET us or more
     pairs = []
     previous = None
     reference_previous = None
+
+    def send_pair(gap, fraction, offset):
+        nonlocal previous, reference_previous
+        pdus = [builder.random_pdu(True, builder.random.randint(0, ble.ADVERTISING_LONGEST_PDU)) for _ in range(2)]
+        alignment = builder.random.randrange(SAMPLES_PER_SYMBOL)
+        if fraction is None:
+            earliest = 0 if previous is None else first_bit_after(previous, SAMPLES_PER_SYMBOL * PAIR_QUIET)
+            first = builder.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset, alignment=alignment,
+                                 earliest=earliest, unit=PAIR_UNIT)
+            start = first_bit_after(first, SAMPLES_PER_SYMBOL * gap)
+        else:
+            # no guard symbols after the first signal, since the second may start right at its end
+            earliest = 0 if previous is None else last_bit_end(previous) + SAMPLES_PER_SYMBOL * CLOSE_QUIET
+            first = builder.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset, alignment=alignment,
+                                 earliest=earliest, unit=PAIR_UNIT, gap_symbols=0)
+            start = last_bit_end(first) + SAMPLES_PER_SYMBOL * gap + fraction
+        previous = builder.send_at(start, PAIR_CHANNEL, ADVERTISING, pdus[1], offset_hz=-offset)
+        check(builder.fits(), '%s: the pair at %d us does not fit' % (builder.scenario.name, gap))
+        pairs.append((gap, fraction, offset))
+
+        earliest = 0 if reference_previous is None else first_bit_after(reference_previous, ble.interframe_samples())
+        reference_first = reference.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset, alignment=alignment,
+                                         earliest=earliest, unit=PAIR_UNIT)
+        spacing = ble.interframe_samples() + (fraction or 0)
+        reference_previous = reference.send_at(first_bit_after(reference_first, spacing), PAIR_CHANNEL, ADVERTISING,
+                                               pdus[1], offset_hz=-offset)
+
+    # both orders of the offsets at every gap, the pairs at PAIR_GAPS apart by PAIR_QUIET us or more
     for gap in PAIR_GAPS:
         for offset in (-PAIR_OFFSET, PAIR_OFFSET):
-            pdus = [builder.random_pdu(True, builder.random.randint(0, ble.ADVERTISING_LONGEST_PDU))
-                    for _ in range(2)]
-            alignment = builder.random.randrange(SAMPLES_PER_SYMBOL)
-            quiet = 0 if previous is None else last_bit_end(previous) + SAMPLES_PER_SYMBOL * PAIR_QUIET
-            first = builder.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset, alignment=alignment,
-                                 earliest=quiet, unit=PAIR_UNIT)
-            previous = builder.send_at(last_bit_end(first) + SAMPLES_PER_SYMBOL * gap, PAIR_CHANNEL, ADVERTISING,
-                                       pdus[1], offset_hz=-offset)
-            check(builder.fits(), '%s: the pair at %d us does not fit' % (builder.scenario.name, gap))
-            pairs.append((gap, offset))
+            send_pair(gap, None, offset)
 
-            quiet = 0 if reference_previous is None else last_bit_end(reference_previous) + ble.interframe_samples()
-            reference_first = reference.send(PAIR_CHANNEL, ADVERTISING, pdus[0], offset_hz=offset,
-                                             alignment=alignment, earliest=quiet, unit=PAIR_UNIT)
-            reference_previous = reference.reply(reference_first, pdus[1], ble.ADVERTISING_CRC_INIT, -offset)
+    # then the close gaps, CLOSE_REPEATS times in both orders, each with a fraction of its own
+    for gap in CLOSE_GAPS:
+        for _ in range(CLOSE_REPEATS):
+            for offset in (-PAIR_OFFSET, PAIR_OFFSET):
+                send_pair(gap, builder.random.randrange(SAMPLES_PER_SYMBOL), offset)
     return pairs, reference
 
 
@@ -1030,7 +1112,7 @@ def main():
     parser.add_argument('--ring-cycles', type=int, default=800_000, help='the same for the store_ring run')
     parser.add_argument('--mark-cycles', type=int, default=400_000, help='the same for the exact_mark run')
     parser.add_argument('--clean-cycles', type=int, default=170_000, help='the same for the clean_packets run')
-    parser.add_argument('--pairs-cycles', type=int, default=660_000, help='cycles that the pairs at opposite offsets add to the clean_packets run')
+    parser.add_argument('--pairs-cycles', type=int, default=1_390_000, help='cycles that the pairs at opposite offsets add to the clean_packets run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')
     parser.add_argument('--fill-cycles', type=int, default=12_000_000)
