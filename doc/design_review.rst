@@ -258,7 +258,7 @@ A reading of the plan for the power recovery of release 1.4 gave rows R30 to R34
      - The power table of the new configuration equals release 1.3's but for the path to the copy, and release 1.3's final layout gave its recorded 301.02 mW under the new settings before the goals were committed.
      - make check-power-table and check-power-table-bad in CI; runs/power.rst, Release 1.3 under these settings
 
-Clean packets read with isolated payload bits inverted gave rows R35 to R37 (runs/slicer.rst).
+Clean packets read with isolated payload bits inverted gave rows R35 to R37 (runs/slicer.rst), and packets that follow one at the opposite carrier offset gave rows R38 (runs/quiet.rst) and R39 (runs/silent.rst).
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ Clean packets read with isolated payload bits inverted gave rows R35 to R37 (run
    * - R36
      - Means of the sums decided 1 and decided 0 do not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it. A packet at -150 kHz 150 us after one at +150 kHz on the same unit was read all 0 until its access address had passed, and got no record.
      - high
-     - The envelopes restart at 0 in the quiet between packets (row R38), so an earlier packet's envelope is gone before the next preamble.
+     - The envelopes restart at 0 in the silence between packets (rows R38 and R39), so an earlier packet's envelope is gone before the next preamble.
      - bench run ``clean_packets``, with packets at other offsets following each other on one unit; the model's sweep of such sequences
    * - R37
      - CI judged setup alone on the routed stage, so a landing that broke hold on the routed base would pass it with no pending row.
@@ -287,5 +287,10 @@ Clean packets read with isolated payload bits inverted gave rows R35 to R37 (run
    * - R38
      - An envelope that one packet leaves beyond the levels of the next keeps most of its distance through a short gap and the next packet's preamble. A clean packet at +150 kHz that began 8 to 16 us after one at -150 kHz on the same unit, or the other way round, was often lost, and at 24 and 32 us often matched at distance 3 or 4.
      - high
-     - Both envelopes restart at 0 at the eighth quiet symbol sum in a row, which only the quiet between packets gives.
-     - bench run ``opposite_pairs``; the model tests test_opposite_offset_pairs and test_quiet_sums_inside_packets; ``tests/slicer/release20_check.sh``, in which the run fails on release 2.0's slicer
+     - Both envelopes restart at 0 in the silence between packets (row R39).
+     - bench run ``clean_packets``, with pairs at 8 to 32 us; the model test test_opposite_offset_pairs; ``tests/slicer/release20_check.sh``, in which the run fails on release 2.0's slicer
+   * - R39
+     - The envelopes restarted only at the eighth quiet symbol sum in a row, and the symbol sums of a packet stay far from 0 for about two symbols after its last bit period. A gap of a few microseconds held too few quiet sums, so a clean packet whose signal began 1 to 3 us after the end of the last bit period of one at the opposite offset on the same unit was lost or matched at distance 3 or 4 (in the model, 26, 23 and 15 of 48 such packets lost at 1, 2 and 3 us).
+     - high
+     - A cycle in which the gate drops all four samples, each valid, is silent, and the sum of a quarter that holds a silent cycle sets both envelopes to 0. With ``GATE`` at its reset value no cycle inside a packet at an offset of up to 250 kHz is silent.
+     - bench run ``clean_packets``, with pairs at 1 to 4 us; the model tests test_opposite_offset_pairs, test_no_silent_cycle_inside_packets, test_silent_cycles and test_slicer_envelopes; ``chan_unit_tb``; ``tests/slicer/release21_check.sh``, in which the run fails on release 2.1's slicer

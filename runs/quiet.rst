@@ -62,7 +62,7 @@ Rule
 
 The envelopes now restart in the quiet between packets (doc/plan.rst, Channel unit). A symbol sum within 64 of zero after the drop of 3 bits is quiet, and at the eighth quiet sum in a row, and every one after it, both envelopes are set to 0 as a restart sets them. With no packet on the channel the gate drops nearly every sample, since no channel center lies within 96 of 0, so the sums are zero. Inside a packet no more than two sums in a row were quiet at offsets up to 225 kHz, in 240 random packets at random symbol phase through the model's front end (test_quiet_sums_inside_packets). A packet whose first bit starts 5 us or more after the end of the one before meets both envelopes at 0 and reads as it does after 150 us. At 4 us the sums of the first packet's tail leave too little quiet, and the second packet is lost as before.
 
-A faster decay alone cannot serve both cases, since a run of 11 equal bits lasts 44 quarter-symbols and must move the far envelope little, while a gap of 8 us and a preamble last only 64. An envelope held within the widest eye of the modulation from the other (a span clamp at 4,608, tried with the model outside the tree) changed nothing at any gap, because the preamble's lone bits reach only part of that eye.
+A faster decay alone cannot serve both cases, since a run of 11 equal bits lasts 44 quarter-symbols and must move the far envelope little, while a gap of 8 us and a preamble last only 64. An envelope held within 4,608 of the other (a span clamp, tried with the model outside the tree) changed nothing at any gap, because the envelopes of one packet never span that much in the units of the coarse sum, so the clamp never acted (runs/silent.rst, Rule).
 
 Each unit gains a registered quiet flag beside the two steps and a 3-bit count of quiet sums, which holds at 7. The count clears at a restart and at a sum that is not quiet.
 
