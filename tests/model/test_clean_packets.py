@@ -328,3 +328,51 @@ def test_opposite_offset_pairs():
     for fault in faults[:12]:
         print('  ' + fault)
     assert not faults, '%d faults, the first: %s' % (len(faults), faults[0])
+
+
+# two given pairs on unit 0 at channel 10, each second signal the given time after the first packet's last bit
+GIVEN_CHANNEL = 10
+GIVEN_CENTER = -2785
+GIVEN_PAIRS = (
+    ('01010101011010110111110110010001011100011100000010000011100000000101000011111101', 150_000,
+     '010101010110101101111101100100010111000111110100110000110110110110100011100110011011100101100001', 1.27),
+    ('0101010101101011011111011001000101110001000101010100101101110111111001100001101001111011011101001011110010'
+     '110000100110010010110100100101010010111010001011000010111101101101110010001001010110100100110100001010010000'
+     '010110100000111010', -150_000,
+     '01010101011010110111110110010001011100011110101110000011000100110001011101001010', 2.31),
+)
+
+
+def given_pair_distances(alignment, gap_us=None):
+    builder = ScenarioBuilder('given_pairs', 5, 1 << 40)
+    builder.configure(0, GIVEN_CHANNEL, center=GIVEN_CENTER)
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[0] + 40 * SAMPLES_PER_SYMBOL, alignment)
+    pairs = []
+    for first_bits, offset, second_bits, gap in GIVEN_PAIRS:
+        first_bits = [int(bit) for bit in first_bits]
+        second_bits = [int(bit) for bit in second_bits]
+        first = builder.send_bits(start, GIVEN_CHANNEL, first_bits, 2, offset_hz=offset)
+        last_bit_end = first.packet.start + SAMPLES_PER_SYMBOL * (len(first_bits) + 1)
+        second_start = last_bit_end + round(SAMPLES_PER_SYMBOL * (gap if gap_us is None else gap_us))
+        builder.air_free = second_start
+        second = builder.send_bits(second_start, GIVEN_CHANNEL, second_bits, 2, offset_hz=-offset)
+        pairs.append((first, second))
+        start = second.packet.start + SAMPLES_PER_SYMBOL * (len(second_bits) + 200)
+    builder.capture_free = max(builder.capture_free, start)
+    result = builder.finish()
+    found = {id(sent): candidate.distance for sent, record, candidate in match_records(result, builder.sent)
+             if sent is not None}
+    return [(found.get(id(first)), found.get(id(second))) for first, second in pairs]
+
+
+def test_given_pairs():
+    # both given pairs at four symbol phases: every packet a record, each second one at a distance no larger than
+    # after 150 us
+    for alignment in (0, 37, 150, 301):
+        close = given_pair_distances(alignment)
+        apart = given_pair_distances(alignment, REFERENCE_GAP_US)
+        print('  first symbol %3d samples after a quarter mark: distances %s, after %d us %s'
+              % (alignment, close, REFERENCE_GAP_US, apart))
+        for (first, second), (first_apart, second_apart) in zip(close, apart):
+            assert first is not None and second is not None, (alignment, close)
+            assert first <= first_apart and second <= second_apart, (alignment, close, apart)
