@@ -85,7 +85,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. The grid h
 
 The static drop was analysed with the met5 pins as the only sources. The chip must therefore connect every met5 pin, both on the west or notch edge and on the east edge, since each met5 strap is fed at its two ends. The met4 pins can be connected as well, but the analysis did not count them.
 
-The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.1's release run (runs/release.rst, Release 2.1) at 300.7 mW on the workload, with each SRAM modelled at 5 mW.
+The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.2's release run (runs/release.rst, Release 2.2) at 299.5 mW on the workload, with each SRAM modelled at 5 mW.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -93,11 +93,11 @@ The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. 
    * - Figure
      - Base
    * - drop in the block, ``VDD``
-     - 17.6 mV, 0.98%
+     - 17.5 mV, 0.97%
    * - drop in the block, ``VSS``
-     - 18.2 mV, 1.01%
+     - 18.1 mV, 1.01%
    * - share left for the chip's grid up to the met5 pins, on the worse rail
-     - 35.8 mV, 1.99%
+     - 35.9 mV, 1.99%
    * - design bound of the block, from the plan
      - 39 mV, which leaves 15 mV for the chip's grid
 
@@ -134,33 +134,33 @@ The port budgets count from the mean clock arrival at the block's registers, whi
      - Base
    * - ``clk`` mean arrival
      - ss_100C_1v60
-     - 3.544 ns
+     - 3.366 ns
    * - ``clk`` mean arrival
      - tt_025C_1v80
-     - 1.953 ns
+     - 1.878 ns
    * - ``clk`` mean arrival
      - ff_n40C_1v95
-     - 1.302 ns
+     - 1.263 ns
    * - ``pclk`` mean arrival
      - ss_100C_1v60
-     - 0.548 ns
+     - 0.667 ns
    * - ``pclk`` mean arrival
      - tt_025C_1v80
-     - 0.319 ns
+     - 0.380 ns
    * - ``pclk`` mean arrival
      - ff_n40C_1v95
-     - 0.224 ns
+     - 0.262 ns
    * - ``clk`` skew over all registers
      - ss_100C_1v60
-     - 0.453 ns
+     - 0.485 ns
    * - port skew, the largest distance of a register on a port path from the mean arrival
      - ss_100C_1v60
-     - 0.136 ns
+     - 0.109 ns
    * - clock slew at the register clock pins
      - tt_025C_1v80
-     - 117 ps
+     - 116 ps
 
-The figures come from release 2.1's release run (runs/release.rst, Release 2.1). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
+The figures come from release 2.2's release run (runs/release.rst, Release 2.2). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
 
 Port budgets
 ------------
@@ -248,17 +248,17 @@ Every flip-flop is a scan flip-flop on one of 16 chains. Chain i runs from ``sca
    * - Chains
      - Clock
      - Length
-   * - 0 to 13
+   * - 0
      - ``clk``
-     - 1,317
-   * - 14
+     - 1,320
+   * - 1 to 14
      - ``clk``
-     - 1,316
+     - 1,319
    * - 15
      - ``pclk``
      - 89
 
-The 16 chains hold 19,843 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
+The 16 chains hold 19,875 flip-flops. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` at 1, and runs ``clk`` and ``pclk`` at 25 MHz. The channel units' clock gates take ``scan_en`` as their test enable, so every unit shifts. The shift simulation of the final base netlist ran ``pclk`` a quarter period behind ``clk`` and moved every chain bit for bit.
 
 Two modes are timed, ``func`` and ``shift``. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not timed as a mode of its own.
 
@@ -425,13 +425,44 @@ Release 2.1 is release 2.0's function with the slicer's envelopes restarted at 0
    * - netlist
      - synthesized anew (89,714 cells in synthesis) and proved equal to the RTL; no spare cells
    * - scan
-     - 16 chains of 19,843 flip-flops, in the lengths above
+     - 16 chains of 19,843 flip-flops, 15 of 1,316 or 1,317 and the ``pclk`` chain of 89
    * - timing models and SDC
      - written again; the ``clk`` insertion at ss is 3.544 ns, and the port budgets are unchanged
    * - power and drop
      - 300.7 mW on the workload, and the static drop above
    * - utilization
      - 53.68% at the base and 59.07% in the revision by the design plan's definition, against 52% and 57%
+   * - second revision
+     - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function with the slicer's envelopes restarted at 0 at every silent quarter-symbol, one in which the gate drops all four valid samples of a cycle, in place of release 2.1's eighth quiet symbol sum in a row (design plan, Channel unit). A packet that follows one at the opposite carrier offset is then read as after the interframe space once two cycles without a carrier separate their signals. It is again a new layout by the base flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 2.1
+   * - function
+     - a clean packet whose signal starts 8 samples or more after the end of the signal of one at the opposite offset on the same unit is captured with the distance and payload that it gets after 150 us, where release 2.1 needed a gap of about 4 us from the end of the first packet's last bit; ports, registers, record format, latency and throughput are unchanged. With ``GATE`` below its reset value of 96, cycles inside packets at large offsets can be silent (at 80, from 175 kHz), and each restarts the envelopes
+   * - masks
+     - every mask, since the layout is new
+   * - outline, pins and supply shapes
+     - none: the same outline, 238 pins and 769 shapes
+   * - abstract LEF
+     - the same outline, pins and obstructions; the pins' antenna figures come from the new routing
+   * - netlist
+     - synthesized anew (88,635 cells in synthesis) and proved equal to the RTL; no spare cells
+   * - scan
+     - 16 chains of 19,875 flip-flops, in the lengths above
+   * - timing models and SDC
+     - written again; the ``clk`` insertion at ss is 3.366 ns, and the port budgets are unchanged
+   * - power and drop
+     - 299.5 mW on the workload, and the static drop above
+   * - utilization
+     - 53.51% at the base and 58.89% in the revision by the design plan's definition, against 52% and 57%
    * - second revision
      - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
 

@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+A clean checkout of ``75c06c8``, with build/ empty and an empty HOME, ran ``make signoff`` from 09:34 UTC on
+2026-12-26 to 11:48, which built the base from synthesis through its repaired final layout, and then
+``signoff run signoff/upland_rx.toml --release --out build/signoff/release`` to 12:40. This run names release
+2.2. It ran on another machine of the same kind as the working build's run in runs/silent.rst, Sign-off, whose
+build is gone, so the two final DEFs were not compared byte for byte; the sign-off figures below equal that
+run's to the last digit, and the record check passed against runs/signoff.csv, which that run wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx``
+     - SIGNOFF PASS, 29 passed (3,392 s); lock, frozen, rebuilt, levels and faults do not apply
+   * - ``make signoff``, own steps
+     - 14 passed, 0 failed (scan, floorplan with the utilization gate, four-state, latency, store-full, views,
+       the clean-packet run on the slicers of releases 1.3, 2.0 and 2.1, and the revision's layout with the
+       clock tree, logic items, pins and abstract)
+   * - ``signoff run signoff/upland_rx.toml --release``
+     - SIGNOFF PASS, 29 passed (52 minutes); lock, frozen, rebuilt, levels and faults do not apply
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=88621 die_area_um2=6.8039e+06
+   core_area_um2=6.6015e+06 cell_area_um2=1.1482e+06 wire_length_um=5.4179e+06 power_mw=299.51 period_ns=10
+   setup_slack_ns=0.31164 hold_slack_ns=0.13354 timed_endpoints=90512 exceptions=20 excepted_endpoints=7756
+   max_delays_ns=50
+   SIGNOFF PASS upland_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check passed 17 of 17 items against runs/signoff.csv in both runs. The mutant check's survivors were
+those of runs/silent.rst (7 and 26 of the draw of all mutants, 92 of the control draw). The static drop was
+0.97% (17.5 mV) on ``VDD`` and 1.01% (18.1 mV) on ``VSS``, and the ``clk`` insertion 3.366 ns at ss. The
+revision's logic step read the same 44 notch pins as moved (the ``tool:`` row
+``upland_rx_strip:frozen:pin_order``), and its pins passed: 769 shapes, 445 kept, 316 moved by 59.840 um,
+8 ceded. runs/final.png is ``make picture-final`` in this checkout, after the release run.
+
 Release 2.1
 -----------
 

@@ -93,6 +93,9 @@ Tests
    * - model, test_opposite_offset_pairs (48 pairs a gap, 1 to 32 us, and 1 to 4 us with 40 units)
      - fails
      - passes
+   * - model, test_given_pairs: two given pairs on unit 0 at channel 10, the second signal 1.27 and 2.31 us after the first packet's last bit, at four symbol phases
+     - fails: the first pair's second packet at distance 3 or 4, the other lost
+     - passes, every packet at distance 0
    * - model, test_slicer_envelopes and test_silent_cycles (the rule and the flag restated)
      - fail
      - pass
@@ -143,7 +146,7 @@ Release 2.2 is laid out anew by the base flow (``make eco-final``, 8 threads, 48
 
 The routed layout misses setup before its repair on one path of the register file's read multiplexer, from ``u_regfile.access_addr[0]`` to ``u_regfile.read_unit[17]`` (13 cells, 7.99 ns in cells and 0.29 ns in wire). The repair meets it, and the row ``flow_routed_setup`` of signoff/pending holds the figure for CI's gate of the routed stage. The repair's first reroute of 400 nets (the 327 diode nets and the nets that the router had led round a channel) took six calls of the detailed router in two rounds, the second for the 27 nets of the 21 violations that the first left, before its violations came to 0. They lay in the crossing of the channels between the store SRAMs, beside group 1's bus point at (2432.25, 486.02) um. The global route's most crowded place lies there as well.
 
-The utilization rows of signoff/pending (``flow_base_utilization`` and ``flow_strip_utilization``) now hold 53.51% and 58.89%. Counted by release 2.2's own cells the strip would be 15 rows (40.80 um). The revision was not built again outside ``make signoff``, which builds it to its clock tree.
+The utilization rows of signoff/pending (``flow_base_utilization`` and ``flow_strip_utilization``) now hold 53.51% and 58.89%. Counted by release 2.2's own cells the strip would be 15 rows (40.80 um).
 
 Sign-off
 --------
@@ -167,3 +170,15 @@ Sign-off
     SIGNOFF PASS upland_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The static drop is 0.97% (17.5 mV) on ``VDD`` and 1.01% (18.1 mV) on ``VSS``. The ``clk`` insertion is 3.366 ns at ss (3.544 ns in release 2.1), 1.878 ns at tt and 1.263 ns at ff, and ``pclk``'s 0.667, 0.380 and 0.262 ns, with a ``clk`` skew of 0.485 ns, a port skew of 0.109 ns and a clock slew of 116.4 ps at tt. The 19,875 flip-flops lie on 15 ``clk`` chains, the first of 1,320 and the others of 1,319, and the ``pclk`` chain of 89. The mutant check caught 28 of 30 and 19 of 20 control mutants, with release 2.1's survivors under the same numbers but one (26, release 2.1's 27). The revision's logic step still reads the 44 notch pins as moved (the ``tool:`` row ``upland_rx_strip:frozen:pin_order``), and its pins passed: 769 shapes, 445 kept, 316 moved by 59.840 um, 8 ceded.
+
+Revision
+--------
+
+``make strip-grt`` on release 2.2's base in the working build (8 threads), after ``make signoff`` had built the revision to its clock tree, left 1,019 gcell edges short of free tracks against the gate of 20, where release 2.1's base left 930 and release 2.0's 492. The tightest place is (1821.6, 1490.4) um, at 163% of what detailed routing can fill, in the east history block's vertical cross channel beside u_hist1, and 10% of the die lies above 100%. The router counted 1,567 nets to cross the edge of the area east of x = 1828.5 um and north of y = 945.3 um over 1,231 tracks. The 22 ceded rows now hold 58.89% by the plan's definition. The revision stays built to its clock tree.
+
+CI
+--
+
+CI on a clean clone of ``05a5f7f`` with an empty HOME (``.ci/run``, 930 s) passed all 11 steps: the flow through detailed routing in 467 s, with the base's utilization (53.51% up to ``flow_base_utilization``) and the revision's (58.89% up to ``flow_strip_utilization``), the gates seen failing on the bad pending lists, global route 0 edges short, no router violation, and the routed setup held by ``flow_routed_setup``; the model tests but the length sweep (163 s); scenarios; unit benches; capture path; latency; four-state; the clean-packet run failing on the slicers of releases 1.3, 2.0 and 2.1; and sign-off's lock, design, bench, coverage and mutant checks (mutants 929 s).
+
+A second such run of ``05a5f7f``, on another machine of the same kind and beside the release run's flow, passed the same 11 steps in 1,171 s (the flow step 714 s, the model tests 314 s, the mutant check 1,170 s).
