@@ -5,7 +5,7 @@ from model import ble, registers
 from model.correlate import PHASES, WINDOW_BITS
 from model.receiver import APPLY_DELAY, DECISION_DELAY, restart_quarter, run
 from model.registers import Settings, UnitConfig
-from model.scenario import Packet, Scenario, Write
+from model.scenario import DEFAULT_AMPLITUDE, Packet, Scenario, Write
 from model.signal import packet_length
 from model.tables import SAMPLES_PER_SYMBOL
 from model.unit import CYCLES_PER_QUARTER, SAMPLES_PER_QUARTER
@@ -114,18 +114,18 @@ class ScenarioBuilder:
         return self.send_at(start, channel, access_address, pdu, crc_initial, offset_hz, gap_symbols)
 
     def send_at(self, start, channel, access_address, pdu, crc_initial=ble.ADVERTISING_CRC_INIT, offset_hz=0,
-                gap_symbols=2):
+                gap_symbols=2, amplitude=DEFAULT_AMPLITUDE, noise=0):
         bits = ble.air_bits(access_address, pdu, channel, crc_initial)
         return self.send_bits(start, channel, bits, self.capture_words(pdu), offset_hz, gap_symbols, pdu,
-                              access_address)
+                              access_address, amplitude, noise)
 
     def send_bits(self, start, channel, bits, length, offset_hz=0, gap_symbols=2, pdu=bytes(2),
-                  access_address=registers.ADVERTISING_ACCESS_ADDRESS):
+                  access_address=registers.ADVERTISING_ACCESS_ADDRESS, amplitude=DEFAULT_AMPLITUDE, noise=0):
         if start < self.air_free:
             raise ValueError('%s: packet at %d overlaps the previous one' % (self.scenario.name, start))
         self.saved = (self.air_free, self.capture_free)
 
-        packet = Packet(start, ble.carrier_increment(channel, offset_hz), bits)
+        packet = Packet(start, ble.carrier_increment(channel, offset_hz), bits, amplitude, noise)
         sent = Sent(packet, channel, pdu, access_address, length)
         self.scenario.packets.append(packet)
         self.sent.append(sent)

@@ -1,11 +1,18 @@
 from dataclasses import dataclass, field
 
+DEFAULT_AMPLITUDE = 400
+# the converter's full scale less the noise's largest value
+MOST_AMPLITUDE = 509
+
 
 @dataclass
 class Packet:
     start: int
     increment: int
     bits: list
+    # the level of the signal in converter steps, and the seed of its noise, 0 for none
+    amplitude: int = 400
+    noise: int = 0
 
     def hex_bits(self):
         value = 0
@@ -47,7 +54,11 @@ def format_scenario(scenario):
         lines.append('V %d %d' % (cycle, count))
     for cycle, pattern in sorted(scenario.ready):
         lines.append('S %d %08X' % (cycle, pattern & 0xFFFFFFFF))
+    level = (DEFAULT_AMPLITUDE, 0)
     for packet in sorted(scenario.packets, key=lambda item: item.start):
+        if (packet.amplitude, packet.noise) != level:
+            level = (packet.amplitude, packet.noise)
+            lines.append('L %d %d' % level)
         lines.append('P %d %d %d %s' % (packet.start, packet.increment, len(packet.bits), packet.hex_bits()))
     groups = scenario.groups or [None] * len(scenario.records)
     for record, group in zip(scenario.records, groups):
@@ -64,6 +75,7 @@ def format_scenario(scenario):
 
 def parse_scenario(text):
     scenario = None
+    level = (DEFAULT_AMPLITUDE, 0)
     for number, line in enumerate(text.splitlines(), start=1):
         tokens = line.split()
         if not tokens:
@@ -89,7 +101,11 @@ def parse_scenario(text):
                 if value >> count:
                     raise ValueError('bit field value')
                 bits = [(value >> position) & 1 for position in range(count)]
-                scenario.packets.append(Packet(int(tokens[1]), int(tokens[2]), bits))
+                scenario.packets.append(Packet(int(tokens[1]), int(tokens[2]), bits, *level))
+            elif kind == 'L' and len(tokens) == 3:
+                level = (int(tokens[1]), int(tokens[2]))
+                if not 0 < level[0] <= MOST_AMPLITUDE or not 0 <= level[1] < 1 << 32:
+                    raise ValueError('level')
             elif kind == 'V' and len(tokens) == 3:
                 scenario.invalid.append((int(tokens[1]), int(tokens[2])))
             elif kind == 'S' and len(tokens) == 3:
