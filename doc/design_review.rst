@@ -258,7 +258,7 @@ A reading of the plan for the power recovery of release 1.4 gave rows R30 to R34
      - The power table of the new configuration equals release 1.3's but for the path to the copy, and release 1.3's final layout gave its recorded 301.02 mW under the new settings before the goals were committed.
      - make check-power-table and check-power-table-bad in CI; runs/power.rst, Release 1.3 under these settings
 
-Clean packets read with isolated payload bits inverted gave rows R35 to R37 (runs/slicer.rst), and packets that follow one at the opposite carrier offset gave rows R38 (runs/quiet.rst) and R39 (runs/silent.rst).
+Clean packets read with isolated payload bits inverted gave rows R35 to R37 (runs/slicer.rst), and packets that follow one at the opposite carrier offset gave rows R38 (runs/quiet.rst), R39 (runs/silent.rst) and R41 (runs/junction.rst). Clean packets at low levels gave row R40 (runs/junction.rst).
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +287,20 @@ Clean packets read with isolated payload bits inverted gave rows R35 to R37 (run
    * - R38
      - An envelope that one packet leaves beyond the levels of the next keeps most of its distance through a short gap and the next packet's preamble. A clean packet at +150 kHz that began 8 to 16 us after one at -150 kHz on the same unit, or the other way round, was often lost, and at 24 and 32 us often matched at distance 3 or 4.
      - high
-     - Both envelopes restart at 0 in the silence between packets (row R39).
+     - Both envelopes restart at 0 in the silence between packets and at the junction of two signals (rows R39 and R41).
      - bench run ``clean_packets``, with pairs at 8 to 32 us; the model test test_opposite_offset_pairs; ``tests/slicer/release20_check.sh``, in which the run fails on release 2.0's slicer
    * - R39
      - The envelopes restarted only at the eighth quiet symbol sum in a row, and the symbol sums of a packet stay far from 0 for about two symbols after its last bit period. A gap of a few microseconds held too few quiet sums, so a clean packet whose signal began 1 to 3 us after the end of the last bit period of one at the opposite offset on the same unit was lost or matched at distance 3 or 4 (in the model, 26, 23 and 15 of 48 such packets lost at 1, 2 and 3 us).
      - high
-     - A cycle in which the gate drops all four samples, each valid, is silent, and the sum of a quarter that holds a silent cycle sets both envelopes to 0. With ``GATE`` at its reset value no cycle inside a packet at an offset of up to 250 kHz is silent.
-     - bench run ``clean_packets``, with pairs at 1 to 4 us; the model tests test_opposite_offset_pairs, test_no_silent_cycle_inside_packets, test_silent_cycles and test_slicer_envelopes; ``chan_unit_tb``; ``tests/slicer/release21_check.sh``, in which the run fails on release 2.1's slicer
+     - The sum of a silent quarter sets both envelopes to 0. A quarter is silent when the gate drops every sample of every cycle, or when it holds a far sample (row R40), and a gap of a microsecond or more holds whole quarters of both kinds.
+     - bench run ``clean_packets``, with pairs at 1 to 4 us; the model tests test_opposite_offset_pairs, test_silent_quarters and test_slicer_envelopes; ``chan_unit_tb``; ``tests/slicer/release21_check.sh``, in which the run fails on release 2.1's slicer
+   * - R40
+     - A quarter that held one silent cycle restarted both envelopes. Inside a clean packet at 160 to 200 LSB with 0.5 LSB rms of noise, the discriminator's noise carries all four samples of a cycle at the far side of a run past ``GATE`` a few times a packet, and after each restart at 150 kHz the threshold lay 150 kHz from the packet's center for several bits (in the model, 25 of 144 such packets read with 107 payload bits wrong, all at 150 kHz either side).
+     - high
+     - A quarter is silent only when every one of its cycles is silent, or when one of its valid samples lies 1024 or more from the channel's center. Neither happens inside clean packets at 120 LSB and more, at offsets of up to 250 kHz and ``GATE`` from 72 to 96.
+     - bench run ``clean_packets``, with packets at 160 to 200 LSB; the model tests test_low_level_packets, test_no_silent_quarter_inside_packets and test_silent_quarters; ``chan_unit_tb``; ``tests/slicer/release22_check.sh``, in which the run fails on release 2.2's slicer
+   * - R41
+     - A packet whose signal began 0 to 7 samples after the end of one at the opposite carrier offset on the same unit left no cycle with all four samples dropped, so the envelopes did not restart and the second packet was lost or matched at a larger distance (in the model, 55 of 128 such packets at 450 LSB lost and 16 read worse than after 150 us).
+     - high
+     - The phase jump where one signal ends and the next begins gives a far sample, which makes its quarter silent. A junction without a phase step gives none, and its second packet is still lost (a known weakness, test_touching_pair_without_phase_step, left out of CI).
+     - bench run ``clean_packets``, with pairs 0 to 7 samples apart; the model test test_touching_pairs; ``chan_unit_tb``; ``tests/slicer/release22_check.sh``

@@ -242,13 +242,13 @@ Each unit holds its own input register and works on all four lanes every cycle. 
    * - input register
      - f[4], valid flags, mark and phase from the regional register
    * - gate
-     - o = f - C in 17 bits. The sample is o if it is valid and -G <= o <= G, else 0. A cycle is silent when all four samples are valid and none lies within -G <= o <= G
+     - o = f - C in 17 bits. The sample is o if it is valid and -G <= o <= G, else 0. A cycle is silent when all four samples are valid and none lies within -G <= o <= G. A valid sample is far when o < -1024 or o >= 1024
    * - pair sums
      - lanes 0 + 1 and 2 + 3
    * - lane sum
      - b, the sum of the four gated samples
    * - accumulator
-     - t = acc + b. At a mark, the quarter sum Q = t is dumped and acc returns to 0, otherwise acc = t. The quarter is silent when one of the cycles summed into Q is silent
+     - t = acc + b. At a mark, the quarter sum Q = t is dumped and acc returns to 0, otherwise acc = t. The quarter is silent when every cycle summed into Q is silent, or when one of them holds a far sample
    * - symbol sum
      - S = Q[q] + Q[q - 1] + Q[q - 2] + Q[q - 3], one adder of four operands, and s = S >>> 3
    * - slicer
@@ -258,7 +258,11 @@ The accumulator is a one-cycle loop of one adder and the dump select. The pair a
 
 U and L are the upper and lower envelopes of the symbol sums. Each moves a quarter of the way to a sum beyond it in the quarter-symbol that brings it, and decays towards the sums inside it with a time constant of 256 quarter-symbols (64 symbols). The threshold is their midpoint, so it follows the carrier offset and not the data. A transmitter 150 kHz off its channel center, which Bluetooth LE allows, shifts every symbol sum (400 samples) by about 9,830, more than the 9,440 that the Gaussian filter leaves for a lone bit between two opposite ones, so slicing at zero would misread such bits. A running mean of all symbol sums would follow the data as well: after a run of equal bits it lies far toward that run's level, and a short bit of the run's sign that follows an opposite bit then falls on the wrong side. Means of the sums decided 1 and decided 0 would not follow the data, but the mean of a side that no sum reaches stays where an earlier packet left it, so a packet at another offset after it is read on one side only. An envelope reaches a level beyond it within two symbols of the preamble. A run of 11 equal bits (44 quarter-symbols) moves the far envelope by less than a fifth of the way to the run.
 
-An envelope that an earlier packet left beyond the levels of the next one would keep about 80% of its distance through a gap of 8 us and that packet's preamble, and the threshold would then lie far from the new packet's center. The envelopes therefore restart whenever the channel is silent. With no carrier on the channel, the front end's frequency is noise, 0 or the frequency of another channel, and the gate drops nearly every sample, because no channel center lies within 96 of 0. Inside a packet the gate drops some samples too, up to half of a quarter's at 225 kHz, since the discriminator's noise carries samples at the far side of a run past G. With G at its reset value of 96 it never drops all four samples of one cycle at offsets of up to 250 kHz. A silent quarter sets U and L to 0 at the slice of its symbol sum, as a restart does, and so does every silent quarter after it, so a packet meets both envelopes at 0 whatever the offset of the packet before it, once two cycles (8 samples) without a carrier separate their signals. The symbol sums of the next three quarters still hold the quarter sums before the restart, which are discarded only at a write. Two signals that meet with less silence between them, or overlap, can leave no silent cycle, and the second packet can then be lost or read with a larger distance. A smaller G narrows the margin inside packets: at 80, cycles at offsets of 175 kHz and more are silent, and at 72 cycles at 100 kHz, and each of them restarts the envelopes inside the packet.
+An envelope that an earlier packet left beyond the levels of the next one would keep about 80% of its distance through a gap of 8 us and that packet's preamble, and the threshold would then lie far from the new packet's center. The envelopes therefore restart wherever one signal ends. A silent quarter sets U and L to 0 at the slice of its symbol sum, as a restart does, and so does every silent quarter after it, so a packet meets both envelopes at 0 whatever the offset of the packet before it. The symbol sums of the next three quarters still hold the quarter sums before the restart, which are discarded only at a write.
+
+Two events make a quarter silent. With no carrier on the channel for a whole quarter, the front end's frequency is noise, 0 or the frequency of another channel, and the gate drops every sample of every cycle, because no channel center lies within 96 of 0. Where a signal ends or begins, the discriminator's phase jumps, and the frequency of that sample is a random value, far from the channel in all but about 3% of cases (a window of 2,048 of the 65,536 phase steps), and so are the samples of a converter input of 0 at channels whose center C is -1024 or less, or above 1024, since such a sample's offset is -C. A packet that follows another with no sample between them, or with a few, therefore restarts the envelopes at the junction. Where the first signal happens to end at the phase at which the second begins, no sample of the junction is far, the envelopes keep the first packet's levels, and the second packet can be lost as after a gap without restart. The far limit is a constant 1024 units (6.25 MHz) and not a multiple of G, because a limit that followed G would take two 17-bit comparators in every lane of every unit, about 6,000 cells more in synthesis.
+
+Neither event happens inside a clean packet. The gate drops samples there, since the discriminator's noise carries samples at the far side of a run past G, and at 160 LSB with 0.5 LSB of noise it drops all four samples of some cycles at every offset. It never drops every cycle of a quarter at offsets up to 250 kHz and G from 72 to 96, and the largest offset seen inside packets at 120 LSB is under 500. A rule that took a single silent cycle as a restart would restart the envelopes inside such packets, and at 150 kHz the threshold would then lie 150 kHz from the packet's center for several bits. A rule that took two or more silent cycles would miss the junction of two packets that meet with fewer silent samples between them.
 
 The restart of a unit happens at the accumulator's dump of the quarter-symbol given in the interface document. That dump's quarter sum is discarded, and U, L and the three held quarter sums are set to 0. Every later dump follows the rules above, so the symbol sums of the next three quarters are partial. The unit's bit for quarter q + 4 + 4n + p is bit n of phase p, counted from that restart quarter q. The unit's clock stops while it is disabled (``clk_gate``, with ``scan_en`` as the test enable).
 

@@ -7,12 +7,14 @@ CYCLES_PER_QUARTER = 25
 LEVEL_DROP = 3
 ATTACK_SHIFT = 2
 DECAY_SHIFT = 8
+# an offset outside -FAR_LIMIT..FAR_LIMIT-1 is far from the channel
+FAR_LIMIT = 1024
 CHUNK_QUARTERS = 8192
 
 
 def gate_quarters(frequency, sample_valid, center, gate, first_quarter, stop_quarter):
-    # the quarter sums of the gated samples, and for each quarter whether one of its cycles was silent: all four
-    # samples valid and all four dropped by the gate
+    # the quarter sums of the gated samples, and for each quarter whether it was silent: every one of its cycles
+    # silent (all four samples valid and all four dropped by the gate), or one valid sample far from the channel
     sums = []
     silent = []
     for low in range(first_quarter, stop_quarter, CHUNK_QUARTERS):
@@ -21,11 +23,13 @@ def gate_quarters(frequency, sample_valid, center, gate, first_quarter, stop_qua
         stop = high * SAMPLES_PER_QUARTER
         offset = frequency[first:stop].astype(numpy.int64) - center
         inside = (offset >= -gate) & (offset <= gate)
+        far = sample_valid[first:stop] & ((offset < -FAR_LIMIT) | (offset >= FAR_LIMIT))
         kept = sample_valid[first:stop] & inside
         gated = numpy.where(kept, offset, 0)
         sums.append(gated.reshape(-1, SAMPLES_PER_QUARTER).sum(axis=1))
         cycles = (sample_valid[first:stop] & ~inside).reshape(-1, LANES).all(axis=1)
-        silent.append(cycles.reshape(-1, CYCLES_PER_QUARTER).any(axis=1))
+        quiet = cycles.reshape(-1, CYCLES_PER_QUARTER).all(axis=1)
+        silent.append(quiet | far.reshape(-1, SAMPLES_PER_QUARTER).any(axis=1))
     if not sums:
         return numpy.zeros(0, dtype=numpy.int64), numpy.zeros(0, dtype=bool)
     return numpy.concatenate(sums), numpy.concatenate(silent)

@@ -57,13 +57,17 @@ module chan_unit
 
   // gate
   // a cycle is silent when the gate drops all four samples and all four are
-  // valid: there is then no carrier within the gate of the channel
+  // valid: there is then no carrier within the gate of the channel; a valid
+  // sample outside -FAR_LIMIT..FAR_LIMIT-1 is far, which no carrier inside a
+  // clean packet gives
   logic signed [OFFSET_WIDTH-1:0] offset [LANES];
   logic signed [OFFSET_WIDTH-1:0] limit;
   logic signed [CENTER_WIDTH-1:0] center_value;
   logic [LANES-1:0] in_gate;
+  logic [LANES-1:0] far_out;
   logic signed [GATED_WIDTH-1:0] gated [LANES];
   logic gate_silent;
+  logic gate_far;
   logic gate_mark;
   logic [1:0] gate_mark_phase;
 
@@ -74,6 +78,7 @@ module chan_unit
     for (int lane = 0; lane < LANES; lane++) begin
       offset[lane] = OFFSET_WIDTH'(input_freq[lane]) - OFFSET_WIDTH'(center_value);
       in_gate[lane] = offset[lane] >= -limit && offset[lane] <= limit;
+      far_out[lane] = offset[lane] < -OFFSET_WIDTH'(FAR_LIMIT) || offset[lane] >= OFFSET_WIDTH'(FAR_LIMIT);
     end
   end
 
@@ -86,16 +91,19 @@ module chan_unit
       end
     end
     gate_silent <= &(input_valid & ~in_gate);
+    gate_far <= |(input_valid & far_out);
   end
 
   // pair sums and lane sum
   logic signed [PAIR_WIDTH-1:0] pair_low;
   logic signed [PAIR_WIDTH-1:0] pair_high;
   logic pair_silent;
+  logic pair_far;
   logic pair_mark;
   logic [1:0] pair_mark_phase;
   logic signed [LANE_SUM_WIDTH-1:0] lane_sum;
   logic lane_silent;
+  logic lane_far;
   logic lane_mark;
   logic [1:0] lane_mark_phase;
 
@@ -103,8 +111,10 @@ module chan_unit
     pair_low <= PAIR_WIDTH'(gated[0]) + PAIR_WIDTH'(gated[1]);
     pair_high <= PAIR_WIDTH'(gated[2]) + PAIR_WIDTH'(gated[3]);
     pair_silent <= gate_silent;
+    pair_far <= gate_far;
     lane_sum <= LANE_SUM_WIDTH'(pair_low) + LANE_SUM_WIDTH'(pair_high);
     lane_silent <= pair_silent;
+    lane_far <= pair_far;
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -171,26 +181,30 @@ module chan_unit
   end
 
   // accumulator and quarter sums
-  // a quarter is silent when one of the cycles summed into it was silent; the
-  // flag of a restart dump needs no clearing, since that slice restarts anyway
+  // a quarter is silent when every cycle summed into it was silent or one of
+  // them held a far sample; the flag of a restart dump needs no clearing,
+  // since that slice restarts anyway
   logic signed [QUARTER_SUM_WIDTH-1:0] accumulator;
   logic signed [QUARTER_SUM_WIDTH-1:0] running_total;
   logic signed [QUARTER_SUM_WIDTH-1:0] quarter_sum;
   logic signed [QUARTER_SUM_WIDTH-1:0] held_sum [3];
-  logic accumulated_silent;
+  logic accumulated_quiet;
+  logic accumulated_far;
   logic running_silent;
   logic quarter_silent;
 
   assign running_total = accumulator + QUARTER_SUM_WIDTH'(lane_sum);
-  assign running_silent = accumulated_silent | lane_silent;
+  assign running_silent = (accumulated_quiet & lane_silent) | accumulated_far | lane_far;
 
   always_ff @(posedge unit_clk) begin
     if (lane_mark) begin
       accumulator <= '0;
-      accumulated_silent <= 1'b0;
+      accumulated_quiet <= 1'b1;
+      accumulated_far <= 1'b0;
     end else begin
       accumulator <= running_total;
-      accumulated_silent <= running_silent;
+      accumulated_quiet <= accumulated_quiet & lane_silent;
+      accumulated_far <= accumulated_far | lane_far;
     end
   end
 

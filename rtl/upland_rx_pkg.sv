@@ -20,6 +20,8 @@ package upland_rx_pkg;
   localparam int LEVEL_DROP = 3;
   localparam int ATTACK_SHIFT = 2;
   localparam int DECAY_SHIFT = 8;
+  // an offset outside -FAR_LIMIT..FAR_LIMIT-1 is far from the channel
+  localparam int FAR_LIMIT = 1024;
 
   // quarter-symbol timing in core cycles
   localparam int QUARTER_CYCLES = 25;

@@ -84,10 +84,11 @@ step latency env BUILD_DIR="$LOG_DIR/latency" tests/latency/run.sh
 step store_fill tests/long/store_fill.sh "$LOG_DIR/store_fill"
 step views_base make --no-print-directory views-one VIEW_VARIANT=eco HANDOFF_NAME=base
 
-# the clean-packet scenario must fail on the slicers of releases 1.3, 2.0 and 2.1
+# the clean-packet scenario must fail on the slicers of releases 1.3, 2.0, 2.1 and 2.2
 step slicer_release13 env BUILD_DIR="$LOG_DIR/slicer_release13" tests/slicer/release13_check.sh
 step slicer_release20 env BUILD_DIR="$LOG_DIR/slicer_release20" tests/slicer/release20_check.sh
 step slicer_release21 env BUILD_DIR="$LOG_DIR/slicer_release21" tests/slicer/release21_check.sh
+step slicer_release22 env BUILD_DIR="$LOG_DIR/slicer_release22" tests/slicer/release22_check.sh
 
 # the revision, from the base's final layout to its clock tree, with its logic items, pins and abstract
 step strip_layout make --no-print-directory strip-cts

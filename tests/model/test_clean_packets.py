@@ -3,10 +3,15 @@ import multiprocessing
 import random
 import time
 
+import numpy
+
 from model import ble, registers
 from model.builder import ScenarioBuilder, match_records, record_bits
 from model.correlate import PHASES
+from model.frontend import front_end
+from model.registers import Settings
 from model.receiver import run
+from model.signal import packet_samples
 from model.tables import SAMPLES_PER_SYMBOL
 from model.unit import SAMPLES_PER_QUARTER
 
@@ -376,3 +381,196 @@ def test_given_pairs():
         for (first, second), (first_apart, second_apart) in zip(close, apart):
             assert first is not None and second is not None, (alignment, close)
             assert first <= first_apart and second <= second_apart, (alignment, close, apart)
+
+
+# clean packets at a third of the converter's full scale and below, with 0.5 LSB rms of noise on each of I and Q, on
+# one unit at the channel's center and 150 kHz either side; 200 us of quiet follow each packet
+LOW_LEVEL_RUNS = 4
+LOW_LEVEL_PACKETS = 36
+LOW_LEVELS = (160, 200)
+LOW_LEVEL_QUIET = 200
+
+
+def low_level_task(task):
+    seed, levels = task
+    builder = ScenarioBuilder('low_level', seed, 1 << 40)
+    generator = builder.random
+    unit = generator.randrange(registers.UNIT_COUNT)
+    channel = generator.randrange(ble.ADVERTISING_CHANNELS[0])
+    builder.configure(unit, channel)
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[unit] + 40 * SAMPLES_PER_SYMBOL,
+                          generator.randrange(SAMPLES_PER_SYMBOL))
+    labels = {}
+    for index in range(LOW_LEVEL_PACKETS):
+        offset = OFFSETS[index % len(OFFSETS)]
+        amplitude = generator.randint(*levels)
+        pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        sent = builder.send_at(start, channel, registers.ADVERTISING_ACCESS_ADDRESS, pdu, offset_hz=offset,
+                               amplitude=amplitude, noise=1000 * seed + index + 1)
+        labels[id(sent)] = (offset, amplitude)
+        start = sent.packet.start + SAMPLES_PER_SYMBOL * (len(sent.packet.bits) + LOW_LEVEL_QUIET)
+        start += generator.randrange(SAMPLES_PER_SYMBOL)
+        builder.air_free = start
+    result = builder.finish()
+    rows = []
+    found = set()
+    for sent, record, candidate in match_records(result, builder.sent):
+        if sent is None:
+            rows.append((None, None, None))
+            continue
+        found.add(id(sent))
+        words = ble.capture_limit(sent.length, sent.channel)
+        body = sent.body_bits[:32 * words]
+        received = record_bits(record)
+        wrong = sum(1 for bit in range(len(body)) if bit >= len(received) or received[bit] != body[bit])
+        if candidate.unit != unit:
+            wrong = len(body)
+        rows.append((labels[id(sent)], candidate.distance, wrong))
+    rows += [(labels[id(sent)], None, None) for sent in builder.sent if id(sent) not in found]
+    return rows
+
+
+def low_level_lines(rows, levels):
+    lost = sum(1 for label, distance, wrong in rows if label is not None and distance is None)
+    extra = sum(1 for label, distance, wrong in rows if label is None)
+    misread = collections.Counter(label[0] for label, distance, wrong in rows if label is not None and wrong)
+    bits = sum(wrong for label, distance, wrong in rows if label is not None and wrong)
+    return ('  %d to %d LSB: %d packets, lost %d, records of no packet %d, misread %d (%d bits), by offset %s'
+            % (levels[0], levels[1], len(rows), lost, extra, sum(misread.values()), bits,
+               dict(sorted(misread.items()))))
+
+
+def test_low_level_packets():
+    # every packet at 160 to 200 LSB a record with every payload bit as sent; 150 and 120 LSB are measured
+    outcomes = {}
+    with multiprocessing.Pool(PROCESSES) as pool:
+        for levels in (LOW_LEVELS, (150, 150), (120, 120)):
+            outcomes[levels] = [row for rows in pool.map(low_level_task, [(5000 + seed, levels)
+                                                                         for seed in range(LOW_LEVEL_RUNS)])
+                                for row in rows]
+    for levels, rows in outcomes.items():
+        print(low_level_lines(rows, levels))
+    faults = [row for row in outcomes[LOW_LEVELS] if row[0] is None or row[1] is None or row[2]]
+    assert not faults, faults[:6]
+    assert len(outcomes[LOW_LEVELS]) == LOW_LEVEL_RUNS * LOW_LEVEL_PACKETS
+
+
+# pairs at opposite offsets on one unit whose signals are 0 to 7 samples apart, at amplitude 450 with noise
+TOUCHING_RUNS = 4
+TOUCHING_PAIRS = 16
+TOUCHING_CHANNEL = 10
+TOUCHING_CENTER = -2785
+TOUCHING_UNIT = 5
+TOUCHING_AMPLITUDE = 450
+
+
+def touching_task(task):
+    # the reference sends the same pairs with 150 us between the signals
+    seed, first_offset, reference = task
+    builder = ScenarioBuilder('touching_pairs', seed, 1 << 40)
+    builder.configure(TOUCHING_UNIT, TOUCHING_CHANNEL, center=TOUCHING_CENTER)
+    generator = builder.random
+    separations = random.Random(seed)
+    start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[TOUCHING_UNIT] + 40 * SAMPLES_PER_SYMBOL,
+                          generator.randrange(SAMPLES_PER_SYMBOL))
+    pairs = []
+    for index in range(TOUCHING_PAIRS):
+        first_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        second_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        separation = separations.randrange(TOUCHING_SAMPLES)
+        first = builder.send_at(start, TOUCHING_CHANNEL, registers.ADVERTISING_ACCESS_ADDRESS, first_pdu,
+                                offset_hz=first_offset, amplitude=TOUCHING_AMPLITUDE, noise=100 * seed + 2 * index + 1)
+        signal_end = first.packet.start + SAMPLES_PER_SYMBOL * (len(first.packet.bits) + 2)
+        second_start = signal_end + separation + (SAMPLES_PER_SYMBOL * REFERENCE_GAP_US if reference else 0)
+        builder.air_free = second_start
+        second = builder.send_at(second_start, TOUCHING_CHANNEL, registers.ADVERTISING_ACCESS_ADDRESS, second_pdu,
+                                 offset_hz=-first_offset, amplitude=TOUCHING_AMPLITUDE,
+                                 noise=100 * seed + 2 * index + 2)
+        pairs.append((separation, first, second))
+        start = second.packet.start + SAMPLES_PER_SYMBOL * (len(second.packet.bits) + 200 + generator.randrange(4))
+        builder.air_free = start
+    result = builder.finish()
+    read = {}
+    for sent, record, candidate in match_records(result, builder.sent):
+        if sent is None:
+            continue
+        words = ble.capture_limit(sent.length, sent.channel)
+        body = sent.body_bits[:32 * words]
+        received = record_bits(record)
+        wrong = sum(1 for bit in range(len(body)) if bit >= len(received) or received[bit] != body[bit])
+        read[id(sent)] = (candidate.distance, wrong)
+    return [(separation, read.get(id(first)), read.get(id(second))) for separation, first, second in pairs]
+
+
+def test_touching_pairs():
+    # every packet a record with every payload bit as sent, and each second packet at a distance no larger than
+    # after 150 us, at every separation from 0 to 7 samples in both orders
+    tasks = [(6000 + seed, offset, reference) for seed in range(TOUCHING_RUNS) for offset in (-150_000, 150_000)
+             for reference in (False, True)]
+    with multiprocessing.Pool(PROCESSES) as pool:
+        outcomes = dict(zip(tasks, pool.map(touching_task, tasks, chunksize=1)))
+    faults = []
+    separations = collections.Counter()
+    for seed, offset, reference in tasks:
+        if reference:
+            continue
+        for index, ((separation, first, second), (_, first_apart, second_apart)) in enumerate(
+                zip(outcomes[(seed, offset, False)], outcomes[(seed, offset, True)])):
+            separations[(offset, separation)] += 1
+            label = 'seed %d, %+d kHz first, pair %d, %d samples apart' % (seed, offset // 1000, index, separation)
+            if first is None or first[1]:
+                faults.append('%s: first packet %s' % (label, first))
+            if second is None or second[1] or second_apart is None or second[0] > second_apart[0]:
+                faults.append('%s: second packet %s, after %d us %s' % (label, second, REFERENCE_GAP_US,
+                                                                         second_apart))
+    print('  %d pairs, separations by first offset %s, %d faults'
+          % (sum(separations.values()), dict(sorted(separations.items())), len(faults)))
+    for fault in faults[:12]:
+        print('  ' + fault)
+    assert not faults, '%d faults, the first: %s' % (len(faults), faults[0])
+    assert {separation for offset, separation in separations} == set(range(TOUCHING_SAMPLES))
+
+
+def junction_offset(first, second):
+    # the offset from the channel's center of the second packet's first sample, where it follows the first packet's
+    # signal directly
+    first_i, first_q = packet_samples(first.packet.bits, first.packet.increment, first.packet.amplitude,
+                                      first.packet.noise, first.packet.start)
+    second_i, second_q = packet_samples(second.packet.bits, second.packet.increment, second.packet.amplitude,
+                                        second.packet.noise, second.packet.start)
+    samples_i = numpy.concatenate((first_i, second_i))[:len(first_i) + 400]
+    samples_q = numpy.concatenate((first_q, second_q))[:len(first_q) + 400]
+    cut = len(samples_i) // 4 * 4
+    frequency, valid = front_end(samples_i[:cut], samples_q[:cut], numpy.ones(cut // 4, dtype=bool), Settings())
+    return int(frequency[len(first_i)]) - TOUCHING_CENTER
+
+
+def test_touching_pair_without_phase_step():
+    # a known weakness, left out of CI: where the first signal ends at the phase at which the second begins, no
+    # sample of the junction lies far outside the gate, and the envelopes do not restart
+    found = []
+    for seed in range(7000, 7400):
+        builder = ScenarioBuilder('continuous_phase', seed, 1 << 40)
+        builder.configure(TOUCHING_UNIT, TOUCHING_CHANNEL, center=TOUCHING_CENTER)
+        generator = builder.random
+        start = builder.place(SAMPLES_PER_QUARTER * builder.unit_ready[TOUCHING_UNIT] + 40 * SAMPLES_PER_SYMBOL,
+                              generator.randrange(SAMPLES_PER_SYMBOL))
+        first_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        second_pdu = builder.random_pdu(True, generator.randint(0, ble.ADVERTISING_LONGEST_PDU))
+        first = builder.send_at(start, TOUCHING_CHANNEL, registers.ADVERTISING_ACCESS_ADDRESS, first_pdu,
+                                offset_hz=-150_000, amplitude=TOUCHING_AMPLITUDE, noise=2 * seed + 1)
+        signal_end = first.packet.start + SAMPLES_PER_SYMBOL * (len(first.packet.bits) + 2)
+        builder.air_free = signal_end
+        second = builder.send_at(signal_end, TOUCHING_CHANNEL, registers.ADVERTISING_ACCESS_ADDRESS, second_pdu,
+                                 offset_hz=150_000, amplitude=TOUCHING_AMPLITUDE, noise=2 * seed + 2)
+        if abs(junction_offset(first, second)) > 8 * builder.settings.gate:
+            continue
+        result = builder.finish()
+        distances = {id(sent): candidate.distance for sent, record, candidate in match_records(result, builder.sent)
+                     if sent is not None}
+        found.append((seed, distances.get(id(first)), distances.get(id(second))))
+        if len(found) == 4:
+            break
+    print('  pairs without a phase step at the junction (seed, distances): %s' % found)
+    assert len(found) == 4
+    assert all(first == 0 and second == 0 for seed, first, second in found), found

@@ -29,24 +29,36 @@ def test_gate_uses_seventeen_bits():
     assert quarter_sums(frequency, valid, 32767, 4095, 0, 1).tolist() == [0]
 
 
-def test_silent_cycles():
-    # a cycle is silent when all four samples are valid and all four lie outside the gate, and a quarter when
-    # one of its cycles is
+def test_silent_quarters():
+    # a quarter is silent when every one of its cycles is silent (all four samples valid and all four outside the
+    # gate), or when one of its valid samples lies outside -1024..1023, whatever the gate
     center = 500
-    gate = 96
-    frequency = numpy.full(100 * 6, center, dtype=numpy.int16)
-    valid = numpy.ones(len(frequency), dtype=bool)
-    frequency[0:4] = center + 97
-    frequency[100 + 96:100 + 100] = [center - 97, center + 300, center - 2000, center + 97]
-    frequency[200:204] = center + 200
-    frequency[203] = center + 96
-    frequency[300:304] = center - 200
-    valid[302] = False
-    frequency[400 + 48:400 + 52] = center + 500
-    frequency[500 + 50:500 + 54] = center + 500
-    sums, silent = gate_quarters(frequency, valid, center, gate, 0, 6)
-    assert silent.tolist() == [True, True, False, False, True, False]
-    assert sums.tolist() == [0, 0, 96, 0, 0, 0]
+    for gate in (96, 40, 600):
+        frequency = numpy.full(100 * 10, center, dtype=numpy.int16)
+        valid = numpy.ones(len(frequency), dtype=bool)
+        # quarter 0: every cycle silent, on both sides
+        frequency[0:100] = [center + gate + 1, center - gate - 1] * 50
+        # quarter 1: every cycle silent but the last, whose fourth sample lies on the gate
+        frequency[100:200] = center + gate + 1
+        frequency[199] = center + gate
+        # quarter 2: every cycle silent, one sample invalid
+        frequency[200:300] = center - gate - 1
+        valid[250] = False
+        # quarters 3 to 6: a single far sample, below or above, first or last in its quarter
+        frequency[300] = center - 1025
+        frequency[499] = center + 1024
+        frequency[500 + 37] = center + 4000
+        frequency[600 + 62] = center - 4000
+        # quarters 7 and 8: the last offsets that are not far, and an invalid far sample
+        frequency[700] = center + 1023
+        frequency[701] = center - 1024
+        frequency[800 + 10] = center + 1024
+        valid[800 + 10] = False
+        # quarter 9: three lanes outside in every cycle, one inside
+        frequency[900:1000] = numpy.array(([center + gate + 1] * 3 + [center]) * 25, dtype=numpy.int16)
+        sums, silent = gate_quarters(frequency, valid, center, gate, 0, 10)
+        assert silent.tolist() == [True, False, False, True, True, True, True, False, False, False], gate
+        assert sums.tolist()[1] == gate
 
 
 def test_slicer_envelopes():
@@ -87,40 +99,52 @@ def test_slicer_envelopes():
     assert slice_quarters(sums) != bits
 
 
-def test_no_silent_cycle_inside_packets():
-    # inside a packet at offsets up to 225 kHz the gate never drops all four samples of a cycle, although it
-    # drops some; the symbol phase and the packet vary, and 250 kHz is measured and not judged
+def packet_inside(generator, offset, amplitude, noise_seed):
+    # the frequency inside one packet, the whole cycles from its first bit period to its last
+    channel = generator.randrange(ble.ADVERTISING_CHANNELS[0])
+    pdu = ble.data_pdu(generator, generator.randint(0, 40))
+    bits = ble.air_bits(0x71764129, pdu, channel, generator.getrandbits(24))
+    lead = generator.randrange(SAMPLES_PER_QUARTER)
+    samples_i, samples_q = packet_samples(bits, ble.carrier_increment(channel, offset), amplitude, noise_seed, lead)
+    samples_i = numpy.concatenate((numpy.zeros(lead, dtype=numpy.int64), samples_i))
+    samples_q = numpy.concatenate((numpy.zeros(lead, dtype=numpy.int64), samples_q))
+    cut = len(samples_i) // 400 * 400
+    frequency, valid = front_end(samples_i[:cut], samples_q[:cut], numpy.ones(cut // 4, dtype=bool), Settings())
+    first = -(-(lead + 400) // SAMPLES_PER_QUARTER) * SAMPLES_PER_QUARTER
+    stop = first + (lead + 400 * (len(bits) + 1) - first) // SAMPLES_PER_QUARTER * SAMPLES_PER_QUARTER
+    return frequency[first:stop], valid[first:stop], ble.channel_center(channel)
+
+
+def test_no_silent_quarter_inside_packets():
+    # inside a clean packet no quarter is silent at offsets up to 150 kHz, at levels from 160 LSB with noise and
+    # at GATE from 72 to 96, although the gate drops whole cycles there; larger offsets and 120 LSB are measured
     generator = random.Random(7)
-    settings = Settings()
-    silent_cycles = {}
-    dropped = {}
-    for offset in (0, 50_000, 100_000, 150_000, 175_000, 200_000, 225_000, 250_000):
-        silent_cycles[offset] = 0
-        dropped[offset] = 0
-        for sign in (1, -1):
-            for _ in range(12):
-                channel = generator.randrange(ble.ADVERTISING_CHANNELS[0])
-                pdu = ble.data_pdu(generator, generator.randint(0, 40))
-                bits = ble.air_bits(0x71764129, pdu, channel, generator.getrandbits(24))
-                lead = generator.randrange(SAMPLES_PER_QUARTER)
-                samples_i, samples_q = packet_samples(bits, ble.carrier_increment(channel, sign * offset))
-                samples_i = numpy.concatenate((numpy.zeros(lead, dtype=numpy.int64), samples_i))
-                samples_q = numpy.concatenate((numpy.zeros(lead, dtype=numpy.int64), samples_q))
-                cut = len(samples_i) // 400 * 400
-                frequency, valid = front_end(samples_i[:cut], samples_q[:cut], numpy.ones(cut // 4, dtype=bool),
-                                             settings)
-                center = ble.channel_center(channel)
-                # the whole cycles from the first bit period to the last
-                first = -(-(lead + 400) // 4) * 4
-                stop = first + (lead + 400 * (len(bits) + 1) - first) // SAMPLES_PER_QUARTER * SAMPLES_PER_QUARTER
-                offsets = frequency[first:stop].astype(numpy.int64) - center
-                outside = valid[first:stop] & ((offsets < -settings.gate) | (offsets > settings.gate))
-                silent_cycles[offset] += int(outside.reshape(-1, 4).all(axis=1).sum())
-                dropped[offset] = max(dropped[offset], int(outside.reshape(-1, SAMPLES_PER_QUARTER).sum(axis=1).max()))
-    print('silent cycles inside packets, by offset: %s' % silent_cycles)
-    print('most samples dropped in one quarter inside a packet, by offset: %s' % dropped)
-    assert sum(value for offset, value in silent_cycles.items() if offset <= 225_000) == 0
-    assert max(dropped.values()) > 0
+    rows = []
+    for amplitude, noise_seed in ((400, 0), (450, 1), (200, 1), (160, 1), (120, 1)):
+        for offset in (0, 100_000, 150_000, 200_000, 250_000):
+            for gate in (72, 80, 88, 96):
+                silent_quarters = 0
+                silent_cycles = 0
+                widest = 0
+                for sign in (1, -1):
+                    for index in range(4):
+                        frequency, valid, center = packet_inside(generator, sign * offset, amplitude,
+                                                                 noise_seed and 1000 * index + gate)
+                        offsets = numpy.abs(frequency.astype(numpy.int64) - center)
+                        cycles = (valid & (offsets > gate)).reshape(-1, 4).all(axis=1)
+                        silent_cycles += int(cycles.sum())
+                        widest = max(widest, int(offsets.max()))
+                        sums, silent = gate_quarters(frequency, valid, center, gate, 0, len(frequency) // 100)
+                        silent_quarters += int(silent.sum())
+                rows.append((amplitude, noise_seed, offset, gate, silent_quarters, silent_cycles, widest))
+    print('level  noise  offset   GATE  silent quarters  silent cycles  largest |o|')
+    for row in rows:
+        print('%5d  %5s  %6d  %5d  %15d  %13d  %11d' % (row[0], 'yes' if row[1] else 'no', row[2], row[3], row[4],
+                                                       row[5], row[6]))
+    assert all(row[4] == 0 for row in rows if row[2] <= 150_000 and row[0] >= 160)
+    assert all(row[4] == 0 for row in rows if row[0] == 400 and row[2] <= 200_000 and row[3] == 96)
+    # without the quarter rule, cycles at the far side of a run are silent inside packets at 160 LSB
+    assert any(row[5] for row in rows if row[0] == 160 and row[2] <= 150_000 and row[3] == 96)
 
 
 def symbol_sums(pattern, offset, full=2200, lone=1200):

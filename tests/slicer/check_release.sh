@@ -20,9 +20,11 @@ stop() {
 
 # each patch takes the slicer one release back, so an older release applies the newer ones first
 case $RELEASE in
-  2.1) patches=(tests/slicer/release21_slicer.patch) ;;
-  2.0) patches=(tests/slicer/release21_slicer.patch tests/slicer/release20_slicer.patch) ;;
-  1.3) patches=(tests/slicer/release21_slicer.patch tests/slicer/release20_slicer.patch tests/slicer/release13_slicer.patch) ;;
+  2.2) patches=(tests/slicer/release22_slicer.patch) ;;
+  2.1) patches=(tests/slicer/release22_slicer.patch tests/slicer/release21_slicer.patch) ;;
+  2.0) patches=(tests/slicer/release22_slicer.patch tests/slicer/release21_slicer.patch tests/slicer/release20_slicer.patch) ;;
+  1.3) patches=(tests/slicer/release22_slicer.patch tests/slicer/release21_slicer.patch tests/slicer/release20_slicer.patch
+       tests/slicer/release13_slicer.patch) ;;
   *) stop "no patches for release $RELEASE" ;;
 esac
 
