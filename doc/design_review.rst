@@ -300,7 +300,7 @@ Clean packets read with isolated payload bits inverted gave rows R35 to R37 (run
      - A quarter is silent only when every one of its cycles is silent, or when one of its valid samples lies 1024 or more from the channel's center. Neither happens inside clean packets at 120 LSB and more, at offsets of up to 250 kHz and ``GATE`` from 72 to 96.
      - bench run ``clean_packets``, with packets at 160 to 200 LSB; the model tests test_low_level_packets, test_no_silent_quarter_inside_packets and test_silent_quarters; ``chan_unit_tb``; ``tests/slicer/release22_check.sh``, in which the run fails on release 2.2's slicer
    * - R41
-     - A packet whose signal began 0 to 7 samples after the end of one at the opposite carrier offset on the same unit left no cycle with all four samples dropped, so the envelopes did not restart and the second packet was lost or matched at a larger distance (in the model, 55 of 128 such packets at 450 LSB lost and 16 read worse than after 150 us).
+     - A packet whose signal began 0 to 7 samples after the end of one at the opposite carrier offset on the same unit left no cycle with all four samples dropped, so the envelopes did not restart and the second packet was lost or matched at a larger distance (in the model, of 128 such second packets at 450 LSB with noise, 42 lost and 26 read at a larger distance than after 150 us).
      - high
      - The phase jump where one signal ends and the next begins gives a far sample, which makes its quarter silent. A junction without a phase step gives none, and its second packet is still lost (a known weakness, test_touching_pair_without_phase_step, left out of CI).
      - bench run ``clean_packets``, with pairs 0 to 7 samples apart; the model test test_touching_pairs; ``chan_unit_tb``; ``tests/slicer/release22_check.sh``

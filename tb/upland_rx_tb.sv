@@ -7,6 +7,9 @@ module upland_rx_tb;
   localparam int SYMBOL_SAMPLES = 400;
   localparam int PULSE_SAMPLES = 1200;
   localparam int DEVIATION_SUM = 2684355;
+  localparam int TABLE_AMPLITUDE = 400;
+  localparam int MOST_AMPLITUDE = 509;
+  localparam longint SEED_LIMIT = 64'h1_0000_0000;
   localparam int MAX_PACKETS = 2048;
   localparam int MAX_BITS = 262144;
   localparam int MAX_EVENTS = 4096;
@@ -361,10 +364,18 @@ module upland_rx_tb;
   endtask
 
   // packet generator
+  localparam longint FRACTION_STEPS = 64'd4194304;
+  localparam longint NOISE_STEPS = 512;
+  localparam longint NOISE_MIDDLE = 765;
+  localparam longint LEVEL_DIVISOR = 64'd858993459200;
+
   longint packet_start [MAX_PACKETS];
+  longint packet_origin [MAX_PACKETS];
   logic [31:0] packet_increment [MAX_PACKETS];
   int packet_length [MAX_PACKETS];
   int packet_bit_base [MAX_PACKETS];
+  int packet_amplitude [MAX_PACKETS];
+  bit [31:0] packet_noise [MAX_PACKETS];
   bit packet_bits [MAX_BITS];
   int packet_count = 0;
   int bit_count = 0;
@@ -377,7 +388,8 @@ module upland_rx_tb;
     return packet_start[index] + longint'(SYMBOL_SAMPLES) * longint'(packet_length[index] + 2);
   endfunction
 
-  function automatic bit add_packet(input longint start, input logic [31:0] increment, input int length, input int base);
+  function automatic bit add_packet(input longint start, input logic [31:0] increment, input int length, input int base,
+                                    input int amplitude, input bit [31:0] noise_seed);
     if (packet_count >= MAX_PACKETS) begin
       fail("too many packets");
       return 1'b0;
@@ -387,19 +399,57 @@ module upland_rx_tb;
       return 1'b0;
     end
     packet_start[packet_count] = start;
+    packet_origin[packet_count] = start;
     packet_increment[packet_count] = increment;
     packet_length[packet_count] = length;
     packet_bit_base[packet_count] = base;
+    packet_amplitude[packet_count] = amplitude;
+    packet_noise[packet_count] = noise_seed;
     packet_count++;
     return 1'b1;
+  endfunction
+
+  // noise of one sample part
+  function automatic longint sample_noise(input bit [31:0] noise_seed, input longint sample, input int part);
+    bit [31:0] value;
+    value = noise_seed * 32'h9E37_79B9 + 32'(2 * sample) + 32'(part);
+    value = value ^ (value >> 16);
+    value = value * 32'h7FEB_352D;
+    value = value ^ (value >> 15);
+    value = value * 32'h846C_A68B;
+    value = value ^ (value >> 16);
+    return 2 * (longint'(value[7:0]) + longint'(value[15:8]) + longint'(value[23:16])) - NOISE_MIDDLE;
+  endfunction
+
+  // interpolated, scaled and rounded sample
+  // the division truncates toward zero, so a negative quotient with a remainder is taken one lower, as the
+  // model's floor division gives
+  function automatic logic [9:0] level_value(input logic [11:0] entry, input logic [11:0] following,
+                                             input longint fraction, input int amplitude, input longint noise);
+    longint low;
+    longint high;
+    longint scaled;
+    longint quotient;
+    low = longint'($signed(entry));
+    high = longint'($signed(following));
+    scaled = (low * FRACTION_STEPS + (high - low) * fraction) * longint'(amplitude) * NOISE_STEPS
+           + noise * longint'(TABLE_AMPLITUDE) * FRACTION_STEPS + LEVEL_DIVISOR / 2;
+    quotient = scaled / LEVEL_DIVISOR;
+    if (scaled < 0 && quotient * LEVEL_DIVISOR != scaled) begin
+      quotient = quotient - 1;
+    end
+    return quotient[9:0];
   endfunction
 
   function automatic void next_sample(input longint sample, output logic [9:0] in_phase, output logic [9:0] quadrature);
     int offset;
     int symbol;
     int base;
+    int amplitude;
+    longint origin;
     logic [31:0] increment;
     logic [23:0] entry;
+    logic [23:0] following;
     in_phase = '0;
     quadrature = '0;
     if (!generator_on) begin
@@ -421,8 +471,18 @@ module upland_rx_tb;
       phase = '0;
     end
     entry = sincos[phase[31:22]];
-    in_phase = entry[21:12];
-    quadrature = entry[9:0];
+    amplitude = packet_amplitude[packet_next];
+    if (amplitude == TABLE_AMPLITUDE && packet_noise[packet_next] == 0) begin
+      in_phase = entry[21:12];
+      quadrature = entry[9:0];
+    end else begin
+      following = sincos[phase[31:22] + 10'd1];
+      origin = packet_origin[packet_next] + longint'(offset);
+      in_phase = level_value(entry[23:12], following[23:12], longint'(phase[21:0]), amplitude,
+                             packet_noise[packet_next] == 0 ? 0 : sample_noise(packet_noise[packet_next], origin, 0));
+      quadrature = level_value(entry[11:0], following[11:0], longint'(phase[21:0]), amplitude,
+                               packet_noise[packet_next] == 0 ? 0 : sample_noise(packet_noise[packet_next], origin, 1));
+    end
     increment = packet_increment[packet_next];
     symbol = offset / SYMBOL_SAMPLES;
     base = packet_bit_base[packet_next];
@@ -466,6 +526,8 @@ module upland_rx_tb;
   bit scenario_mode = 1'b0;
   bit parse_failed = 1'b0;
   bit irq_status_written = 1'b0;
+  int level_amplitude = TABLE_AMPLITUDE;
+  bit [31:0] level_seed = '0;
 
   function automatic longint field_decimal(input int file, input string what);
     string token;
@@ -532,6 +594,8 @@ module upland_rx_tb;
     longint increment;
     longint length;
     longint words;
+    longint amplitude;
+    longint noise_seed;
     logic [31:0] address;
     bit first;
     file = $fopen(path, "r");
@@ -579,11 +643,20 @@ module upland_rx_tb;
           parse_failed = 1'b1;
         end else begin
           field_bits(file, int'(length), bit_count);
-          if (!add_packet(start, 32'(increment), int'(length), bit_count)) begin
+          if (!add_packet(start, 32'(increment), int'(length), bit_count, level_amplitude, level_seed)) begin
             parse_failed = 1'b1;
           end
           bit_count = bit_count + int'(length);
         end
+      end else if (token == "L") begin
+        amplitude = field_decimal(file, "packet amplitude");
+        noise_seed = field_decimal(file, "packet noise seed");
+        if (!parse_failed && (amplitude < 1 || amplitude > MOST_AMPLITUDE || noise_seed < 0 || noise_seed >= SEED_LIMIT)) begin
+          fail($sformatf("scenario: packet level %0d with noise seed %0d out of range", amplitude, noise_seed));
+          parse_failed = 1'b1;
+        end
+        level_amplitude = int'(amplitude);
+        level_seed = 32'(noise_seed);
       end else if (token == "V") begin
         span_cycle[span_count] = field_decimal(file, "invalid span cycle");
         span_length[span_count] = field_decimal(file, "invalid span length");
@@ -729,7 +802,7 @@ module upland_rx_tb;
       whitening = {whitening[5], whitening[4], whitening[3] ^ whitening[6], whitening[2], whitening[1], whitening[0], whitening[6]};
     end
     bit_count = bit_count + total;
-    if (!add_packet(start, channel_increment(channel), total, base)) begin
+    if (!add_packet(start, channel_increment(channel), total, base, TABLE_AMPLITUDE, '0)) begin
       return 0;
     end
     own_packet[own_count] = packet_count - 1;
@@ -1447,6 +1520,8 @@ module upland_rx_tb;
     end_cycle = -1;
     parse_failed = 1'b0;
     irq_status_written = 1'b0;
+    level_amplitude = TABLE_AMPLITUDE;
+    level_seed = '0;
   endfunction
 
   task automatic play_scenario(input string name);

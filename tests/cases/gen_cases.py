@@ -20,7 +20,8 @@ from model.correlate import PHASES
 from model.history import history_lines
 from model.receiver import DECISION_DELAY, quarter_end, run
 from model.scenario import format_scenario
-from model.signal import packet_length
+from model.frontend import front_end
+from model.signal import packet_length, packet_samples
 from model.tables import SAMPLES_PER_SYMBOL, pulse_lines, sincos_lines
 from model.unit import CYCLES_PER_QUARTER, SAMPLES_PER_QUARTER
 
@@ -123,6 +124,24 @@ CLOSE_QUIET = 10
 # QUIET_SUMS-th quiet sum in a row and every one after it restart the envelopes
 QUIET_LEVEL = 64
 QUIET_SUMS = 8
+
+# clean advertising packets at low levels with noise, a third at each offset. At these levels the noise carries all
+# four samples of a cycle past the gate a few times in a packet, where release 2.2's slicer restarts.
+LOW_UNIT = 10
+LOW_CHANNEL = 10
+LOW_CENTER = -2785
+LOW_LEVELS = (160, 200)
+LOW_OFFSETS = (0, 150_000, -150_000)
+LOW_ROUNDS = 12
+LOW_QUIET = (10, 200)
+
+# pairs of packets at opposite offsets whose signals touch: the second signal starts 0 to 7 samples after the end
+# of the first, so no whole silent cycle lies between them
+TOUCH_UNIT = 13
+TOUCH_CHANNEL = 30
+TOUCH_LEVEL = 450
+TOUCH_SEPARATIONS = 8
+TOUCH_REPEATS = 2
 
 
 class CaseError(Exception):
@@ -824,15 +843,18 @@ def sent_record(sent, record):
     return record[:2] + words
 
 
-def sent_records(name, builder, result, owners, largest=None):
+def sent_records(name, builder, result, owners, largest=None, excused=()):
     # every packet gets one record of its unit (owners, in the order sent) and channel, whose payload is the
     # bits sent, at distance 0 or at most the packet's entry in largest; these records, not the model's, go
-    # into the case file
+    # into the case file. An excused packet, a known weakness, may get none, and the bench then expects none
     pairs = match_records(result, builder.sent)
     found = [sent for sent, record, candidate in pairs if sent is not None]
-    check(len(pairs) == len(builder.sent) and len(found) == len(set(id(sent) for sent in found)) == len(pairs),
+    missing = [sent for sent in builder.sent if id(sent) not in {id(item) for item in found}]
+    check(all(id(sent) in excused for sent in missing), '%s: %d records for %d packets'
+          % (name, len(found), len(builder.sent)))
+    check(len(pairs) == len(found) == len(set(id(sent) for sent in found)),
           '%s: %d records for %d packets' % (name, len(pairs), len(builder.sent)))
-    check(result.counters == (len(builder.sent), 0, 0, 0), '%s: counters %s' % (name, result.counters))
+    check(result.counters == (len(found), 0, 0, 0), '%s: counters %s' % (name, result.counters))
     unit_of = {id(sent): unit for sent, unit in zip(builder.sent, owners)}
     limit_of = {id(sent): limit for sent, limit in zip(builder.sent, largest or [0] * len(builder.sent))}
     records = []
@@ -874,7 +896,8 @@ def clean_packets(budget, options):
     pdu = known + bytes(builder.random.getrandbits(8) for _ in range(2 + PACKET_LENGTH - len(known)))
 
     # the random packets' unit is another one, on a data channel and the second access address
-    unit = builder.random.choice([other for other in range(options.units) if other != PACKET_UNIT])
+    taken = (PACKET_UNIT, PAIR_UNIT, LOW_UNIT, TOUCH_UNIT)
+    unit = builder.random.choice([other for other in range(options.units) if other not in taken])
     channel = builder.random.randrange(ble.ADVERTISING_CHANNELS[0])
     builder.configure(unit, channel, 1)
     crc_initial = builder.random.getrandbits(24)
@@ -909,17 +932,37 @@ def clean_packets(budget, options):
     offsets = [0, 150_000, -150_000, 150_000]
     clean_count = len(builder.sent)
 
-    # then the pairs at opposite offsets, in the same run, since the sign-off bench takes twelve runs at most
-    builder.budget = budget
+    # then the pairs at opposite offsets, the low-level packets and the touching pairs, in the same run, since
+    # the sign-off bench takes twelve runs at most
+    builder.budget = options.clean_cycles + options.pairs_cycles
     pair_list, reference = send_opposite_pairs(builder)
+    pairs_end = len(builder.sent)
+    builder.budget += options.low_cycles
+    low_list = send_low_packets(builder)
+    low_end = len(builder.sent)
+    builder.budget += options.touching_cycles
+    touch_list, touch_reference = send_touching_pairs(builder)
 
     result = builder.finish()
-    reference_result = reference.finish()
-    largest = record_distances(reference_result, reference.sent)
+    largest = record_distances(reference.finish(), reference.sent)
     check(None not in largest, 'clean_packets: the reference reads %d of %d pair packets'
           % (len(largest) - largest.count(None), len(largest)))
-    owners = [PACKET_UNIT] + [unit] * len(offsets) + [PAIR_UNIT] * (len(builder.sent) - clean_count)
-    builder.scenario.records = sent_records('clean_packets', builder, result, owners, [0] * clean_count + largest)
+    touch_largest = record_distances(touch_reference.finish(), touch_reference.sent)
+    check(None not in touch_largest, 'clean_packets: the reference reads %d of %d touching packets'
+          % (len(touch_largest) - touch_largest.count(None), len(touch_largest)))
+    owners = ([PACKET_UNIT] + [unit] * len(offsets) + [PAIR_UNIT] * (pairs_end - clean_count)
+              + [LOW_UNIT] * (low_end - pairs_end) + [TOUCH_UNIT] * (len(builder.sent) - low_end))
+    limits = [0] * clean_count + largest + [0] * (low_end - pairs_end) + touch_largest
+
+    # a second packet whose signal starts where the first one ends, at the phase where the first one ended,
+    # has no far sample at the junction and is a known weakness of the slicer
+    unchanged = [index for index, (separation, offset) in enumerate(touch_list)
+                 if separation == 0 and not junction_far(*builder.sent[low_end + 2 * index:low_end + 2 * index + 2],
+                                                         builder.settings)]
+    excused = {id(builder.sent[low_end + 2 * index + 1]) for index in unchanged}
+    for index in unchanged:
+        limits[low_end + 2 * index + 1] = builder.settings.threshold
+    builder.scenario.records = sent_records('clean_packets', builder, result, owners, limits, excused)
     record = builder.scenario.records[0]
     check(len(record) == 2 + ble.payload_words(PACKET_LENGTH) and record_bits(record)[:len(air)] == air,
           'clean_packets: record %s' % record)
@@ -941,10 +984,13 @@ def clean_packets(budget, options):
 
     # release 2.0's slicer loses a second packet of a pair or reads it at a larger distance; release 2.1's
     # distances are shown and not judged
-    distances = record_distances(result, builder.sent)[clean_count:]
-    release21 = record_distances(release_run(builder.scenario, options.units, QUIET_SUMS), builder.sent)[clean_count:]
-    release20 = record_distances(release_run(builder.scenario, options.units, None), builder.sent)[clean_count:]
-    check(any(before is None or before > after for before, after in zip(release20[1::2], distances[1::2])),
+    reads = record_reads(result, builder.sent)
+    release22 = record_reads(release_run(builder.scenario, options.units, '2.2'), builder.sent)
+    release21 = record_reads(release_run(builder.scenario, options.units, '2.1'), builder.sent)
+    release20 = record_reads(release_run(builder.scenario, options.units, '2.0'), builder.sent)
+    distances = [read[0] for read in reads[clean_count:pairs_end]]
+    check(any(before is None or before[0] > after for before, after in zip(release20[clean_count + 1:pairs_end:2],
+                                                                           distances[1::2])),
           'clean_packets: release 2.0 reads every second packet of a pair as well')
     notes.append('then unit %d channel %d' % (PAIR_UNIT, PAIR_CHANNEL))
     for index, (gap, fraction, offset) in enumerate(pair_list):
@@ -956,16 +1002,163 @@ def clean_packets(budget, options):
         signal_end = first.packet.start + packet_length(len(first.packet.bits))
         silence = (second.packet.start - signal_end) / SAMPLES_PER_SYMBOL
         pair = slice(2 * index, 2 * index + 2)
+        sent_pair = slice(clean_count + 2 * index, clean_count + 2 * index + 2)
         notes.append('%s, %+d then %+d kHz, PDUs of %2d and %2d bytes, signals %5.2f us apart, first symbol %3d '
-                     'samples after a quarter mark, distances %s, reference %s, release 2.1 %s, release 2.0 %s'
+                     'samples after a quarter mark, distances %s, reference %s, release 2.2 %s, release 2.1 %s, '
+                     'release 2.0 %s'
                      % (timing, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1], silence,
                         first.packet.start % SAMPLES_PER_QUARTER, both(distances[pair]), both(largest[pair]),
-                        both(release21[pair]), both(release20[pair])))
+                        both_reads(release22[sent_pair]), both_reads(release21[sent_pair]),
+                        both_reads(release20[sent_pair])))
+
+    # release 2.2's slicer misreads low-level packets and loses or misplaces touching ones
+    low = slice(pairs_end, low_end)
+    touch = slice(low_end, len(builder.sent))
+    low_worse = [sent for sent, before, after in zip(builder.sent[low], release22[low], reads[low])
+                 if worse(before, after)]
+    check(low_worse, 'clean_packets: release 2.2 reads every low-level packet as well')
+    touch_worse = [sent for sent, before, after in zip(builder.sent[touch][1::2], release22[touch][1::2],
+                                                       reads[touch][1::2]) if worse(before, after)]
+    check(touch_worse, 'clean_packets: release 2.2 reads every second packet of a touching pair as well')
+
+    # the release checks count a record only where it differs before its last word: a lost packet, another
+    # distance in the header, or a wrong payload bit before the last word
+    early = [sent for sent, before, after in zip(builder.sent[pairs_end:], release22[pairs_end:], reads[pairs_end:])
+             if worse(before, after) and (before is None or before[0] != after[0] or before[2])]
+    check(early, 'clean_packets: release 2.2 reads every low-level and touching packet alike before its last word')
+
+    notes.append('then unit %d channel %d, CENTER %d' % (LOW_UNIT, LOW_CHANNEL, LOW_CENTER))
+    for sent, offset, read, old in zip(builder.sent[low], low_list, reads[low], release22[low]):
+        notes.append('%+4d kHz, level %d, PDU of %2d bytes, first symbol %3d samples after a quarter mark, '
+                     'distance %d, release 2.2 %s' % (offset // 1000, sent.packet.amplitude, sent.pdu[1],
+                                                      sent.packet.start % SAMPLES_PER_QUARTER, read[0],
+                                                      read_text(old)))
+    worse_ids = {id(sent) for sent in low_worse}
+    low_far = [offset for sent, offset in zip(builder.sent[low], low_list) if offset and id(sent) in worse_ids]
+    notes.append('release 2.2 reads %d of %d low-level packets worse, %d of the %d at +-150 kHz'
+                 % (len(low_worse), low_end - pairs_end, len(low_far), sum(1 for offset in low_list if offset)))
+
+    notes.append('then unit %d channel %d' % (TOUCH_UNIT, TOUCH_CHANNEL))
+    for index, (separation, offset) in enumerate(touch_list):
+        pair = slice(low_end + 2 * index, low_end + 2 * index + 2)
+        first, second = builder.sent[pair]
+        notes.append('%d samples apart, %+d then %+d kHz, PDUs of %2d and %2d bytes, first symbol %3d samples after '
+                     'a quarter mark, distances %s, reference %s, release 2.2 %s'
+                     % (separation, offset // 1000, -offset // 1000, first.pdu[1], second.pdu[1],
+                        first.packet.start % SAMPLES_PER_QUARTER, both_reads(reads[pair]),
+                        both(touch_largest[2 * index:2 * index + 2]), both_reads(release22[pair])))
+    notes.append('release 2.2 reads %d of %d second packets of touching pairs worse'
+                 % (len(touch_worse), len(touch_list)))
+    for index in unchanged:
+        read = reads[low_end + 2 * index + 1]
+        notes.append('known weakness: touching pair %d meets at an unchanged phase, and its second packet is %s'
+                     % (index + 1, read_text(read)))
     return builder, result, notes
+
+
+def send_level(builder, unit, channel, pdu, offset, level, seed, alignment, earliest, gap_symbols=2):
+    # an advertising packet at a level and noise of its own, as early as the unit and the last capture allow
+    ready = SAMPLES_PER_QUARTER * (builder.unit_ready[unit] + PHASES) - ACCESS_ADDRESS_END
+    start = builder.place(max(earliest, ready, builder.air_free, builder.capture_free - ACCESS_ADDRESS_END),
+                          alignment)
+    return builder.send_at(start, channel, ADVERTISING, pdu, offset_hz=offset, gap_symbols=gap_symbols,
+                           amplitude=level, noise=seed)
+
+
+def send_low_packets(builder):
+    # a third of the packets at each offset, each at its own level and noise, and after each signal a quiet of
+    # LOW_QUIET us; each access address ends after the capture of the packet before
+    builder.configure(LOW_UNIT, LOW_CHANNEL, center=LOW_CENTER)
+    offsets = []
+    earliest = 0
+    for _ in range(LOW_ROUNDS):
+        for offset in LOW_OFFSETS:
+            pdu = builder.random_pdu(True, builder.random.randint(0, ble.ADVERTISING_LONGEST_PDU))
+            level = builder.random.randint(*LOW_LEVELS)
+            seed = builder.random.randrange(1, 1 << 32)
+            alignment = builder.random.randrange(SAMPLES_PER_SYMBOL)
+            sent = send_level(builder, LOW_UNIT, LOW_CHANNEL, pdu, offset, level, seed, alignment, earliest)
+            check(builder.fits(), 'clean_packets: low-level packet %d does not fit' % (len(offsets) + 1))
+            offsets.append(offset)
+            signal_end = sent.packet.start + packet_length(len(sent.packet.bits))
+            earliest = signal_end + SAMPLES_PER_SYMBOL * builder.random.randint(*LOW_QUIET)
+    return offsets
+
+
+def junction_far(first, second, settings):
+    # whether the first sample of the second signal, played straight after the first, lies far from the channel
+    first_i, first_q = packet_samples(first.packet.bits, first.packet.increment, first.packet.amplitude,
+                                      first.packet.noise, first.packet.start)
+    second_i, second_q = packet_samples(second.packet.bits, second.packet.increment, second.packet.amplitude,
+                                        second.packet.noise, second.packet.start)
+    check(second.packet.start == first.packet.start + len(first_i), 'clean_packets: the signals do not touch')
+    length = (len(first_i) + SAMPLES_PER_SYMBOL) // 4 * 4
+    samples_i = numpy.concatenate((first_i, second_i))[:length]
+    samples_q = numpy.concatenate((first_q, second_q))[:length]
+    frequency, valid = front_end(samples_i, samples_q, numpy.ones(length // 4, dtype=bool), settings)
+    offset = int(frequency[len(first_i)]) - ble.channel_center(second.channel)
+    return offset < -channel_unit.FAR_LIMIT or offset >= channel_unit.FAR_LIMIT
+
+
+def send_touching_pairs(builder):
+    # every separation in both orders, and a reference that plays the same packets with each second signal
+    # 150 us and the separation after the end of the first, at the same symbol phase
+    builder.configure(TOUCH_UNIT, TOUCH_CHANNEL)
+    reference = ScenarioBuilder(builder.scenario.name + '_touching_reference', 116, 1 << 40, builder.units)
+    reference.configure(TOUCH_UNIT, TOUCH_CHANNEL)
+    pairs = []
+    previous = None
+    reference_previous = None
+    for separation in range(TOUCH_SEPARATIONS):
+        for _ in range(TOUCH_REPEATS):
+            for offset in (-PAIR_OFFSET, PAIR_OFFSET):
+                pdus = [builder.random_pdu(True, builder.random.randint(0, ble.ADVERTISING_LONGEST_PDU))
+                        for _ in range(2)]
+                seeds = [builder.random.randrange(1, 1 << 32) for _ in range(2)]
+                alignment = builder.random.randrange(SAMPLES_PER_SYMBOL)
+
+                earliest = 0 if previous is None else last_bit_end(previous) + SAMPLES_PER_SYMBOL * CLOSE_QUIET
+                first = send_level(builder, TOUCH_UNIT, TOUCH_CHANNEL, pdus[0], offset, TOUCH_LEVEL, seeds[0],
+                                   alignment, earliest, gap_symbols=0)
+                second_start = first.packet.start + packet_length(len(first.packet.bits)) + separation
+                previous = builder.send_at(second_start, TOUCH_CHANNEL, ADVERTISING, pdus[1], offset_hz=-offset,
+                                           amplitude=TOUCH_LEVEL, noise=seeds[1])
+                check(builder.fits(), 'clean_packets: the touching pair %d does not fit' % (len(pairs) + 1))
+                pairs.append((separation, offset))
+
+                earliest = (0 if reference_previous is None
+                            else first_bit_after(reference_previous, ble.interframe_samples()))
+                reference_first = send_level(reference, TOUCH_UNIT, TOUCH_CHANNEL, pdus[0], offset, TOUCH_LEVEL,
+                                             seeds[0], alignment, earliest)
+                reference_start = (reference_first.packet.start + packet_length(len(reference_first.packet.bits))
+                                   + ble.interframe_samples() + separation)
+                reference_previous = reference.send_at(reference_start, TOUCH_CHANNEL, ADVERTISING, pdus[1],
+                                                       offset_hz=-offset, amplitude=TOUCH_LEVEL, noise=seeds[1])
+    return pairs, reference
 
 
 def both(distances):
     return ' and '.join('lost' if distance is None else str(distance) for distance in distances)
+
+
+def read_text(read):
+    if read is None:
+        return 'lost'
+    distance, wrong, early = read
+    if not wrong:
+        return str(distance)
+    return '%d with %d bits wrong%s' % (distance, wrong, ' before the last word' if early else '')
+
+
+def both_reads(reads):
+    return ' and '.join(read_text(read) for read in reads)
+
+
+def worse(before, after):
+    # a read that loses the packet, misreads a bit or matches at a larger distance
+    if after is None:
+        return False
+    return before is None or before[1] > after[1] or before[0] > after[0]
 
 
 def last_bit_end(sent):
@@ -984,9 +1177,48 @@ def record_distances(result, sent):
     return [found.get(id(item)) for item in sent]
 
 
-def release_slicer(quiet_sums):
-    # the unit's bits under release 2.1's slicer, or under release 2.0's with quiet_sums None, whose envelopes
-    # restart only at a write
+def record_reads(result, sent):
+    # for each packet in the order sent, None without a record, else its distance, its payload bits that differ
+    # from those sent, and whether one of them lies before the record's last word
+    found = {}
+    for item, record, candidate in match_records(result, sent):
+        if item is None:
+            continue
+        received = record_bits(record)
+        body = item.body_bits
+        wrong = [bit for bit in range(min(len(received), len(body))) if received[bit] != body[bit]]
+        early = any(bit < len(received) - 32 for bit in wrong)
+        found[id(item)] = (candidate.distance, len(wrong), early)
+    return [found.get(id(item)) for item in sent]
+
+
+def release22_quarters(frequency, sample_valid, center, gate, first_quarter, stop_quarter):
+    # the quarter sums, and for each quarter whether one of its cycles was silent, with no far samples
+    sums = []
+    silent = []
+    for low in range(first_quarter, stop_quarter, channel_unit.CHUNK_QUARTERS):
+        high = min(stop_quarter, low + channel_unit.CHUNK_QUARTERS)
+        valid = sample_valid[low * SAMPLES_PER_QUARTER:high * SAMPLES_PER_QUARTER]
+        offset = frequency[low * SAMPLES_PER_QUARTER:high * SAMPLES_PER_QUARTER].astype(numpy.int64) - center
+        inside = (offset >= -gate) & (offset <= gate)
+        sums.append(numpy.where(valid & inside, offset, 0).reshape(-1, SAMPLES_PER_QUARTER).sum(axis=1))
+        cycles = (valid & ~inside).reshape(-1, channel_unit.LANES).all(axis=1)
+        silent.append(cycles.reshape(-1, CYCLES_PER_QUARTER).any(axis=1))
+    if not sums:
+        return numpy.zeros(0, dtype=numpy.int64), numpy.zeros(0, dtype=bool)
+    return numpy.concatenate(sums), numpy.concatenate(silent)
+
+
+def release_slicer(release):
+    # the unit's bits under an older slicer: release 2.2's restarts at every quarter with a silent cycle,
+    # release 2.1's at the QUIET_SUMS-th quiet symbol sum in a row, and release 2.0's only at a write
+    def release22_bits(frequency, sample_valid, center, gate, restart_quarter, stop_quarter):
+        if stop_quarter <= restart_quarter + 4:
+            return numpy.zeros(0, dtype=numpy.uint8)
+        sums, silent = release22_quarters(frequency, sample_valid, center, gate, restart_quarter + 1, stop_quarter)
+        bits = channel_unit.slice_quarters(sums.tolist(), silent.tolist())
+        return numpy.array(bits[3:], dtype=numpy.uint8)
+
     def unit_bits(frequency, sample_valid, center, gate, restart_quarter, stop_quarter):
         if stop_quarter <= restart_quarter + 4:
             return numpy.zeros(0, dtype=numpy.uint8)
@@ -1000,7 +1232,7 @@ def release_slicer(quiet_sums):
             symbol_sum = (quarter_sum + held[0] + held[1] + held[2]) >> channel_unit.LEVEL_DROP
             bits.append(1 if 2 * symbol_sum >= upper + lower else 0)
             quiet = quiet + 1 if -QUIET_LEVEL <= symbol_sum < QUIET_LEVEL else 0
-            if quiet_sums is not None and quiet >= quiet_sums:
+            if release == '2.1' and quiet >= QUIET_SUMS:
                 upper = 0
                 lower = 0
             else:
@@ -1010,12 +1242,17 @@ def release_slicer(quiet_sums):
                                                   else channel_unit.DECAY_SHIFT)
             held = [quarter_sum, held[0], held[1]]
         return numpy.array(bits[3:], dtype=numpy.uint8)
-    return unit_bits
+
+    if release == '2.2':
+        return release22_bits
+    if release in ('2.1', '2.0'):
+        return unit_bits
+    raise CaseError('no slicer of release %s' % release)
 
 
-def release_run(scenario, units, quiet_sums):
+def release_run(scenario, units, release):
     saved = receiver.unit_bits
-    receiver.unit_bits = release_slicer(quiet_sums)
+    receiver.unit_bits = release_slicer(release)
     try:
         return run(scenario, units=units)
     finally:
@@ -1089,8 +1326,9 @@ BUILDERS = {
 def build(task):
     name, options = task
     started = time.time()
+    clean = options.clean_cycles + options.pairs_cycles + options.low_cycles + options.touching_cycles
     budget = {'workload': options.workload_cycles, 'exact_mark': options.mark_cycles,
-              'clean_packets': options.clean_cycles + options.pairs_cycles}.get(name, options.cycles)
+              'clean_packets': clean}.get(name, options.cycles)
     try:
         builder, result, notes = BUILDERS[name](budget, options)
     except (CaseError, ValueError) as error:
@@ -1113,6 +1351,10 @@ def main():
     parser.add_argument('--mark-cycles', type=int, default=400_000, help='the same for the exact_mark run')
     parser.add_argument('--clean-cycles', type=int, default=170_000, help='the same for the clean_packets run')
     parser.add_argument('--pairs-cycles', type=int, default=1_390_000, help='cycles that the pairs at opposite offsets add to the clean_packets run')
+    parser.add_argument('--low-cycles', type=int, default=1_250_000,
+                        help='cycles that the low-level packets add to the clean_packets run')
+    parser.add_argument('--touching-cycles', type=int, default=1_500_000,
+                        help='cycles that the touching pairs add to the clean_packets run')
     parser.add_argument('--store-fill', action='store_true',
                         help='make store_full fill the whole store, which takes about ten million cycles')
     parser.add_argument('--fill-cycles', type=int, default=12_000_000)
