@@ -333,9 +333,23 @@ foreach inst [$block getInsts] {
     }
 }
 puts "diodes beside macro inputs: $diode_count"
+
+# a tie cell beside some cells breaks the npc spacing rule (npc.2), so each keeps a free site on either side,
+# in this legalization and in every later one; a tie that lacks them moves, and its net is routed again
+set ties {}
+set tie_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        lappend ties $inst
+        dict set tie_places [$inst getName] [placement_of $inst]
+    }
+}
+set_placement_padding -instances [lmap inst $ties { $inst getName }] -left 1 -right 1
+
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]]
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -344,12 +358,24 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+set tie_nets {}
+foreach inst $ties {
+    if {[placement_of $inst] ne [dict get $tie_places [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend tie_nets $net
+            }
+        }
+    }
+}
+puts "tie cells moved for their free sites: [llength $tie_nets] nets of [llength $ties] ties"
 
 # the route's violations lie where more nets cross than there are tracks, so their nets go first with the
 # detoured nets, and the repair sees the wires they can have
 set route_violations [violation_nets $::env(REPORTS_DIR)/../$::env(ECO_SOURCE)/5_route_drc.rpt]
 puts "nets in the route's violations: [llength $route_violations]"
-reroute [concat $diode_nets $route_violations [detoured_nets]]
+reroute [concat $diode_nets $tie_nets $route_violations [detoured_nets]]
 read_extraction
 
 # rounds of repair, each followed by routing again the nets that the router led round a channel
