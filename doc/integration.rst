@@ -85,7 +85,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. The grid h
 
 The static drop was analysed with the met5 pins as the only sources. The chip must therefore connect every met5 pin, both on the west or notch edge and on the east edge, since each met5 strap is fed at its two ends. The met4 pins can be connected as well, but the analysis did not count them.
 
-The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.2's release run (runs/release.rst, Release 2.2) at 299.5 mW on the workload, with each SRAM modelled at 5 mW.
+The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. The block's own share was measured in release 2.3's release run (runs/release.rst, Release 2.3) at 303.6 mW on the workload, with each SRAM modelled at 5 mW.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -93,15 +93,15 @@ The limit is 3% of 1.8 V, 54 mV per rail, from the chip's supply to every cell. 
    * - Figure
      - Base
    * - drop in the block, ``VDD``
-     - 17.5 mV, 0.97%
+     - 17.7 mV, 0.98%
    * - drop in the block, ``VSS``
-     - 18.1 mV, 1.01%
+     - 18.3 mV, 1.02%
    * - share left for the chip's grid up to the met5 pins, on the worse rail
-     - 35.9 mV, 1.99%
+     - 35.7 mV, 1.98%
    * - design bound of the block, from the plan
      - 39 mV, which leaves 15 mV for the chip's grid
 
-The SRAM power is an estimate, so the chip's grid should be planned for the 15 mV that the block's design reserves. The 35.9 mV is the share that the measured base actually leaves.
+The SRAM power is an estimate, so the chip's grid should be planned for the 15 mV that the block's design reserves. The 35.7 mV is the share that the measured base actually leaves.
 
 Clocks
 ------
@@ -134,33 +134,33 @@ The port budgets count from the mean clock arrival at the block's registers, whi
      - Base
    * - ``clk`` mean arrival
      - ss_100C_1v60
-     - 3.366 ns
+     - 3.381 ns
    * - ``clk`` mean arrival
      - tt_025C_1v80
-     - 1.878 ns
+     - 1.886 ns
    * - ``clk`` mean arrival
      - ff_n40C_1v95
-     - 1.263 ns
+     - 1.265 ns
    * - ``pclk`` mean arrival
      - ss_100C_1v60
-     - 0.667 ns
+     - 0.910 ns
    * - ``pclk`` mean arrival
      - tt_025C_1v80
-     - 0.380 ns
+     - 0.523 ns
    * - ``pclk`` mean arrival
      - ff_n40C_1v95
-     - 0.262 ns
+     - 0.359 ns
    * - ``clk`` skew over all registers
      - ss_100C_1v60
-     - 0.485 ns
+     - 0.537 ns
    * - port skew, the largest distance of a register on a port path from the mean arrival
      - ss_100C_1v60
-     - 0.109 ns
+     - 0.137 ns
    * - clock slew at the register clock pins
      - tt_025C_1v80
-     - 116 ps
+     - 106 ps
 
-The figures come from release 2.2's release run (runs/release.rst, Release 2.2). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
+The figures come from release 2.3's release run (runs/release.rst, Release 2.3). The second revision's tree is built again, and its sign-off figures wait for its routed layout.
 
 Port budgets
 ------------
@@ -463,6 +463,37 @@ Release 2.2 is release 2.1's function with the slicer's envelopes restarted at 0
      - 299.5 mW on the workload, and the static drop above
    * - utilization
      - 53.51% at the base and 58.89% in the revision by the design plan's definition, against 52% and 57%
+   * - second revision
+     - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function with the slicer's envelopes restarted at 0 only at a quarter-symbol in which every cycle is silent or one valid sample lies 1024 or more from the channel's center, in place of release 2.2's quarter with one silent cycle (design plan, Channel unit). Clean packets at low levels keep their threshold through the packet, and a packet whose signal starts right after the end of one at the opposite carrier offset is read as after the interframe space where the phase steps between the two signals. It is again a new layout by the base flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 2.2
+   * - function
+     - a clean packet at 160 to 200 LSB with 0.5 LSB rms of noise at up to 150 kHz from the channel's center is read with every payload bit as sent, where release 2.2 misread bits next to runs at 150 kHz either side; a clean packet whose signal starts 0 to 7 samples after the end of one at the opposite offset on the same unit is captured with the distance and payload that it gets after 150 us, unless the two signals meet at an unchanged phase (about 3% of such junctions; the README's known weaknesses); a ``GATE`` of 72 to 96 makes no quarter inside a clean packet silent at offsets up to 250 kHz, where release 2.2 restarted the envelopes inside packets below 96; ports, registers, record format, latency and throughput are unchanged
+   * - masks
+     - every mask, since the layout is new
+   * - outline, pins and supply shapes
+     - none: the same outline, 238 pins and 769 shapes
+   * - abstract LEF
+     - the same outline, pins and obstructions; the pins' antenna figures come from the new routing
+   * - netlist
+     - synthesized anew (90,278 cells in synthesis) and proved equal to the RTL; no spare cells
+   * - scan
+     - 16 chains of 20,003 flip-flops, in the lengths above
+   * - timing models and SDC
+     - written again; the ``clk`` insertion at ss is 3.381 ns, and the port budgets are unchanged
+   * - power and drop
+     - 303.6 mW on the workload, and the static drop above
+   * - utilization
+     - 53.97% at the base and 59.39% in the revision by the design plan's definition, against 52% and 57%
    * - second revision
      - the same strip of 22 rows (59.84 um), the same outline and pins; it is built to its clock tree and not routed
 

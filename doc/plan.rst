@@ -412,7 +412,7 @@ The strip is a whole number of rows. Utilization by the plan's definition is the
    * - space above the highest SRAM
      - 122.72 um at the base, 62.88 um in the revision
 
-The figure of every final cell is not the plan's definition, because at the base it already reads 58.60% and would give no strip at all. Release 2.2's own synthesis holds 1.0743 mm2 of cells and taps (53.51% of the kept outline, and 58.89% of the revision's), since the mends of the slicer added cells; counted by that figure the strip would be 15 rows (40.80 um), and the chip to the north plans for the strip of 22 rows. Both figures miss the specification's and are held by rows of signoff/pending.
+The figure of every final cell is not the plan's definition, because at the base it already reads 58.60% and would give no strip at all. Release 2.3's own synthesis holds 1.0835 mm2 of cells and taps (53.97% of the kept outline, and 59.39% of the revision's), since the mends of the slicer added cells; counted by that figure the strip would be 13 rows (35.36 um), and the chip to the north plans for the strip of 22 rows. Both figures miss the specification's and are held by rows of signoff/pending.
 
 The revision starts from the base's final database rather than from its netlist, so that every cell, net and chain keeps its name and the base's grid scripts carry over. ``flow/strip_floorplan.py`` places the macros inside the revision's outline and writes their places, the cross-channel caps and the bus points. ``flow/strip.tcl`` takes out fill, wires, the grid and the clock tree, sets the new outline and moves the north pins. Where every macro keeps its place, the base's rows and taps stay below the new edge and the taps of the ceded rows move to the new top row. Where macros move, rows and taps are derived anew around them. The grid is then built again with the base's scripts and checked: every strap line of the base below the new edge must be there, and no supply pin may appear that the base lacks. A macro edge or its halo must not cross a met5 strap, since the grid builder then adds a strap of its own that can reach the block's edge. The base's repair buffers go, and the cells are placed by the base's own placement stages, with the bus registers anchored and the cross channels capped, but without the stitching of the chains, which keep the base's order. The stages after placement are the base's, with repairs held to sizing and buffering (no pin swaps, no rebuilt or copied logic): the clock tree, global route, detailed route and the repair of the routed layout.
 

@@ -1,19 +1,19 @@
 name,figure,value
 upland_rx,bench_cycles,472037
 upland_rx,bench_samples_per_cycle,4
-upland_rx,cell_area_um2,1.14821e+06
+upland_rx,cell_area_um2,1.16058e+06
 upland_rx,core_area_um2,6.60147e+06
 upland_rx,die_area_um2,6.80394e+06
-upland_rx,excepted_endpoints,7756
+upland_rx,excepted_endpoints,7752
 upland_rx,exceptions,20
-upland_rx,hold_slack_ns,0.133542
+upland_rx,hold_slack_ns,0.096749
 upland_rx,max_delays_ns,50
 upland_rx,period_ns,10
-upland_rx,power_mw,299.506
-upland_rx,setup_slack_ns,0.311642
-upland_rx,synth_cells,88621
-upland_rx,timed_endpoints,90512
-upland_rx,wire_length_um,5.41789e+06
+upland_rx,power_mw,303.614
+upland_rx,setup_slack_ns,0.302944
+upland_rx,synth_cells,90264
+upland_rx,timed_endpoints,91022
+upland_rx,wire_length_um,5.45107e+06
 upland_rx_evenrun,bench_cycles,472037
 upland_rx_evenrun,bench_samples_per_cycle,4
 upland_rx_evenrun,cell_area_um2,1.11313e+06

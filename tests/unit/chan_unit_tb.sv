@@ -690,7 +690,7 @@ module chan_unit_tb;
       valid[spot_lane] = 1'b1;
     end
 
-    // a packet never drops all four samples of a cycle, so one of them loses its noise
+    // no cycle of the bench's packets drops all four samples, so one of them loses its noise
     out_lanes = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       offset = value[lane] - channel;
