@@ -155,3 +155,8 @@ The marker lies between the tie cell ``u_store0.u_sram_287`` (``conb_1``, tying 
     SIGNOFF PASS upland_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The bench's sixteen runs took 97 s in this sign-off and 142 s in the first, beside a CI run in another checkout, against 59 s at release 2.2, since ``clean_packets`` now runs 4,241,958 cycles; the mutant check took 2,590 s. The static drop is 0.98% (17.7 mV) on ``VDD`` and 1.02% (18.3 mV) on ``VSS``. The ``clk`` insertion is 3.381 ns at ss (3.366 ns in release 2.2), 1.886 ns at tt and 1.265 ns at ff, and ``pclk``'s 0.910, 0.523 and 0.359 ns, with a ``clk`` skew of 0.537 ns, a port skew of 0.137 ns and a clock slew of 106.4 ps at tt. The 20,003 flip-flops lie on 15 ``clk`` chains, nine of 1,328 and six of 1,327, and the ``pclk`` chain of 89. The mutant check caught 28 of 30 and 19 of 20 control mutants, with release 2.2's survivors (27 is release 2.2's 26); its draw held one mutant of the far flag, ``gate_far`` inverted in unit 29, which the workload run caught. The run's own steps passed: scan, floorplan, four-state, latency, store-full (67 s), views, and the clean-packet run failing on the slicers of releases 1.3, 2.0, 2.1 and 2.2 (11 s for 2.2).
+
+CI
+--
+
+CI on a clean clone of ``0cbacf7`` with an empty HOME (``.ci/run``, 1,488 s), beside the first sign-off above, passed all 12 steps: the flow through detailed routing with its gates in 707 s, the model tests but the length sweep and ``test_touching_pair_without_phase_step`` (366 s), scenarios, unit benches, capture path, latency, four-state, the clean-packet run failing on the slicers of releases 1.3, 2.0, 2.1 and 2.2, and sign-off's lock, design, bench, coverage and mutant checks (mutants 1,486 s). The repair's tie padding of ``d2c80d8`` lies outside CI, which stops at the routed layout.

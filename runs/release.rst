@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+A clean checkout of ``d2c80d8``, with build/ and HOME empty, ran ``make signoff SIGNOFF_ARGS=--record`` from
+02:13 UTC on 2026-12-27 to 04:24, which built the base from synthesis through its repaired final layout and
+wrote runs/signoff.csv. Its final DEF equals the working build's byte for byte (runs/junction.rst, Sign-off).
+The record commit ``38cfc30`` differs from ``d2c80d8`` only in records, documents, pending rows and one
+comment of the unit bench. A clean checkout of ``38cfc30``, with HOME empty and a copy of the first
+checkout's build/flow, then ran ``signoff run signoff/upland_rx.toml --release -j 8 --out
+build/signoff/release`` from 04:13 to 05:05, beside the first checkout's last own steps. This run names
+release 2.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, sign-off of ``upland_rx``
+     - SIGNOFF PASS, 28 passed (2,609 s); lock, frozen, rebuilt, levels, faults and record do not apply
+   * - ``make signoff``, own steps
+     - 14 passed, 0 failed (scan, floorplan with the utilization gate, four-state, latency, store-full, views,
+       the clean-packet run on the slicers of releases 1.3, 2.0, 2.1 and 2.2, and the revision's layout with the
+       clock tree, logic items, pins and abstract)
+   * - ``signoff run signoff/upland_rx.toml --release``
+     - SIGNOFF PASS, 29 passed (52 minutes); lock, frozen, rebuilt, levels and faults do not apply
+
+::
+
+   PASS  bench        16 of 16 items passed, 316 s
+           note: the runs took 125 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 2639 s
+   PASS  mutants      2 of 2 items passed, 3102 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_samples_per_cycle=4 bench_cycles=4.7204e+05 synth_cells=90264 die_area_um2=6.8039e+06
+   core_area_um2=6.6015e+06 cell_area_um2=1.1606e+06 wire_length_um=5.4511e+06 power_mw=303.61 period_ns=10
+   setup_slack_ns=0.30294 hold_slack_ns=0.096749 timed_endpoints=91022 exceptions=20 excepted_endpoints=7752
+   max_delays_ns=50
+   SIGNOFF PASS upland_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The figures equal those of ``make signoff`` to the last digit. The mutant check's survivors were 7 and 27 of
+the draw of all mutants and 92 of the control draw, as in runs/junction.rst. The static drop was 0.98%
+(17.7 mV) on ``VDD`` and 1.02% (18.3 mV) on ``VSS``, and the ``clk`` insertion 3.381 ns at ss. The revision's
+logic step read the same 44 notch pins as moved (the ``tool:`` row ``upland_rx_strip:frozen:pin_order``), and
+its pins passed: 769 shapes, 445 kept, 316 moved by 59.840 um, 8 ceded. runs/final.png is ``make
+picture-final`` in the working build, whose final DEF equals this run's.
+
 Release 2.2
 -----------
 

@@ -1,7 +1,74 @@
 Release status
 ==============
 
-Release 1.0 is the first signed-off base, and releases 1.1 to 1.3 are each a change on the final layout of the one before it, signed off under a configuration of its own in signoff/. Releases 2.0 to 2.2, the newest, are each laid out anew by the base flow and signed off under ``upland_rx.toml``. The README gives each release's verdict and main figures. This record keeps what each release changed and how, and the base and the second revision against the targets of doc/plan.rst. The runs themselves, with the lines of their reports, are in runs/release.rst.
+Release 1.0 is the first signed-off base, and releases 1.1 to 1.3 are each a change on the final layout of the one before it, signed off under a configuration of its own in signoff/. Releases 2.0 to 2.3, the newest, are each laid out anew by the base flow and signed off under ``upland_rx.toml``. The README gives each release's verdict and main figures. This record keeps what each release changed and how, and the base and the second revision against the targets of doc/plan.rst. The runs themselves, with the lines of their reports, are in runs/release.rst.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function with the slicer's envelopes restarted only at a quarter-symbol that is silent throughout or holds a far sample (runs/junction.rst), built by the base flow under ``upland_rx.toml`` in release 1.0's outline, pins, macro places and grid, with release 2.0's bus root. It is commit ``38cfc30``, which differs from ``d2c80d8`` only in records, documents, pending rows and one comment of the unit bench: a clean checkout of ``d2c80d8`` passed ``make signoff``, and a clean checkout of ``38cfc30`` on a copy of that build passed the release run (runs/release.rst, Release 2.3). The second revision cedes the same 22 rows and is built to its clock tree; it is not routed.
+
+.. list-table:: Release 2.3 against the targets
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Base
+     - Second revision
+   * - Core clock setup at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns uncertainty
+     - slack >= 0 at 10 ns
+     - +0.303 ns at sign-off, -1.556 ns on the routed layout before its repair
+     - not routed
+   * - Hold at ff, 50 ps uncertainty
+     - slack >= 0
+     - +0.097 ns at sign-off
+     - not routed
+   * - Slew, capacitance and fanout
+     - within Liberty's and the constraints' limits
+     - no pin over a limit at any corner
+     - not routed
+   * - Routing
+     - no violation
+     - 0 router violations, 0 antenna misses, 5.45 m of wire
+     - not routed; on release 2.3's base its global route left 1,271 gcell edges short of free tracks, against a gate of 20
+   * - Port budgets (converter 3.5 ns, stream 5.0 ns, APB 18 ns)
+     - no easier than specified
+     - constraints held to the locked limits, port skew 0.137 ns
+     - the same constraints
+   * - Converter sample to filter input
+     - fixed, at most 14 cycles
+     - 13 cycles in every unit
+     - the same netlist, proved equal
+   * - Throughput
+     - 4 converter samples per cycle into every unit
+     - 4.0 on the sign-off bench's workload
+     - the same netlist, proved equal
+   * - Utilization
+     - 52% at base, 57% after the strip
+     - 53.97% by the plan's definition, a miss, in release 1.0's outline, which was sized at 52% (51.88% counted with release 1.0's cells); the pending row ``flow_base_utilization`` holds it
+     - 59.39% with the base's cells, a miss (57.09% counted with release 1.0's, 22 rows of 2.72 um); the pending row ``flow_strip_utilization`` holds it
+   * - Outline
+     - within 7 mm2, about 1.5 to 1, notch about a fifth
+     - 5.44 mm2, box 3194.70 x 2129.76 um, notch 1299.50 x 1047.20 um, as in release 1.0
+     - 5.25 mm2, box 3194.70 x 2069.92 um, same notch
+   * - Kept pins
+     - east, south, west and notch pins unchanged, north pins moved with the edge in order
+     - the pin table of release 1.0's base, unchanged
+     - 445 shapes kept, 316 moved by 59.840 um in order, 8 supply shapes ceded with their straps
+   * - Static IR drop
+     - within 3% per rail
+     - 1.02% (18.3 mV) on ``VSS`` and 0.98% (17.7 mV) on ``VDD``, at 303.61 mW on the workload (estimate, with the SRAMs modelled at 5 mW each)
+     - not routed
+   * - DRC and LVS
+     - clean
+     - 0 DRC markers, LVS clean
+     - not routed
+   * - Scan
+     - 16 chains, every flip-flop on a chain
+     - 20,003 flip-flops on 15 chains of 1,327 or 1,328 and one ``pclk`` chain of 89, shifted through the final netlist
+     - the base's logic, chains included (frozen's logic item); its shift simulation was not run
+
+The base's figures are those of the release run; the revision's pins are from ``make pin-report`` in that run.
 
 Release 2.2
 -----------
