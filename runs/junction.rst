@@ -160,3 +160,5 @@ CI
 --
 
 CI on a clean clone of ``0cbacf7`` with an empty HOME (``.ci/run``, 1,488 s), beside the first sign-off above, passed all 12 steps: the flow through detailed routing with its gates in 707 s, the model tests but the length sweep and ``test_touching_pair_without_phase_step`` (366 s), scenarios, unit benches, capture path, latency, four-state, the clean-packet run failing on the slicers of releases 1.3, 2.0, 2.1 and 2.2, and sign-off's lock, design, bench, coverage and mutant checks (mutants 1,486 s). The repair's tie padding of ``d2c80d8`` lies outside CI, which stops at the routed layout.
+
+A second CI run, on a clean clone of ``25c70d3`` with an empty HOME, after the release run, passed the same 12 steps in 1,392 s (flow 628 s, model tests 316 s, mutants 1,390 s).
